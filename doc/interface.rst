@@ -1,0 +1,446 @@
+huacho-ccf interface
+====================
+
+huacho-ccf sits behind the two scatter detectors of a wafer inspector. Each
+detector sends thresholded runs over its own link. The chip joins each
+channel's runs into clusters, compares every closed channel-A cluster with
+the recent channel-B clusters, and sends one record per A cluster to the
+host. This document gives what is seen at the pins: ports, link words,
+configuration registers, result records, the rules that decide every record
+and its order, resets and test modes. The specification explains how the
+design meets these rules.
+
+Ports
+-----
+
+All signal pads are 3.3 V I/O cells of the kit. Inputs use ``sg13g2_IOPadIn``;
+outputs, data and clock alike, use ``sg13g2_IOPadOut30mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - side
+     - function
+   * - ``core_clk``
+     - in
+     - south
+     - core clock, 115 MHz (8.696 ns) in func and bist, 25 MHz in shift and capture
+   * - ``rst_n``
+     - in
+     - south
+     - reset of the whole chip, active low, asynchronous assertion
+   * - ``scan_mode``
+     - in
+     - south
+     - 1 selects the scan modes
+   * - ``scan_en``
+     - in
+     - south
+     - 1 shifts the scan chains (shift mode), 0 captures
+   * - ``bist_mode``
+     - in
+     - south
+     - 1 with scan_mode at 0 runs the memory BIST
+   * - ``link_a_clk``
+     - in
+     - west
+     - channel A forwarded clock, 100 MHz
+   * - ``link_a_valid``
+     - in
+     - west
+     - 1 when link_a_data holds a word
+   * - ``link_a_data[15:0]``
+     - in
+     - west
+     - channel A word; bits 3:0 are scan inputs 0 to 3 in shift mode
+   * - ``link_b_clk``
+     - in
+     - east
+     - channel B forwarded clock, 100 MHz
+   * - ``link_b_valid``
+     - in
+     - east
+     - 1 when link_b_data holds a word
+   * - ``link_b_data[15:0]``
+     - in
+     - east
+     - channel B word; bits 3:0 are scan inputs 4 to 7 in shift mode
+   * - ``result_clk``
+     - out
+     - north
+     - forwarded result clock, core_clk divided by 2
+   * - ``result_valid``
+     - out
+     - north
+     - 1 on each byte of a record
+   * - ``result_data[7:0]``
+     - out
+     - north
+     - record byte; scan outputs 0 to 7 in shift mode; BIST done on bit 0 and fail on bit 1 in bist mode
+
+Link timing
+-----------
+
+Both links are sampled on the rising edge of their forwarded clock. A word
+is taken on each edge at which ``link_x_valid`` is 1; ``link_x_data`` is
+ignored on other edges. Inputs arrive between 1.0 ns and 4.5 ns after the
+clock edge at the pin. The two links and ``core_clk`` are asynchronous to
+each other. A link may run at any rate up to one word per core cycle; the
+rated traffic is 100 M words a second.
+
+Link words
+----------
+
+Words form units. A unit starts at a *head*: the first valid word after
+reset synchronization, and after each finished unit. A head whose high byte
+is not greater than its low byte is a run head, and the next word completes
+the run. Any other head is a control word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - head
+     - second word
+     - meaning
+   * - ``{start[7:0], end[7:0]}``, start <= end
+     - ``{peak[5:0], sum[9:0]}``
+     - run from column start to column end of the current row
+   * - ``16'hFF00``
+     - none
+     - row end
+   * - ``16'hFF10`` to ``16'hFF13``
+     - none
+     - frame marker; bits 1:0 give the number of the frame that begins
+   * - ``16'hFEaa``, aa below ``8'hFE``
+     - configuration data
+     - configuration write to register aa (link A); protocol error on link B
+   * - any other control word
+     - any word, discarded
+     - protocol error
+
+Columns run from 0 to 255, so ``16'hFFFF`` is a run of the single column
+255. ``peak`` is the highest pixel intensity above threshold in the run and
+``sum`` the run's summed intensity, both as sent by the detector.
+
+Runs within a row must come in column order with at least one empty column
+between them: a run whose start is not greater than the previous run's end
+plus one, in the same row, is dropped as a pair and counted as a protocol
+error. Rows are numbered from 0 after each frame marker, in 16 bits. A frame
+marker also ends the row in progress. A frame holds at most 65,535 rows.
+
+Frame numbers run from 0 to 3 and wrap. Of two frame numbers f and g, g is
+*newer* than f when (g - f) mod 4 is 1 or 2, and *older* when it is 3.
+
+Clusters
+--------
+
+A cluster is a set of runs joined by 8-connectivity: a run of row y from
+column s to e touches a run of row y-1 from column s' to e' when
+s' <= e+1 and e' >= s-1. Runs of one row never touch each other, because
+of the gap rule. Each cluster carries these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - value
+   * - min column, max column
+     - 8, 8
+     - smallest start and largest end of its runs
+   * - min row, max row
+     - 16, 16
+     - first and last row with a run
+   * - pixels
+     - 16
+     - sum of (end - start + 1) over its runs, saturated at 65,535
+   * - sum
+     - 26
+     - sum of the runs' sum fields, saturated at 2^26 - 1
+   * - peak
+     - 6
+     - largest peak field
+   * - frame
+     - 2
+     - number of the frame that holds it
+
+Labels and closing
+~~~~~~~~~~~~~~~~~~
+
+Each channel keeps 256 labels, 0 to 255, and the following rules decide
+which clusters exist, so they also decide which runs are discarded and the
+order in which clusters close. They are exact: the reference model follows
+them, and the records do not depend on the phases of the clocks.
+
+1. A run that touches no run of the previous row takes the lowest free
+   label. If none is free, the run is discarded, counted as *label pool
+   empty*, and treated as absent for the rest of the stream.
+2. A run that touches previous-row runs joins their clusters. When they
+   belong to more than one cluster, the clusters merge, and the merged
+   cluster keeps the lowest of their labels.
+3. At a row end, the clusters that have runs in the row before it and none
+   in the row that ends are closed, in increasing label order. A frame
+   marker closes every open cluster as one group, in increasing label
+   order.
+4. Labels become free only at row ends and frame markers. After a row end
+   the labels in use are those of the ended row's runs (including labels
+   that lost a merge in that row) and those of the clusters that it closed.
+   After a frame marker, only the labels of the clusters that it closed are
+   in use. So a closed cluster's label is free again from the next row end.
+
+A cluster that closes with fewer pixels than the *minimum pixels* register
+is dropped without a record or a queue entry.
+
+Matching
+~~~~~~~~
+
+Closed B clusters enter the *B queue* (256 entries) in closing order. The
+B queue keeps the box, the frame and the sum saturated to 14 bits. A B
+cluster that finds the queue full is dropped and counted as *queue full*.
+Closed A clusters wait in the *A pending queue* (32 entries) in closing
+order; one that finds it full is dropped and counted as *A pending full*.
+
+The *window* holds the last WINDOW_DEPTH B clusters moved out of the B
+queue, newest first. The B queue's head moves into the window when
+
+- the oldest pending A cluster has frame f and max row m, and the head is
+  of an older frame than f, or of frame f with max row at most m + D; or
+- no A cluster is pending, channel A is in frame f and has ended its rows
+  0 to r - 1 of that frame, and the head is of an older frame than f, or
+  of frame f with max row + 1 at most r + D.
+
+D is the row tolerance register. The oldest pending A cluster, of frame f
+and max row m, is compared once channel B is in a newer frame than f, or
+is in frame f and has ended its row m + 1 + D, and once the B queue's head
+can no longer move into the window. At that point the window holds exactly
+the last WINDOW_DEPTH B clusters (not dropped) whose frame is older than f,
+or equal to f with max row at most m + D.
+
+The compare looks at the newest *window size* entries. For each entry of
+frame f it takes the overlap of the two boxes,
+
+    overlap = max(0, min(maxc) - max(minc) + 1) * max(0, min(maxr) - max(minr) + 1)
+
+and the entry with the largest overlap is the match; on a tie the oldest of
+those entries wins. With no entry of overlap above zero the A cluster is
+unmatched. With area = (maxc - minc + 1) * (maxr - minr + 1) of the A
+cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag
+     - code
+     - condition
+   * - unmatched
+     - 0
+     - best overlap is 0
+   * - pattern
+     - 1
+     - best overlap above 0 and overlap * 256 < threshold * area
+   * - particle
+     - 2
+     - best overlap above 0 and overlap * 256 >= threshold * area
+
+The record's ratio is min(255, floor(overlap * 256 / area)).
+
+An entry that leaves the window while it is of the frame of the oldest
+pending A cluster (or, with none pending, of channel A's frame) and has a
+max row not below that cluster's max row (or channel A's last ended row) is
+counted as *window evicted*. Such an entry may still have been needed, so
+the count tells the host that the window was too shallow for the traffic.
+
+Configuration registers
+-----------------------
+
+A configuration write is the head ``16'hFEaa`` on link A followed by the
+data word. It travels in stream order and reaches its register at the next
+row end or frame marker of link A. Addresses that are not listed are
+ignored, and data bits above a register's width are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - width
+     - reset value
+     - use
+   * - ``8'h00``
+     - match threshold
+     - 8
+     - 128
+     - particle when overlap * 256 is at least threshold times the A area
+   * - ``8'h01``
+     - window size
+     - 6
+     - WINDOW_DEPTH
+     - newest window entries compared; values above WINDOW_DEPTH act as WINDOW_DEPTH, 0 compares none
+   * - ``8'h02``
+     - minimum pixels
+     - 16
+     - 1
+     - A and B clusters with fewer pixels are dropped at closing
+   * - ``8'h03``
+     - row tolerance D
+     - 3
+     - 2
+     - extra B rows that a match may span
+
+A new value applies to what happens after it reaches the register: minimum
+pixels to the clusters closed afterwards on either channel, D to later
+window loads and compare decisions, threshold and window size to later
+compares. The effect on channel B traffic and on A clusters already pending
+depends on the clock phases, so the order there is free. A host that needs
+an exact change writes between frames, with both links idle and every
+record of the last frame received.
+
+Result port
+-----------
+
+``result_clk`` is ``core_clk`` divided by 2. Every byte is launched on the
+core edge at which ``result_clk`` falls and is held for one result_clk
+period, so the host samples it on the rising edge of ``result_clk``. Outputs
+are valid within 7.0 ns after a rising edge of result_clk into 10 pF. When
+no record is sent, ``result_valid`` and ``result_data`` are 0.
+
+Each record is 16 bytes, sent back to back with ``result_valid`` high on
+each, byte 0 first. Byte 0 tells the two kinds apart. Multi-byte fields are
+sent most significant byte first.
+
+Cluster record, one for each compared A cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - ``{2'b01, tag[1:0], frame[1:0], 2'b00}``
+   * - 1
+     - ratio
+   * - 2, 3
+     - A min column, A max column
+   * - 4 to 5, 6 to 7
+     - A min row, A max row
+   * - 8 to 9
+     - A pixels
+   * - 10 to 13
+     - ``{A peak[5:0], A sum[25:0]}``
+   * - 14 to 15
+     - ``{2'b00, matched B sum[13:0]}``, 0 when unmatched
+
+Status record, one at each frame marker of link A except the first after
+reset, after the cluster records of the frame that the marker ends. Each
+count is the number of events since reset, saturated at 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - ``{2'b10, 4'b0000, frame[1:0]}``, the frame that ended
+   * - 1, 2
+     - link FIFO overflow, channel A and B
+   * - 3, 4
+     - protocol error, channel A and B
+   * - 5, 6
+     - label pool empty, channel A and B
+   * - 7
+     - queue full
+   * - 8
+     - A pending full
+   * - 9
+     - result dropped
+   * - 10
+     - window evicted
+   * - 11 to 15
+     - 0
+
+The port carries 57.5 M bytes a second, so at most 3.59 M records a second.
+A cluster record that finds the result FIFO (4 records) full is dropped and
+counted as *result dropped*, so neither labeler ever waits for the host. A
+status record waits for room instead.
+
+Link FIFOs and overflow
+-----------------------
+
+Each link receiver writes runs, configuration writes, row ends and frame
+markers into a FIFO of 64 entries towards the core. When the FIFO is full,
+an arriving run or configuration write is dropped and counted as *link FIFO
+overflow*. Row ends are never dropped: while the FIFO is full they are
+counted in the receiver and written as one entry with a count once there is
+room. A frame marker that arrives while the FIFO is full is held too, and
+row ends after it are counted apart. A second frame marker that arrives
+while the first is still held is dropped and counted as an overflow; the
+frame numbers in later markers put the channel right again.
+
+A run that overlaps many previous runs keeps the labeler busy for about one
+cycle per overlapped run, and the FIFO absorbs what the link delivers in
+that time.
+
+Resets
+------
+
+``rst_n`` resets the whole chip. Its assertion is asynchronous in every
+domain; its release is synchronized in each domain by two flops. It must be
+held low for at least 100 ns in func and bist mode and for at least 200 ns
+in shift and capture mode, long enough for four cycles of every clock. The
+core domain leaves reset first; each link domain leaves reset two of its own
+clock cycles after it sees the core domain out of reset, so that no link
+word is written towards a core that is still in reset.
+
+While a link domain is in reset its receiver takes no word. After reset it
+discards every word until it has seen the pair ``16'hFF00`` followed
+directly by a frame marker. Run data cannot form that pair, so the channel
+then starts at the true beginning of a frame, with the frame number that
+the marker carries. The first frame marker after reset sends no status
+record. Configuration registers return to their reset values; status counts
+return to 0.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - bist_mode
+     - what runs
+   * - func
+     - 0
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - any
+     - 8 scan chains shift on core_clk at 25 MHz
+   * - capture
+     - 1
+     - 0
+     - any
+     - capture at 25 MHz
+   * - bist
+     - 0
+     - 0
+     - 1
+     - March C- on all nine SRAMs at 115 MHz
+
+In both scan modes every flop is clocked by ``core_clk``: the link clocks are
+replaced by core_clk in a clock mux, every clock gate is enabled by scan_en,
+and resets come from ``rst_n`` directly. Chain i enters on
+``link_a_data[i]`` for i from 0 to 3 and on ``link_b_data[i-4]`` for i from
+4 to 7, and leaves on ``result_data[i]``.
+
+In bist mode, the memory BIST starts when reset ends. It writes and reads
+every word of all nine SRAMs in the March C- order (up w0; up r0 w1; up r1
+w0; down r0 w1; down r1 w0; up r0). ``result_data[0]`` rises when it has
+finished and ``result_data[1]`` is 1 if any read differed; both then hold
+until reset. The links are ignored and no record is sent.
