@@ -1,0 +1,61 @@
+// Single-port 256x64 SRAM with registered read data and BIST port
+
+module ccf_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_din
+);
+
+  logic [63:0] macro_dout;
+  logic        read_q;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (req),
+    .A_WEN      (req & we),
+    .A_REN      (req & ~we),
+    .A_ADDR     (addr),
+    .A_DIN      (wdata),
+    .A_DLY      (1'b1),
+    .A_DOUT     (macro_dout),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (clk),
+    .A_BIST_EN  (bist_en),
+    .A_BIST_MEN (bist_men),
+    .A_BIST_WEN (bist_wen),
+    .A_BIST_REN (bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN (bist_din),
+    .A_BIST_BM  ({64{1'b1}})
+  );
+
+  // Read capture at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else if (bist_en) begin
+      read_q <= bist_men & bist_ren;
+    end else begin
+      read_q <= req & ~we;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else if (read_q) begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule
