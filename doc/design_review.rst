@@ -1,0 +1,258 @@
+Design review
+=============
+
+The huacho-ccf plan was reviewed against the requirements before design
+work began. Each finding below is a concrete case worked through the plan
+until it failed. The fix is the one in the design as specified in the
+huacho-ccf interface and the huacho-ccf specification, which may differ from
+the plan's first answer. No requirement was eased. The covering runs are
+testbench runs (``+test=NAME``) and reference model cases (model case
+``NAME``). This table names them and does not record their results.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A cluster closed by channel A's frame marker at row 99 waits for B to
+       finish row 100, which never comes because B's marker restarts its
+       row count. In the next frame a stale frame-1 B entry tags a frame-2 A
+       cluster as a particle.
+     - serious
+     - Frames are numbered 0 to 3 in the frame marker, and every cluster and
+       queue entry carries its number. B's move into a newer frame finishes
+       every row of the old one, and an A cluster is compared only with
+       entries of its own frame.
+     - ``+test=directed`` and ``+test=random``, model cases ``frames`` and
+       ``random1`` to ``random3``
+   * - 2
+     - A covers rows 10 to 12 and B rows 10 to 13 at the same columns. A is
+       compared while B's cluster is still open, so a full overlap is
+       tagged unmatched.
+     - serious
+     - The row tolerance D (default 2) delays the compare until B has ended
+       row m + 1 + D and loads B clusters whose max row is at most m + D.
+     - ``+test=directed`` with B taller by 0, 1, D and D + 1 rows, model
+       case ``directed``, and ``+test=config`` for other values of D
+   * - 3
+     - The B queue drains only on A compares. A long B-only stretch fills
+       the queue, B's pool empties, B stalls, and a later A particle waits
+       for a B row that never ends.
+     - serious
+     - The queue head moves into the window as channel A's oldest pending
+       cluster or its last ended row advances. A B cluster that finds the
+       queue full is dropped and counted as queue full.
+     - ``+test=directed`` (B-only stretch, then a particle on both
+       channels), ``+test=overload`` (B ahead by more than the queue holds)
+   * - 4
+     - Head 0x1012 damaged to 0x1812 is discarded alone, so the pairing
+       slips, the row end is taken as data, and A's row count stays one
+       behind B's for the rest of the frame.
+     - serious
+     - An unknown control word discards the word after it, so every unit
+       but the markers is a pair. A run out of column order is dropped as a
+       pair. Both count as protocol errors.
+     - ``+test=error``, model case ``error``
+   * - 5
+     - Rows of 64 one-pixel runs alternating with empty rows close 49 M
+       clusters a second against a port ceiling of 3.59 M records a second.
+       The record FIFO fills, the labeler stalls and link A drops rows.
+     - serious
+     - A cluster record that finds the result FIFO full is dropped and
+       counted as result dropped, so no labeler waits for the host. The
+       specification states the ceiling.
+     - ``+test=overload`` (drop count and later records)
+   * - 6
+     - A closed label freed when its record leaves may be reused before or
+       after the next new run, depending on synchronizer timing, so the
+       same streams give records X Z W or X W Z.
+     - serious
+     - A new label is the lowest free one, and labels are freed only at
+       row ends and frame markers in stream order. A records are read at
+       closing, so both channels free a closed label at the next row end.
+     - ``+test=random`` at several link clock phases compared in exact
+       order with model cases ``random1`` to ``random3``
+   * - 7
+     - Forty dots and a line at columns 254 to 255, then a row with only
+       the line. Scanning in column order makes the line's root the 41st
+       read, 44 cycles instead of 7, and alternating such rows runs 8%
+       short of the link rate.
+     - serious
+     - Each previous-row bank is addressed by end column, and a 256-bit
+       occupied-column map with a find-first-set from start - 1 gives the
+       first candidate in one cycle.
+     - ``+test=directed`` and model case ``latency``, and
+       ``+test=capacity`` with sparse and dense rows alternating
+   * - 8
+     - A bar under 64 teeth reads 64 entries while link A delivers about 28
+       runs, so a 16-entry FIFO loses about 12 runs at every bar.
+     - serious
+     - The labeler reads overlapped entries at about one a cycle, and the
+       link FIFO holds 64 entries, sized from the 128-tooth stall, with row
+       ends that meet a full FIFO kept as one entry.
+     - ``+test=directed`` and model case ``comb`` (64 and 128 teeth at the
+       full link rate)
+   * - 9
+     - At 52% the core is about 1.66 mm. The south macro row needs 1,671 um
+       and two 256x64 macros in one row leave 13 um after halos for the
+       matcher and every south-to-north wire below Metal5.
+     - serious
+     - Only the south and north edges hold two wide macros, each pair with
+       a slot in the middle, and the matcher fills the middle of the core.
+       The core is about 1.75 mm once scan flops and maps are counted.
+     - the first placement and global route, with no overflow at the slots
+   * - 10
+     - Rows of 128 one-pixel runs alternating with empty rows leave 128
+       labels waiting 35.6 us each on the result port, and the next
+       closures push the count past 256.
+     - serious
+     - Records are dropped rather than held (5), and labels are freed at
+       the next row end (6). The specification proves that legal rows
+       never hold more than 256 labels, and runs beyond the pool would be
+       discarded and counted, never stalled.
+     - model case ``pool``, ``+test=overload``
+   * - 11
+     - Maximal merging removes closures, so the matcher stays gated and the
+       virus cannot reach 1.3 times sustained power. No legal traffic
+       accesses the box and intensity memories every cycle.
+     - serious
+     - The virus run merges on both channels with particle rows between
+       bridge rows, so the matcher compares on every A closure. The IR run
+       charges every SRAM with one access a cycle from its datasheet power.
+     - ``+test=virus``, ``+test=sustained`` and ``+test=idle``, with each
+       SRAM's access duty reported
+   * - 12
+     - Twenty-one pads take 2,320 um with corners, bond pads and the seal
+       ring offset, so a 2.3 mm die leaves too little for the core and its
+       ring.
+     - minor
+     - The die is at least 2.40 mm, sized from the core plus its ring, with
+       I/O filler on every side.
+     - the floorplan script and the die-area target at RTL freeze
+   * - 13
+     - A 4 mA output pad into 10 pF leaves about 0.2 ns of the 1.7 ns
+       available for skew between the data and clock pads.
+     - minor
+     - Data, valid and the forwarded clock use ``sg13g2_IOPadOut30mA``.
+     - func-mode output timing at the slow and fast corners
+
+Findings of the second review
+-----------------------------
+
+A second review of the plan found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - Rows 0, 2 and 4 of channel A hold 128 one-pixel runs and rows 1 and
+       3 are empty. The plan frees row 0's labels only at row end 5, so the
+       first run of row 4 finds no label, the labeler stalls ahead of the
+       row ends that would free one, and channel A stays dead until reset.
+     - serious
+     - The labeler never stalls for a label. A run that finds none is
+       discarded and counted as label pool empty. Labels are freed at the
+       next row end, so this stream needs at most 256 and loses nothing.
+     - model case ``pool``, ``+test=directed`` and ``+test=overload``
+   * - 15
+     - With one frame bit, a late frame-0 B cluster at row 999 fails the
+       load test against channel A's row 0 of frame 1 and blocks B's
+       frame-1 clusters until the queue overflows. With B early, a frame-1
+       cluster evicts frame-0 entries that are still needed.
+     - serious
+     - Frame numbers have two bits and are ordered as newer or older. A B
+       cluster of an older frame than the pending A cluster loads at once,
+       and one of a newer frame waits. The queued sum is cut to 14 bits.
+     - model case ``frames``, ``+test=directed`` and ``+test=random``
+   * - 16
+     - Reset is released while A is in frame 1 and B, a few rows late, is
+       still in frame 0. Both frame bits start at 0 and stay opposite, so
+       no A cluster ever meets a B cluster of its own frame. A run's second
+       word can also equal 0xFF00 and be taken for the first row end.
+     - serious
+     - The frame marker carries the frame number. After reset a receiver
+       discards words until a row end directly followed by a frame marker,
+       which run data cannot form.
+     - ``+test=reset``, model case ``frames``
+   * - 17
+     - Identical rows of 128 runs on both channels close about 9 clusters a
+       row. With D = 2, rows m to m + 2 load 27 B clusters, and a 16-entry
+       window has lost the identical partner from row m, so A is tagged
+       unmatched and nothing is counted.
+     - serious
+     - Every such loss is counted as window evicted in the status record.
+       The specification gives the density that a window holds, and the
+       window depth is set from 8 to 32 after the first synthesis.
+     - ``+test=sustained`` and ``+test=overload`` (window evicted count)
+   * - 18
+     - A bar under 128 teeth needs far more than the plan's 64 cycles, so
+       about 110 runs arrive against a 32-run FIFO and most of the next row
+       is lost. Empty rows after the bar send about 220 row ends, which
+       cannot all be kept, and the row counts of A and B slip apart.
+     - serious
+     - The labeler spends about one cycle per overlapped run. The link FIFO
+       holds 64 entries, and consecutive row ends that meet a full FIFO
+       are counted and kept as one entry, so no row end is lost.
+     - model case ``comb``, ``+test=directed`` and ``+test=capacity``
+   * - 19
+     - The plan's virus gives channel B only particle rows and limits A's
+       closures to the result port's rate, so the matcher compares about
+       14 times less often than legal traffic allows, and IR sign-off can
+       pass while the matcher exceeds 24 mV.
+     - serious
+     - Both channels carry bridge rows, and A's particle rows close
+       clusters at the full link rate with records dropped at the full
+       result FIFO. The window is kept full.
+     - ``+test=virus`` and the IR run at 1.25 times its power
+
+Changes to the architecture
+---------------------------
+
+The design departs from the plan in six places. Each change answers the
+cases listed with it, and the huacho-ccf specification gives the reason in
+its section on differences from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - change
+     - answers
+     - covered by
+   * - Frames are numbered 0 to 3 in the frame marker, and a receiver
+       starts after reset at a row end directly followed by a frame marker.
+     - 1, 15, 16
+     - ``+test=reset``, ``+test=directed``, model case ``frames``
+   * - The labeler never stalls for a label. A run that finds none is
+       discarded and counted.
+     - 10, 14
+     - model case ``pool``, ``+test=overload``
+   * - A records are read at closing into the 32-entry A pending queue, and
+       both channels free a closed label at the next row end.
+     - 6, 10, 14
+     - ``+test=random`` with model cases ``random1`` to ``random3``
+   * - The link FIFO holds 64 entries, and row ends that meet a full FIFO
+       are merged into one entry with a count.
+     - 8, 18
+     - model case ``comb``, ``+test=capacity``
+   * - Entries that leave the window while still needed are counted as
+       window evicted.
+     - 17
+     - ``+test=sustained``, ``+test=overload``
+   * - A status record after each frame reports every drop and error count.
+     - 3, 5, 10, 17
+     - ``+test=error``, ``+test=overload``, model case ``sustained``
