@@ -1,0 +1,44 @@
+# huacho_ccf memory BIST mode
+
+# Core clock
+create_clock -name core_clk -period 8.696 [get_ports core_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode pins
+# BIST runs with scan_mode low and bist_mode high
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 1 [get_ports bist_mode]
+
+# Links
+# The links are ignored in BIST, and the tester holds every link pin low.
+set_case_analysis 0 [get_ports link_a_clk]
+set_case_analysis 0 [get_ports link_b_clk]
+set_case_analysis 0 [get_ports link_a_valid]
+set_case_analysis 0 [get_ports link_b_valid]
+set_case_analysis 0 [get_ports {link_a_data[*]}]
+set_case_analysis 0 [get_ports {link_b_data[*]}]
+
+# Drivers and tester load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk rst_n scan_mode scan_en bist_mode}]
+set_load 10.0 [all_outputs]
+
+# Reset and test pins
+set test_inputs [get_ports {rst_n scan_mode scan_en bist_mode}]
+set_input_delay -clock core_clk -max 4.0 $test_inputs
+set_input_delay -clock core_clk -min 0.0 $test_inputs
+
+# BIST done and fail on the result pads
+set result_outputs [get_ports {result_valid result_data[*]}]
+set_output_delay -clock core_clk -max 4.0 $result_outputs
+set_output_delay -clock core_clk -min 0.0 $result_outputs
+
+# Forwarded clock pad, timed as the other result pads
+set_output_delay -clock core_clk -max 4.0 [get_ports result_clk]
+set_output_delay -clock core_clk -min 0.0 [get_ports result_clk]

@@ -1,0 +1,80 @@
+# huacho_ccf functional mode
+
+# Core clock
+# 115 MHz to the half picosecond, so that the divided result clock stays
+# within its 17.391 ns
+create_clock -name core_clk -period 8.6955 [get_ports core_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Link clocks
+create_clock -name link_a_clk -period 10.0 [get_ports link_a_clk]
+create_clock -name link_b_clk -period 10.0 [get_ports link_b_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks {link_a_clk link_b_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {link_a_clk link_b_clk}]
+
+# Result clock
+# The divided clock is defined on the buffer after result_clk_q, since the
+# tree builder stops on a generated clock at the divider's own output.
+create_generated_clock -name result_clk -source [get_ports core_clk] -divide_by 2 \
+  [get_pins u_core.u_result_tx.u_result_clk_buf/X]
+# Forwarded copy at the pad, which the result outputs are timed against
+create_generated_clock -name result_clk_pin -source [get_pins u_core.u_result_tx.u_result_clk_buf/X] \
+  -combinational [get_ports result_clk]
+set_clock_uncertainty -setup 0.522 [get_clocks {result_clk result_clk_pin}]
+set_clock_uncertainty -hold 0.05 [get_clocks {result_clk result_clk_pin}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode pins
+# Functional mode is scan_mode and bist_mode low. scan_en stays free, so that
+# the shift paths are timed and hold-repaired in the flow that reads this file.
+set_case_analysis 0 [get_ports scan_mode]
+# BIST controller idle
+set_case_analysis 0 [get_ports bist_mode]
+
+# Drivers and board load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Link A inputs
+set link_a_inputs [get_ports {link_a_valid link_a_data[*]}]
+set_input_delay -clock link_a_clk -max 4.5 $link_a_inputs
+set_input_delay -clock link_a_clk -min 1.0 $link_a_inputs
+
+# Link B inputs
+set link_b_inputs [get_ports {link_b_valid link_b_data[*]}]
+set_input_delay -clock link_b_clk -max 4.5 $link_b_inputs
+set_input_delay -clock link_b_clk -min 1.0 $link_b_inputs
+
+# Reset and test pins
+set test_inputs [get_ports {rst_n scan_mode scan_en bist_mode}]
+set_input_delay -clock core_clk -max 4.0 $test_inputs
+set_input_delay -clock core_clk -min 0.0 $test_inputs
+
+# Result outputs
+set result_outputs [get_ports {result_valid result_data[*]}]
+set_output_delay -clock result_clk_pin -max 7.0 $result_outputs
+set_output_delay -clock result_clk_pin -min 0.0 $result_outputs
+
+# Link A and core crossings
+# The Gray pointers, the synchronized counts, the FIFO words and the reset
+# release cross between asynchronous clocks. Each path is held to 8 ns
+# without clock latency, under the shorter of the two periods, so that a
+# Gray word arrives whole within one cycle of either clock. Hold between
+# the two clocks has no meaning and is cut.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks link_a_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks link_a_clk] -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_a_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_a_clk]
+
+# Link B and core crossings
+# Bounded as on link A
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks link_b_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks link_b_clk] -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_b_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_b_clk]
