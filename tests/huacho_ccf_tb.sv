@@ -1,0 +1,1209 @@
+`timescale 1ns/1ps
+
+// Chip-level testbench of huacho_ccf, at the pins only
+
+module huacho_ccf_tb;
+
+  localparam int WORDS_MAX = 65536;
+  localparam int RECORDS_MAX = 8192;
+  localparam real LAUNCH_NS = 2.0;
+  localparam real RESET_NS = 100.0;
+  localparam real LEAD_NS = 2000.0;
+  localparam real QUIET_NS = 4000.0;
+  localparam real RECORD_WAIT_NS = 60000.0;
+
+  // receiver modes
+  localparam int IGNORE = 0;
+  localparam int EXACT = 1;
+  localparam int FORMED = 2;
+
+  // record kinds
+  localparam logic [1:0] CLUSTER = 2'b01;
+  localparam logic [1:0] STATUS = 2'b10;
+
+  // status record bytes
+  localparam int OVERFLOW_A = 1;
+  localparam int OVERFLOW_B = 2;
+  localparam int PROTOCOL_A = 3;
+  localparam int PROTOCOL_B = 4;
+  localparam int POOL_A = 5;
+  localparam int POOL_B = 6;
+  localparam int QUEUE_FULL = 7;
+  localparam int PENDING_FULL = 8;
+  localparam int RESULT_DROPPED = 9;
+  localparam int WINDOW_EVICTED = 10;
+
+  // capacity stripes
+  localparam int STRIPE_ROWS = 12;
+  localparam int STRIPES = 128;
+
+  // virus and overload traffic
+  localparam int VIRUS_PATTERNS = 5;
+  localparam int VIRUS_PATTERNS_PER_FRAME = 2;
+  localparam real VIRUS_WARMUP_NS = 5000.0;
+  localparam real VIRUS_STEADY_NS = 10000.0;
+  localparam int OVERLOAD_ROWS = 3;
+
+  // BIST bounds, 10 operations a word over 512 words
+  localparam int BIST_FLOOR_CYCLES = 2560;
+  localparam int BIST_LIMIT_CYCLES = 8000;
+
+  // pins
+  logic core_clk;
+  logic rst_n;
+  logic scan_mode;
+  logic scan_en;
+  logic bist_mode;
+  logic link_a_clk;
+  logic link_a_valid;
+  logic [15:0] link_a_data;
+  logic link_b_clk;
+  logic link_b_valid;
+  logic [15:0] link_b_data;
+  wire result_clk;
+  wire result_valid;
+  wire [7:0] result_data;
+
+  huacho_ccf dut (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .bist_mode    (bist_mode),
+    .link_a_clk   (link_a_clk),
+    .link_a_valid (link_a_valid),
+    .link_a_data  (link_a_data),
+    .link_b_clk   (link_b_clk),
+    .link_b_valid (link_b_valid),
+    .link_b_data  (link_b_data),
+    .result_clk   (result_clk),
+    .result_valid (result_valid),
+    .result_data  (result_data)
+  );
+
+  // Loop bounds are variables, so the simulator keeps the loops rolled.
+  int row_columns = 256;
+  int stripe_count = STRIPES;
+  int stripe_rows = STRIPE_ROWS;
+  int sweep_steps = 8;
+  int channels = 2;
+  int virus_patterns = VIRUS_PATTERNS;
+  int overload_rows = OVERLOAD_ROWS;
+  int random_cycles = 60;
+
+  // run settings
+  string test_name = "";
+  real core_period = 8.696;
+  real link_a_period = 10.0;
+  real link_b_period = 10.0;
+  logic core_running = 1'b0;
+  logic link_a_running = 1'b0;
+  logic link_b_running = 1'b0;
+  logic idle_junk = 1'b0;
+  realtime deadline_ns = 1.0e9;
+  realtime reset_release_ns = 0.0;
+
+  // traffic and expected records
+  logic [16:0] a_words [0:WORDS_MAX-1];
+  logic [16:0] b_words [0:WORDS_MAX-1];
+  logic [127:0] expected [0:RECORDS_MAX-1];
+  logic [31:0] case_info [0:2];
+  int lines [2] = '{0, 0};
+  int expected_count = 0;
+
+  // player state
+  logic play_stop = 1'b0;
+  int players_active = 0;
+  int runs_sent [2] = '{0, 0};
+  realtime first_run_ns [2] = '{-1.0, -1.0};
+  realtime last_run_ns [2] = '{-1.0, -1.0};
+  int junk_index = 0;
+
+  // receiver state
+  int receive_mode = IGNORE;
+  logic judge_outputs = 1'b0;
+  logic [127:0] record_shift = '0;
+  int record_bytes = 0;
+  int received = 0;
+  int clusters_received = 0;
+  logic [127:0] received_records [0:RECORDS_MAX-1];
+  realtime last_record_ns = 0.0;
+  logic threshold_known = 1'b0;
+  logic result_clk_seen = 1'b0;
+  logic [8:0] result_seen = '0;
+
+  // verdict
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL %s (test %s, at %0.3f ns)", reason, test_name, $realtime);
+    $fatal(1);
+  endfunction
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > deadline_ns) begin
+        fail("watchdog: the run did not finish in time");
+      end
+    end
+  end
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    wait (core_running);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    link_a_clk = 1'b0;
+    forever begin
+      wait (link_a_running);
+      #(link_a_period / 2.0);
+      link_a_clk = 1'b1;
+      #(link_a_period / 2.0);
+      link_a_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    link_b_clk = 1'b0;
+    forever begin
+      wait (link_b_running);
+      #(link_b_period / 2.0);
+      link_b_clk = 1'b1;
+      #(link_b_period / 2.0);
+      link_b_clk = 1'b0;
+    end
+  end
+
+  // Both link clocks stop low, then restart at their own offset from a core edge.
+  task automatic set_link_clocks(input real period_a, input real period_b, input real phase_a, input real phase_b);
+    link_a_running = 1'b0;
+    link_b_running = 1'b0;
+    #(2.0 * (link_a_period > link_b_period ? link_a_period : link_b_period) + 1.0);
+    link_a_period = period_a;
+    link_b_period = period_b;
+    @(posedge core_clk);
+    fork
+      begin
+        #(phase_a);
+        link_a_running = 1'b1;
+      end
+      begin
+        #(phase_b);
+        link_b_running = 1'b1;
+      end
+    join
+    $display("link clocks: A %0.4f ns, B %0.4f ns, offsets %0.3f and %0.3f ns from a core edge", period_a, period_b, phase_a, phase_b);
+  endtask
+
+  // record fields
+  function automatic logic [7:0] byte_of(input logic [127:0] record, input int index);
+    return record[127 - 8 * index -: 8];
+  endfunction
+
+  function automatic logic [1:0] kind_of(input logic [127:0] record);
+    return record[127:126];
+  endfunction
+
+  function automatic logic [127:0] cluster_record(input logic [1:0] tag, input logic [7:0] ratio, input logic [1:0] frame,
+                                                  input logic [7:0] min_column, input logic [7:0] max_column,
+                                                  input logic [15:0] min_row, input logic [15:0] max_row,
+                                                  input logic [15:0] pixels, input logic [5:0] peak,
+                                                  input logic [25:0] sum, input logic [13:0] b_sum);
+    return {2'b01, tag, frame, 2'b00, ratio, min_column, max_column, min_row, max_row, pixels, peak, sum, 2'b00, b_sum};
+  endfunction
+
+  function automatic logic [127:0] status_head(input logic [1:0] frame);
+    return {2'b10, 4'b0000, frame, 120'h0};
+  endfunction
+
+  // Tag, ratio and B sum of a cluster record cleared to the unmatched form.
+  function automatic logic [127:0] unmatched_form(input logic [127:0] record);
+    logic [127:0] result;
+    result = record;
+    result[125:124] = 2'b00;
+    result[119:112] = 8'h00;
+    result[15:0] = 16'h0000;
+    return result;
+  endfunction
+
+  function automatic string form_problem(input logic [127:0] record);
+    logic [7:0] head;
+    logic [1:0] tag;
+    logic [7:0] ratio;
+    int min_column;
+    int max_column;
+    int min_row;
+    int max_row;
+    int pixels;
+    longint area;
+    if ($isunknown(record)) begin
+      return "unknown bits";
+    end
+    head = byte_of(record, 0);
+    if (head[7:6] == CLUSTER) begin
+      tag = head[5:4];
+      ratio = byte_of(record, 1);
+      min_column = byte_of(record, 2);
+      max_column = byte_of(record, 3);
+      min_row = {byte_of(record, 4), byte_of(record, 5)};
+      max_row = {byte_of(record, 6), byte_of(record, 7)};
+      pixels = {byte_of(record, 8), byte_of(record, 9)};
+      area = longint'(max_column - min_column + 1) * longint'(max_row - min_row + 1);
+      if (head[1:0] != 2'b00) begin
+        return "cluster byte 0 has bits 1:0 set";
+      end
+      if (tag == 2'd3) begin
+        return "tag code 3";
+      end
+      if (min_column > max_column) begin
+        return "min column above max column";
+      end
+      if (min_row > max_row) begin
+        return "min row above max row";
+      end
+      if (pixels == 0) begin
+        return "no pixels";
+      end
+      if (longint'(pixels) > area) begin
+        return "more pixels than the box holds";
+      end
+      if (byte_of(record, 14) > 8'h3F) begin
+        return "B sum bits 15:14 set";
+      end
+      if (tag == 2'd0 && (ratio != 8'd0 || record[13:0] != 14'd0)) begin
+        return "unmatched with a ratio or B sum";
+      end
+      if (threshold_known && tag == 2'd2 && ratio < 8'd128) begin
+        return "particle with ratio below the threshold 128";
+      end
+      if (threshold_known && tag == 2'd1 && ratio >= 8'd128) begin
+        return "pattern with ratio at or above the threshold 128";
+      end
+    end else if (head[7:6] == STATUS) begin
+      if (head[5:2] != 4'b0000) begin
+        return "status byte 0 has bits 5:2 set";
+      end
+      if (record[39:0] != 40'h0) begin
+        return "status bytes 11 to 15 not 0";
+      end
+    end else begin
+      return "unknown record kind";
+    end
+    return "";
+  endfunction
+
+  // result receiver
+  function automatic void take_record(input logic [127:0] record);
+    string problem;
+    if (received >= RECORDS_MAX) begin
+      fail($sformatf("more than %0d records", RECORDS_MAX));
+    end
+    received_records[received] = record;
+    last_record_ns = $realtime;
+    if (kind_of(record) == CLUSTER) begin
+      clusters_received = clusters_received + 1;
+    end
+    if (receive_mode == EXACT) begin
+      if (received >= expected_count) begin
+        fail($sformatf("record %0d is extra: received %032h after all %0d expected", received, record, expected_count));
+      end
+      if (record !== expected[received]) begin
+        fail($sformatf("record %0d differs: received %032h, expected %032h", received, record, expected[received]));
+      end
+    end else begin
+      problem = form_problem(record);
+      if (problem != "") begin
+        fail($sformatf("record %0d is malformed (%s): %032h", received, problem, record));
+      end
+    end
+    received = received + 1;
+  endfunction
+
+  always @(posedge result_clk) begin
+    if (receive_mode != IGNORE) begin
+      if (result_valid === 1'b1) begin
+        record_shift = {record_shift[119:0], result_data};
+        record_bytes = record_bytes + 1;
+        if (record_bytes == 16) begin
+          record_bytes = 0;
+          take_record(record_shift);
+        end
+      end else if (result_valid === 1'b0) begin
+        if (record_bytes != 0) begin
+          fail($sformatf("record %0d cut short after %0d bytes", received, record_bytes));
+        end
+        if (result_data !== 8'h00) begin
+          fail($sformatf("result_data is %02h with result_valid low", result_data));
+        end
+      end else begin
+        fail("result_valid unknown");
+      end
+    end
+  end
+
+  // The byte must stay put while result_clk is high, because the host samples it on the rising edge.
+  always @(negedge core_clk) begin
+    if (judge_outputs) begin
+      if ($isunknown({result_clk, result_valid, result_data})) begin
+        fail("result outputs unknown after reset");
+      end
+      if (result_clk === result_clk_seen) begin
+        fail("result_clk is not core_clk divided by 2");
+      end
+      if (result_clk === 1'b1 && {result_valid, result_data} !== result_seen) begin
+        fail("result byte changed on a rising edge of result_clk");
+      end
+    end
+    result_clk_seen = result_clk;
+    result_seen = {result_valid, result_data};
+  end
+
+  task automatic start_receiver(input int mode);
+    record_bytes = 0;
+    received = 0;
+    clusters_received = 0;
+    last_record_ns = $realtime;
+    receive_mode = mode;
+  endtask
+
+  task automatic wait_records(input int count, input real limit_ns);
+    realtime start_ns;
+    start_ns = $realtime;
+    while (received < count) begin
+      #100.0;
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("%0d of %0d records received after %0.0f ns of waiting", received, count, limit_ns));
+      end
+    end
+  endtask
+
+  // Waits for every expected record, then for a quiet period in which nothing may arrive.
+  task automatic finish_exact(input string name, input real quiet_ns);
+    wait_records(expected_count, RECORD_WAIT_NS);
+    #(quiet_ns);
+    if (received != expected_count || record_bytes != 0) begin
+      fail($sformatf("case %s: %0d records and %0d bytes received, %0d expected", name, received, record_bytes, expected_count));
+    end
+    $display("case %s: %0d records exact", name, received);
+  endtask
+
+  // status records received
+  function automatic int status_index(input int number);
+    int seen;
+    seen = 0;
+    for (int index = 0; index < received; index++) begin
+      if (kind_of(received_records[index]) == STATUS) begin
+        if (seen == number) begin
+          return index;
+        end
+        seen = seen + 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int status_count();
+    int seen;
+    seen = 0;
+    for (int index = 0; index < received; index++) begin
+      if (kind_of(received_records[index]) == STATUS) begin
+        seen = seen + 1;
+      end
+    end
+    return seen;
+  endfunction
+
+  function automatic void print_status(input logic [127:0] record);
+    $display("status frame %0d: overflow %0d/%0d, protocol %0d/%0d, pool empty %0d/%0d, queue full %0d, pending full %0d, result dropped %0d, window evicted %0d",
+             record[121:120], byte_of(record, OVERFLOW_A), byte_of(record, OVERFLOW_B), byte_of(record, PROTOCOL_A),
+             byte_of(record, PROTOCOL_B), byte_of(record, POOL_A), byte_of(record, POOL_B), byte_of(record, QUEUE_FULL),
+             byte_of(record, PENDING_FULL), byte_of(record, RESULT_DROPPED), byte_of(record, WINDOW_EVICTED));
+  endfunction
+
+  // Received records must appear in the expected list in order; only cluster records may be missing.
+  // With loose tags a cluster record may also come unmatched, where the window depth decides the match.
+  function automatic void check_ordered(input logic loose);
+    int next;
+    logic [127:0] record;
+    logic [127:0] model;
+    logic found;
+    next = 0;
+    for (int index = 0; index < received; index++) begin
+      record = received_records[index];
+      found = 1'b0;
+      while (!found && next < expected_count) begin
+        model = expected[next];
+        if (kind_of(model) == STATUS) begin
+          found = byte_of(record, 0) == byte_of(model, 0);
+        end else begin
+          found = record === model || (loose && record === unmatched_form(model));
+        end
+        if (!found && kind_of(model) == STATUS) begin
+          fail($sformatf("status record (expected %0d) missing before record %0d: %032h", next, index, record));
+        end
+        next = next + 1;
+      end
+      if (!found) begin
+        fail($sformatf("record %0d is not in the expected order: %032h", index, record));
+      end
+    end
+    if (next != expected_count) begin
+      fail($sformatf("only %0d of %0d expected records were passed, the last status record is missing", next, expected_count));
+    end
+  endfunction
+
+  // link drivers
+  function automatic logic is_single(input logic [15:0] word);
+    return word == 16'hFF00 || word[15:2] == 14'b1111_1111_0001_00;
+  endfunction
+
+  // Data words with valid low must be ignored, so some runs send markers and config heads there.
+  function automatic logic [15:0] junk_word();
+    logic [15:0] word;
+    case (junk_index % 4)
+      0: word = 16'hFF00;
+      1: word = 16'hFF11;
+      2: word = 16'hFE02;
+      default: word = 16'h0103;
+    endcase
+    junk_index = junk_index + 1;
+    return word;
+  endfunction
+
+  function automatic void drive_link(input int channel, input logic [16:0] entry);
+    logic [15:0] data;
+    data = entry[15:0];
+    if (!entry[16] && idle_junk) begin
+      data = junk_word();
+    end
+    if (channel == 0) begin
+      link_a_valid = entry[16];
+      link_a_data = data;
+    end else begin
+      link_b_valid = entry[16];
+      link_b_data = data;
+    end
+  endfunction
+
+  task automatic link_edge(input int channel);
+    if (channel == 0) begin
+      @(posedge link_a_clk);
+    end else begin
+      @(posedge link_b_clk);
+    end
+    #(LAUNCH_NS);
+  endtask
+
+  task automatic play_link(input int channel, input int count);
+    logic [16:0] entry;
+    logic second;
+    logic run_word;
+    players_active = players_active + 1;
+    second = 1'b0;
+    run_word = 1'b0;
+    for (int index = 0; index < count; index++) begin
+      entry = (channel == 0) ? a_words[index] : b_words[index];
+      link_edge(channel);
+      if (play_stop) begin
+        break;
+      end
+      drive_link(channel, entry);
+      if (entry[16]) begin
+        if (second) begin
+          second = 1'b0;
+          if (run_word) begin
+            runs_sent[channel] = runs_sent[channel] + 1;
+            last_run_ns[channel] = $realtime;
+          end
+        end else begin
+          run_word = entry[15:8] <= entry[7:0];
+          second = run_word || !is_single(entry[15:0]);
+          if (run_word && first_run_ns[channel] < 0.0) begin
+            first_run_ns[channel] = $realtime;
+          end
+        end
+      end
+    end
+    if (!play_stop) begin
+      link_edge(channel);
+      drive_link(channel, 17'h0);
+    end
+    players_active = players_active - 1;
+  endtask
+
+  task automatic clear_counts();
+    runs_sent = '{0, 0};
+    first_run_ns = '{-1.0, -1.0};
+    last_run_ns = '{-1.0, -1.0};
+  endtask
+
+  task automatic play_both();
+    clear_counts();
+    play_stop = 1'b0;
+    fork
+      play_link(0, lines[0]);
+      play_link(1, lines[1]);
+    join
+  endtask
+
+  function automatic real runs_per_us(input int channel, input int accepted);
+    real span_ns;
+    real period;
+    period = (channel == 0) ? link_a_period : link_b_period;
+    span_ns = last_run_ns[channel] - first_run_ns[channel] + period;
+    if (first_run_ns[channel] < 0.0 || span_ns <= 0.0) begin
+      return 0.0;
+    end
+    return accepted * 1000.0 / span_ns;
+  endfunction
+
+  // generated traffic
+  function automatic void clear_traffic();
+    lines = '{0, 0};
+    expected_count = 0;
+  endfunction
+
+  function automatic void put_entry(input int channel, input logic [16:0] entry);
+    if (lines[channel] >= WORDS_MAX) begin
+      fail("generated traffic exceeds the word buffer");
+    end
+    if (channel == 0) begin
+      a_words[lines[0]] = entry;
+    end else begin
+      b_words[lines[1]] = entry;
+    end
+    lines[channel] = lines[channel] + 1;
+  endfunction
+
+  function automatic void put_word(input int channel, input logic [15:0] word);
+    put_entry(channel, {1'b1, word});
+  endfunction
+
+  function automatic void put_idle(input int channel, input int count);
+    for (int index = 0; index < count; index++) begin
+      put_entry(channel, 17'h0);
+    end
+  endfunction
+
+  function automatic void put_run(input int channel, input int first, input int last, input int peak, input int sum);
+    put_word(channel, {first[7:0], last[7:0]});
+    put_word(channel, {peak[5:0], sum[9:0]});
+  endfunction
+
+  function automatic void put_row_end(input int channel);
+    put_word(channel, 16'hFF00);
+  endfunction
+
+  function automatic void put_frame(input int channel, input int frame);
+    put_word(channel, {14'b1111_1111_0001_00, frame[1:0]});
+  endfunction
+
+  function automatic void put_expected(input logic [127:0] record);
+    if (expected_count >= RECORDS_MAX) begin
+      fail("generated records exceed the record buffer");
+    end
+    expected[expected_count] = record;
+    expected_count = expected_count + 1;
+  endfunction
+
+  // case files
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_info[0] = 32'hFFFF_FFFF;
+    case_info[1] = 32'hFFFF_FFFF;
+    case_info[2] = 32'hFFFF_FFFF;
+    $readmemh({folder, "info.hex"}, case_info);
+    if (case_info[0] > WORDS_MAX || case_info[1] > WORDS_MAX || case_info[2] > RECORDS_MAX) begin
+      fail($sformatf("case %s: info.hex missing or sizes above the buffers (%0h %0h %0h)", name, case_info[0], case_info[1], case_info[2]));
+    end
+    lines[0] = case_info[0];
+    lines[1] = case_info[1];
+    expected_count = case_info[2];
+    $readmemh({folder, "a.hex"}, a_words);
+    $readmemh({folder, "b.hex"}, b_words);
+    if (expected_count > 0) begin
+      expected[expected_count - 1] = '0;
+      $readmemh({folder, "records.hex"}, expected);
+      if (expected[expected_count - 1] == '0) begin
+        fail($sformatf("case %s: records.hex holds fewer than %0d records", name, expected_count));
+      end
+    end
+    $display("case %s: %0d and %0d link cycles, %0d records", name, lines[0], lines[1], expected_count);
+  endtask
+
+  // reset
+  task automatic reset_chip(input real length_ns);
+    receive_mode = IGNORE;
+    judge_outputs = 1'b0;
+    rst_n = 1'b0;
+    #(length_ns);
+    if (result_valid !== 1'b0 || result_data !== 8'h00) begin
+      fail($sformatf("result outputs %b/%02h at the end of reset, not 0", result_valid, result_data));
+    end
+    rst_n = 1'b1;
+    reset_release_ns = $realtime;
+    fork
+      begin
+        #(20.0 * core_period);
+        judge_outputs = !bist_mode;
+      end
+    join_none
+  endtask
+
+  task automatic run_case(input string name, input real period_a, input real period_b, input real phase_a, input real phase_b);
+    load_case(name);
+    set_link_clocks(period_a, period_b, phase_a, phase_b);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(EXACT);
+    play_both();
+    finish_exact(name, QUIET_NS);
+  endtask
+
+  // case plan, run from one place to keep the compiled bench small
+  string plan_name [0:7];
+  real plan_period_a [0:7];
+  real plan_period_b [0:7];
+  real plan_phase_a [0:7];
+  real plan_phase_b [0:7];
+  int plan_count = 0;
+
+  function automatic void plan_case(input string name, input real period_a, input real period_b, input real phase_a, input real phase_b);
+    plan_name[plan_count] = name;
+    plan_period_a[plan_count] = period_a;
+    plan_period_b[plan_count] = period_b;
+    plan_phase_a[plan_count] = phase_a;
+    plan_phase_b[plan_count] = phase_b;
+    plan_count = plan_count + 1;
+  endfunction
+
+  task automatic run_plan();
+    idle_junk = 1'b1;
+    deadline_ns = 1.5e6;
+    for (int index = 0; index < plan_count; index++) begin
+      run_case(plan_name[index], plan_period_a[index], plan_period_b[index], plan_phase_a[index], plan_phase_b[index]);
+      if (plan_name[index] == "latency") begin
+        $display("latency: label resolution inside the labeler is not observable at the pins, the unit bench measures it");
+      end
+    end
+  endtask
+
+  // sustained workload
+  task automatic run_sustained();
+    real rate_a;
+    real rate_b;
+    realtime from_ns;
+    deadline_ns = 1.0e6;
+    load_case("sustained");
+    set_link_clocks(10.0, 10.0, 1.7, 6.6);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(EXACT);
+    from_ns = $realtime;
+    play_both();
+    if (first_run_ns[0] < 0.0 || first_run_ns[1] < 0.0) begin
+      fail("sustained: a channel sent no run");
+    end
+    $display("FIGURE sustained_from_ns %0.0f", first_run_ns[0] < first_run_ns[1] ? first_run_ns[0] : first_run_ns[1]);
+    $display("FIGURE sustained_to_ns %0.0f", last_run_ns[0] > last_run_ns[1] ? last_run_ns[0] : last_run_ns[1]);
+    rate_a = runs_per_us(0, runs_sent[0]);
+    rate_b = runs_per_us(1, runs_sent[1]);
+    $display("sustained: %0d runs on A at %0.2f a us, %0d on B at %0.2f a us", runs_sent[0], rate_a, runs_sent[1], rate_b);
+    $display("FIGURE sustained_runs_per_us %0.2f", rate_a < rate_b ? rate_a : rate_b);
+    finish_exact("sustained", QUIET_NS);
+  endtask
+
+  // idle after a burst
+  task automatic run_idle();
+    realtime from_ns;
+    deadline_ns = 1.0e6;
+    load_case("latency");
+    set_link_clocks(10.0, 10.0, 2.2, 5.3);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(EXACT);
+    play_both();
+    wait_records(expected_count, RECORD_WAIT_NS);
+    #1000.0;
+    from_ns = $realtime;
+    #20000.0;
+    if (received != expected_count || record_bytes != 0) begin
+      fail($sformatf("%0d records and %0d bytes after 20 us idle, %0d expected", received, record_bytes, expected_count));
+    end
+    $display("FIGURE idle_from_ns %0.0f", from_ns);
+    $display("FIGURE idle_to_ns %0.0f", $realtime);
+    $display("idle: %0d burst records exact, nothing sent in 20 us idle", received);
+  endtask
+
+  // Capacity: A stripes on even columns and B stripes on odd ones, so nothing matches and the records are known.
+  function automatic int stripe_peak(input int stripe);
+    return (stripe * 5 + 1) % 64;
+  endfunction
+
+  function automatic int stripe_sum(input int stripe, input int row);
+    return (stripe * 37 + row * 11 + 5) % 1024;
+  endfunction
+
+  task automatic run_capacity();
+    int sum;
+    int index;
+    int overflow [2];
+    int accepted [2];
+    real rate [2];
+    logic [127:0] status;
+    deadline_ns = 1.0e6;
+    threshold_known = 1'b1;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 0);
+      for (int row = 0; row < stripe_rows; row++) begin
+        for (int stripe = 0; stripe < stripe_count; stripe++) begin
+          put_run(channel, 2 * stripe + channel, 2 * stripe + channel, stripe_peak(stripe), stripe_sum(stripe, row));
+        end
+        put_row_end(channel);
+      end
+      put_frame(channel, 1);
+    end
+    for (int stripe = 0; stripe < stripe_count; stripe++) begin
+      sum = 0;
+      for (int row = 0; row < stripe_rows; row++) begin
+        sum = sum + stripe_sum(stripe, row);
+      end
+      put_expected(cluster_record(2'd0, 8'd0, 2'd0, 2 * stripe, 2 * stripe, 0, STRIPE_ROWS - 1, STRIPE_ROWS,
+                                  stripe_peak(stripe), sum, 0));
+    end
+    put_expected(status_head(2'd0));
+
+    set_link_clocks(core_period, core_period, 1.1, 4.7);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    play_both();
+    wait_records(1, RECORD_WAIT_NS);
+    while (status_count() == 0) begin
+      #100.0;
+      if ($realtime - last_run_ns[0] > RECORD_WAIT_NS) begin
+        fail("capacity: no status record after the stripes");
+      end
+    end
+    #(QUIET_NS);
+    index = status_index(0);
+    status = received_records[index];
+    print_status(status);
+    for (int channel = 0; channel < channels; channel++) begin
+      overflow[channel] = byte_of(status, channel == 0 ? OVERFLOW_A : OVERFLOW_B);
+      accepted[channel] = runs_sent[channel] - overflow[channel];
+      rate[channel] = runs_per_us(channel, accepted[channel]);
+      $display("capacity: channel %s sent %0d runs, lost %0d, %0.2f accepted a us", channel == 0 ? "A" : "B",
+               runs_sent[channel], overflow[channel], rate[channel]);
+    end
+    $display("FIGURE runs_per_us %0.2f", rate[0] < rate[1] ? rate[0] : rate[1]);
+    if (overflow[0] == 255 || overflow[1] == 255) begin
+      fail("capacity: link FIFO overflow count saturated, runs lost unknown");
+    end
+    if (byte_of(status, PROTOCOL_A) != 0 || byte_of(status, PROTOCOL_B) != 0 || byte_of(status, POOL_A) != 0 ||
+        byte_of(status, POOL_B) != 0 || byte_of(status, QUEUE_FULL) != 0) begin
+      fail("capacity: protocol error, pool empty or queue full count above 0");
+    end
+    if (overflow[0] != 0) begin
+      $display("capacity: runs were lost on A, so the stripe records are only checked for form");
+    end else begin
+      check_ordered(1'b0);
+      if (clusters_received + byte_of(status, PENDING_FULL) + byte_of(status, RESULT_DROPPED) != STRIPES) begin
+        fail($sformatf("capacity: %0d stripe records received, %0d pending full and %0d result dropped, not %0d",
+                       clusters_received, byte_of(status, PENDING_FULL), byte_of(status, RESULT_DROPPED), STRIPES));
+      end
+      $display("capacity: %0d of %0d stripe records received in order, the rest counted as dropped", clusters_received, STRIPES);
+    end
+    if (status_count() != 1) begin
+      fail($sformatf("capacity: %0d status records, 1 expected", status_count()));
+    end
+  endtask
+
+  // Particle rows: 64 one-pixel runs on columns 4k, closed by the empty row after them.
+  function automatic int particle_peak(input int column, input int row);
+    return (column + row * 3) % 63 + 1;
+  endfunction
+
+  function automatic int particle_sum(input int column, input int row);
+    return (column * 13 + row * 7 + 9) % 1024;
+  endfunction
+
+  function automatic void put_particle_row(input int channel, input int row);
+    for (int column = 0; column < row_columns; column = column + 4) begin
+      put_run(channel, column, column, particle_peak(column, row), particle_sum(column, row));
+    end
+    put_row_end(channel);
+  endfunction
+
+  // overload
+  task automatic run_overload();
+    logic [127:0] status;
+    int dropped;
+    int pending_full;
+    deadline_ns = 1.0e6;
+    threshold_known = 1'b1;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 2);
+      for (int pair = 0; pair < overload_rows; pair++) begin
+        put_particle_row(channel, 2 * pair);
+        put_row_end(channel);
+      end
+      put_frame(channel, 3);
+    end
+    for (int pair = 0; pair < overload_rows; pair++) begin
+      for (int column = 0; column < row_columns; column = column + 4) begin
+        put_expected(cluster_record(2'd2, 8'd255, 2'd2, column, column, 2 * pair, 2 * pair, 1,
+                                    particle_peak(column, 2 * pair), particle_sum(column, 2 * pair),
+                                    particle_sum(column, 2 * pair)));
+      end
+    end
+    put_expected(status_head(2'd2));
+
+    set_link_clocks(10.0, 10.0, 3.3, 5.9);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    play_both();
+    while (status_count() == 0) begin
+      #100.0;
+      if ($realtime - last_run_ns[0] > RECORD_WAIT_NS) begin
+        fail("overload: no status record after the particle rows");
+      end
+    end
+    #(QUIET_NS);
+    status = received_records[status_index(0)];
+    print_status(status);
+    dropped = byte_of(status, RESULT_DROPPED);
+    pending_full = byte_of(status, PENDING_FULL);
+    if (dropped == 0) begin
+      fail("overload: result dropped count is 0");
+    end
+    if (byte_of(status, OVERFLOW_A) != 0) begin
+      $display("overload: runs were lost on A, so the records are only checked for form");
+    end else begin
+      check_ordered(1'b1);
+      if (clusters_received + dropped + pending_full != expected_count - 1) begin
+        fail($sformatf("overload: %0d received, %0d result dropped and %0d pending full, not the %0d clusters sent",
+                       clusters_received, dropped, pending_full, expected_count - 1));
+      end
+    end
+    if (status_count() != 1) begin
+      fail($sformatf("overload: %0d status records, 1 expected", status_count()));
+    end
+    $display("overload: %0d cluster records received in order, %0d result dropped, %0d pending full", clusters_received, dropped, pending_full);
+  endtask
+
+  // Virus: bridge rows merge on every run, particle rows close clusters faster than the result port drains them.
+  task automatic run_virus();
+    realtime from_ns;
+    realtime to_ns;
+    realtime gap_ns;
+    logic [127:0] status;
+    logic [127:0] previous;
+    int frame;
+    int statuses;
+    deadline_ns = 1.0e6;
+    threshold_known = 1'b1;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 0);
+      frame = 0;
+      for (int pattern = 0; pattern < virus_patterns; pattern++) begin
+        for (int column = 0; column < row_columns; column = column + 4) begin
+          put_run(channel, column, column, 63, 1023);
+        end
+        put_row_end(channel);
+        for (int column = 0; column < row_columns - 4; column = column + 4) begin
+          put_run(channel, column + 1, column + 3, 42, 681);
+        end
+        put_row_end(channel);
+        put_row_end(channel);
+        put_particle_row(channel, pattern);
+        put_row_end(channel);
+        if (pattern % VIRUS_PATTERNS_PER_FRAME == VIRUS_PATTERNS_PER_FRAME - 1) begin
+          frame = frame + 1;
+          put_frame(channel, frame);
+        end
+      end
+      frame = frame + 1;
+      put_frame(channel, frame);
+    end
+
+    set_link_clocks(10.0, 10.0, 0.6, 5.2);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    fork
+      play_both();
+      begin
+        #(VIRUS_WARMUP_NS);
+        from_ns = $realtime;
+        gap_ns = 0.0;
+        while ($realtime - from_ns < VIRUS_STEADY_NS) begin
+          #100.0;
+          if ($realtime - last_record_ns > gap_ns) begin
+            gap_ns = $realtime - last_record_ns;
+          end
+        end
+        to_ns = $realtime;
+      end
+    join
+    $display("FIGURE virus_from_ns %0.0f", from_ns);
+    $display("FIGURE virus_to_ns %0.0f", to_ns);
+    $display("virus: %0d runs on A and %0d on B, longest gap between records %0.0f ns in the steady part",
+             runs_sent[0], runs_sent[1], gap_ns);
+    if (gap_ns > 2000.0) begin
+      fail($sformatf("virus: no record for %0.0f ns in the steady part", gap_ns));
+    end
+    #(QUIET_NS);
+    statuses = status_count();
+    if (statuses != frame) begin
+      fail($sformatf("virus: %0d status records, %0d expected", statuses, frame));
+    end
+    previous = '0;
+    for (int number = 0; number < statuses; number++) begin
+      status = received_records[status_index(number)];
+      print_status(status);
+      if (status[121:120] != number[1:0]) begin
+        fail($sformatf("virus: status record %0d is of frame %0d", number, status[121:120]));
+      end
+      for (int position = 1; position <= 10; position++) begin
+        if (byte_of(status, position) < byte_of(previous, position)) begin
+          fail($sformatf("virus: status byte %0d fell from %0d to %0d", position, byte_of(previous, position), byte_of(status, position)));
+        end
+      end
+      previous = status;
+    end
+    if (byte_of(status, PROTOCOL_A) != 0 || byte_of(status, PROTOCOL_B) != 0 || byte_of(status, POOL_A) != 0 ||
+        byte_of(status, POOL_B) != 0) begin
+      fail("virus: protocol error or pool empty count above 0");
+    end
+    if (byte_of(status, RESULT_DROPPED) == 0) begin
+      fail("virus: result dropped count is 0 at a closing rate above the port's");
+    end
+    $display("virus: %0d cluster records, all well formed", clusters_received);
+  endtask
+
+  // Link words during and right after reset, none of them a sync pair.
+  function automatic logic [15:0] garbage_word(input int index);
+    case (index % 10)
+      0: return 16'hFE02;
+      1: return 16'hFFFF;
+      2: return 16'hFF12;
+      3: return 16'h1012;
+      4: return 16'h3F3F;
+      5: return 16'hFF00;
+      6: return 16'h0405;
+      7: return 16'h0123;
+      8: return 16'hFE00;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic drive_garbage(input int channel, input int cycles_after);
+    int index;
+    int after;
+    index = 0;
+    after = 0;
+    while (after < cycles_after) begin
+      link_edge(channel);
+      drive_link(channel, {1'b1, garbage_word(index)});
+      index = index + 1;
+      if (rst_n) begin
+        after = after + 1;
+      end
+    end
+    link_edge(channel);
+    drive_link(channel, 17'h0);
+  endtask
+
+  // One reset of the minimum length, started offset_ns after a link A edge in mid-traffic.
+  // pause 1 stops link A from before the reset to after it, pause 2 stops link B from mid-reset.
+  task automatic reset_in_traffic(input string name, input real offset_ns, input int pause);
+    $display("reset: offset %0.3f ns after a link A edge, pause %0d", offset_ns, pause);
+    receive_mode = IGNORE;
+    play_stop = 1'b0;
+    fork
+      play_both();
+    join_none
+    #600.0;
+    @(posedge link_a_clk);
+    if (pause == 1) begin
+      #(offset_ns - 20.0 < 0.0 ? 0.0 : offset_ns - 20.0);
+      link_a_running = 1'b0;
+      #(offset_ns < 20.0 ? offset_ns : 20.0);
+    end else begin
+      #(offset_ns);
+    end
+    play_stop = 1'b1;
+    fork
+      reset_chip(RESET_NS);
+      begin
+        if (pause == 1) begin
+          #(RESET_NS + 60.0);
+          link_a_running = 1'b1;
+        end
+        if (pause == 2) begin
+          #(RESET_NS / 2.0);
+          link_b_running = 1'b0;
+          #(RESET_NS / 2.0 + 200.0);
+          link_b_running = 1'b1;
+        end
+      end
+      drive_garbage(0, 8);
+      drive_garbage(1, 8);
+    join
+    wait (players_active == 0);
+    #1000.0;
+    play_stop = 1'b0;
+    start_receiver(EXACT);
+    play_both();
+    finish_exact(name, 1500.0);
+  endtask
+
+  task automatic run_reset();
+    string name;
+    name = "latency";
+    idle_junk = 1'b1;
+    deadline_ns = 1.5e6;
+    load_case(name);
+    set_link_clocks(10.001, 9.9995, 2.8, 6.1);
+
+    // random start
+    for (int cycle = 0; cycle < random_cycles; cycle++) begin
+      link_edge(0);
+      link_a_valid = $urandom_range(1);
+      link_a_data = $urandom_range(16'hFFFF);
+      link_b_valid = $urandom_range(1);
+      link_b_data = $urandom_range(16'hFFFF);
+    end
+    reset_chip(RESET_NS);
+    fork
+      drive_garbage(0, 8);
+      drive_garbage(1, 8);
+    join
+    #1000.0;
+    start_receiver(EXACT);
+    play_both();
+    finish_exact(name, 1500.0);
+
+    // sweep over a link period
+    for (int step = 0; step < sweep_steps; step++) begin
+      reset_in_traffic(name, 1.25 * step, 0);
+    end
+    reset_in_traffic(name, 3.0, 1);
+    reset_in_traffic(name, 7.0, 2);
+  endtask
+
+  // memory BIST
+  task automatic run_bist();
+    int cycles;
+    deadline_ns = 1.0e6;
+    bist_mode = 1'b1;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 0);
+      put_particle_row(channel, 0);
+      put_row_end(channel);
+      put_frame(channel, 1);
+    end
+    set_link_clocks(10.0, 10.0, 1.0, 2.0);
+    reset_chip(2.0 * RESET_NS);
+    fork
+      play_both();
+    join_none
+    cycles = 0;
+    while (1) begin
+      @(negedge core_clk);
+      cycles = cycles + 1;
+      if (result_valid !== 1'b0 || result_data[7:2] !== 6'b0) begin
+        fail($sformatf("bist mode: result_valid %b, result_data %02h", result_valid, result_data));
+      end
+      if (result_data[0] === 1'b1) begin
+        break;
+      end
+      if (result_data[0] !== 1'b0) begin
+        fail("bist mode: done flag unknown");
+      end
+      if (cycles > BIST_LIMIT_CYCLES) begin
+        fail($sformatf("BIST not done after %0d core cycles", cycles));
+      end
+    end
+    $display("BIST done after %0d core cycles, fail flag %b", cycles, result_data[1]);
+    if (cycles < BIST_FLOOR_CYCLES) begin
+      fail($sformatf("BIST done after only %0d core cycles, a March C- needs at least %0d", cycles, BIST_FLOOR_CYCLES));
+    end
+    if (result_data[1] !== 1'b0) begin
+      fail("BIST fail flag set");
+    end
+    for (int hold = 0; hold < 500; hold++) begin
+      @(negedge core_clk);
+      if (result_data !== 8'h01 || result_valid !== 1'b0) begin
+        fail($sformatf("bist mode: result_data %02h, result_valid %b after done, not held", result_data, result_valid));
+      end
+    end
+  endtask
+
+  // main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 8.696;
+    end
+    rst_n = (test_name == "reset") ? 1'b1 : 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    bist_mode = 1'b0;
+    link_a_valid = 1'b0;
+    link_a_data = 16'h0000;
+    link_b_valid = 1'b0;
+    link_b_data = 16'h0000;
+    core_running = 1'b1;
+    $display("test %s, core clock %0.3f ns", test_name, core_period);
+    #100.0;
+    case (test_name)
+      "directed": begin
+        plan_case("directed", 10.0, 10.0, 1.3, 5.7);
+        plan_case("latency", 10.0, 10.0, 3.1, 0.4);
+        plan_case("comb", 10.0, 10.0, 0.7, 2.9);
+        plan_case("pool", 10.0, 10.0, 4.4, 8.2);
+        plan_case("frames", 10.0, 10.0, 6.0, 1.9);
+        run_plan();
+      end
+      "random": begin
+        plan_case("random1", 10.0, 10.0015, 0.9, 6.3);
+        plan_case("random2", 10.05, 10.049, 4.6, 2.2);
+        plan_case("random3", 9.95, 9.9512, 7.7, 3.8);
+        run_plan();
+      end
+      "config", "error": begin
+        plan_case(test_name, 10.0, 10.0, 2.4, 7.1);
+        run_plan();
+      end
+      "sustained": run_sustained();
+      "virus": run_virus();
+      "idle": run_idle();
+      "capacity": run_capacity();
+      "overload": run_overload();
+      "reset": run_reset();
+      "bist": run_bist();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
