@@ -1,5 +1,5 @@
-Design review
-=============
+huacho-ccf design review
+========================
 
 The huacho-ccf plan was reviewed against the requirements before design
 work began. Each finding below is a concrete case worked through the plan
@@ -89,8 +89,8 @@ Findings of the first review
      - Each previous-row bank is addressed by end column, and a 256-bit
        occupied-column map with a find-first-set from start - 1 gives the
        first candidate in one cycle.
-     - ``+test=directed`` and model case ``latency``, and
-       ``+test=capacity`` with sparse and dense rows alternating
+     - model case ``latency`` in ``+test=directed`` for the records, the
+       labeler's unit bench for the 7 cycles, and ``+test=capacity``
    * - 8
      - A bar under 64 teeth reads 64 entries while link A delivers about 28
        runs, so a 16-entry FIFO loses about 12 runs at every bar.
@@ -197,7 +197,8 @@ A second review of the plan found six more cases.
      - Every such loss is counted as window evicted in the status record.
        The specification gives the density that a window holds, and the
        window depth is set from 8 to 32 after the first synthesis.
-     - ``+test=sustained`` and ``+test=overload`` (window evicted count)
+     - not checked yet, as ``+test=overload`` only reports the window
+       evicted count
    * - 18
      - A bar under 128 teeth needs far more than the plan's 64 cycles, so
        about 110 runs arrive against a 32-run FIFO and most of the next row
@@ -252,7 +253,7 @@ its section on differences from the plan.
    * - Entries that leave the window while still needed are counted as
        window evicted.
      - 17
-     - ``+test=sustained``, ``+test=overload``
+     - not checked yet (reported by ``+test=overload``)
    * - A status record after each frame reports every drop and error count.
      - 3, 5, 10, 17
      - ``+test=error``, ``+test=overload``, model case ``sustained``

@@ -1,0 +1,1102 @@
+huacho-ccf specification
+========================
+
+huacho-ccf is a two-channel cluster fuser for the scatter detectors of a
+laser wafer inspector. Each detector sends thresholded runs over its own
+link. One labeler per channel joins the runs of consecutive rows into
+clusters with union-find, a matcher compares every closed channel-A cluster
+in one pass with a flop window of recent channel-B clusters, and a
+classifier tags the A cluster as particle, pattern or unmatched. The result
+port sends one 16-byte record per A cluster to the host. The chip is a flat
+IHP SG13G2 design, planned at about 31,000 cells, with nine SRAMs in a 70-pad ring,
+with its core at 115 MHz (8.696 ns).
+
+What is seen at the pins (ports, link words, registers, records, the
+rules that decide every record and its order, resets and test modes) is
+fixed in the huacho-ccf interface. This document explains how the design
+meets those rules and derives its sizes and margins. Where the two differ,
+the interface holds.
+
+Data format
+-----------
+
+A link word is 16 bits. Words form units: a run is a head
+``{start, end}`` followed by ``{peak, sum}``, a configuration write is a
+head ``16'hFEaa`` followed by its data, and row ends and frame markers are
+single words. The coding is in the huacho-ccf interface, section Link
+words, and the fields of a cluster are in its section Clusters. A row has
+256 columns, and because runs of one row need an empty column between
+them, a row holds at most 128 runs. Frames are numbered 0 to 3 in the frame
+marker and rows are counted from 0 in each frame.
+
+Inside the chip the data moves in these formats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+     - content
+   * - link FIFO entry
+     - 34
+     - type in bits 33:32 (run, row end, frame, configuration), then
+       ``{start, end, peak, sum}`` for a run, the number of consecutive
+       row ends for a row end, the new frame number for a frame, and
+       ``{address, data}`` for a configuration write
+   * - previous-row entry
+     - 32
+     - ``{label, start, end}`` of one run, stored at its end column
+   * - parent entry
+     - 16
+     - parent label and path data of one label
+   * - box record
+     - 64
+     - ``{min column, max column, min row, max row, pixels}`` of one label
+   * - intensity record
+     - 32
+     - ``{sum[25:0], peak[5:0]}`` of one label
+   * - A pending entry
+     - 99
+     - status flag, frame, box, pixels, sum and peak of a closed A cluster
+   * - B queue entry
+     - 64
+     - box, frame and the sum saturated to 14 bits of a closed B cluster
+   * - result record
+     - 128
+     - 16 bytes as in the huacho-ccf interface, section Result port
+
+Units and pipeline
+------------------
+
+Every module sits in its own file. SRAMs, clock gates, clock muxes and
+synchronizers are instantiated only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - what it does
+   * - ``huacho_ccf``
+     - all
+     - chip top with 51 signal pads, 12 core supply pads and 7 ring supply
+       pads around the core instance ``u_core``
+   * - ``ccf_core``
+     - all
+     - wiring of the units and one clock gate per unit
+   * - ``ccf_link_rx`` (two)
+     - link_a_clk, link_b_clk
+     - capture flops at the pads, word pairing, decode, column-order
+       check, row-end merging at a full FIFO, FIFO write, error counts
+   * - ``ccf_async_fifo``
+     - link and core
+     - 64 x 34 dual-clock FIFO with Gray pointers
+   * - ``ccf_sync``
+     - any
+     - two-flop synchronizer, each bit on its own
+   * - ``ccf_reset_sync``
+     - any
+     - asynchronous assertion, release through two flops, raw rst_n in
+       scan mode
+   * - ``ccf_clock_gate``
+     - core_clk
+     - wrapper of ``sg13g2_slgcp_1``
+   * - ``ccf_clock_mux``
+     - any
+     - wrapper of ``sg13g2_mux2_2``
+   * - ``ccf_sram_*``
+     - core_clk
+     - one wrapper per macro kind with the read data registered at the
+       macro pins and the BIST port passed through
+   * - ``ccf_labeler`` (two)
+     - core_clk
+     - run scan against the previous row, find, merge, record update,
+       closing, label pool, and its four SRAMs
+   * - ``ccf_fifo``
+     - core_clk
+     - flop FIFO, used as the 32-entry A pending queue and as the
+       4-record result FIFO
+   * - ``ccf_cluster_queue``
+     - core_clk
+     - the 256-entry B queue in a 256x64 SRAM
+   * - ``ccf_matcher``, ``ccf_window_entry``
+     - core_clk
+     - loader, window of WINDOW_DEPTH entries with one comparator each,
+       maximum tree, compare sequencing, eviction count
+   * - ``ccf_classifier``
+     - core_clk
+     - tag, ratio divider and record formatting
+   * - ``ccf_result_tx``
+     - core_clk
+     - record FIFO, byte serializer and the divide-by-2 result_clk
+   * - ``ccf_config``
+     - core_clk
+     - the four configuration registers
+   * - ``ccf_status``
+     - core_clk
+     - sticky 8-bit counts, with the link counts taken over as
+       synchronized Gray values
+   * - ``ccf_mbist``
+     - core_clk
+     - March C- on the BIST ports of all nine SRAMs
+   * - ``ccf_test_ctrl``
+     - core_clk
+     - mode decode, link clock muxes, reset synchronizers with their scan
+       bypass, result pad mux and the scan-out placeholders
+
+A run takes this path. The link receiver captures the word on the rising
+edge of its forwarded clock, pairs it with the next word, checks the
+column order and writes one entry into the link FIFO. The labeler pops the
+entry in the core domain. A find-first-set from start - 1 in the map of the
+previous row's occupied end columns gives the first previous-row run that
+can touch it in one cycle, so a run that touches nothing costs no read.
+The touched previous-row entries are read from the two-port memory, their
+labels are resolved to roots in the parent table, and the run takes the
+lowest root, or the lowest free label if it touches nothing. Every other
+root it touches loses a merge and points at the survivor. The box and
+intensity records of the root are read, updated with the run and written
+back, and back-to-back runs of one root are bypassed. The run itself is
+written into the current row's bank at its end column.
+
+The labeler must meet two latencies. A find step takes at most two cycles,
+the parent read and then the compare and reissue. A run whose parent is a
+root and which merges nothing has its label within 7 cycles of leaving the
+FIFO. Sustained, the labeler takes one run every two cycles when each run
+touches at most one previous-row root and nothing merges.
+
+Labels are tracked in 256-bit flop maps: the labels referenced by the
+previous row, those referenced by the current row, the roots, and the
+labels of the clusters closed at the last row end. A label is free when it
+is in none of the reference maps and not held for a closed cluster. At a
+row end the roots referenced by the previous row and not by the current
+row are the clusters that close. The labeler reads their records once, in
+increasing label order, drops those with fewer pixels than the minimum
+pixels register and sends the rest on, A clusters into the A pending queue
+and B clusters into the B queue. The maps then move on by one row, so a
+closed cluster's label is free from the next row end. A frame marker closes
+every open cluster the same way and clears the reference maps.
+
+On the matching side, the loader moves the B queue's head into the window
+under the rule of the huacho-ccf interface, section Matching, which
+depends only on the oldest pending A cluster or on channel A's progress.
+When channel B's progress shows that the oldest pending A cluster can
+meet no further B cluster, the matcher presents its box to every window
+entry at once. Each entry computes the overlap of the two boxes, and the
+maximum tree picks the largest, the oldest entry winning a tie. The
+classifier computes the ratio and the tag and formats the record, and the
+result port sends it byte by byte. A status token that the labeler puts
+into the A pending queue after each frame marker of link A (except the
+first after reset) becomes the status record, so it reaches the port after
+the frame's cluster records.
+
+Configuration writes travel through link A's FIFO in stream order. The
+labeler passes each one on at the next row end or frame marker of link A,
+and the configuration unit applies it then, as the huacho-ccf interface
+describes in its section Configuration registers.
+
+Memories
+--------
+
+The nine SRAMs are kit macros with a BIST port. Each wrapper ties
+``A_DLY`` (and ``B_DLY``) to 1 and the bit mask to all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - port schedule
+   * - previous-row runs, A and B
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - two banks of 256 entries, bank = row parity, address = end column
+     - port A reads the previous bank for each touched entry, port B
+       writes the current bank once per run and reads in the cycles that
+       it does not write
+   * - parent table, A and B
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - parent label and path data
+     - one access a cycle, reads for find steps, writes for new labels,
+       merges and path compression
+   * - box and pixels, A and B
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - box record
+     - read and write per run (write only for a new label), reads of both
+       roots at a merge, one read per closed cluster
+   * - intensity, A and B
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - intensity record
+     - the same schedule as the box memory
+   * - B queue
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - closed B clusters in closing order
+     - a write per queued B cluster and a read per window load,
+       interleaved on the one port
+
+No SRAM is cleared by reset, and none needs to be. The occupied-column
+maps decide which previous-row entries exist, a new label's records are
+written before they are ever read, and the queue pointers decide which
+queue entries are valid.
+
+A request is driven in one cycle, the macro is clocked at the end of it,
+and its output is captured in flops at the macro's pins at the next edge.
+The data is used from there, two cycles after the request, with no logic
+between the macro and the capture flops. We need this because the
+slow-corner clock-to-output leaves too little of the period for any logic.
+
+.. list-table:: Read path at the slow corner (1.08 V, 125 C)
+   :header-rows: 1
+
+   * - macro
+     - clock to output (rise)
+     - with 5% OCV
+     - period less 3% uncertainty
+     - left for wire, setup and skew
+   * - 2P 512x32
+     - 6.62 ns
+     - 6.95 ns
+     - 8.435 ns
+     - 1.48 ns
+   * - 1P 256x64
+     - 5.22 ns
+     - 5.48 ns
+     - 8.435 ns
+     - 2.95 ns
+   * - 1P 256x32
+     - 5.19 ns
+     - 5.45 ns
+     - 8.435 ns
+     - 2.98 ns
+   * - 1P 256x16
+     - 5.06 ns
+     - 5.31 ns
+     - 8.435 ns
+     - 3.12 ns
+
+The clock-to-output figures are the kit datasheets' worst-case values for
+a rising output. The falling outputs are about 0.1 ns faster (5.10 ns for
+the 256x64 macro and 6.50 ns for the two-port one).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``core_clk``
+     - pad, south
+     - 8.696 ns in func and bist, 40 ns in shift and capture
+   * - ``link_a_clk``
+     - pad, west
+     - 10 ns in func, replaced by core_clk in scan
+   * - ``link_b_clk``
+     - pad, east
+     - 10 ns in func, replaced by core_clk in scan
+   * - ``result_clk``
+     - flop ``result_clk_q`` toggling on every core_clk edge, through a
+       kit buffer to its pad
+     - 17.391 ns in func
+
+The three pad clocks are asynchronous to each other. The only crossings are
+the link FIFOs (Gray pointers through two-flop synchronizers), the link
+error counts (Gray values into the status unit) and the reset release. Each
+unit of the core domain has its own clock gate, placed near the clock root,
+and the gate is enabled while the unit is busy or has input pending, so an
+idle unit stops its whole branch.
+
+There is one reset pin, ``rst_n``. Its assertion is asynchronous in every
+domain at once. Its release is synchronized in each domain by two flops,
+the core domain first, and each link domain two of its own cycles after it
+sees the core domain out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - leaves reset
+     - state after reset
+   * - core
+     - two core_clk cycles after rst_n rises
+     - every label free and no previous row, row count 0, channel waiting
+       for its first frame marker, A pending queue, B queue, window and
+       result FIFO empty, result_valid and result_data at 0, result_clk
+       low, configuration registers at their reset values, status counts
+       at 0, and the BIST controller ready to start in bist mode
+   * - link A, link B
+     - two link clock cycles after the core domain's release reaches it
+     - capture and pairing flops cleared, the next word taken as a head,
+       discarding words until a row end directly followed by a frame
+       marker, FIFO write pointer at 0, no held row ends or frame marker,
+       link error counts at 0
+
+While a link domain is in reset its receiver takes no word, and because
+the core domain leaves reset first, no word is ever written towards a core
+that is still in reset. In the short time when the core is out of reset and
+a link is not, the core sees an empty FIFO. The result port sends nothing
+while the core is in reset.
+
+The assertion clears every flop without a clock, so the reset length is set
+by the parts that have no reset of their own. The latch in each clock gate
+takes its enable only while its clock is low, and an SRAM finishes the
+access that it was clocked with and then sees its memory enable low. Both
+settle within one cycle of their clock. We ask for four cycles of every
+clock that runs in the mode, which covers this and the pad and reset tree
+delays with margin.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - mode
+     - slowest clock
+     - four cycles
+     - minimum rst_n low time
+   * - func
+     - result_clk, 17.391 ns
+     - 69.6 ns
+     - 100 ns
+   * - bist
+     - result_clk, 17.391 ns
+     - 69.6 ns
+     - 100 ns
+   * - shift, capture
+     - core_clk, 40 ns
+     - 160 ns
+     - 200 ns
+
+The four modes are selected by the test pins as in the huacho-ccf
+interface, section Test modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - what runs
+     - clocks and resets
+   * - func
+     - normal operation
+     - every clock from its own pad, resets synchronized
+   * - shift
+     - 8 scan chains shift at 25 MHz, entering on link_a_data[3:0] and
+       link_b_data[3:0], leaving on result_data[7:0]
+     - link clocks replaced by core_clk in a clock mux, every clock gate
+       enabled by scan_en, resets from rst_n directly
+   * - capture
+     - one capture cycle at 25 MHz
+     - as in shift
+   * - bist
+     - March C- on all nine SRAMs at 115 MHz, done on result_data[0] and
+       fail on result_data[1]
+     - core_clk only, the links are ignored
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement. The eight chains end at placeholder buffers in
+``ccf_test_ctrl`` that drive the result pads in scan mode.
+
+Floorplan
+---------
+
+The die is square. Link A is on the west edge, link B on the east, the
+result port on the north, and clock, reset and test pins on the south. A
+link's clock pad sits in the middle of its data pads. The six VDD and six
+VSS core pads are spread over all sides, two pairs on north and south and
+one pair on west and east, and the seven ring supply pads fill the ring.
+West and east each hold 21 pads (18 signals, one core supply pair and one
+ring supply pad).
+
+The macro area comes from the kit's LEFs.
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - macro
+     - size
+     - count
+     - area
+   * - 2P 512x32
+     - 685.49 x 219.77 um
+     - 2
+     - 301,300 um2
+   * - 1P 256x64
+     - 784.48 x 118.78 um
+     - 3
+     - 279,542 um2
+   * - 1P 256x32
+     - 416.64 x 118.78 um
+     - 2
+     - 98,977 um2
+   * - 1P 256x16
+     - 236.80 x 118.78 um
+     - 2
+     - 56,254 um2
+   * - total
+     -
+     - 9
+     - 736,073 um2 (0.736 mm2)
+
+The plan counts about 9,000 flops as scan flops of 64 um2 and adds the
+window's comparators and the labelers' maps, so the cells may reach
+0.9 mm2 after the clock tree and repair. At 52% utilization the core then
+needs (0.736 + 0.9) / 0.52 = 3.15 mm2, a square of 1.77 mm. The north edge
+gives a second bound. It holds the two 256x64 macros (1,569 um together),
+two 40 um halos and a slot of at least 100 um for the result path, so the
+core is at least 1,749 um wide. Both bounds put the core at about 1.75 mm.
+
+Along the west and east edges the pad ring needs 21 pads of 80 um, two
+corners of 180 um, and on each end a 70 um bond pad and a 70 um seal-ring
+offset, which is 2,320 um. Across the die, each side takes 70 um of bond
+pad, 70 um of seal-ring offset and 180 um of pad, 640 um in all, so the die
+is the core plus 640 um plus twice the core ring's width. With a 1.75 mm
+core the die is therefore at least 2.40 mm, and the core, not the pads,
+sets its size. Synthesis fixes both numbers at RTL freeze, and the outline
+is not changed after that. Note that our own cell estimate in the section
+on power is well above the plan's (about 15,000 flops, mostly in the flop
+queues that the interface adds), which would make the core about 2.0 mm and
+the die about 2.7 mm.
+
+The wide macros rule out columns along the west and east edges, and two
+256x64 macros side by side leave no usable channel in the middle of a row.
+So only the south and north edges hold two wide macros, each pair with a
+slot between them, and the macros sit flush with the core edge with halos
+of at least 40 um.
+
+- South edge: both previous-row memories (MX), A at the south-west corner
+  and B at the south-east. The slot between them, about 380 um on a
+  1.75 mm core, takes the south pads' signals, the clock root and the unit
+  clock gates.
+- Above them, each labeler's scan and find band, between its previous-row
+  memory and its parent table (R0).
+- North edge: both box memories (R0), A at the north-west and B at the
+  north-east, with the result path in the slot between them by the result
+  pads.
+- Below them, each labeler's record band, between its box memory and its
+  intensity memory (MX). The B queue faces channel B's record band from
+  below, on the matcher's side.
+- The matcher and window fill the middle of the core, with the classifier
+  on its north side.
+
+Pins face the logic that they serve. Each labeler's find band and record
+band are joined by registered buses. The link receivers sit at the west and
+east edges on a shallow local tree of their forwarded clock. Wires that
+cross a macro use TopMetal1, since Metal5 runs east to west under the
+straps. The floorplan script derives every position from the macro sizes
+and the core size.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply
+pins, and TopMetal1 and TopMetal2 straps over the whole core. The straps
+join a core ring on both top metals that is fed by the twelve core pads.
+The SRAMs block Metal1 to Metal4, so no strap below Metal5 crosses them.
+
+The limit is a static IR drop of 2% per rail (24 mV) at 1.25 times the
+power-virus power. Sign-off runs at the virus run's own power, so it holds
+that run to 2% / 1.25 = 1.6% (19.2 mV). The expected hot spots are the
+matcher, where one A box fans out to every comparator, and the gated
+buffers near the clock root in the south slot. Both get denser straps, and
+an IR map is kept before and after each such change. Where legal traffic
+cannot access an SRAM on every cycle, the IR run still charges it with one
+access a cycle from its datasheet power, so the drop is judged at the
+requirement's virus load.
+
+Sizes and margins
+-----------------
+
+Labeler rate and the link FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link delivers at most 100 M words a second, which is 50 M runs a second.
+The labeler takes one run every two core cycles, 57.5 M runs a second, so
+15% of its cycles pay for merges, closures and row ends. A run that
+touches k previous-row runs keeps the labeler busy for about k cycles, and
+a row end that closes k clusters for about k cycles as well. A row end that
+closes nothing costs a few cycles, and we take three in what follows.
+
+The link FIFO absorbs what the link delivers while the labeler is busy
+with one such event. The longest one that a legal stream can cause is a
+bar over columns 0 to 255 under a comb of 128 one-pixel teeth, or a row end
+after 128 isolated runs. Either costs about 128 cycles (1.11 us), or about
+135 cycles (1.17 us) with the 7-cycle label latency added. At the start of
+the stall the FIFO is close to empty, because the 128-run row before it
+costs 256 cycles against the 296 cycles that its 257 words take to arrive.
+In 135 cycles the link delivers 117 words.
+
+.. list-table:: Entries that arrive during a 135-cycle stall
+   :header-rows: 1
+
+   * - traffic after the stall
+     - words
+     - entries
+     - in 64 entries
+   * - rows of 128 runs
+     - 117
+     - 59 (58 runs and the bar's row end)
+     - yes
+   * - rows of 7 runs
+     - 117
+     - 62
+     - yes
+   * - rows of 5 runs
+     - 117
+     - 64
+     - yes
+   * - rows of 4 runs
+     - 117
+     - 65
+     - one run lost
+   * - empty rows
+     - 117
+     - 117 row ends
+     - yes, merged
+   * - any runs at one word per core cycle
+     - 135
+     - 68
+     - four runs lost
+
+Short rows bring more entries per word, because each row end is an entry
+of its own. They are also more work. A row of n runs arrives in
+(2n + 1) x 1.15 core cycles and needs 2n + 3 cycles, so the labeler keeps
+up only with rows of at least 7 runs at the full link rate. Rows of 1 run
+at the full rate (3 words in 30 ns) overrun it whatever the FIFO depth.
+The 64 entries therefore hold the worst stall followed by any traffic that
+the labeler can sustain. After the stall the backlog drains at the 7.5 M
+runs a second between the two rates, so 58 runs take about 7.7 us (three
+rows of 128 runs), and a second worst stall within that time loses runs.
+At one word per core cycle, the most that the interface allows, the
+labeler has no spare rate at all and every stall loses runs.
+
+Row ends are never lost. While the FIFO is full, the receiver counts them
+and writes them as one entry with the count once there is room, so a long
+stall over empty rows leaves the row count right. A frame marker that meets
+a full FIFO is held as well, and a second one that arrives while the first
+is held is dropped and counted as an overflow. The frame number in the next
+marker puts the channel right again. Runs and configuration writes that
+arrive while the FIFO is full or while held entries wait are dropped and
+counted as link FIFO overflow.
+
+Live labels
+~~~~~~~~~~~
+
+The rules of the huacho-ccf interface, section Labels and closing, keep
+every channel within its 256 labels on every legal stream. We prove that
+here and show that the bound is reached.
+
+Let row y be the row being received, n(y) its number of runs, N(y) the
+number of its runs that touch no run of row y - 1 (each takes a new label),
+and K(y) the number of clusters with runs in row y after its merges.
+
+During row y the labels in use are those held after row end y - 1 plus the
+new labels of row y. A run that continues a cluster takes its root, and
+the roots of the clusters of row y - 1 are already held, so continuing runs
+and merges add nothing. After row end y - 1 the held labels are the labels
+of row y - 1's runs, including those that lost a merge in that row, and the
+labels of the clusters that row end y - 1 closed. A run of row y - 1 either
+took a new label or continued a cluster of row y - 2, and a merge in row
+y - 1 joins clusters of row y - 2. So row y - 1's labels are its N(y - 1)
+new labels plus one root for every cluster of row y - 2 that row y - 1
+touches, and the closed clusters add one root for every cluster of row
+y - 2 that it does not touch. Together, K(y - 2) + N(y - 1) labels are held
+after row end y - 1, and during row y the count never exceeds
+
+    K(y - 2) + N(y - 1) + N(y).
+
+Take one run of every cluster of row y - 2 together with the N(y - 1) new
+runs of row y - 1. Runs of one row leave an empty column between them (the
+gap rule), and a new run of row y - 1 touches no run of row y - 2, so it
+also leaves an empty column to each of them. These are intervals of the
+256 columns with an empty column between any two, and at most 128 such
+intervals fit, so K(y - 2) + N(y - 1) <= 128. In the same way the N(y) new
+runs of row y and all n(y - 1) runs of row y - 1 give N(y) + n(y - 1) <=
+128. Hence
+
+    K(y - 2) + N(y - 1) + N(y) <= 128 + 128 - n(y - 1) <= 256.
+
+Equality needs an empty row y - 1 between two rows that each hold 128
+separate clusters, which only 128 one-pixel runs (or 127 of them and one
+two-pixel run) can do. For example, rows of one-pixel runs at the even
+columns alternating with empty rows reach 256 labels at the end of every
+dot row: 128 held for the clusters that the empty row closed and 128 new.
+A frame marker leaves only the clusters that it closes in use. Those are
+the clusters of the last row and those of the row before that the last row
+did not touch, at most 128 by the same argument, so the first row of the
+next frame also stays within 256.
+
+The pool of 256 labels is thus exactly large enough. Every run that
+reaches a labeler has passed the column-order check, and a row with some
+runs removed (by FIFO overflow or a protocol error) is still legal, so the
+label pool empty count stays 0 on every stream. The rule that discards a
+run finding no free label is kept so that the labeler never waits for a
+label, and a count above 0 points to a design fault.
+
+Lag of channel B
+~~~~~~~~~~~~~~~~
+
+Closed A clusters wait in the 32-entry A pending queue until channel B has
+caught up. An A cluster with max row m closes at A's row end m + 1 and is
+compared once B has ended its row m + 1 + D (or has moved to a newer
+frame). Suppose A has ended rows up to a and B up to b, and call the lag
+L = a - b. The pending clusters then have max rows from b - D to a - 1,
+which is L + D rows of closures. With c A clusters closing per row, the
+queue holds c (L + D) entries, so channel A tolerates a lag of
+
+    L <= 32 / c - D rows.
+
+.. list-table:: B lag that channel A tolerates, D = 2
+   :header-rows: 1
+
+   * - A closures per row
+     - pending rows allowed
+     - lag of B, rows
+   * - 1
+     - 32
+     - 30
+   * - 2
+     - 16
+     - 14
+   * - 4
+     - 8
+     - 6
+   * - 8
+     - 4
+     - 2
+   * - 9 (result port ceiling at 128 runs a row)
+     - 3
+     - 1
+   * - 16
+     - 2
+     - 0
+
+A row of 128 runs takes 2.57 us at the rated link rate, so at nine
+closures a row, B may run about 2.6 us behind A. The status token of a
+frame takes one entry of its own. Past the limit, a closing A cluster that
+finds the queue full is dropped without a record and counted as A pending
+full. Channel B is not affected, and A's later clusters are compared
+normally once B has caught up. Note that A's clusters need B's progress,
+so with link B silent, 32 A clusters wait and every later one is dropped
+and counted.
+
+Channel B may also lead. Without pending A clusters, the queue holds B's
+clusters whose max row is at least A's ended row count plus D, so a lead of
+L rows at c B closures a row fills c (L - D) of the 256 entries. Channel B
+may lead by 256 / c + D rows (30 rows at nine closures a row) before a B
+cluster is dropped and counted as queue full.
+
+Window depth
+~~~~~~~~~~~~
+
+The window keeps the newest WINDOW_DEPTH B clusters whose max row is at
+most m + D. For a one-row A cluster at row m, the partner is a B cluster
+with max row between m and m + D, and at c B closures a row that is up to
+c (D + 1) entries, of which the partner may be the oldest. The window
+therefore holds every partner while c (D + 1) <= WINDOW_DEPTH, and a taller
+A cluster of h rows needs c (h + D).
+
+.. list-table:: B closures per row that the window holds for one-row clusters
+   :header-rows: 1
+
+   * - WINDOW_DEPTH
+     - D = 0
+     - D = 1
+     - D = 2
+   * - 8
+     - 8
+     - 4
+     - 2
+   * - 16
+     - 16
+     - 8
+     - 5
+   * - 32
+     - 32
+     - 16
+     - 10
+
+At the result port ceiling with rows of 128 runs, about nine clusters close
+a row, which needs 27 entries at D = 2. An entry that leaves the window
+while it is of the oldest pending A cluster's frame and ends at or below
+that cluster's max row is counted as window evicted, so the host sees when
+the window is too shallow for its traffic. A partner that ended above the
+A cluster's last row is not counted. WINDOW_DEPTH is 16 as planned and is
+set from 8 to 32 after the first synthesis.
+
+Result port and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``result_clk`` runs at half the core clock, and one byte goes out per
+result_clk cycle, so the port carries 57.5 M bytes a second. A record is 16
+bytes, which makes the ceiling 3.59 M records a second, one record for
+every 13.9 runs that link A delivers at 50 M runs a second. A cluster
+record that finds the 4-record result FIFO full is dropped and counted as
+result dropped, so neither labeler ever waits for the host. A status record
+waits for room instead, at most one a frame.
+
+Data is launched on the core edge at which result_clk falls, and the host
+samples on the next rising edge of result_clk, 8.696 ns later. Outputs are
+valid within 7.0 ns into 10 pF, which leaves 1.7 ns for the skew between
+the data and clock pads. Data, valid and the forwarded clock all use
+``sg13g2_IOPadOut30mA`` so that their delays into 10 pF track.
+
+The other ports leave these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - constraint
+     - what is left
+   * - link inputs, setup
+     - data at most 4.5 ns after the forwarded clock, 10 ns period, 0.3 ns
+       uncertainty
+     - 5.2 ns for the input pad and the difference between the clock and
+       data paths to the capture flop
+   * - link inputs, hold
+     - data at least 1.0 ns after the clock, 50 ps hold uncertainty
+     - the clock path through its pad, the scan clock mux and the tree
+       must stay shorter than 0.95 ns plus the data pad's delay, so the
+       capture flops sit by the pads on a shallow tree
+   * - reset and test pins
+     - 4.0 ns after core_clk, 0.261 ns uncertainty
+     - 4.4 ns for the pad and the first flop, in every mode
+   * - core clock skew
+     - at most 0.6 ns
+     - over every flop and SRAM clock pin of core_clk
+
+Drops and counts
+~~~~~~~~~~~~~~~~
+
+Nothing in the core waits for the host or for the other channel. Where a
+resource is full, the item is dropped and counted in the status record,
+whose bytes are in the huacho-ccf interface, section Result port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - counted when
+     - what is lost
+   * - link FIFO overflow
+     - a run or configuration write meets a full FIFO or held entries, or
+       a second frame marker arrives while one is held
+     - that run, write or marker, never a row end
+   * - protocol error
+     - an unknown control word, a run out of column order, a
+       configuration write on link B
+     - the unit (an unknown control word with the word after it)
+   * - label pool empty
+     - a run finds no free label, which legal streams never cause
+     - that run
+   * - queue full
+     - a closed B cluster meets a full B queue
+     - that B cluster
+   * - A pending full
+     - a closed A cluster meets a full A pending queue
+     - that A cluster and its record
+   * - result dropped
+     - a cluster record meets a full result FIFO
+     - that record
+   * - window evicted
+     - an entry that may still be needed leaves the window
+     - possibly a match
+
+Each count runs from reset and saturates at 255.
+
+Records and clock phases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every record is a function of the two link streams alone. The labels that a
+channel assigns depend only on its own stream, because a new label is the
+lowest free one and labels are freed only at row ends and frame markers, in
+stream order. A closed cluster's label is free from the next row end on
+both channels, and A records are read out at closing into the A pending
+queue, so no label waits for the other channel or the host. Clusters close
+in increasing label order at each row end, so both queues fill in an order
+that the streams decide. The compare waits until the B queue's head can no
+longer move into the window, and at that point the window holds exactly the
+last WINDOW_DEPTH B clusters that the interface names. The tie goes to the
+oldest entry. None of these steps looks at a clock phase or at how far the
+other channel has got.
+
+The clock phases matter only where the interface leaves the order free:
+which items are dropped when a queue or FIFO fills, the window evicted
+count, and the point at which a configuration write reaches channel B
+traffic and A clusters already pending.
+
+Power estimate
+--------------
+
+The figures below are an estimate. No netlist has been synthesized for it.
+Cells and flops are counted from the storage widths of each unit and the
+usual structure of its logic, and the window uses the plan's 1,100 cells
+an entry. Energies are at the typical corner (1.20 V, 25 C) and come from
+the kit's Liberty and SRAM datasheets. We take 0.035 pJ for a flop's clock
+pin with its share of net and tree per clocked cycle, 0.027 pJ per flop
+output toggle and 0.010 pJ per combinational output toggle. Leakage is
+about 10 uW and is left out. The measured figures will come from the
+flow's power runs on the sustained, virus and idle workloads.
+
+.. list-table:: Standard cells by unit, WINDOW_DEPTH = 16 (estimate)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - sustained
+     - virus
+     - idle
+   * - link receivers and FIFOs (two)
+     - 7,200
+     - 4,660
+     - 1.7 mW
+     - 1.7 mW
+     - 1.3 mW
+   * - labelers (two)
+     - 13,000
+     - 4,000
+     - 16.2 mW
+     - 19.5 mW
+     - 0
+   * - A pending queue
+     - 4,300
+     - 3,220
+     - 0.1 mW
+     - 0.5 mW
+     - 0
+   * - B queue control
+     - 400
+     - 100
+     - 0.1 mW
+     - 0.5 mW
+     - 0
+   * - window and matcher
+     - 19,600
+     - 1,900
+     - 2.4 mW
+     - 15.4 mW
+     - 0
+   * - classifier
+     - 1,100
+     - 300
+     - 0.7 mW
+     - 4.1 mW
+     - 0
+   * - result port
+     - 1,200
+     - 660
+     - 0.6 mW
+     - 0.8 mW
+     - 0.01 mW
+   * - configuration, status and test control
+     - 1,250
+     - 350
+     - 1.4 mW
+     - 1.4 mW
+     - 1.4 mW
+   * - memory BIST
+     - 850
+     - 150
+     - 0
+     - 0
+     - 0
+   * - clock root and unit gates
+     -
+     -
+     - 0.4 mW
+     - 0.4 mW
+     - 0.4 mW
+   * - total
+     - 48,900
+     - 15,340
+     - 23.5 mW
+     - 44.4 mW
+     - 3.1 mW
+
+The total is far above the planned 31,000 cells, mostly because of the
+flop FIFOs of the links and the A pending queue. The first synthesis gives
+the real count, and WINDOW_DEPTH and the outline are set from it.
+
+The workloads are taken as follows. In the sustained run each link carries
+50 M runs a second, A closes 2.5 M clusters a second, the labelers are
+busy 90% of the cycles and 8% of their nodes toggle per cycle. In the virus
+run both channels merge on every run of the bridge rows and close the
+particle rows' clusters, about 17 M A closures a second, so the matcher
+compares on about one cycle in seven and its clock runs on every cycle. In
+the idle run every unit gate is off, and what remains is the always-clocked
+logic. That is the link capture and decode flops on the running link
+clocks, the FIFO read pointers, the status and configuration flops, the
+result clock flop and the clock root.
+
+.. list-table:: SRAMs (datasheet energy per access, typical corner, estimate)
+   :header-rows: 1
+
+   * - memory
+     - energy per access
+     - accesses per cycle, sustained
+     - sustained, both channels
+     - virus (one access a cycle a port)
+   * - previous-row runs (2P 512x32)
+     - 47.6 pJ
+     - 0.87
+     - 9.5 mW
+     - 21.9 mW
+   * - parent table (256x16)
+     - 20.3 pJ
+     - 0.5
+     - 2.3 mW
+     - 4.7 mW
+   * - box and pixels (256x64)
+     - 72.6 pJ
+     - 0.8
+     - 13.4 mW
+     - 16.7 mW
+   * - intensity (256x32)
+     - 37.7 pJ
+     - 0.8
+     - 6.9 mW
+     - 8.7 mW
+   * - B queue (256x64)
+     - 72.6 pJ
+     - 0.04
+     - 0.4 mW
+     - 8.3 mW
+   * - total
+     -
+     -
+     - 32.5 mW
+     - 60.3 mW
+
+.. list-table:: Core power against the targets (estimate)
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - target
+   * - sustained, standard cells
+     - 23.5 mW
+     -
+   * - virus, standard cells
+     - 44.4 mW (1.89 times sustained)
+     - at least 1.3 times sustained
+   * - idle, standard cells
+     - 3.1 mW (13% of sustained)
+     - at most 15% of sustained
+   * - virus, cells and SRAMs
+     - 105 mW
+     -
+   * - IR load, 1.25 times virus
+     - 131 mW, about 110 mA a rail at 1.2 V
+     - 24 mV per rail
+
+The idle figure is the tight one. It is almost all clock power in logic
+that no unit gate covers, so every flop added outside the gated units
+counts against it, and gating the status counts and configuration
+registers would bring idle to about 1.7 mW. The SRAM column assumes that a
+two-port access costs the datasheet figure per port. The 10 pF loads on
+the result pads draw from the I/O supply and are not in these figures.
+
+Verification
+------------
+
+The self-checking testbench drives the chip at its pins only and is written
+from the huacho-ccf interface. Each run is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``directed``
+     - plays the model cases ``directed``, ``latency``, ``comb``, ``pool``
+       and ``frames`` at fixed link clock phases and compares every record
+       in exact order
+   * - ``random``
+     - plays ``random1`` to ``random3`` with the link clocks at 10 ns and
+       slightly off it, at different phases, in exact order
+   * - ``config``
+     - plays the model case ``config`` in exact order
+   * - ``error``
+     - plays the model case ``error`` in exact order
+   * - ``sustained``
+     - the model case ``sustained`` at 50 M runs a second a channel,
+       checked in exact order, and the activity for sustained power
+   * - ``virus``
+     - bridge rows and particle rows on both channels at the full link
+       rate, with ``FIGURE virus_from_ns`` and ``FIGURE virus_to_ns``
+       around its steady part
+   * - ``idle``
+     - a short burst, then both links idle with the core clock running
+   * - ``capacity``
+     - no-merge stripes with the links at the core clock rate, printing
+       ``FIGURE runs_per_us`` as the runs accepted per microsecond on the
+       slower channel
+   * - ``overload``
+     - particle rows above the result port ceiling, checking the result
+       dropped count and the order of the records that arrive
+   * - ``reset``
+     - a reset of the minimum length from a random start state, then
+       resets in mid-traffic at steps across a link period, each followed
+       by an exact case
+   * - ``bist``
+     - bist mode, checking done and fail on result_data and that they hold
+
+The reference model is written in Python with the standard library only
+and follows the rules of the huacho-ccf interface exactly. For each case it
+writes the link words of both channels, cycle by cycle, and the expected
+records in the order sent, into the test case folder, and its
+WINDOW_DEPTH equals the RTL's. Its cases are ``directed``, ``latency``,
+``comb``, ``pool``, ``error``, ``config``, ``random1`` to ``random3``,
+``frames`` and ``sustained``. Cases for exact comparison keep every rate
+below the FIFO, queue and result port ceilings, so nothing is dropped, and
+the model still computes the counts of the status records.
+
+Unit benches check what the pins cannot show: the SRAM wrappers (read
+latency, held data, BIST takeover and both ports of the two-port macro),
+the March C- controller, the link receiver and test control, and the
+matcher, classifier and result port. The labeler's bench measures the
+two-cycle find step and the 7-cycle label latency, which are not visible at
+the pins.
+
+Differences from the plan
+-------------------------
+
+The design changes the plan in six places, each to answer a failing case
+of the plan's review, which the huacho-ccf design review lists with its
+covering runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Frames are numbered 0 to 3 in the frame marker (``16'hFF10`` to
+       ``16'hFF13``), and after reset a receiver starts at a row end
+       directly followed by a frame marker.
+     - One frame bit cannot tell an older frame from a newer one, and a
+       reset near a frame boundary could leave the two channels' bits
+       opposite for good. A run's second word can equal ``16'hFF00``, but
+       no run data forms the row end and frame marker pair. The B queue's
+       sum is cut to 14 bits to make room for the frame number.
+   * - The labeler never stalls for a label. A run that finds none is
+       discarded and counted.
+     - A stalled labeler sits in front of the row ends that would free the
+       labels it waits for, so channel A could hang until reset.
+   * - A records are read at closing into the 32-entry A pending queue,
+       and both channels free a closed label at the next row end.
+     - Holding A's labels until B caught up made the pool depend on B's
+       lag and could empty it. Records read at closing leave the labels a
+       function of A's stream alone, and the live-label bound then holds
+       on every legal stream.
+   * - The link FIFO holds 64 entries, and row ends that meet a full FIFO
+       are merged into one entry with a count.
+     - A bar under 128 teeth keeps the labeler busy for about 128 cycles,
+       not the plan's 64, and empty rows after such a stall would
+       otherwise lose row ends and shift the row count.
+   * - Entries that leave the window while they may still be needed are
+       counted as window evicted.
+     - At high cluster density the window can lose a partner before the
+       compare, and without a count the host cannot tell.
+   * - A status record follows each frame of link A.
+     - The host must see every drop and error count, since nothing in the
+       core waits for it.
