@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model on small hand-worked streams."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ccf_model as model
+
+
+def lines(*words):
+    return [0x10000 | word for word in words]
+
+
+def run_word(start, end):
+    return start << 8 | end
+
+
+def data_word(peak, total):
+    return peak << 10 | total
+
+
+def label_and_close(words, labels=model.LABELS):
+    link = model.decode_link(lines(*words), 'B')
+    labeler = model.Labeler('B', labels)
+    labeler.process(link.items, lambda labeler, time: 1)
+    return labeler
+
+
+class LinkWords(unittest.TestCase):
+
+    def test_sync_needs_row_end_then_marker(self):
+        link = model.decode_link(lines(0x0102, 0xFF11, 0xFF00, 0x0000, 0xFF00,
+                                       0xFF00, 0xFF12, 0xFF00), 'A')
+        self.assertEqual([(i.kind, i.number) for i in link.items],
+                         [('frame', 2), ('row_end', 0)])
+        self.assertEqual(link.errors, [])
+
+    def test_heads(self):
+        link = model.decode_link(lines(0xFF00, 0xFF10,
+                                       0xFFFF, 0x0001,    # run of column 255
+                                       0xFF00,
+                                       0xFEFE, 0x0002,    # run of column 254
+                                       0xFF00,
+                                       0xFE01, 0x0008,    # configuration write
+                                       0xFF05, 0xFF00,    # unknown, eats the row end
+                                       0x1812, 0x0003,    # damaged head
+                                       0xFF00), 'A')
+        kinds = [(i.kind, i.start, i.end, i.address, i.data) for i in link.items]
+        self.assertEqual(kinds, [('frame', 0, 0, 0, 0),
+                                 ('run', 255, 255, 0, 0),
+                                 ('row_end', 0, 0, 0, 0),
+                                 ('run', 254, 254, 0, 0),
+                                 ('row_end', 0, 0, 0, 0),
+                                 ('config', 0, 0, 1, 8),
+                                 ('row_end', 0, 0, 0, 0)])
+        self.assertEqual(len(link.errors), 2)
+
+    def test_configuration_on_link_b_is_an_error(self):
+        link = model.decode_link(lines(0xFF00, 0xFF10, 0xFE01, 0x0008, 0xFF00), 'B')
+        self.assertEqual([i.kind for i in link.items], ['frame', 'row_end'])
+        self.assertEqual(len(link.errors), 1)
+
+    def test_column_order(self):
+        # 10-12 kept, 13-14 has no gap, 5-6 is out of order, 14-15 follows 10-12
+        link = model.decode_link(lines(0xFF00, 0xFF10,
+                                       run_word(10, 12), 0, run_word(13, 14), 0,
+                                       run_word(5, 6), 0, run_word(14, 15), 0,
+                                       0xFF00, run_word(0, 1), 0), 'A')
+        runs = [(i.start, i.end) for i in link.items if i.kind == 'run']
+        self.assertEqual(runs, [(10, 12), (14, 15), (0, 1)])
+        self.assertEqual(len(link.errors), 2)
+
+
+class Labels(unittest.TestCase):
+
+    def test_closed_label_is_reused_after_next_row_end(self):
+        labeler = label_and_close([0xFF00, 0xFF10,
+                                   run_word(0, 0), 0, 0xFF00,     # row 0: label 0
+                                   0xFF00,                        # row 1 closes 0
+                                   run_word(50, 50), 0, 0xFF00,   # row 2: label 1
+                                   run_word(100, 100), 0, 0xFF00,  # row 3: label 0 again
+                                   0xFF11])
+        self.assertEqual([(c.label, c.minc) for c in labeler.closed],
+                         [(0, 0), (1, 50), (0, 100)])
+
+    def test_merge_keeps_lowest_label(self):
+        labeler = label_and_close([0xFF00, 0xFF10,
+                                   run_word(0, 1), 0, run_word(5, 6), 0, 0xFF00,
+                                   run_word(1, 5), 0, run_word(20, 20), 0, 0xFF00,
+                                   0xFF00, 0xFF11])
+        self.assertEqual([(c.label, c.minc, c.maxc, c.minr, c.maxr, c.pixels)
+                          for c in labeler.closed],
+                         [(0, 0, 6, 0, 1, 9), (2, 20, 20, 1, 1, 1)])
+        self.assertEqual(labeler.merges, 1)
+
+    def test_frame_marker_closes_in_label_order(self):
+        labeler = label_and_close([0xFF00, 0xFF10,
+                                   run_word(100, 100), 0, 0xFF00,
+                                   run_word(10, 10), 0, run_word(101, 101), 0,
+                                   0xFF11])
+        self.assertEqual([(c.label, c.minc, c.maxr) for c in labeler.closed],
+                         [(0, 100, 1), (1, 10, 1)])
+
+    def test_pool_empty(self):
+        # Two labels only. The third run of row 0 is discarded, and because it
+        # is absent, the run below it needs a new label too and is discarded.
+        # Labels 0 and 1 close at the end of row 1 and stay in use until the
+        # end of row 2, so the pool recovers on row 3.
+        labeler = label_and_close([0xFF00, 0xFF10,
+                                   run_word(0, 0), 0, run_word(10, 10), 0,
+                                   run_word(20, 20), 0, 0xFF00,
+                                   run_word(21, 21), 0, 0xFF00,
+                                   run_word(40, 40), 0, 0xFF00,
+                                   run_word(60, 60), 0, 0xFF00,
+                                   0xFF11], labels=2)
+        self.assertEqual(len(labeler.pool_empty), 3)
+        self.assertEqual([(c.label, c.minc, c.minr) for c in labeler.closed],
+                         [(0, 0, 0), (1, 10, 0), (0, 60, 3)])
+
+    def test_saturation(self):
+        words = [0xFF00, 0xFF10]
+        for _ in range(300):
+            words += [run_word(0, 255), data_word(63, 1023), 0xFF00]
+        labeler = label_and_close(words + [0xFF11])
+        cluster = labeler.closed[0]
+        self.assertEqual(cluster.pixels, 65535)
+        self.assertEqual(cluster.sum, 300 * 1023)
+        self.assertEqual(cluster.peak, 63)
+
+
+def box(minc, maxc, minr, maxr, total=0, frame=0):
+    return model.Cluster(minc, maxc, minr, maxr, 0, total, 0, frame=frame)
+
+
+class Compare(unittest.TestCase):
+
+    def test_largest_overlap(self):
+        cluster = box(10, 19, 0, 3)
+        window = [box(5, 14, 0, 3, total=2), box(12, 21, 0, 3, total=1)]
+        self.assertEqual(model.compare(cluster, window, 16, 16), (32, 1))
+
+    def test_tie_goes_to_oldest(self):
+        cluster = box(50, 59, 1, 2)
+        newest_first = [box(57, 65, 2, 2, total=7), box(44, 52, 1, 1, total=9)]
+        self.assertEqual(model.compare(cluster, newest_first, 16, 16), (3, 9))
+
+    def test_window_size_and_frame(self):
+        cluster = box(0, 9, 0, 0)
+        window = [box(0, 1, 0, 0, total=1), box(0, 9, 0, 0, total=2),
+                  box(0, 9, 0, 0, total=3, frame=1)]
+        self.assertEqual(model.compare(cluster, window, 1, 16), (2, 1))
+        self.assertEqual(model.compare(cluster, window, 0, 16), (0, 0))
+        self.assertEqual(model.compare(cluster, window, 63, 2), (10, 2))
+
+    def test_cluster_record_bytes(self):
+        cluster = model.Cluster(10, 19, 0x0102, 0x0105, 40, 0x123456, 5, frame=3)
+        record = model.cluster_record(cluster, 32, 0x3FFF, 128)
+        # 0x6c: cluster, particle, frame 3. Ratio floor(32 * 256 / 40) = 204
+        self.assertEqual(f'{record:032x}', '6ccc0a13010201050028141234563fff')
+        pattern = model.cluster_record(cluster, 32, 0x3FFF, 205)
+        self.assertEqual(f'{pattern:032x}'[:4], '5ccc')
+
+    def test_status_record_bytes(self):
+        counts = [1, 2, 3, 4, 5, 6, 7, 8, 300, 10]
+        self.assertEqual(f'{model.status_record(2, counts):032x}',
+                         '820102030405060708ff0a0000000000')
+
+
+class Streams(unittest.TestCase):
+
+    def test_one_particle(self):
+        a = lines(0xFF00, 0xFF10, run_word(10, 12), data_word(5, 20), 0xFF00,
+                  0xFF00, 0xFF11)
+        b = lines(0xFF00, 0xFF10, run_word(10, 12), data_word(5, 30), 0xFF00,
+                  0xFF00, 0xFF11)
+        result = model.run_case(a + [0] * 200, b + [0] * 200)
+        self.assertEqual(result.errors, [])
+        self.assertEqual([f'{r:032x}' for r in result.records],
+                         ['60ff0a0c00000000000314000014001e',
+                          '80000000000000000000000000000000'])
+
+    def test_b_one_row_taller_than_tolerance(self):
+        # D = 2: B rows 0 to 3 still match an A cluster of rows 0 and 1,
+        # B rows 0 to 4 close too late and leave it unmatched
+        a_words = [0xFF00, 0xFF10]
+        b_words = [0xFF00, 0xFF10]
+        for row in range(6):
+            a_words += ([run_word(0, 3), 0, run_word(20, 23), 0] if row < 2 else []) + [0xFF00]
+            b_words += ([run_word(0, 3), 0] if row < 4 else []) + \
+                       ([run_word(20, 23), 0] if row < 5 else []) + [0xFF00]
+        a_words.append(0xFF11)
+        b_words.append(0xFF11)
+        result = model.run_case(lines(*a_words) + [0] * 300, lines(*b_words) + [0] * 300)
+        self.assertEqual(result.errors, [])
+        tags = [record >> 124 for record in result.records]
+        self.assertEqual(tags[:2], [0x6, 0x4])
+
+
+if __name__ == '__main__':
+    unittest.main()
