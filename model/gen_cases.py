@@ -1,0 +1,523 @@
+#!/usr/bin/env python3
+"""Generate the link streams and expected records of every test case."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ccf_model as model
+
+ROW_END = 0xFF00
+VALID = 0x10000
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+
+
+class Streams:
+    """Both links, one list entry per link cycle."""
+
+    def __init__(self, seed):
+        self.a = []
+        self.b = []
+        self.random = random.Random(seed)
+
+    def align(self):
+        length = max(len(self.a), len(self.b))
+        self.a += [0] * (length - len(self.a))
+        self.b += [0] * (length - len(self.b))
+
+    def idle(self, cycles):
+        self.align()
+        self.a += [0] * cycles
+        self.b += [0] * cycles
+
+    def words(self, lines, words, spacing=0):
+        for word in words:
+            lines.append(VALID | word)
+            lines += [0] * spacing
+
+    def both(self, words):
+        self.align()
+        self.words(self.a, words)
+        self.words(self.b, words)
+        self.align()
+
+    def sync(self, number=0):
+        self.both([ROW_END, 0xFF10 | number])
+
+    def marker(self, number, gap=0):
+        self.both([0xFF10 | number])
+        self.idle(gap)
+
+    def run_words(self, runs):
+        words = []
+        for start, end in runs:
+            peak = self.random.randint(1, 63)
+            total = min(1023, (end - start + 1) * self.random.randint(1, 24))
+            words += [start << 8 | end, peak << 10 | total]
+        return words
+
+    def row(self, a_runs, b_runs, gap=0, spacing=0, end=True, delay_b=0):
+        """One row on both links; rows start together."""
+        self.align()
+        self.b += [0] * delay_b
+        tail = [ROW_END] if end else []
+        self.words(self.a, self.run_words(a_runs) + tail, spacing)
+        self.words(self.b, self.run_words(b_runs) + tail, spacing)
+        self.idle(gap)
+
+    def config(self, address, data, gap=40):
+        """Write between frames, then end the empty row 0 on both links."""
+        self.align()
+        self.words(self.a, [0xFE00 | address, data])
+        self.both([ROW_END])
+        self.idle(gap)
+
+    def image(self, a_image, b_image, rows, gap=0, spacing=0, marker_ends=False):
+        """Rows 0 to rows - 1 from two pixel maps {row: set of columns}."""
+        for row in range(rows):
+            last = marker_ends and row == rows - 1
+            self.row(runs_of(a_image.get(row, ())), runs_of(b_image.get(row, ())),
+                     gap=gap, spacing=spacing, end=not last)
+
+
+def runs_of(columns):
+    runs = []
+    for column in sorted(columns):
+        if runs and column == runs[-1][1] + 1:
+            runs[-1][1] = column
+        else:
+            runs.append([column, column])
+    return [tuple(run) for run in runs]
+
+
+# shapes
+def paint(image, rows, columns):
+    for row in rows:
+        for column in columns:
+            if 0 <= column <= 255:
+                image.setdefault(row, set()).add(column)
+
+
+def rectangle(image, row, column, height, width):
+    paint(image, range(row, row + height), range(column, column + width))
+
+
+def blob(image, generator, row, column, radius):
+    for dy in range(-radius, radius + 1):
+        span = int((radius * radius - dy * dy) ** 0.5 + generator.random() * 0.8)
+        paint(image, [row + dy], range(column - span, column + span + 1))
+
+
+def shifted(image, rows, columns):
+    moved = {}
+    for row, cells in image.items():
+        paint(moved, [row + rows], [c + columns for c in cells])
+    return moved
+
+
+# cases
+def flush_window(streams):
+    # With few B clusters a frame, the window keeps entries of four frames
+    # back, which carry the same frame number, and whether their eviction
+    # counts would depend on the timing. Sixteen B-only clusters well below
+    # the last A cluster push out every older entry before the marker.
+    for _ in range(9):
+        streams.row([], [], gap=4)
+    streams.row([], [(16 * k, 16 * k) for k in range(16)], gap=20)
+    streams.row([], [], gap=20)
+
+
+def case_directed(streams):
+    streams.sync(0)
+    streams.idle(20)
+
+    # The dense B frames come first, while the window holds no entry with a
+    # reused frame number. Evicting such an entry counts or not depending on
+    # the timing, so later frames would make the eviction count inexact.
+
+    # long B-only stretch, sixteen clusters every third row, then a particle
+    for row in range(42):
+        b_runs = [(15 * k + row % 5, 15 * k + row % 5 + 2) for k in range(16)]
+        streams.row([], b_runs if row % 3 == 0 else [], gap=4)
+    streams.row([(100, 104)], [(101, 104)], gap=10)
+    streams.row([(100, 104)], [(100, 105)], gap=10)
+    streams.row([], [], gap=120)
+    streams.marker(1, gap=300)
+
+    # ties: two B entries overlap A by 3 pixels, the oldest wins
+    streams.row([], [], gap=4)
+    streams.row([(50, 59)], [(44, 52)], gap=10)
+    streams.row([(50, 59)], [(57, 65)], gap=10)
+    for _ in range(5):
+        streams.row([], [], gap=30)
+
+    # window too shallow: twenty B clusters in one row evict four
+    streams.row([(0, 2)], [(12 * k, 12 * k + 2) for k in range(20)], gap=10)
+    streams.row([], [], gap=120)
+    streams.marker(2, gap=400)
+
+    # single run, then stripes
+    streams.row([(10, 12)], [(10, 12)])
+    streams.row([], [], gap=40)
+    for _ in range(6):
+        streams.row([(40, 41), (60, 61)], [(40, 41), (60, 61)], gap=6)
+    streams.row([], [], gap=60)
+
+    # horizontal stripe
+    streams.row([(80, 200)], [(80, 200)], gap=6)
+    streams.row([], [], gap=60)
+
+    # V merge: two arms meet and keep the lowest label
+    for step in range(5):
+        streams.row([(100 + 2 * step, 101 + 2 * step), (120 - 2 * step, 121 - 2 * step)],
+                    [(100 + 2 * step, 101 + 2 * step), (120 - 2 * step, 121 - 2 * step)],
+                    gap=6)
+    streams.row([(109, 112)], [(109, 112)], gap=6)
+    streams.row([(110, 111)], [(110, 111)], gap=6)
+    streams.row([], [], gap=60)
+
+    # box growth
+    for step in range(5):
+        streams.row([(30 - step, 30 + step)], [(30 - step, 31 + step)], gap=6)
+    streams.row([], [], gap=60)
+
+    # 0xFFFF, 0xFEFF and 0xFEFE are runs
+    streams.row([(0, 0), (255, 255)], [(255, 255)], gap=6)
+    streams.row([(254, 255)], [(254, 254)], gap=6)
+    streams.row([], [], gap=80)
+    streams.marker(3, gap=300)
+
+    # frame of three rows, clusters open at the marker on both channels
+    streams.row([(20, 25)], [(20, 25)], gap=6)
+    streams.row([(20, 25), (60, 62)], [(21, 24), (60, 62)], gap=6)
+    streams.row([(60, 62), (90, 91)], [(60, 62)], gap=6, end=False)
+    streams.marker(0, gap=300)
+
+    # same box in consecutive frames, one channel only the second time
+    streams.row([(140, 150)], [(140, 150)], gap=6)
+    streams.row([(140, 150)], [(140, 150)], gap=6)
+    streams.row([], [], gap=60)
+    streams.marker(1, gap=300)
+    streams.row([(140, 150)], [], gap=6)
+    streams.row([(140, 150)], [], gap=6)
+    streams.row([], [(170, 180)], gap=6)
+    streams.row([], [(170, 180)], gap=6)
+    streams.row([], [], gap=60)
+    streams.marker(2, gap=300)
+
+    # B taller by 0, 1, D and D + 1 rows (D = 2)
+    for row in range(10):
+        streams.row([], [], gap=2)
+    for row in range(10, 16):
+        a_runs = [(20 * k + 10, 20 * k + 15) for k in range(4)] if row <= 12 else []
+        b_runs = [(20 * k + 10, 20 * k + 15) for k in range(4) if row <= 12 + k]
+        streams.row(a_runs, b_runs, gap=30)
+    streams.row([], [], gap=150)
+    streams.marker(3, gap=300)
+    streams.marker(0, gap=300)
+
+
+def case_latency(streams):
+    streams.sync(0)
+    streams.idle(40)
+    streams.row([(100, 103)], [(100, 103)], gap=60)
+    streams.row([(101, 102)], [(101, 102)], gap=60)
+    streams.row([(102, 104)], [(102, 104)], gap=60)
+    streams.row([], [], gap=100)
+    streams.marker(1, gap=300)
+
+
+def case_comb(streams):
+    streams.sync(0)
+    streams.idle(20)
+    for teeth, pitch in ((64, 4), (128, 2)):
+        for _ in range(4):
+            streams.row([(pitch * k, pitch * k) for k in range(teeth)],
+                        [(pitch * k, pitch * k) for k in range(teeth)])
+        streams.row([(0, 255)], [(0, 255)])
+        if teeth == 128:
+            # a row of 128 runs under the bar
+            streams.row([(2 * k, 2 * k) for k in range(128)],
+                        [(2 * k, 2 * k) for k in range(128)])
+        streams.row([], [], gap=200)
+    streams.marker(1, gap=300)
+
+
+def case_pool(streams):
+    streams.sync(0)
+    streams.idle(20)
+
+    # one-pixel clusters are filtered so that the result port keeps up
+    streams.config(model.MIN_PIXELS, 2)
+    streams.config(model.ROW_TOLERANCE, 2)
+    streams.marker(1, gap=100)
+    dots = [(2 * k, 2 * k) for k in range(128)]
+    for row in range(5):
+        if row % 2 == 0:
+            streams.row(dots, dots)
+        else:
+            streams.row([], [], gap=150)
+
+    # ordinary rows after it
+    generator = random.Random(11)
+    a_image = {}
+    for k in range(6):
+        blob(a_image, generator, 10 + 8 * k, 30 + 35 * k, 2)
+    b_image = shifted(a_image, 1, 1)
+    for row in range(5, 64):
+        streams.row(runs_of(a_image.get(row, ())), runs_of(b_image.get(row, ())), gap=12)
+    streams.row([], [], gap=150)
+    streams.marker(2, gap=300)
+
+
+def case_error(streams):
+    streams.sync(0)
+    streams.idle(20)
+    a_image = {}
+    rectangle(a_image, 2, 16, 6, 4)
+    rectangle(a_image, 3, 80, 5, 10)
+    rectangle(a_image, 12, 150, 4, 6)
+    b_image = dict(a_image)
+
+    for row in range(20):
+        a_runs = runs_of(a_image.get(row, ()))
+        b_runs = runs_of(b_image.get(row, ()))
+        a_words = streams.run_words(a_runs)
+        b_words = streams.run_words(b_runs)
+        if row == 4:
+            # damaged head: 0x1013 becomes 0x1813
+            a_words[0] = 0x1813
+        if row == 5:
+            # unknown control words, each with a discarded word
+            a_words = [0xFF05, 0x1234, 0xFD00, 0xFF00] + a_words
+            b_words = [0xFF20, 0xFF00] + b_words
+        if row == 6:
+            # runs out of column order and without a gap
+            a_words += [0x1012, 0x0401, 0x5062, 0x0402]
+            b_words += [0x5a60, 0x0401]
+        if row == 13:
+            # configuration words are a protocol error on link B
+            b_words = [0xFE00, 0x0010] + b_words
+        streams.align()
+        streams.words(streams.a, a_words + [ROW_END])
+        streams.words(streams.b, b_words + [ROW_END])
+        streams.idle(20)
+    streams.row([], [], gap=150)
+    streams.marker(1, gap=300)
+
+    # later frame is clean
+    for row in range(8):
+        streams.row(runs_of(a_image.get(row, ())), runs_of(b_image.get(row, ())), gap=20)
+    streams.row([], [], gap=150)
+    streams.marker(2, gap=300)
+
+
+def case_config(streams):
+    streams.sync(0)
+    streams.idle(20)
+
+    # A box 10x4, B box shifted by 3 columns: overlap 7/10
+    # and a 2x2 box that minimum pixels can drop
+    def traffic():
+        for row in range(1, 5):
+            small = [(200, 201)] if row <= 2 else []
+            streams.row([(40, 49)] + small, [(43, 52)] + small, gap=10)
+        streams.row([], [], gap=100)
+
+    def taller_b(extra):
+        for row in range(1, 4 + extra):
+            streams.row([(100, 105)] if row <= 3 else [], [(100, 105)], gap=10)
+        streams.row([], [], gap=100)
+
+    frame = 0
+
+    def next_frame():
+        nonlocal frame
+        flush_window(streams)
+        frame = (frame + 1) % 4
+        streams.marker(frame, gap=400)
+
+    writes = [
+        (model.THRESHOLD, 0),
+        (model.THRESHOLD, 200),
+        (model.THRESHOLD, 0xFF),
+        (model.THRESHOLD, 128),
+        (model.WINDOW_SIZE, 0),
+        (model.WINDOW_SIZE, 1),
+        (model.WINDOW_SIZE, 40),
+        (model.MIN_PIXELS, 30),
+        (model.MIN_PIXELS, 1),
+        (model.ROW_TOLERANCE, 0),
+        (model.ROW_TOLERANCE, 7),
+        (model.ROW_TOLERANCE, 2),
+        (0x07, 0x55),
+    ]
+    traffic()
+    next_frame()
+    for address, data in writes:
+        streams.config(address, data)
+        traffic()
+        if address == model.WINDOW_SIZE:
+            # an older B cluster that overlaps more than the newest
+            streams.row([(10, 30)], [(10, 20)], gap=10)
+            streams.row([(10, 30)], [(24, 30)], gap=10)
+            streams.row([], [], gap=100)
+        if address == model.ROW_TOLERANCE:
+            for extra in (0, 1, 2, 7, 8):
+                taller_b(extra)
+        next_frame()
+
+
+def wafer_image(generator, rows, density, lines):
+    image = {}
+    for _ in range(density):
+        blob(image, generator, generator.randrange(rows - 4),
+             generator.randrange(256), generator.randint(0, 3))
+    for _ in range(lines):
+        column = generator.randrange(250)
+        start = generator.randrange(rows // 2)
+        paint(image, range(start, start + generator.randint(4, rows // 2)),
+              range(column, column + generator.randint(1, 3)))
+    return image
+
+
+def noise(image, generator, count, rows):
+    noisy = {row: set(cells) for row, cells in image.items()}
+    for _ in range(count):
+        paint(noisy, [generator.randrange(rows)], [generator.randrange(256)])
+    return noisy
+
+
+def case_random(seed):
+    def build(streams, slack=0):
+        generator = random.Random(seed)
+        streams.sync(0)
+        streams.idle(20)
+        for frame in range(1, 4):
+            rows = generator.randint(24, 40)
+            a_image = wafer_image(generator, rows, generator.randint(8, 14),
+                                  generator.randint(1, 3))
+            shift_rows = generator.randint(0, 2)
+            shift_columns = generator.randint(-2, 2)
+            b_image = shifted(a_image, shift_rows, shift_columns)
+            a_image = noise(a_image, generator, 4, rows)
+            b_image = noise(b_image, generator, 4, rows)
+            streams.image(a_image, b_image, rows + 3, gap=generator.randint(30, 50) + slack,
+                          marker_ends=frame == 2)
+            streams.idle(100)
+            streams.marker(frame % 4, gap=300)
+    return build
+
+
+def case_frames(streams):
+    streams.sync(2)
+    streams.idle(20)
+    number = 2
+    for frame in range(10):
+        a_runs = [(30 + 10 * frame, 36 + 10 * frame)]
+        b_runs = a_runs if frame % 3 != 1 else []
+        for _ in range(3):
+            streams.row(a_runs, b_runs, gap=8)
+        streams.row([], [], gap=60)
+        number = (number + 1) % 4
+        streams.marker(number, gap=250)
+
+    # the same place four frames later, with no B clusters in between
+    streams.row([(200, 210)], [(200, 210)], gap=8)
+    streams.row([], [], gap=60)
+    for _ in range(4):
+        number = (number + 1) % 4
+        streams.marker(number, gap=250)
+    streams.row([(200, 210)], [], gap=8)
+    streams.row([], [], gap=60)
+    number = (number + 1) % 4
+    streams.marker(number, gap=250)
+
+
+def case_sustained(streams):
+    generator = random.Random(50)
+    streams.sync(0)
+    streams.idle(20)
+    rows = 32
+    image = {}
+
+    # A die-street grid gives most of the runs. Its bars join every street
+    # into one cluster, so only the particles close along the way, one every
+    # third row, and the result port keeps up.
+    bars = (10, 22)
+    for street in range(32):
+        paint(image, range(0, rows - 2), range(8 * street, 8 * street + generator.randint(2, 3)))
+    for bar in bars:
+        paint(image, [bar], range(0, 256))
+    particle_rows = [row for row in range(2, rows - 4, 2)
+                     if all(abs(row - bar) > 2 for bar in bars)]
+    for row in particle_rows:
+        street = generator.randrange(31)
+        blob(image, generator, row, 8 * street + 5, 1)
+    b_image = noise(shifted(image, 1, 1), generator, 8, rows)
+    for row in range(rows):
+        streams.row(runs_of(image.get(row, ())), runs_of(b_image.get(row, ())))
+    streams.row([], [], gap=40)
+    streams.marker(1, gap=400)
+
+
+CASES = {
+    'directed': case_directed,
+    'latency': case_latency,
+    'comb': case_comb,
+    'pool': case_pool,
+    'error': case_error,
+    'config': case_config,
+    'random1': case_random(101),
+    'random2': case_random(202),
+    'random3': case_random(303),
+    'frames': case_frames,
+    'sustained': case_sustained,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write tests/cases from the model.')
+    parser.add_argument('names', nargs='*', help='cases to write, all by default')
+    parser.add_argument('--out', default=CASES_DIR)
+    parser.add_argument('--depth', type=int, default=model.WINDOW_DEPTH)
+    arguments = parser.parse_args()
+
+    failed = False
+    for name in arguments.names or CASES:
+        # random cases widen their row gap until no ceiling is reached
+        for slack in range(0, 200, 10):
+            streams = Streams(seed=sum(map(ord, name)))
+            if name.startswith('random'):
+                CASES[name](streams, slack)
+            else:
+                CASES[name](streams)
+            streams.idle(400)
+            result = model.run_case(streams.a, streams.b, arguments.depth)
+            if not result.errors or not name.startswith('random'):
+                break
+        stats = result.stats
+        print(f'{name:10} cycles {len(streams.a):5}  records {stats["records"]:4}  '
+              f'runs {stats["runs_a"]}/{stats["runs_b"]}  '
+              f'merges {stats["merges_a"]}/{stats["merges_b"]}  '
+              f'peaks: B queue {stats["b_queue"]}, A pending {stats["a_pending"]}, '
+              f'result FIFO {stats["result_fifo"]}, '
+              f'link FIFO {stats["link_fifo_a"]}/{stats["link_fifo_b"]}')
+        if name == 'sustained':
+            heads = [cycle for cycle, value in enumerate(streams.a)
+                     if value & VALID and value >> 8 & 0xFF <= value & 0xFF]
+            span_us = (heads[-1] - heads[0]) * model.LINK_PERIOD_NS / 1000
+            print(f'{"":10} link A: {stats["runs_a"] / span_us:.1f} M runs/s over '
+                  f'{span_us:.1f} us')
+        for text in result.errors:
+            print(f'  error: {text}')
+            failed = True
+        model.write_case(os.path.join(arguments.out, name), streams.a, streams.b,
+                         result.records)
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
