@@ -1,0 +1,312 @@
+// Loader, window and compare sequencing of the matcher.
+// The loader moves the B queue's head into the window while it can still belong to the oldest
+// pending A cluster (or, with none pending, to what channel A has finished), newest entry at
+// index 0. Once channel B has passed that cluster and nothing more can load, the window is
+// frozen, every entry computes its overlap with the registered A box, and a pipelined maximum
+// tree picks the largest overlap, ties to the oldest entry. Status tokens pass straight through.
+module ccf_matcher #(
+  parameter int WINDOW_DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        a_head_valid,
+  input  logic [98:0] a_head,
+  output logic        a_pop,
+
+  input  logic        b_head_valid,
+  input  logic [63:0] b_head,
+  input  logic        b_empty,
+  output logic        b_pop,
+
+  input  logic [1:0]  a_progress_frame,
+  input  logic [15:0] a_progress_rows,
+  input  logic        a_progress_started,
+  input  logic [1:0]  b_progress_frame,
+  input  logic [15:0] b_progress_rows,
+  input  logic        b_progress_started,
+
+  input  logic [2:0]  row_tolerance,
+  input  logic [5:0]  window_size,
+
+  output logic        match_valid,
+  input  logic        match_ready,
+  output logic [98:0] match_a,
+  output logic [24:0] match_overlap,
+  output logic [13:0] match_b_sum,
+
+  output logic        window_evicted_event,
+  output logic        busy
+);
+
+  localparam int LEVELS = (WINDOW_DEPTH > 1) ? $clog2(WINDOW_DEPTH) : 1;
+  localparam int LEAVES = 1 << LEVELS;
+  localparam int INDEX_WIDTH = LEVELS;
+
+  // Two tree levels share a cycle, except the first, which follows the multiply.
+  function automatic bit level_registered(int level);
+    return (level % 2 == 1) || (level == LEVELS);
+  endfunction
+
+  function automatic int stages_before(int level);
+    int stages;
+    stages = 0;
+    for (int previous = 1; previous < level; previous++) begin
+      if (level_registered(previous)) begin
+        stages++;
+      end
+    end
+    return stages;
+  endfunction
+
+  localparam int TREE_STAGES = stages_before(LEVELS + 1);
+
+  // Frame numbers wrap modulo 4
+  function automatic logic frame_older(logic [1:0] frame, logic [1:0] reference);
+    return (2'(frame - reference) == 2'd3);
+  endfunction
+
+  function automatic logic frame_newer(logic [1:0] frame, logic [1:0] reference);
+    logic [1:0] difference;
+    difference = 2'(frame - reference);
+    return (difference == 2'd1) || (difference == 2'd2);
+  endfunction
+
+  logic        current_valid;
+  logic [98:0] current;
+  logic        current_is_status;
+  logic [1:0]  current_frame;
+  logic [15:0] current_max_row;
+
+  logic [1:0]  a_frame_q;
+  logic [15:0] a_rows_q;
+  logic        a_started_q;
+  logic [1:0]  b_frame_q;
+  logic [15:0] b_rows_q;
+  logic        b_started_q;
+
+  logic        compare_busy;
+  logic [TREE_STAGES:0] stage_valid;
+  logic        compare_done;
+
+  logic        cluster_reference;
+  logic        progress_reference;
+  logic [1:0]  reference_frame;
+  logic [16:0] evict_limit;
+  logic [17:0] load_limit;
+  logic [1:0]  b_head_frame;
+  logic [15:0] b_head_max_row;
+  logic        head_qualifies;
+  logic        load;
+  logic        queue_settled;
+  logic        b_passed;
+  logic        issue;
+  logic        pass_status;
+  logic        take_current;
+
+  logic        entry_valid [WINDOW_DEPTH];
+  logic [63:0] entry_data [WINDOW_DEPTH];
+  logic [24:0] entry_overlap [WINDOW_DEPTH];
+
+  logic [24:0] best_overlap;
+  logic [INDEX_WIDTH-1:0] best_index;
+  logic [13:0] best_b_sum;
+
+  // Progress inputs, registered near the matcher
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_frame_q <= '0;
+      a_rows_q <= '0;
+      a_started_q <= 1'b0;
+      b_frame_q <= '0;
+      b_rows_q <= '0;
+      b_started_q <= 1'b0;
+    end else begin
+      a_frame_q <= a_progress_frame;
+      a_rows_q <= a_progress_rows;
+      a_started_q <= a_progress_started;
+      b_frame_q <= b_progress_frame;
+      b_rows_q <= b_progress_rows;
+      b_started_q <= b_progress_started;
+    end
+  end
+
+  // Oldest pending A entry
+  // The entry stays in the A pending queue until its result is out, so the queue's 32
+  // entries are the whole pending capacity.
+  assign current_is_status = current[98];
+  assign current_frame = current[97:96];
+  assign current_max_row = current[63:48];
+  assign take_current = !current_valid && a_head_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+    end else if (a_pop) begin
+      current_valid <= 1'b0;
+    end else if (take_current) begin
+      current_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_current) begin
+      current <= a_head;
+    end
+  end
+
+  // Loader reference
+  assign cluster_reference = current_valid && !current_is_status;
+  assign progress_reference = !current_valid && !a_head_valid && a_started_q;
+  assign reference_frame = cluster_reference ? current_frame : a_frame_q;
+  assign evict_limit = cluster_reference ? ({1'b0, current_max_row} + 17'd1) : {1'b0, a_rows_q};
+  assign load_limit = {1'b0, evict_limit} + {15'd0, row_tolerance};
+
+  assign b_head_frame = b_head[15:14];
+  assign b_head_max_row = b_head[31:16];
+  assign head_qualifies = frame_older(b_head_frame, reference_frame) || ((b_head_frame == reference_frame) && ({2'b00, b_head_max_row} < load_limit));
+  assign load = b_head_valid && head_qualifies && (cluster_reference || progress_reference) && !compare_busy;
+  assign b_pop = load;
+
+  // Compare decision
+  assign queue_settled = b_empty || (b_head_valid && !head_qualifies);
+  assign b_passed = b_started_q && (frame_newer(b_frame_q, current_frame) || ((b_frame_q == current_frame) && ({2'b00, b_rows_q} > load_limit)));
+  assign issue = cluster_reference && !compare_busy && !match_valid && queue_settled && b_passed;
+  assign pass_status = current_valid && current_is_status && !match_valid;
+
+  // Window
+  for (genvar index = 0; index < WINDOW_DEPTH; index++) begin : g_window
+    logic        previous_valid;
+    logic [63:0] previous_data;
+    logic        in_window;
+
+    if (index == 0) begin : g_first
+      assign previous_valid = 1'b1;
+      assign previous_data = b_head;
+    end else begin : g_next
+      assign previous_valid = entry_valid[index - 1];
+      assign previous_data = entry_data[index - 1];
+    end
+
+    assign in_window = ({1'b0, window_size} > 7'(index));
+
+    ccf_window_entry u_entry (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (load),
+      .load_valid  (previous_valid),
+      .load_data   (previous_data),
+      .entry_valid (entry_valid[index]),
+      .entry_data  (entry_data[index]),
+      .capture     (issue),
+      .in_window   (in_window),
+      .a_box       (current[95:48]),
+      .a_frame     (current_frame),
+      .overlap     (entry_overlap[index])
+    );
+  end
+
+  // Eviction count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_evicted_event <= 1'b0;
+    end else begin
+      window_evicted_event <= load && entry_valid[WINDOW_DEPTH - 1] && (entry_data[WINDOW_DEPTH - 1][15:14] == reference_frame) && (({1'b0, entry_data[WINDOW_DEPTH - 1][31:16]} + 17'd1) >= evict_limit);
+    end
+  end
+
+  // Maximum tree
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    for (genvar node = 0; node < (LEAVES >> level); node++) begin : g_node
+      logic [24:0]            value;
+      logic [INDEX_WIDTH-1:0] position;
+
+      if (level == 0) begin : g_leaf
+        if (node < WINDOW_DEPTH) begin : g_entry
+          assign value = entry_overlap[node];
+        end else begin : g_pad
+          assign value = '0;
+        end
+        assign position = INDEX_WIDTH'(node);
+      end else begin : g_pick
+        logic                   older_wins;
+        logic [24:0]            pick_value;
+        logic [INDEX_WIDTH-1:0] pick_position;
+
+        // Ties go to the higher index, the older entry
+        assign older_wins = (g_level[level - 1].g_node[2 * node + 1].value >= g_level[level - 1].g_node[2 * node].value);
+        assign pick_value = older_wins ? g_level[level - 1].g_node[2 * node + 1].value : g_level[level - 1].g_node[2 * node].value;
+        assign pick_position = older_wins ? g_level[level - 1].g_node[2 * node + 1].position : g_level[level - 1].g_node[2 * node].position;
+
+        if (level_registered(level)) begin : g_register
+          always_ff @(posedge clk) begin
+            if (stage_valid[stages_before(level)]) begin
+              value <= pick_value;
+              position <= pick_position;
+            end
+          end
+        end else begin : g_pass
+          assign value = pick_value;
+          assign position = pick_position;
+        end
+      end
+    end
+  end
+
+  assign best_overlap = g_level[LEVELS].g_node[0].value;
+  assign best_index = g_level[LEVELS].g_node[0].position;
+
+  always_comb begin
+    best_b_sum = '0;
+    for (int index = 0; index < WINDOW_DEPTH; index++) begin
+      if (best_index == INDEX_WIDTH'(index)) begin
+        best_b_sum = entry_data[index][13:0];
+      end
+    end
+  end
+
+  // Compare sequencing
+  assign compare_done = stage_valid[TREE_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      compare_busy <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[TREE_STAGES-1:0], issue};
+      if (issue) begin
+        compare_busy <= 1'b1;
+      end else if (compare_done) begin
+        compare_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Result towards the classifier
+  assign a_pop = compare_done || pass_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+    end else if (compare_done || pass_status) begin
+      match_valid <= 1'b1;
+    end else if (match_ready) begin
+      match_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_done) begin
+      match_a <= current;
+      match_overlap <= best_overlap;
+      match_b_sum <= (best_overlap != '0) ? best_b_sum : 14'd0;
+    end else if (pass_status) begin
+      match_a <= current;
+      match_overlap <= '0;
+      match_b_sum <= '0;
+    end
+  end
+
+  assign busy = current_valid || a_head_valid || compare_busy || match_valid || !b_empty;
+
+endmodule
