@@ -198,11 +198,12 @@ class Labeler:
     """One channel's union-find labeler, with an estimated service time."""
 
     def __init__(self, channel, labels=LABELS, time_offset=0.0,
-                 cost_scale=1.0):
+                 cost_scale=1.0, link_period=LINK_PERIOD_NS):
         self.channel = channel
         self.labels = labels
         self.time_offset = time_offset
         self.cost_scale = cost_scale
+        self.link_period = link_period
 
         self.parent = {}
         self.records = {}
@@ -251,7 +252,7 @@ class Labeler:
 
     def process(self, items, min_pixels_for):
         for item in items:
-            arrival = item.cycle * LINK_PERIOD_NS + self.time_offset + RX_LATENCY_NS
+            arrival = item.cycle * self.link_period + self.time_offset + RX_LATENCY_NS
             start = max(arrival, self.busy_until)
             self.fifo_arrivals.append(arrival)
             self.fifo_starts.append(start)
@@ -481,12 +482,13 @@ class Channel:
     offset: float
 
 
-def run_channels(a_lines, b_lines, labels, time_offset_b=0.0, cost_scale=1.0):
+def run_channels(a_lines, b_lines, labels, time_offset_b=0.0, cost_scale=1.0,
+                 link_period=LINK_PERIOD_NS):
     """Decode and label both links. B's filter follows A's writes by time."""
     link_a = decode_link(a_lines, 'A')
     link_b = decode_link(b_lines, 'B')
-    labeler_a = Labeler('A', labels, 0.0, cost_scale)
-    labeler_b = Labeler('B', labels, time_offset_b, cost_scale)
+    labeler_a = Labeler('A', labels, 0.0, cost_scale, link_period)
+    labeler_b = Labeler('B', labels, time_offset_b, cost_scale, link_period)
 
     labeler_a.process(link_a.items,
                       lambda labeler, time: labeler.registers[MIN_PIXELS])
@@ -529,6 +531,7 @@ def records_from_streams(channel_a, channel_b, writes, depth):
     loaded = 0
     window = []
     evicted = 0
+    window_differs = 0
     records = []
     a_frame = None
     a_epoch = None
@@ -571,6 +574,12 @@ def records_from_streams(channel_a, channel_b, writes, depth):
             overlap, b_sum = compare(cluster, window, registers[WINDOW_SIZE], depth)
             records.append(cluster_record(cluster, overlap, b_sum,
                                           registers[THRESHOLD]))
+
+            # the window as the matching section states it, for the count
+            stated = [b for b in b_clusters if b.epoch < cluster.epoch
+                      or (b.epoch == cluster.epoch and b.maxr <= cluster.maxr + tolerance)]
+            if [id(b) for b in reversed(stated[-depth:])] != [id(b) for b in window]:
+                window_differs += 1
         elif event.kind == 'status':
             ended = event.epoch
             counts = status_counts(
@@ -581,7 +590,7 @@ def records_from_streams(channel_a, channel_b, writes, depth):
                  sum(1 for _, e in channel_b.labeler.pool_empty if e <= ended)),
                 0, 0, 0, evicted)
             records.append(status_record(event.frame, counts))
-    return records
+    return records, window_differs
 
 
 # event-ordered simulation
@@ -619,9 +628,9 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
     for cluster in channel_b.labeler.closed:
         post(cluster.time, 'b_close', cluster)
 
-    a_error_times = [c * LINK_PERIOD_NS + channel_a.offset + RX_LATENCY_NS
+    a_error_times = [c * channel_a.labeler.link_period + channel_a.offset + RX_LATENCY_NS
                      for c in channel_a.link.errors]
-    b_error_times = [c * LINK_PERIOD_NS + channel_b.offset + RX_LATENCY_NS
+    b_error_times = [c * channel_b.labeler.link_period + channel_b.offset + RX_LATENCY_NS
                      for c in channel_b.link.errors]
 
     b_queue = []
@@ -781,9 +790,11 @@ def timing_free_part(record):
 
 
 # case runner
-# (B time offset in ns, labeler time scale, ceilings checked)
-TIMINGS = [(0.0, 1.0, True), (100.0, 1.0, True), (-100.0, 1.0, True),
-           (0.0, 0.8, False), (0.0, 1.25, False)]
+# B time offset (ns), labeler time scale, link period (ns), ceilings checked
+TIMINGS = [(0.0, 1.0, 10.0, True), (100.0, 1.0, 10.0, True),
+           (-100.0, 1.0, 10.0, True), (0.0, 1.0, 9.9, True),
+           (0.0, 1.0, 10.1, True), (0.0, 0.8, 10.0, False),
+           (0.0, 1.25, 10.0, False)]
 
 
 @dataclass
@@ -799,7 +810,7 @@ def run_case(a_lines, b_lines, depth=WINDOW_DEPTH, labels=LABELS):
         channel_a, channel_b, writes = run_channels(a_lines, b_lines, labels)
     except ModelError as error:
         return CaseResult([], {}, [str(error)])
-    reference = records_from_streams(channel_a, channel_b, writes, depth)
+    reference, window_differs = records_from_streams(channel_a, channel_b, writes, depth)
     stats = {
         'records': len(reference),
         'runs_a': channel_a.labeler.runs,
@@ -810,6 +821,7 @@ def run_case(a_lines, b_lines, depth=WINDOW_DEPTH, labels=LABELS):
         'protocol_b': len(channel_b.link.errors),
         'pool_empty_a': len(channel_a.labeler.pool_empty),
         'pool_empty_b': len(channel_b.labeler.pool_empty),
+        'window_differs': window_differs,
         'link_fifo_a': 0, 'link_fifo_b': 0,
         'b_queue': 0, 'a_pending': 0, 'result_fifo': 0,
     }
@@ -821,11 +833,11 @@ def run_case(a_lines, b_lines, depth=WINDOW_DEPTH, labels=LABELS):
                       'ones (' + first_difference(reference, late.records) + ')')
 
     # estimated timing
-    for offset, scale, ceilings in TIMINGS:
+    for offset, scale, period, ceilings in TIMINGS:
         channel_a, channel_b, writes = run_channels(a_lines, b_lines, labels,
-                                                    offset, scale)
+                                                    offset, scale, period)
         simulation = simulate(channel_a, channel_b, writes, depth)
-        label = f'B offset {offset:+.0f} ns, labeler time x{scale}'
+        label = f'B offset {offset:+.0f} ns, labeler time x{scale}, link period {period} ns'
         if simulation.records != reference:
             errors.append(f'{label}: event-ordered records differ from the '
                           f'record-level ones '
