@@ -216,6 +216,14 @@ def case_directed(streams):
         streams.row(a_runs, b_runs, gap=30)
     streams.row([], [], gap=150)
     streams.marker(3, gap=300)
+
+    # A marker right after row 5 closes B label 0 (max row 5) before label 1
+    # (max row 4). The A box of rows 1 to 2 may load max row 4, but label 0
+    # holds the queue head, so the A box stays unmatched.
+    for row in range(6):
+        a_runs = [(100, 105)] if 1 <= row <= 2 else []
+        b_runs = [(10, 12)] + ([(100, 105)] if 1 <= row <= 4 else [])
+        streams.row(a_runs, b_runs, gap=30, end=row < 5)
     streams.marker(0, gap=300)
 
 
@@ -505,6 +513,9 @@ def main():
               f'peaks: B queue {stats["b_queue"]}, A pending {stats["a_pending"]}, '
               f'result FIFO {stats["result_fifo"]}, '
               f'link FIFO {stats["link_fifo_a"]}/{stats["link_fifo_b"]}')
+        if stats['window_differs']:
+            print(f'{"":10} {stats["window_differs"]} A clusters compared with the loaded '
+                  f'prefix, which is not the whole stated window')
         if name == 'sustained':
             heads = [cycle for cycle, value in enumerate(streams.a)
                      if value & VALID and value >> 8 & 0xFF <= value & 0xFF]
