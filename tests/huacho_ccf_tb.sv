@@ -89,6 +89,7 @@ module huacho_ccf_tb;
   int channels = 2;
   int virus_patterns = VIRUS_PATTERNS;
   int overload_rows = OVERLOAD_ROWS;
+  int lead_rows = 5;
   int random_cycles = 60;
 
   // run settings
@@ -612,7 +613,16 @@ module huacho_ccf_tb;
     expected_count = expected_count + 1;
   endfunction
 
-  // case files
+  // case files, played up to their last word because the links stay idle after it
+  function automatic int last_valid(input int channel, input int count);
+    for (int index = count - 1; index >= 0; index--) begin
+      if ((channel == 0) ? a_words[index][16] : b_words[index][16]) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic load_case(input string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
@@ -635,7 +645,9 @@ module huacho_ccf_tb;
         fail($sformatf("case %s: records.hex holds fewer than %0d records", name, expected_count));
       end
     end
-    $display("case %s: %0d and %0d link cycles, %0d records", name, lines[0], lines[1], expected_count);
+    lines[0] = last_valid(0, lines[0]) + 1;
+    lines[1] = last_valid(1, lines[1]) + 1;
+    $display("case %s: %0d and %0d link cycles up to the last word, %0d records", name, lines[0], lines[1], expected_count);
   endtask
 
   // reset
@@ -644,8 +656,8 @@ module huacho_ccf_tb;
     judge_outputs = 1'b0;
     rst_n = 1'b0;
     #(length_ns);
-    if (result_valid !== 1'b0 || result_data !== 8'h00) begin
-      fail($sformatf("result outputs %b/%02h at the end of reset, not 0", result_valid, result_data));
+    if (result_clk !== 1'b0 || result_valid !== 1'b0 || result_data !== 8'h00) begin
+      fail($sformatf("result outputs %b/%b/%02h at the end of reset, not 0", result_clk, result_valid, result_data));
     end
     rst_n = 1'b1;
     reset_release_ns = $realtime;
@@ -844,13 +856,75 @@ module huacho_ccf_tb;
     put_row_end(channel);
   endfunction
 
-  // overload
-  task automatic run_overload();
+  function automatic void expect_particle_row(input int frame, input int row);
+    for (int column = 0; column < row_columns; column = column + 4) begin
+      put_expected(cluster_record(2'd2, 8'd255, frame[1:0], column, column, row, row, 1, particle_peak(column, row),
+                                  particle_sum(column, row), particle_sum(column, row)));
+    end
+  endfunction
+
+  // One overload session from reset; queue_full below 0 leaves that count unchecked.
+  task automatic overload_session(input string name, input int queue_full);
     logic [127:0] status;
+    int statuses;
+    int clusters;
     int dropped;
     int pending_full;
+    statuses = 0;
+    for (int index = 0; index < expected_count; index++) begin
+      if (kind_of(expected[index]) == STATUS) begin
+        statuses = statuses + 1;
+      end
+    end
+    clusters = expected_count - statuses;
+    set_link_clocks(10.0, 10.0, 3.3, 5.9);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    play_both();
+    while (status_count() < statuses) begin
+      #100.0;
+      if ($realtime - last_run_ns[0] > RECORD_WAIT_NS) begin
+        fail($sformatf("overload %s: %0d of %0d status records", name, status_count(), statuses));
+      end
+    end
+    #(QUIET_NS);
+    if (status_count() != statuses) begin
+      fail($sformatf("overload %s: %0d status records, %0d expected", name, status_count(), statuses));
+    end
+    status = received_records[status_index(statuses - 1)];
+    print_status(status);
+    dropped = byte_of(status, RESULT_DROPPED);
+    pending_full = byte_of(status, PENDING_FULL);
+    if (dropped == 0) begin
+      fail($sformatf("overload %s: result dropped count is 0", name));
+    end
+    if (queue_full >= 0 && byte_of(status, QUEUE_FULL) != queue_full) begin
+      fail($sformatf("overload %s: queue full count %0d, expected %0d", name, byte_of(status, QUEUE_FULL), queue_full));
+    end
+    if (byte_of(status, PROTOCOL_A) != 0 || byte_of(status, PROTOCOL_B) != 0 || byte_of(status, POOL_A) != 0 ||
+        byte_of(status, POOL_B) != 0) begin
+      fail($sformatf("overload %s: protocol error or pool empty count above 0", name));
+    end
+    if (byte_of(status, OVERFLOW_A) != 0) begin
+      $display("overload %s: runs were lost on A, so the records are only checked for form", name);
+    end else begin
+      check_ordered(1'b1);
+      if (clusters_received + dropped + pending_full != clusters) begin
+        fail($sformatf("overload %s: %0d received, %0d result dropped and %0d pending full, not the %0d clusters sent",
+                       name, clusters_received, dropped, pending_full, clusters));
+      end
+    end
+    $display("overload %s: %0d of %0d cluster records received in order, %0d result dropped, %0d pending full",
+             name, clusters_received, clusters, dropped, pending_full);
+  endtask
+
+  // overload
+  task automatic run_overload();
     deadline_ns = 1.0e6;
     threshold_known = 1'b1;
+
+    // both channels together
     clear_traffic();
     for (int channel = 0; channel < channels; channel++) begin
       put_row_end(channel);
@@ -862,46 +936,35 @@ module huacho_ccf_tb;
       put_frame(channel, 3);
     end
     for (int pair = 0; pair < overload_rows; pair++) begin
-      for (int column = 0; column < row_columns; column = column + 4) begin
-        put_expected(cluster_record(2'd2, 8'd255, 2'd2, column, column, 2 * pair, 2 * pair, 1,
-                                    particle_peak(column, 2 * pair), particle_sum(column, 2 * pair),
-                                    particle_sum(column, 2 * pair)));
-      end
+      expect_particle_row(2, 2 * pair);
     end
     put_expected(status_head(2'd2));
+    overload_session("together", 0);
 
-    set_link_clocks(10.0, 10.0, 3.3, 5.9);
-    reset_chip(2.0 * RESET_NS);
-    #(LEAD_NS);
-    start_receiver(FORMED);
-    play_both();
-    while (status_count() == 0) begin
-      #100.0;
-      if ($realtime - last_run_ns[0] > RECORD_WAIT_NS) begin
-        fail("overload: no status record after the particle rows");
-      end
+    // B a frame ahead, with more clusters than the queue holds while A waits in the older frame
+    clear_traffic();
+    put_row_end(1);
+    put_frame(1, 0);
+    put_frame(1, 1);
+    for (int pair = 0; pair < lead_rows; pair++) begin
+      put_particle_row(1, 2 * pair);
+      put_row_end(1);
     end
-    #(QUIET_NS);
-    status = received_records[status_index(0)];
-    print_status(status);
-    dropped = byte_of(status, RESULT_DROPPED);
-    pending_full = byte_of(status, PENDING_FULL);
-    if (dropped == 0) begin
-      fail("overload: result dropped count is 0");
+    put_frame(1, 2);
+    put_row_end(0);
+    put_frame(0, 0);
+    put_idle(0, lines[1] + 200);
+    put_frame(0, 1);
+    for (int pair = 0; pair < 2; pair++) begin
+      put_particle_row(0, 2 * pair);
+      put_row_end(0);
     end
-    if (byte_of(status, OVERFLOW_A) != 0) begin
-      $display("overload: runs were lost on A, so the records are only checked for form");
-    end else begin
-      check_ordered(1'b1);
-      if (clusters_received + dropped + pending_full != expected_count - 1) begin
-        fail($sformatf("overload: %0d received, %0d result dropped and %0d pending full, not the %0d clusters sent",
-                       clusters_received, dropped, pending_full, expected_count - 1));
-      end
-    end
-    if (status_count() != 1) begin
-      fail($sformatf("overload: %0d status records, 1 expected", status_count()));
-    end
-    $display("overload: %0d cluster records received in order, %0d result dropped, %0d pending full", clusters_received, dropped, pending_full);
+    put_frame(0, 2);
+    put_expected(status_head(2'd0));
+    expect_particle_row(1, 0);
+    expect_particle_row(1, 2);
+    put_expected(status_head(2'd1));
+    overload_session("B ahead", 64 * lead_rows - 256);
   endtask
 
   // Virus: bridge rows merge on every run, particle rows close clusters faster than the result port drains them.
