@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of huacho-ccf at the record level.
-
-The model reads the two link streams of a case and gives every result
-record in the order sent, from the rules of the huacho-ccf interface
-document alone. Records are computed twice: once per A cluster from the
-complete B stream, and once by an event-ordered simulation of the loader,
-the compare and the result port on estimated times. Both must agree, and
-the simulation also checks that no FIFO, queue or result FIFO would fill,
-because the records are only exact while nothing is dropped.
-"""
+"""Record-level reference model of huacho-ccf."""
 
 import argparse
 import os
@@ -74,14 +65,13 @@ class Item:
 class LinkResult:
     items: list
     errors: list           # link cycle of each protocol error
-    synced_at: int
 
 
 def decode_link(lines, channel):
     """Turn one link's per-cycle values into units, after sync."""
     items = []
     errors = []
-    synced_at = -1
+    synced = False
     previous_word = None
     pending_head = None
     last_end = None
@@ -92,9 +82,9 @@ def decode_link(lines, channel):
         word = value & 0xFFFF
 
         # sync on row end followed directly by a frame marker
-        if synced_at < 0:
+        if not synced:
             if previous_word == 0xFF00 and 0xFF10 <= word <= 0xFF13:
-                synced_at = cycle
+                synced = True
                 items.append(Item('frame', cycle, number=word & 3))
             previous_word = word
             continue
@@ -135,7 +125,7 @@ def decode_link(lines, channel):
         else:
             pending_head = ('discard', word)
 
-    return LinkResult(items, errors, synced_at)
+    return LinkResult(items, errors)
 
 
 @dataclass
@@ -183,7 +173,6 @@ class Event:
     rows: int = 0
     address: int = 0
     data: int = 0
-    closing_event: bool = False
     registers: dict = None
 
 
@@ -198,7 +187,7 @@ class Labeler:
     """One channel's union-find labeler, with an estimated service time."""
 
     def __init__(self, channel, labels=LABELS, time_offset=0.0,
-                 cost_scale=1.0, link_period=LINK_PERIOD_NS):
+                 cost_scale=1.0, link_period=LINK_PERIOD_NS, depth=WINDOW_DEPTH):
         self.channel = channel
         self.labels = labels
         self.time_offset = time_offset
@@ -218,7 +207,7 @@ class Labeler:
         self.epoch = -1
         self.rows = 0
 
-        self.registers = reset_registers(WINDOW_DEPTH)
+        self.registers = reset_registers(depth)
         self.events = []
         self.closed = []       # every closed cluster, before the filter
         self.pool_empty = []   # (time, epoch) of each discarded run
@@ -362,8 +351,7 @@ class Labeler:
                              f'at the event that closes labels {closing}')
         self.apply_config(item, done)
         self.events.append(Event('progress', done, frame=self.frame,
-                                 epoch=self.epoch, rows=self.rows,
-                                 closing_event=bool(closing)))
+                                 epoch=self.epoch, rows=self.rows))
         return len(closing)
 
     def pending_min_pixels(self, current):
@@ -482,13 +470,13 @@ class Channel:
     offset: float
 
 
-def run_channels(a_lines, b_lines, labels, time_offset_b=0.0, cost_scale=1.0,
-                 link_period=LINK_PERIOD_NS):
+def run_channels(a_lines, b_lines, labels, depth, time_offset_b=0.0,
+                 cost_scale=1.0, link_period=LINK_PERIOD_NS):
     """Decode and label both links. B's filter follows A's writes by time."""
     link_a = decode_link(a_lines, 'A')
     link_b = decode_link(b_lines, 'B')
-    labeler_a = Labeler('A', labels, 0.0, cost_scale, link_period)
-    labeler_b = Labeler('B', labels, time_offset_b, cost_scale, link_period)
+    labeler_a = Labeler('A', labels, 0.0, cost_scale, link_period, depth)
+    labeler_b = Labeler('B', labels, time_offset_b, cost_scale, link_period, depth)
 
     labeler_a.process(link_a.items,
                       lambda labeler, time: labeler.registers[MIN_PIXELS])
@@ -807,7 +795,7 @@ class CaseResult:
 def run_case(a_lines, b_lines, depth=WINDOW_DEPTH, labels=LABELS):
     errors = []
     try:
-        channel_a, channel_b, writes = run_channels(a_lines, b_lines, labels)
+        channel_a, channel_b, writes = run_channels(a_lines, b_lines, labels, depth)
     except ModelError as error:
         return CaseResult([], {}, [str(error)])
     reference, window_differs = records_from_streams(channel_a, channel_b, writes, depth)
@@ -834,7 +822,7 @@ def run_case(a_lines, b_lines, depth=WINDOW_DEPTH, labels=LABELS):
 
     # estimated timing
     for offset, scale, period, ceilings in TIMINGS:
-        channel_a, channel_b, writes = run_channels(a_lines, b_lines, labels,
+        channel_a, channel_b, writes = run_channels(a_lines, b_lines, labels, depth,
                                                     offset, scale, period)
         simulation = simulate(channel_a, channel_b, writes, depth)
         label = f'B offset {offset:+.0f} ns, labeler time x{scale}, link period {period} ns'

@@ -32,10 +32,8 @@ class Streams:
         self.a += [0] * cycles
         self.b += [0] * cycles
 
-    def words(self, lines, words, spacing=0):
-        for word in words:
-            lines.append(VALID | word)
-            lines += [0] * spacing
+    def words(self, lines, words):
+        lines += [VALID | word for word in words]
 
     def both(self, words):
         self.align()
@@ -58,13 +56,12 @@ class Streams:
             words += [start << 8 | end, peak << 10 | total]
         return words
 
-    def row(self, a_runs, b_runs, gap=0, spacing=0, end=True, delay_b=0):
+    def row(self, a_runs, b_runs, gap=0, end=True):
         """One row on both links; rows start together."""
         self.align()
-        self.b += [0] * delay_b
         tail = [ROW_END] if end else []
-        self.words(self.a, self.run_words(a_runs) + tail, spacing)
-        self.words(self.b, self.run_words(b_runs) + tail, spacing)
+        self.words(self.a, self.run_words(a_runs) + tail)
+        self.words(self.b, self.run_words(b_runs) + tail)
         self.idle(gap)
 
     def config(self, address, data, gap=40):
@@ -74,12 +71,12 @@ class Streams:
         self.both([ROW_END])
         self.idle(gap)
 
-    def image(self, a_image, b_image, rows, gap=0, spacing=0, marker_ends=False):
+    def image(self, a_image, b_image, rows, gap=0, marker_ends=False):
         """Rows 0 to rows - 1 from two pixel maps {row: set of columns}."""
         for row in range(rows):
             last = marker_ends and row == rows - 1
             self.row(runs_of(a_image.get(row, ())), runs_of(b_image.get(row, ())),
-                     gap=gap, spacing=spacing, end=not last)
+                     gap=gap, end=not last)
 
 
 def runs_of(columns):
@@ -452,8 +449,8 @@ def case_sustained(streams):
     image = {}
 
     # A die-street grid gives most of the runs. Its bars join every street
-    # into one cluster, so only the particles close along the way, one every
-    # third row, and the result port keeps up.
+    # into one cluster, so only the particles close along the way, at most
+    # one every other row, and the result port keeps up.
     bars = (10, 22)
     for street in range(32):
         paint(image, range(0, rows - 2), range(8 * street, 8 * street + generator.randint(2, 3)))
@@ -507,6 +504,10 @@ def main():
             if not result.errors or not name.startswith('random'):
                 break
         stats = result.stats
+        if not stats:
+            print(f'{name:10} error: {result.errors[0]}')
+            failed = True
+            continue
         print(f'{name:10} cycles {len(streams.a):5}  records {stats["records"]:4}  '
               f'runs {stats["runs_a"]}/{stats["runs_b"]}  '
               f'merges {stats["merges_a"]}/{stats["merges_b"]}  '
