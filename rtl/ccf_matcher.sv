@@ -307,6 +307,6 @@ module ccf_matcher #(
     end
   end
 
-  assign busy = current_valid || a_head_valid || compare_busy || match_valid || !b_empty;
+  assign busy = current_valid || a_head_valid || compare_busy || match_valid || !b_empty || window_evicted_event;
 
 endmodule
