@@ -214,6 +214,7 @@ class Labeler:
         self.config_writes = []
         self.runs = 0
         self.merges = 0
+        self.in_use_peak = 0
         self.busy_until = 0.0
         self.fifo_starts = []
         self.fifo_arrivals = []
@@ -339,6 +340,7 @@ class Labeler:
             self.frame = item.number
             self.epoch += 1
             self.rows = 0
+        self.in_use_peak = max(self.in_use_peak, len(self.in_use))
         self.current_row = []
         self.allocated = set()
         self.losers = set()

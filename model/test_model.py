@@ -2,6 +2,7 @@
 """Self-test of the reference model on small hand-worked streams."""
 
 import os
+import random
 import sys
 import unittest
 
@@ -119,6 +120,33 @@ class Labels(unittest.TestCase):
         self.assertEqual([(c.label, c.minc, c.minr) for c in labeler.closed],
                          [(0, 0, 0), (1, 10, 0), (0, 60, 3)])
 
+    def test_labels_in_use_stay_within_half_the_pool(self):
+        # dense random rows of short runs, with and without gaps
+        generator = random.Random(7)
+        words = [0xFF00, 0xFF10]
+        for row in range(400):
+            column = generator.randint(0, 2)
+            while column <= 255:
+                end = min(255, column + generator.choice((0, 0, 0, 1, 2)))
+                words += [run_word(column, end), 0]
+                column = end + generator.choice((2, 2, 3, 4))
+            words.append(0xFF00 if row % 50 else 0xFF11)
+        labeler = label_and_close(words + [0xFF12])
+        self.assertEqual(labeler.pool_empty, [])
+        self.assertLessEqual(labeler.in_use_peak, 128)
+
+    def test_dots_after_an_empty_row_fill_the_pool_exactly(self):
+        # 128 labels close at the empty row and stay in use while the next
+        # row of 128 dots takes the other 128
+        dots = []
+        for k in range(128):
+            dots += [run_word(2 * k, 2 * k), 0]
+        words = [0xFF00, 0xFF10] + dots + [0xFF00, 0xFF00] + dots + [0xFF00, 0xFF00, 0xFF11]
+        labeler = label_and_close(words)
+        self.assertEqual(labeler.pool_empty, [])
+        self.assertEqual(labeler.in_use_peak, 128)
+        self.assertEqual(sorted(c.label for c in labeler.closed), list(range(256)))
+
     def test_saturation(self):
         words = [0xFF00, 0xFF10]
         for _ in range(300):
@@ -196,6 +224,73 @@ class Streams(unittest.TestCase):
         self.assertEqual(result.errors, [])
         tags = [record >> 124 for record in result.records]
         self.assertEqual(tags[:2], [0x6, 0x4])
+
+
+def components(items):
+    """Clusters of every frame by a plain pairwise union, label-free."""
+    clusters = []
+    rows = []
+    current = []
+    started = False
+
+    def flush_frame():
+        runs = [run for row in rows for run in row]
+        parent = list(range(len(runs)))
+
+        def root(index):
+            while parent[index] != index:
+                index = parent[index]
+            return index
+
+        for i, (row, start, end, *_) in enumerate(runs):
+            for j, (other_row, other_start, other_end, *_) in enumerate(runs[:i]):
+                if other_row == row - 1 and other_start <= end + 1 and other_end >= start - 1:
+                    parent[root(i)] = root(j)
+        groups = {}
+        for i, run in enumerate(runs):
+            groups.setdefault(root(i), []).append(run)
+        for group in groups.values():
+            clusters.append((min(r[1] for r in group), max(r[2] for r in group),
+                             min(r[0] for r in group), max(r[0] for r in group),
+                             min(65535, sum(r[2] - r[1] + 1 for r in group)),
+                             sum(r[4] for r in group), max(r[3] for r in group)))
+
+    for item in items:
+        if item.kind == 'run':
+            current.append((len(rows), item.start, item.end, item.peak, item.sum))
+        elif item.kind == 'row_end':
+            rows.append(current)
+            current = []
+        elif item.kind == 'frame':
+            if started:
+                rows.append(current)
+                flush_frame()
+            started = True
+            rows = []
+            current = []
+    return sorted(clusters)
+
+
+class Cases(unittest.TestCase):
+    """Every generated case against the label-free clusters."""
+
+    def test_cluster_sets(self):
+        folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+        names = sorted(name for name in os.listdir(folder)
+                       if os.path.isdir(os.path.join(folder, name)))
+        self.assertTrue(names)
+        for name in names:
+            for channel in 'AB':
+                with self.subTest(case=name, channel=channel):
+                    path = os.path.join(folder, name, channel.lower() + '.hex')
+                    link = model.decode_link(model.read_hex(path), channel)
+                    labeler = model.Labeler(channel)
+                    labeler.process(link.items, lambda labeler, time: 1)
+                    self.assertEqual(labeler.pool_empty, [])
+                    self.assertLessEqual(labeler.in_use_peak, 128)
+                    found = sorted((c.minc, c.maxc, c.minr, c.maxr, c.pixels, c.sum, c.peak)
+                                   for c in labeler.closed)
+                    self.assertEqual(found, components(link.items))
 
 
 if __name__ == '__main__':
