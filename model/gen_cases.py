@@ -344,13 +344,14 @@ def case_config(streams):
         frame = (frame + 1) % 4
         streams.marker(frame, gap=400)
 
+    # bits above a register's width are ignored (0x5AC8 is 200, 0xFFC1 is 1)
     writes = [
         (model.THRESHOLD, 0),
-        (model.THRESHOLD, 200),
+        (model.THRESHOLD, 0x5AC8),
         (model.THRESHOLD, 0xFF),
         (model.THRESHOLD, 128),
         (model.WINDOW_SIZE, 0),
-        (model.WINDOW_SIZE, 1),
+        (model.WINDOW_SIZE, 0xFFC1),
         (model.WINDOW_SIZE, 40),
         (model.MIN_PIXELS, 30),
         (model.MIN_PIXELS, 1),
