@@ -43,14 +43,14 @@ module ccf_matcher #(
   localparam int LEAVES = 1 << LEVELS;
   localparam int INDEX_WIDTH = LEVELS;
 
-  // Two tree levels share a cycle, except the first, which follows the multiply.
+  // Two tree levels share a cycle; the capture and multiply stages come first.
   function automatic bit level_registered(int level);
-    return (level % 2 == 1) || (level == LEVELS);
+    return (level % 2 == 0) || (level == LEVELS);
   endfunction
 
   function automatic int stages_before(int level);
     int stages;
-    stages = 0;
+    stages = 2;
     for (int previous = 1; previous < level; previous++) begin
       if (level_registered(previous)) begin
         stages++;
@@ -59,7 +59,7 @@ module ccf_matcher #(
     return stages;
   endfunction
 
-  localparam int TREE_STAGES = stages_before(LEVELS + 1);
+  localparam int COMPARE_STAGES = stages_before(LEVELS + 1);
 
   // Frame numbers wrap modulo 4
   function automatic logic frame_older(logic [1:0] frame, logic [1:0] reference);
@@ -77,6 +77,8 @@ module ccf_matcher #(
   logic        current_is_status;
   logic [1:0]  current_frame;
   logic [15:0] current_max_row;
+  logic [47:0] compare_box;
+  logic [1:0]  compare_frame;
 
   logic [1:0]  a_frame_q;
   logic [15:0] a_rows_q;
@@ -86,7 +88,7 @@ module ccf_matcher #(
   logic        b_started_q;
 
   logic        compare_busy;
-  logic [TREE_STAGES:0] stage_valid;
+  logic [COMPARE_STAGES-1:0] stage_valid;
   logic        compare_done;
 
   logic        cluster_reference;
@@ -149,9 +151,12 @@ module ccf_matcher #(
     end
   end
 
+  // The comparators get their own copy of the A box, because it drives every entry.
   always_ff @(posedge clk) begin
     if (take_current) begin
       current <= a_head;
+      compare_box <= a_head[95:48];
+      compare_frame <= a_head[97:96];
     end
   end
 
@@ -199,9 +204,10 @@ module ccf_matcher #(
       .entry_valid (entry_valid[index]),
       .entry_data  (entry_data[index]),
       .capture     (issue),
+      .multiply    (stage_valid[0]),
       .in_window   (in_window),
-      .a_box       (current[95:48]),
-      .a_frame     (current_frame),
+      .a_box       (compare_box),
+      .a_frame     (compare_frame),
       .overlap     (entry_overlap[index])
     );
   end
@@ -240,7 +246,7 @@ module ccf_matcher #(
 
         if (level_registered(level)) begin : g_register
           always_ff @(posedge clk) begin
-            if (stage_valid[stages_before(level)]) begin
+            if (stage_valid[stages_before(level) - 1]) begin
               value <= pick_value;
               position <= pick_position;
             end
@@ -266,14 +272,14 @@ module ccf_matcher #(
   end
 
   // Compare sequencing
-  assign compare_done = stage_valid[TREE_STAGES];
+  assign compare_done = stage_valid[COMPARE_STAGES - 1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       compare_busy <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[TREE_STAGES-1:0], issue};
+      stage_valid <= {stage_valid[COMPARE_STAGES-2:0], issue};
       if (issue) begin
         compare_busy <= 1'b1;
       end else if (compare_done) begin

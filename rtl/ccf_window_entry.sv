@@ -10,6 +10,7 @@ module ccf_window_entry (
   output logic [63:0] entry_data,
 
   input  logic        capture,
+  input  logic        multiply,
   input  logic        in_window,
   input  logic [47:0] a_box,
   input  logic [1:0]  a_frame,
@@ -88,6 +89,12 @@ module ccf_window_entry (
   end
 
   // Overlap area, at most 2^24
-  assign overlap = 25'(column_overlap) * 25'(row_overlap);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overlap <= '0;
+    end else if (multiply) begin
+      overlap <= 25'(column_overlap) * 25'(row_overlap);
+    end
+  end
 
 endmodule
