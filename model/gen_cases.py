@@ -396,7 +396,7 @@ def noise(image, generator, count, rows):
     return noisy
 
 
-def case_random(seed):
+def case_random(seed, b_lead=0):
     def build(streams, slack=0):
         generator = random.Random(seed)
         streams.sync(0)
@@ -414,6 +414,9 @@ def case_random(seed):
                           marker_ends=frame == 2)
             streams.idle(100)
             streams.marker(frame % 4, gap=300)
+
+        # link A starts late, so the B queue holds B's lead
+        streams.a[2:2] = [0] * b_lead
     return build
 
 
@@ -477,7 +480,7 @@ CASES = {
     'error': case_error,
     'config': case_config,
     'random1': case_random(101),
-    'random2': case_random(202),
+    'random2': case_random(202, b_lead=2000),
     'random3': case_random(303),
     'frames': case_frames,
     'sustained': case_sustained,
