@@ -413,6 +413,8 @@ module ccf_core #(
   );
 
   // A pending queue, status tokens in order with the clusters
+  // Two entries beyond the 32 are kept for status tokens, so that a frame's status record
+  // is not lost while its clusters wait for channel B.
   logic        a_push_valid;
   logic [98:0] a_push_data;
   logic        a_head_valid;
@@ -425,12 +427,14 @@ module ccf_core #(
   assign a_push_data = {a_close_status, a_close_frame, a_close_box, a_close_pixels, a_close_sum, a_close_peak};
 
   ccf_fifo #(
-    .WIDTH (99),
-    .DEPTH (32)
+    .WIDTH    (99),
+    .DEPTH    (34),
+    .RESERVED (2)
   ) u_a_pending (
     .clk            (match_clk),
     .rst_n          (core_rst_n),
     .push_valid     (a_push_valid),
+    .push_priority  (a_close_status),
     .push_data      (a_push_data),
     .pop            (a_pop),
     .head_valid     (a_head_valid),

@@ -1,11 +1,13 @@
-// Flop FIFO with drop on full
+// Flop FIFO with drop on full and entries kept for priority pushes
 module ccf_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int RESERVED = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             push_valid,
+  input  logic             push_priority,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
@@ -22,11 +24,13 @@ module ccf_fifo #(
   logic [POINTER_WIDTH:0]   count;
   logic                     write_enable;
   logic                     read_enable;
+  logic                     refused;
 
-  assign full = (count == (POINTER_WIDTH + 1)'(DEPTH));
+  assign full = (count >= (POINTER_WIDTH + 1)'(DEPTH - RESERVED));
   assign head_valid = (count != '0);
   assign head_data = storage[read_pointer];
-  assign write_enable = push_valid && !full;
+  assign refused = push_priority ? (count == (POINTER_WIDTH + 1)'(DEPTH)) : full;
+  assign write_enable = push_valid && !refused;
   assign read_enable = pop && head_valid;
 
   // Storage
@@ -44,7 +48,7 @@ module ccf_fifo #(
       count <= '0;
       overflow_event <= 1'b0;
     end else begin
-      overflow_event <= push_valid && full;
+      overflow_event <= push_valid && refused;
       if (write_enable) begin
         if (write_pointer == POINTER_WIDTH'(DEPTH - 1)) begin
           write_pointer <= '0;

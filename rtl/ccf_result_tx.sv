@@ -41,6 +41,7 @@ module ccf_result_tx (
     .clk            (clk),
     .rst_n          (rst_n),
     .push_valid     (push_valid),
+    .push_priority  (1'b0),
     .push_data      (rec),
     .pop            (record_done),
     .head_valid     (record_valid),
