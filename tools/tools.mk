@@ -1,0 +1,20 @@
+# The team's tools: how each step is run
+
+# synthesis: gatesyn with the Tcl script beside this file
+SYNTH_VERSION_CMD = gatesyn --version
+define synthesize
+SYNTH_TOP='$(DESIGN)' SYNTH_THREADS='$(THREADS)' SYNTH_TECH_LEF='$(TECH_LEF)' \
+SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+SYNTH_CLOCK_GATE='$(CLOCK_GATE_CELL)' SYNTH_SOURCES='$(RTL_SOURCES)' \
+SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+SYNTH_STAGES='$(1)/stages' SYNTH_NETLIST='$(1)/$(DESIGN).v' \
+gatesyn tools/synth.tcl > $(1)/synth.log 2>&1
+endef
+
+# place and route: laypnr under the make flow, which calls it in place of openroad
+PNR_EXE := $(shell command -v laypnr)
+PNR_VERSION_CMD = laypnr -version
+
+# simulation and equivalence
+SIM_EXE := $(shell command -v poppy)
+EQUIV_EXE := $(shell command -v eqcheck)
