@@ -1,0 +1,53 @@
+# huacho-ccf on ihp-sg13g2, flat chip with pad ring
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = huacho_ccf
+export DESIGN_NICKNAME = huacho_ccf
+
+# The make flow reads this file and the hooks from the stage input folder,
+# where they are copied only when their content changes.
+FLOW_INPUTS := $(dir $(DESIGN_CONFIG))
+
+# netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(FLOW_INPUTS)1_2_yosys.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_INPUTS)1_2_yosys.sdc
+
+# corners and macros
+export CORNERS = slow fast
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS += $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# cells kept out of repair: pads, scan flops and clock gates come only from
+# the netlist and the scan swap
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_sdf*
+export DONT_BUFFER_PORTS = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_SLOT_MIN = 100
+export FLOORPLAN_RING_SPACE = 60
+export MACRO_PLACE_HALO = 40 40
+export PRE_FLOORPLAN_TCL = $(FLOW_INPUTS)init_floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_INPUTS)pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_INPUTS)tracks.tcl
+export FASTROUTE_TCL = $(FLOW_INPUTS)route_layers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_INPUTS)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_INPUTS)floorplan.tcl
+export TAPCELL_TCL = $(FLOW_INPUTS)rows.tcl
+export PDN_TCL = $(FLOW_INPUTS)pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)scan_stitch.tcl

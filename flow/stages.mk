@@ -1,0 +1,11 @@
+# Stage inputs that the make flow does not list itself. Every file here is
+# a copy that changes only with its content, so a stage is redone only
+# when what it reads has changed.
+
+FLOW_INPUTS := $(dir $(DESIGN_CONFIG))
+
+$(RESULTS_DIR)/1_synth.odb: $(FLOW_INPUTS)1_2_yosys.v $(FLOW_INPUTS)1_2_yosys.sdc
+$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_INPUTS)config.mk $(FLOW_INPUTS)init_floorplan.tcl \
+  $(FLOW_INPUTS)scan_cells.tcl $(FLOW_INPUTS)scan_swap.tcl $(FLOW_INPUTS)tracks.tcl \
+  $(FLOW_INPUTS)route_layers.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_INPUTS)scan_stitch.tcl
