@@ -1,9 +1,8 @@
 // Channel B closed-cluster queue, 256 entries in a single-port SRAM.
-// Pushes are registered and written on the SRAM port at once, because the labeler never waits;
-// reads take the port in the other cycles and refill a four-entry head buffer in flops, so
-// the matcher sees the head without the SRAM's two-cycle latency. A push into an empty queue
-// goes straight to the head buffer. The queue counts everything it holds, in flight included,
-// and drops a push that finds 256 entries.
+// Pushes are registered and written at once, because the labeler never waits, and reads take
+// the port in the other cycles to refill a four-entry head buffer in flops, so the matcher
+// sees the head without the SRAM latency and can pop one entry a cycle. A push into an empty
+// queue goes straight to the buffer, and a push that finds 256 entries held is dropped.
 module ccf_cluster_queue (
   input  logic        clk,
   input  logic        rst_n,

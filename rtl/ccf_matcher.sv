@@ -1,9 +1,9 @@
-// Loader, window and compare sequencing of the matcher.
-// The loader moves the B queue's head into the window while it can still belong to the oldest
-// pending A cluster (or, with none pending, to what channel A has finished), newest entry at
-// index 0. Once channel B has passed that cluster and nothing more can load, the window is
-// frozen, every entry computes its overlap with the registered A box, and a pipelined maximum
-// tree picks the largest overlap, ties to the oldest entry. Status tokens pass straight through.
+// Matcher: loader, window, compare sequencing and eviction count.
+// The loader moves the B queue's head into the window (newest at index 0) while it can still
+// belong to the oldest pending A cluster, or with none pending to what channel A has finished.
+// Once channel B has passed that cluster and nothing more can load, the window is frozen, every
+// entry computes its overlap with the A box, and a pipelined maximum tree picks the largest
+// overlap, ties to the oldest entry, while status tokens pass straight through.
 module ccf_matcher #(
   parameter int WINDOW_DEPTH = 16
 ) (
