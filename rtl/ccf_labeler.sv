@@ -1,0 +1,997 @@
+// One channel's run labeler.
+// Each run from the link FIFO is scanned against the previous row through the
+// end-column occupancy map, and the labels of the runs it touches are resolved
+// to their roots, using the root map first and the parent table only for
+// labels that lost a merge. The run then takes the lowest root it found, or
+// the lowest free label, and the record unit merges the cluster records. At a
+// row end or frame marker the clusters that close are read out in label order.
+module ccf_labeler #(
+  parameter bit CHANNEL_A = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // link FIFO
+  input  logic        entry_valid,
+  input  logic [33:0] entry,
+  output logic        entry_pop,
+
+  input  logic [15:0] min_pixels,
+
+  // closed clusters
+  output logic        close_valid,
+  output logic [47:0] close_box,
+  output logic [15:0] close_pixels,
+  output logic [25:0] close_sum,
+  output logic [5:0]  close_peak,
+  output logic [1:0]  close_frame,
+  output logic        close_status,
+
+  output logic [1:0]  progress_frame,
+  output logic [15:0] progress_rows,
+  output logic        progress_started,
+
+  output logic        cfg_valid,
+  output logic [7:0]  cfg_addr,
+  output logic [15:0] cfg_data,
+
+  output logic        pool_empty_event,
+  output logic        busy,
+
+  // memory BIST
+  input  logic        bist_runs_a_en,
+  input  logic        bist_runs_a_men,
+  input  logic        bist_runs_a_wen,
+  input  logic        bist_runs_a_ren,
+  input  logic [8:0]  bist_runs_a_addr,
+  input  logic [31:0] bist_runs_a_din,
+  output logic [31:0] bist_runs_a_rdata,
+  input  logic        bist_runs_b_en,
+  input  logic        bist_runs_b_men,
+  input  logic        bist_runs_b_wen,
+  input  logic        bist_runs_b_ren,
+  input  logic [8:0]  bist_runs_b_addr,
+  input  logic [31:0] bist_runs_b_din,
+  output logic [31:0] bist_runs_b_rdata,
+  input  logic        bist_parent_en,
+  input  logic        bist_parent_men,
+  input  logic        bist_parent_wen,
+  input  logic        bist_parent_ren,
+  input  logic [7:0]  bist_parent_addr,
+  input  logic [15:0] bist_parent_din,
+  output logic [15:0] bist_parent_rdata,
+  input  logic        bist_box_en,
+  input  logic        bist_box_men,
+  input  logic        bist_box_wen,
+  input  logic        bist_box_ren,
+  input  logic [7:0]  bist_box_addr,
+  input  logic [63:0] bist_box_din,
+  output logic [63:0] bist_box_rdata,
+  input  logic        bist_intensity_en,
+  input  logic        bist_intensity_men,
+  input  logic        bist_intensity_wen,
+  input  logic        bist_intensity_ren,
+  input  logic [7:0]  bist_intensity_addr,
+  input  logic [31:0] bist_intensity_din,
+  output logic [31:0] bist_intensity_rdata
+);
+
+  localparam logic [1:0] ENTRY_RUN     = 2'd0;
+  localparam logic [1:0] ENTRY_ROW_END = 2'd1;
+  localparam logic [1:0] ENTRY_FRAME   = 2'd2;
+  localparam logic [1:0] ENTRY_CONFIG  = 2'd3;
+
+  // record unit operations, as listed in ccf_labeler_record
+  localparam logic [2:0] OP_READ   = 3'd0;
+  localparam logic [2:0] OP_RMW    = 3'd1;
+  localparam logic [2:0] OP_WRITE  = 3'd2;
+  localparam logic [2:0] OP_CLOSE  = 3'd3;
+  localparam logic [2:0] OP_CFG    = 3'd4;
+  localparam logic [2:0] OP_MARK   = 3'd5;
+  localparam logic [2:0] OP_STATUS = 3'd6;
+
+  localparam int RUN_DEPTH = 4;
+  localparam int TOUCH_DEPTH = 8;
+
+  // label and column maps
+  logic [255:0] prev_map;
+  logic [255:0] cur_map;
+  logic [255:0] root_map;
+  logic [255:0] prev_roots;
+  logic [255:0] cur_roots;
+  logic [255:0] base_used;
+  logic [255:0] cur_used;
+  logic         cur_bank;
+
+  logic [15:0]  row_count;
+  logic [1:0]   frame_number;
+  logic         frame_started;
+
+  // memory ports
+  logic         runs_a_req;
+  logic [8:0]   runs_a_addr;
+  logic [31:0]  runs_a_rdata;
+  logic         runs_b_req;
+  logic [8:0]   runs_b_addr;
+  logic [31:0]  runs_b_wdata;
+  logic [31:0]  runs_b_rdata;
+  logic         parent_req;
+  logic         parent_we;
+  logic [7:0]   parent_addr;
+  logic [15:0]  parent_wdata;
+  logic [15:0]  parent_rdata;
+  logic         record_req;
+  logic         record_we;
+  logic [7:0]   record_addr;
+  logic [63:0]  box_wdata;
+  logic [63:0]  box_rdata;
+  logic [31:0]  intensity_wdata;
+  logic [31:0]  intensity_rdata;
+
+  // ---------------------------------------------------------------------
+  // Run queue
+
+  logic [7:0]   run_start [RUN_DEPTH];
+  logic [7:0]   run_end [RUN_DEPTH];
+  logic [7:0]   run_scan_from [RUN_DEPTH];
+  logic [8:0]   run_width [RUN_DEPTH];
+  logic [9:0]   run_sum [RUN_DEPTH];
+  logic [5:0]   run_peak [RUN_DEPTH];
+  logic [2:0]   run_write_ptr;
+  logic [2:0]   run_scan_ptr;
+  logic [2:0]   run_commit_ptr;
+  logic         run_full;
+  logic         run_push;
+  logic         run_commit;
+  logic         scan_pending;
+
+  logic [1:0]   entry_type;
+  logic [7:0]   entry_start;
+  logic [7:0]   entry_end;
+
+  assign entry_type = entry[33:32];
+  assign entry_start = entry[31:24];
+  assign entry_end = entry[23:16];
+  assign run_full = (run_write_ptr - run_commit_ptr) == 3'(RUN_DEPTH);
+  assign scan_pending = run_scan_ptr != run_write_ptr;
+
+  always_ff @(posedge clk) begin
+    if (run_push) begin
+      run_start[run_write_ptr[1:0]] <= entry_start;
+      run_end[run_write_ptr[1:0]] <= entry_end;
+      run_scan_from[run_write_ptr[1:0]] <= (entry_start == 8'd0) ? 8'd0 : entry_start - 8'd1;
+      run_width[run_write_ptr[1:0]] <= {1'b0, entry_end} - {1'b0, entry_start} + 9'd1;
+      run_sum[run_write_ptr[1:0]] <= entry[9:0];
+      run_peak[run_write_ptr[1:0]] <= entry[15:10];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Previous-row scan
+
+  logic         scan_first;
+  logic [7:0]   scan_position;
+  logic [7:0]   scan_from;
+  logic [7:0]   scan_end;
+  logic [255:0] scan_mask;
+  logic         scan_found;
+  logic [7:0]   scan_column;
+  logic         scan_last;
+  logic         scan_emit;
+
+  logic         issue_valid;
+  logic         issue_read;
+  logic [7:0]   issue_column;
+  logic         issue_last;
+  logic [7:0]   issue_end;
+  logic         wait_valid;
+  logic         wait_read;
+  logic         wait_last;
+  logic [7:0]   wait_end;
+  logic         data_valid;
+  logic         data_read;
+  logic         data_last;
+  logic [7:0]   data_end;
+
+  logic [3:0]   touch_count;
+  logic [1:0]   touch_inflight;
+
+  assign scan_from = scan_first ? run_scan_from[run_scan_ptr[1:0]] : scan_position;
+  assign scan_end = run_end[run_scan_ptr[1:0]];
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      scan_mask[i] = prev_map[i] && (8'(i) >= scan_from);
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  ccf_labeler_lowest u_scan_lowest (
+    .bits   (scan_mask),
+    .found  (scan_found),
+    .index  (scan_column),
+    .onehot ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The first previous run that ends at or beyond our end is the last one
+  // that can touch, because runs of a row are at least one column apart.
+  assign scan_last = !scan_found || scan_column >= scan_end;
+  assign touch_inflight = 2'(issue_valid) + 2'(wait_valid) + 2'(data_valid);
+  assign scan_emit = scan_pending && (touch_count + 4'(touch_inflight)) < 4'(TOUCH_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_scan_ptr <= '0;
+      scan_first <= 1'b1;
+      scan_position <= '0;
+      issue_valid <= 1'b0;
+      wait_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      if (scan_emit) begin
+        if (scan_last) begin
+          run_scan_ptr <= run_scan_ptr + 3'd1;
+          scan_first <= 1'b1;
+        end else begin
+          scan_position <= scan_column + 8'd1;
+          scan_first <= 1'b0;
+        end
+      end
+      issue_valid <= scan_emit;
+      wait_valid <= issue_valid;
+      data_valid <= wait_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_read <= scan_found;
+    issue_column <= scan_column;
+    issue_last <= scan_last;
+    issue_end <= scan_end;
+    wait_read <= issue_read;
+    wait_last <= issue_last;
+    wait_end <= issue_end;
+    data_read <= wait_read;
+    data_last <= wait_last;
+    data_end <= wait_end;
+  end
+
+  assign runs_a_req = issue_valid && issue_read;
+  assign runs_a_addr = {~cur_bank, issue_column};
+
+  // ---------------------------------------------------------------------
+  // Touch queue
+
+  logic         touch_in_touch;
+  logic [7:0]   touch_in_label;
+  logic         touch_queue_touch [TOUCH_DEPTH];
+  logic [7:0]   touch_queue_label [TOUCH_DEPTH];
+  logic         touch_queue_last [TOUCH_DEPTH];
+  logic [2:0]   touch_read_ptr;
+  logic [2:0]   touch_write_ptr;
+  logic         touch_valid;
+  logic         touch_touch;
+  logic [7:0]   touch_label;
+  logic         touch_last;
+  logic         touch_pop;
+
+  assign touch_in_touch = data_read && ({1'b0, runs_a_rdata[7:0]} <= {1'b0, data_end} + 9'd1);
+  assign touch_in_label = runs_a_rdata[15:8];
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      touch_queue_touch[touch_write_ptr] <= touch_in_touch;
+      touch_queue_label[touch_write_ptr] <= touch_in_label;
+      touch_queue_last[touch_write_ptr] <= data_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touch_read_ptr <= '0;
+      touch_write_ptr <= '0;
+      touch_count <= '0;
+    end else begin
+      if (data_valid) begin
+        touch_write_ptr <= touch_write_ptr + 3'd1;
+      end
+      if (touch_pop) begin
+        touch_read_ptr <= touch_read_ptr + 3'd1;
+      end
+      touch_count <= touch_count + 4'(data_valid) - 4'(touch_pop);
+    end
+  end
+
+  assign touch_valid = touch_count != 4'd0;
+  assign touch_touch = touch_queue_touch[touch_read_ptr];
+  assign touch_label = touch_queue_label[touch_read_ptr];
+  assign touch_last = touch_queue_last[touch_read_ptr];
+
+  // ---------------------------------------------------------------------
+  // Root find and commit
+
+  typedef enum logic [1:0] {
+    FIND_RUN,
+    FIND_PARENT,
+    FIND_MERGE
+  } find_state_t;
+
+  find_state_t  find_state;
+  logic [1:0]   root_count;
+  logic [7:0]   winner;
+  logic [7:0]   held_label;
+  logic         held;
+  logic         parent_issue1;
+  logic         parent_issue2;
+  logic         parent_ready;
+  logic         run_tag;
+  logic         free_found;
+  logic [7:0]   free_label;
+  logic         free_blocked;
+  logic         loser_valid;
+  logic [7:0]   loser_label;
+  logic [7:0]   loser_parent;
+
+  logic         commit_valid;
+  logic [7:0]   commit_label;
+  logic         commit_new;
+  logic [7:0]   commit_start;
+  logic [7:0]   commit_end;
+
+  logic [7:0]   candidate;
+  logic         candidate_root;
+  logic         start_find;
+  logic         find_step;
+  logic         resolving;
+  logic         has_root;
+  logic         new_root;
+  logic [1:0]   count_after;
+  logic         is_merge;
+  logic         is_single;
+  logic         is_alloc;
+  logic         need_push;
+  logic         find_fire;
+  logic         merge_fire;
+  logic         merge_step;
+  logic         discard;
+  logic [7:0]   step_winner;
+  logic [7:0]   step_loser;
+
+  logic         find_op_valid;
+  logic [2:0]   find_op_kind;
+  logic [7:0]   find_op_label;
+  logic         find_op_flag;
+  logic         op_ready;
+
+  assign parent_ready = parent_issue2;
+
+  always_comb begin
+    if (find_state == FIND_PARENT) begin
+      candidate = parent_ready ? parent_rdata[7:0] : held_label;
+    end else begin
+      candidate = touch_label;
+    end
+  end
+
+  assign candidate_root = root_map[candidate];
+
+  // A loser write owns the parent port, so a find waits one cycle for it.
+  assign start_find = find_state == FIND_RUN && touch_valid && touch_touch &&
+                      !candidate_root && !loser_valid;
+  assign find_step = find_state == FIND_PARENT && parent_ready && !candidate_root;
+
+  assign resolving = (find_state == FIND_RUN && touch_valid && (!touch_touch || candidate_root)) ||
+                     (find_state == FIND_PARENT && (parent_ready || held) && candidate_root);
+  assign has_root = find_state == FIND_PARENT || touch_touch;
+
+  // Every root found earlier in this run has already been merged into the
+  // winner, so a root other than the winner is always a new one.
+  assign new_root = has_root && (root_count == 2'd0 || candidate != winner);
+  assign count_after = (root_count == 2'd2) ? 2'd2 : root_count + 2'(new_root);
+  assign is_merge = touch_last && count_after == 2'd2;
+  assign is_single = touch_last && count_after == 2'd1;
+  assign is_alloc = touch_last && count_after == 2'd0;
+  assign step_winner = (candidate < winner) ? candidate : winner;
+  assign step_loser = (candidate < winner) ? winner : candidate;
+
+  always_comb begin
+    need_push = 1'b0;
+    find_op_kind = OP_READ;
+    find_op_label = candidate;
+    find_op_flag = 1'b0;
+    if (!touch_last || is_merge) begin
+      need_push = new_root;
+      find_op_flag = root_count == 2'd0;
+    end else if (is_single) begin
+      need_push = 1'b1;
+      find_op_kind = new_root ? OP_RMW : OP_WRITE;
+      find_op_label = new_root ? candidate : winner;
+    end else begin
+      need_push = free_found;
+      find_op_kind = OP_WRITE;
+      find_op_label = free_label;
+      find_op_flag = 1'b1;
+    end
+  end
+
+  assign find_fire = resolving && (!need_push || op_ready) && (!is_alloc || !free_blocked);
+  assign merge_fire = find_state == FIND_MERGE && op_ready;
+  assign merge_step = find_fire && new_root && root_count != 2'd0;
+  assign discard = find_fire && is_alloc && !free_found;
+  assign run_commit = (find_fire && touch_last && !is_merge) || merge_fire;
+  assign touch_pop = find_fire;
+  assign find_op_valid = (find_fire && need_push) || merge_fire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      find_state <= FIND_RUN;
+      root_count <= 2'd0;
+      winner <= '0;
+      held_label <= '0;
+      held <= 1'b0;
+      run_tag <= 1'b0;
+      loser_valid <= 1'b0;
+      loser_label <= '0;
+      loser_parent <= '0;
+      parent_issue1 <= 1'b0;
+      parent_issue2 <= 1'b0;
+      commit_valid <= 1'b0;
+      commit_label <= '0;
+      commit_new <= 1'b0;
+      commit_start <= '0;
+      commit_end <= '0;
+      free_blocked <= 1'b0;
+      pool_empty_event <= 1'b0;
+    end else begin
+      parent_issue1 <= start_find || find_step;
+      parent_issue2 <= parent_issue1;
+      commit_valid <= 1'b0;
+      free_blocked <= 1'b0;
+      pool_empty_event <= discard;
+      loser_valid <= merge_step;
+      if (merge_step) begin
+        loser_label <= step_loser;
+        loser_parent <= step_winner;
+      end
+
+      if (start_find) begin
+        find_state <= FIND_PARENT;
+        held <= 1'b0;
+      end
+
+      if (find_state == FIND_PARENT && resolving && !find_fire) begin
+        held <= 1'b1;
+        held_label <= candidate;
+      end
+
+      if (merge_fire) begin
+        find_state <= FIND_RUN;
+        root_count <= 2'd0;
+        run_tag <= ~run_tag;
+        commit_valid <= 1'b1;
+        commit_label <= winner;
+        commit_new <= 1'b0;
+        commit_start <= run_start[run_commit_ptr[1:0]];
+        commit_end <= run_end[run_commit_ptr[1:0]];
+      end
+
+      if (find_fire) begin
+        held <= 1'b0;
+        if (touch_last && !is_merge) begin
+          find_state <= FIND_RUN;
+          root_count <= 2'd0;
+          run_tag <= ~run_tag;
+          if (is_single) begin
+            commit_valid <= 1'b1;
+            commit_label <= new_root ? candidate : winner;
+            commit_new <= 1'b0;
+          end else if (free_found) begin
+            commit_valid <= 1'b1;
+            commit_label <= free_label;
+            commit_new <= 1'b1;
+            free_blocked <= 1'b1;
+          end
+          commit_start <= run_start[run_commit_ptr[1:0]];
+          commit_end <= run_end[run_commit_ptr[1:0]];
+        end else begin
+          if (new_root) begin
+            winner <= (root_count == 2'd0) ? candidate : step_winner;
+          end
+          root_count <= count_after;
+          find_state <= is_merge ? FIND_MERGE : FIND_RUN;
+        end
+      end
+    end
+  end
+
+  // lowest free label, registered; a label taken now is masked out
+  logic [255:0] free_vector;
+  logic [255:0] commit_onehot;
+  logic         free_next_found;
+  logic [7:0]   free_next_label;
+
+  always_comb begin
+    commit_onehot = '0;
+    commit_onehot[commit_label] = commit_valid;
+  end
+
+  assign free_vector = ~(base_used | cur_used | (commit_new ? commit_onehot : '0));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  ccf_labeler_lowest u_free_lowest (
+    .bits   (free_vector),
+    .found  (free_next_found),
+    .index  (free_next_label),
+    .onehot ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_found <= 1'b1;
+      free_label <= '0;
+    end else begin
+      free_found <= free_next_found;
+      free_label <= free_next_label;
+    end
+  end
+
+  // parent table port
+  assign parent_req = loser_valid || start_find || find_step;
+  assign parent_we = loser_valid;
+  assign parent_addr = loser_valid ? loser_label : candidate;
+  assign parent_wdata = {8'd0, loser_parent};
+
+  // current-row memory write
+  assign runs_b_req = commit_valid;
+  assign runs_b_addr = {cur_bank, commit_end};
+  assign runs_b_wdata = {16'd0, commit_label, commit_start};
+
+  // ---------------------------------------------------------------------
+  // Row end and frame sequencer
+
+  typedef enum logic [2:0] {
+    SEQ_IDLE,
+    SEQ_CONFIG,
+    SEQ_CLOSE,
+    SEQ_SWAP,
+    SEQ_STATUS,
+    SEQ_MARK,
+    SEQ_WAIT
+  } seq_state_t;
+
+  seq_state_t   seq_state;
+  logic         seq_frame;
+  logic [15:0]  rows_left;
+  logic [1:0]   rows_done;
+  logic [3:0]   config_pending;
+  logic [15:0]  config_value [4];
+  logic [1:0]   config_index;
+
+  logic         front_idle;
+  logic         record_idle;
+  logic         seq_start;
+  logic [255:0] closing;
+  logic         closing_found;
+  logic [7:0]   closing_label;
+  logic [255:0] closing_onehot;
+  logic         close_fire;
+  logic         swap_fire;
+  logic         row_last;
+  logic [15:0]  row_next;
+
+  logic         seq_op_valid;
+  logic [2:0]   seq_op_kind;
+  logic [7:0]   seq_op_label;
+  logic         seq_op_flag;
+  logic [15:0]  seq_op_row;
+  logic [1:0]   seq_op_frame;
+
+  assign front_idle = run_write_ptr == run_commit_ptr && !issue_valid && !wait_valid &&
+                      !data_valid && !touch_valid && find_state == FIND_RUN &&
+                      !commit_valid && !loser_valid && !parent_issue1 && !parent_issue2;
+
+  assign seq_start = seq_state == SEQ_IDLE && entry_valid && front_idle &&
+                     (entry_type == ENTRY_ROW_END || entry_type == ENTRY_FRAME);
+
+  assign closing = seq_frame ? (prev_roots | cur_roots) : (prev_roots & ~cur_roots);
+
+  ccf_labeler_lowest u_closing_lowest (
+    .bits   (closing),
+    .found  (closing_found),
+    .index  (closing_label),
+    .onehot (closing_onehot)
+  );
+
+  always_comb begin
+    config_index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (config_pending[i]) begin
+        config_index = 2'(i);
+      end
+    end
+  end
+
+  // Beyond the third row end of an entry nothing is left to close or free.
+  assign row_last = rows_left <= 16'd1 || rows_done == 2'd2;
+  assign row_next = row_last ? row_count + ((rows_left == 16'd0) ? 16'd1 : rows_left) : row_count + 16'd1;
+
+  always_comb begin
+    seq_op_valid = 1'b0;
+    seq_op_kind = OP_MARK;
+    seq_op_label = closing_label;
+    seq_op_flag = 1'b0;
+    seq_op_row = row_next;
+    seq_op_frame = frame_number;
+    case (seq_state)
+      SEQ_CONFIG: begin
+        seq_op_valid = CHANNEL_A && config_pending != 4'd0;
+        seq_op_kind = OP_CFG;
+        seq_op_label = {6'd0, config_index};
+        seq_op_row = config_value[config_index];
+      end
+      SEQ_CLOSE: begin
+        seq_op_valid = closing_found;
+        seq_op_kind = OP_CLOSE;
+      end
+      SEQ_SWAP: begin
+        seq_op_valid = !seq_frame;
+      end
+      SEQ_STATUS: begin
+        seq_op_valid = CHANNEL_A && frame_started;
+        seq_op_kind = OP_STATUS;
+      end
+      SEQ_MARK: begin
+        seq_op_valid = 1'b1;
+        seq_op_row = 16'd0;
+        seq_op_frame = entry[1:0];
+        seq_op_flag = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign close_fire = seq_state == SEQ_CLOSE && closing_found && op_ready;
+  assign swap_fire = seq_state == SEQ_SWAP && (seq_frame || op_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_state <= SEQ_IDLE;
+      seq_frame <= 1'b0;
+      rows_left <= '0;
+      rows_done <= '0;
+      config_pending <= '0;
+      row_count <= '0;
+      frame_number <= '0;
+      frame_started <= 1'b0;
+      cur_bank <= 1'b0;
+    end else begin
+      if (entry_pop && entry_type == ENTRY_CONFIG && CHANNEL_A && entry[23:18] == 6'd0) begin
+        config_pending[entry[17:16]] <= 1'b1;
+      end
+      case (seq_state)
+        SEQ_IDLE: begin
+          if (seq_start) begin
+            seq_state <= SEQ_CONFIG;
+            seq_frame <= entry_type == ENTRY_FRAME;
+            rows_left <= entry[15:0];
+            rows_done <= 2'd0;
+          end
+        end
+        SEQ_CONFIG: begin
+          if (!CHANNEL_A || config_pending == 4'd0) begin
+            seq_state <= SEQ_CLOSE;
+          end else if (op_ready) begin
+            config_pending[config_index] <= 1'b0;
+          end
+        end
+        SEQ_CLOSE: begin
+          if (!closing_found) begin
+            seq_state <= SEQ_SWAP;
+          end
+        end
+        SEQ_SWAP: begin
+          if (swap_fire) begin
+            cur_bank <= ~cur_bank;
+            if (seq_frame) begin
+              seq_state <= SEQ_STATUS;
+            end else begin
+              row_count <= row_next;
+              rows_left <= rows_left - 16'd1;
+              rows_done <= rows_done + 2'd1;
+              seq_state <= row_last ? SEQ_IDLE : SEQ_CLOSE;
+            end
+          end
+        end
+        SEQ_STATUS: begin
+          if (op_ready || !(CHANNEL_A && frame_started)) begin
+            seq_state <= SEQ_MARK;
+          end
+        end
+        SEQ_MARK: begin
+          if (op_ready) begin
+            frame_number <= entry[1:0];
+            frame_started <= 1'b1;
+            row_count <= 16'd0;
+            seq_state <= SEQ_WAIT;
+          end
+        end
+        default: begin
+          if (record_idle) begin
+            seq_state <= SEQ_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_pop && entry_type == ENTRY_CONFIG && CHANNEL_A && entry[23:18] == 6'd0) begin
+      config_value[entry[17:16]] <= entry[15:0];
+    end
+  end
+
+  // entry consumption
+  assign run_push = seq_state == SEQ_IDLE && entry_valid && entry_type == ENTRY_RUN && !run_full;
+
+  always_comb begin
+    entry_pop = 1'b0;
+    if (seq_state == SEQ_IDLE && entry_valid) begin
+      entry_pop = (entry_type == ENTRY_RUN && !run_full) || entry_type == ENTRY_CONFIG;
+    end else if (seq_state == SEQ_SWAP && !seq_frame) begin
+      entry_pop = entry_valid && swap_fire && row_last;
+    end else if (seq_state == SEQ_WAIT) begin
+      entry_pop = entry_valid && record_idle;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_write_ptr <= '0;
+      run_commit_ptr <= '0;
+    end else begin
+      if (run_push) begin
+        run_write_ptr <= run_write_ptr + 3'd1;
+      end
+      if (run_commit) begin
+        run_commit_ptr <= run_commit_ptr + 3'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Map updates
+
+  logic [255:0] commit_column;
+  logic [255:0] step_onehot;
+  logic [255:0] prev_map_next;
+  logic [255:0] cur_map_next;
+  logic [255:0] root_map_next;
+  logic [255:0] prev_roots_next;
+  logic [255:0] cur_roots_next;
+  logic [255:0] base_used_next;
+  logic [255:0] cur_used_next;
+
+  always_comb begin
+    commit_column = '0;
+    commit_column[commit_end] = 1'b1;
+    step_onehot = '0;
+    step_onehot[step_loser] = 1'b1;
+  end
+
+  // Later steps see the earlier ones: a root committed last cycle can lose
+  // a merge in this one.
+  always_comb begin
+    prev_map_next = prev_map;
+    cur_map_next = cur_map;
+    root_map_next = root_map;
+    prev_roots_next = prev_roots;
+    cur_roots_next = cur_roots;
+    base_used_next = base_used;
+    cur_used_next = cur_used;
+
+    if (commit_valid) begin
+      cur_used_next = cur_used_next | commit_onehot;
+      cur_roots_next = cur_roots_next | commit_onehot;
+      cur_map_next = cur_map_next | commit_column;
+      if (commit_new) begin
+        root_map_next = root_map_next | commit_onehot;
+      end
+    end
+
+    if (merge_step) begin
+      root_map_next = root_map_next & ~step_onehot;
+      prev_roots_next = prev_roots_next & ~step_onehot;
+      cur_roots_next = cur_roots_next & ~step_onehot;
+      cur_used_next = cur_used_next | step_onehot;
+    end
+
+    if (seq_start && entry_type == ENTRY_FRAME) begin
+      cur_used_next = '0;
+    end
+
+    if (close_fire) begin
+      prev_roots_next = prev_roots_next & ~closing_onehot;
+      cur_roots_next = cur_roots_next & ~closing_onehot;
+      cur_used_next = cur_used_next | closing_onehot;
+    end
+
+    if (swap_fire) begin
+      base_used_next = cur_used_next;
+      cur_used_next = '0;
+      prev_roots_next = seq_frame ? '0 : cur_roots_next;
+      cur_roots_next = '0;
+      prev_map_next = seq_frame ? '0 : cur_map_next;
+      cur_map_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_map <= '0;
+      cur_map <= '0;
+      root_map <= '0;
+      prev_roots <= '0;
+      cur_roots <= '0;
+      base_used <= '0;
+      cur_used <= '0;
+    end else begin
+      prev_map <= prev_map_next;
+      cur_map <= cur_map_next;
+      root_map <= root_map_next;
+      prev_roots <= prev_roots_next;
+      cur_roots <= cur_roots_next;
+      base_used <= base_used_next;
+      cur_used <= cur_used_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Record unit
+
+  logic         op_valid;
+  logic [2:0]   op_kind;
+  logic [7:0]   op_label;
+  logic         op_flag;
+  logic [15:0]  op_row;
+  logic [1:0]   op_frame;
+
+  assign op_valid = find_op_valid || seq_op_valid;
+  assign op_kind = (find_op_valid) ? (merge_fire ? OP_WRITE : find_op_kind) : seq_op_kind;
+  assign op_label = (find_op_valid) ? (merge_fire ? winner : find_op_label) : seq_op_label;
+  assign op_flag = (find_op_valid) ? (merge_fire ? 1'b0 : find_op_flag) : seq_op_flag;
+  assign op_row = (find_op_valid) ? row_count : seq_op_row;
+  assign op_frame = (find_op_valid) ? frame_number : seq_op_frame;
+
+  ccf_labeler_record u_record (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .op_valid         (op_valid),
+    .op_ready         (op_ready),
+    .op_kind          (op_kind),
+    .op_label         (op_label),
+    .op_tag           (run_tag),
+    .op_flag          (op_flag),
+    .op_start         (run_start[run_commit_ptr[1:0]]),
+    .op_end           (run_end[run_commit_ptr[1:0]]),
+    .op_width         (run_width[run_commit_ptr[1:0]]),
+    .op_sum           (run_sum[run_commit_ptr[1:0]]),
+    .op_peak          (run_peak[run_commit_ptr[1:0]]),
+    .op_row           (op_row),
+    .op_frame         (op_frame),
+    .min_pixels       (min_pixels),
+    .mem_req          (record_req),
+    .mem_we           (record_we),
+    .mem_addr         (record_addr),
+    .box_wdata        (box_wdata),
+    .intensity_wdata  (intensity_wdata),
+    .box_rdata        (box_rdata),
+    .intensity_rdata  (intensity_rdata),
+    .close_valid      (close_valid),
+    .close_box        (close_box),
+    .close_pixels     (close_pixels),
+    .close_sum        (close_sum),
+    .close_peak       (close_peak),
+    .close_frame      (close_frame),
+    .close_status     (close_status),
+    .cfg_valid        (cfg_valid),
+    .cfg_addr         (cfg_addr),
+    .cfg_data         (cfg_data),
+    .progress_frame   (progress_frame),
+    .progress_rows    (progress_rows),
+    .progress_started (progress_started),
+    .idle             (record_idle)
+  );
+
+  assign busy = !front_idle || !record_idle || seq_state != SEQ_IDLE || pool_empty_event;
+
+  // ---------------------------------------------------------------------
+  // Memories
+
+  ccf_sram_2p_512x32 u_runs (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_a       (runs_a_req),
+    .we_a        (1'b0),
+    .addr_a      (runs_a_addr),
+    .wdata_a     (32'd0),
+    .rdata_a     (runs_a_rdata),
+    .req_b       (runs_b_req),
+    .we_b        (1'b1),
+    .addr_b      (runs_b_addr),
+    .wdata_b     (runs_b_wdata),
+    .rdata_b     (runs_b_rdata),
+    .bist_a_en   (bist_runs_a_en),
+    .bist_a_men  (bist_runs_a_men),
+    .bist_a_wen  (bist_runs_a_wen),
+    .bist_a_ren  (bist_runs_a_ren),
+    .bist_a_addr (bist_runs_a_addr),
+    .bist_a_din  (bist_runs_a_din),
+    .bist_b_en   (bist_runs_b_en),
+    .bist_b_men  (bist_runs_b_men),
+    .bist_b_wen  (bist_runs_b_wen),
+    .bist_b_ren  (bist_runs_b_ren),
+    .bist_b_addr (bist_runs_b_addr),
+    .bist_b_din  (bist_runs_b_din)
+  );
+
+  assign bist_runs_a_rdata = runs_a_rdata;
+  assign bist_runs_b_rdata = runs_b_rdata;
+
+  ccf_sram_1p_256x16 u_parent (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req       (parent_req),
+    .we        (parent_we),
+    .addr      (parent_addr),
+    .wdata     (parent_wdata),
+    .rdata     (parent_rdata),
+    .bist_en   (bist_parent_en),
+    .bist_men  (bist_parent_men),
+    .bist_wen  (bist_parent_wen),
+    .bist_ren  (bist_parent_ren),
+    .bist_addr (bist_parent_addr),
+    .bist_din  (bist_parent_din)
+  );
+
+  assign bist_parent_rdata = parent_rdata;
+
+  ccf_sram_1p_256x64 u_box (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req       (record_req),
+    .we        (record_we),
+    .addr      (record_addr),
+    .wdata     (box_wdata),
+    .rdata     (box_rdata),
+    .bist_en   (bist_box_en),
+    .bist_men  (bist_box_men),
+    .bist_wen  (bist_box_wen),
+    .bist_ren  (bist_box_ren),
+    .bist_addr (bist_box_addr),
+    .bist_din  (bist_box_din)
+  );
+
+  assign bist_box_rdata = box_rdata;
+
+  ccf_sram_1p_256x32 u_intensity (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req       (record_req),
+    .we        (record_we),
+    .addr      (record_addr),
+    .wdata     (intensity_wdata),
+    .rdata     (intensity_rdata),
+    .bist_en   (bist_intensity_en),
+    .bist_men  (bist_intensity_men),
+    .bist_wen  (bist_intensity_wen),
+    .bist_ren  (bist_intensity_ren),
+    .bist_addr (bist_intensity_addr),
+    .bist_din  (bist_intensity_din)
+  );
+
+  assign bist_intensity_rdata = intensity_rdata;
+
+endmodule

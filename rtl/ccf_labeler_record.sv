@@ -1,0 +1,358 @@
+// Cluster record unit of the labeler.
+// It takes an in-order stream of operations from the labeler and runs them on
+// the box and intensity memories, which are accessed in lockstep. Run reads
+// merge into one accumulator that a write then stores at the surviving root,
+// and closure reads go to the close outputs through the minimum-pixels filter.
+// Configuration, progress and status tokens ride the same read pipeline, so
+// every output leaves in stream order.
+module ccf_labeler_record #(
+  parameter int DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // operation stream
+  input  logic        op_valid,
+  output logic        op_ready,
+  input  logic [2:0]  op_kind,
+  input  logic [7:0]  op_label,
+  input  logic        op_tag,
+  input  logic        op_flag,
+  input  logic [7:0]  op_start,
+  input  logic [7:0]  op_end,
+  input  logic [8:0]  op_width,
+  input  logic [9:0]  op_sum,
+  input  logic [5:0]  op_peak,
+  input  logic [15:0] op_row,
+  input  logic [1:0]  op_frame,
+
+  input  logic [15:0] min_pixels,
+
+  // box and intensity memories
+  output logic        mem_req,
+  output logic        mem_we,
+  output logic [7:0]  mem_addr,
+  output logic [63:0] box_wdata,
+  output logic [31:0] intensity_wdata,
+  input  logic [63:0] box_rdata,
+  input  logic [31:0] intensity_rdata,
+
+  output logic        close_valid,
+  output logic [47:0] close_box,
+  output logic [15:0] close_pixels,
+  output logic [25:0] close_sum,
+  output logic [5:0]  close_peak,
+  output logic [1:0]  close_frame,
+  output logic        close_status,
+
+  output logic        cfg_valid,
+  output logic [7:0]  cfg_addr,
+  output logic [15:0] cfg_data,
+
+  output logic [1:0]  progress_frame,
+  output logic [15:0] progress_rows,
+  output logic        progress_started,
+
+  output logic        idle
+);
+
+  // Operation kinds, the same list as in ccf_labeler. Field use per kind:
+  //   READ    label = root, flag = first read of the run (merge with the run)
+  //   RMW     label = root, read, merge with the run, write back
+  //   WRITE   label = root, flag = no read (store the run alone)
+  //   CLOSE   label = closed root, frame = its frame
+  //   CFG     label = address, row = data
+  //   MARK    row = rows ended, frame = frame, flag = frame marker seen
+  //   STATUS  frame = frame that ended
+  localparam logic [2:0] OP_READ   = 3'd0;
+  localparam logic [2:0] OP_RMW    = 3'd1;
+  localparam logic [2:0] OP_WRITE  = 3'd2;
+  localparam logic [2:0] OP_CLOSE  = 3'd3;
+  localparam logic [2:0] OP_CFG    = 3'd4;
+  localparam logic [2:0] OP_MARK   = 3'd5;
+  localparam logic [2:0] OP_STATUS = 3'd6;
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [7:0]  label;
+    logic        tag;
+    logic        flag;
+    logic [7:0]  start;
+    logic [7:0]  stop;
+    logic [8:0]  width;
+    logic [9:0]  sum;
+    logic [5:0]  peak;
+    logic [15:0] row;
+    logic [1:0]  frame;
+  } operation_t;
+
+  // record word: {minc, maxc, minr, maxr, pixels} then {sum, peak}
+  function automatic logic [95:0] run_record(input logic [7:0] start, input logic [7:0] stop,
+                                             input logic [8:0] width, input logic [9:0] sum,
+                                             input logic [5:0] peak, input logic [15:0] row);
+    run_record = {start, stop, row, row, 7'd0, width, 16'd0, sum, peak};
+  endfunction
+
+  function automatic logic [95:0] merge_records(input logic [95:0] a, input logic [95:0] b);
+    logic [7:0]  min_column;
+    logic [7:0]  max_column;
+    logic [15:0] min_row;
+    logic [15:0] max_row;
+    logic [16:0] pixels;
+    logic [26:0] sum;
+    logic [5:0]  peak;
+    min_column = (a[95:88] < b[95:88]) ? a[95:88] : b[95:88];
+    max_column = (a[87:80] > b[87:80]) ? a[87:80] : b[87:80];
+    min_row = (a[79:64] < b[79:64]) ? a[79:64] : b[79:64];
+    max_row = (a[63:48] > b[63:48]) ? a[63:48] : b[63:48];
+    pixels = {1'b0, a[47:32]} + {1'b0, b[47:32]};
+    sum = {1'b0, a[31:6]} + {1'b0, b[31:6]};
+    peak = (a[5:0] > b[5:0]) ? a[5:0] : b[5:0];
+    merge_records = {min_column, max_column, min_row, max_row,
+                     pixels[16] ? 16'hffff : pixels[15:0],
+                     sum[26] ? 26'h3ffffff : sum[25:0],
+                     peak};
+  endfunction
+
+  // operation queue
+  operation_t           queue [DEPTH];
+  logic [PTR_BITS-1:0]  read_ptr;
+  logic [PTR_BITS-1:0]  write_ptr;
+  logic [PTR_BITS:0]    count;
+  operation_t           incoming;
+  operation_t           head;
+  logic                 head_valid;
+  logic                 pop;
+
+  assign incoming = '{kind: op_kind, label: op_label, tag: op_tag, flag: op_flag,
+                      start: op_start, stop: op_end, width: op_width, sum: op_sum,
+                      peak: op_peak, row: op_row, frame: op_frame};
+  assign op_ready = count != (PTR_BITS+1)'(DEPTH);
+  assign head = queue[read_ptr];
+  assign head_valid = count != '0;
+
+  always_ff @(posedge clk) begin
+    if (op_valid && op_ready) begin
+      queue[write_ptr] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (op_valid && op_ready) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + (PTR_BITS+1)'(op_valid && op_ready) - (PTR_BITS+1)'(pop);
+    end
+  end
+
+  // pending write, read pipeline, accumulator
+  logic        write_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  operation_t  write_op;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        write_alone;
+  logic        read1_valid;
+  operation_t  read1_op;
+  logic        read2_valid;
+  operation_t  read2_op;
+  logic [95:0] accumulator;
+  logic        cache_valid;
+  logic [7:0]  cache_label;
+  logic [95:0] cache_record;
+  logic        head_read_done;
+  logic [1:0]  config_gap;
+
+  logic read1_run;
+  logic read2_run;
+  logic write_blocked;
+  logic write_fire;
+  logic write_free;
+  logic run_read_ok;
+  logic issue_read;
+  logic issue_token;
+  logic load_write;
+  logic [95:0] write_record;
+
+  assign read1_run = read1_valid && (read1_op.kind == OP_READ || read1_op.kind == OP_RMW);
+  assign read2_run = read2_valid && (read2_op.kind == OP_READ || read2_op.kind == OP_RMW);
+
+  // A write waits until every read of its own run has merged.
+  assign write_blocked = (read1_run && read1_op.tag == write_op.tag) ||
+                         (read2_run && read2_op.tag == write_op.tag);
+  assign write_fire = write_valid && !write_blocked;
+  assign write_free = !write_valid || write_fire;
+
+  // A read of the next run may start only when the pending write goes out
+  // next cycle at the latest, so it merges after that write.
+  assign run_read_ok = !write_fire &&
+                       (!write_valid || !(read1_run && read1_op.tag == write_op.tag));
+
+  always_comb begin
+    issue_read = 1'b0;
+    issue_token = 1'b0;
+    load_write = 1'b0;
+    pop = 1'b0;
+    if (head_valid) begin
+      case (head.kind)
+        OP_READ: begin
+          issue_read = run_read_ok;
+          pop = issue_read;
+        end
+        OP_RMW: begin
+          if (head_read_done) begin
+            load_write = write_free;
+            pop = load_write;
+          end else begin
+            issue_read = run_read_ok;
+            load_write = issue_read && !write_valid;
+            pop = load_write;
+          end
+        end
+        OP_WRITE: begin
+          load_write = write_free;
+          pop = load_write;
+        end
+        OP_CLOSE: begin
+          issue_read = !write_fire && config_gap == 2'd0;
+          pop = issue_read;
+        end
+        default: begin
+          issue_token = 1'b1;
+          pop = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign write_alone = write_op.kind == OP_WRITE && write_op.flag;
+  assign write_record = write_alone ? run_record(write_op.start, write_op.stop, write_op.width,
+                                                 write_op.sum, write_op.peak, write_op.row)
+                                    : accumulator;
+
+  assign mem_req = write_fire || issue_read;
+  assign mem_we = write_fire;
+  assign mem_addr = write_fire ? write_op.label : head.label;
+  assign box_wdata = write_record[95:32];
+  assign intensity_wdata = write_record[31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+      cache_valid <= 1'b0;
+      head_read_done <= 1'b0;
+      config_gap <= 2'd0;
+    end else begin
+      if (load_write) begin
+        write_valid <= 1'b1;
+      end else if (write_fire) begin
+        write_valid <= 1'b0;
+      end
+      read1_valid <= issue_read || issue_token;
+      read2_valid <= read1_valid;
+      if (write_fire) begin
+        cache_valid <= 1'b1;
+      end
+      if (pop) begin
+        head_read_done <= 1'b0;
+      end else if (issue_read && head.kind == OP_RMW) begin
+        head_read_done <= 1'b1;
+      end
+      // Closure reads keep two cycles clear after a configuration write so
+      // that a new minimum-pixels value has reached its register.
+      if (issue_token && head.kind == OP_CFG) begin
+        config_gap <= 2'd2;
+      end else if (config_gap != 2'd0) begin
+        config_gap <= config_gap - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_write) begin
+      write_op <= head;
+    end
+    read1_op <= head;
+    read2_op <= read1_op;
+    if (write_fire) begin
+      cache_label <= write_op.label;
+      cache_record <= write_record;
+    end
+  end
+
+  // merge stage
+  logic [95:0] read_record;
+  logic [95:0] merge_base;
+  logic        read2_first;
+
+  assign read_record = (cache_valid && cache_label == read2_op.label) ? cache_record
+                                                                     : {box_rdata, intensity_rdata};
+  assign read2_first = read2_op.kind == OP_RMW || read2_op.flag;
+  assign merge_base = read2_first ? run_record(read2_op.start, read2_op.stop, read2_op.width,
+                                               read2_op.sum, read2_op.peak, read2_op.row)
+                                  : accumulator;
+
+  always_ff @(posedge clk) begin
+    if (read2_run) begin
+      accumulator <= merge_records(merge_base, read_record);
+    end
+  end
+
+  // outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+      close_status <= 1'b0;
+      close_box <= '0;
+      close_pixels <= '0;
+      close_sum <= '0;
+      close_peak <= '0;
+      close_frame <= '0;
+      cfg_valid <= 1'b0;
+      cfg_addr <= '0;
+      cfg_data <= '0;
+      progress_frame <= '0;
+      progress_rows <= '0;
+      progress_started <= 1'b0;
+    end else begin
+      close_valid <= read2_valid && read2_op.kind == OP_CLOSE && read_record[47:32] >= min_pixels;
+      close_status <= read2_valid && read2_op.kind == OP_STATUS;
+      cfg_valid <= read2_valid && read2_op.kind == OP_CFG;
+      if (read2_valid && read2_op.kind == OP_CLOSE) begin
+        close_box <= read_record[95:48];
+        close_pixels <= read_record[47:32];
+        close_sum <= read_record[31:6];
+        close_peak <= read_record[5:0];
+      end
+      if (read2_valid && (read2_op.kind == OP_CLOSE || read2_op.kind == OP_STATUS)) begin
+        close_frame <= read2_op.frame;
+      end
+      if (read2_valid && read2_op.kind == OP_CFG) begin
+        cfg_addr <= read2_op.label;
+        cfg_data <= read2_op.row;
+      end
+      if (read2_valid && read2_op.kind == OP_MARK) begin
+        progress_frame <= read2_op.frame;
+        progress_rows <= read2_op.row;
+        if (read2_op.flag) begin
+          progress_started <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign idle = !head_valid && !write_valid && !read1_valid && !read2_valid &&
+                !close_valid && !close_status && !cfg_valid;
+
+endmodule
