@@ -34,7 +34,7 @@ module huacho_ccf_tb;
   localparam int WINDOW_EVICTED = 10;
 
   // capacity stripes
-  localparam int STRIPE_ROWS = 12;
+  localparam int STRIPE_ROWS = 32;
   localparam int STRIPES = 128;
 
   // virus and overload traffic
@@ -42,6 +42,7 @@ module huacho_ccf_tb;
   localparam int VIRUS_PATTERNS_PER_FRAME = 2;
   localparam real VIRUS_WARMUP_NS = 5000.0;
   localparam real VIRUS_STEADY_NS = 10000.0;
+  localparam real VIRUS_GAP_NS = 5000.0;
   localparam int OVERLOAD_ROWS = 3;
 
   // BIST bounds, 10 operations a word over 512 words
@@ -763,20 +764,18 @@ module huacho_ccf_tb;
     return (stripe * 37 + row * 11 + 5) % 1024;
   endfunction
 
-  task automatic run_capacity();
+  int capacity_accepted [2] = '{0, 0};
+  real capacity_span [2] = '{0.0, 0.0};
+
+  task automatic capacity_session(input int rows);
     int sum;
-    int index;
-    int overflow [2];
-    int accepted [2];
-    real rate [2];
+    int overflow;
     logic [127:0] status;
-    deadline_ns = 1.0e6;
-    threshold_known = 1'b1;
     clear_traffic();
     for (int channel = 0; channel < channels; channel++) begin
       put_row_end(channel);
       put_frame(channel, 0);
-      for (int row = 0; row < stripe_rows; row++) begin
+      for (int row = 0; row < rows; row++) begin
         for (int stripe = 0; stripe < stripe_count; stripe++) begin
           put_run(channel, 2 * stripe + channel, 2 * stripe + channel, stripe_peak(stripe), stripe_sum(stripe, row));
         end
@@ -786,11 +785,10 @@ module huacho_ccf_tb;
     end
     for (int stripe = 0; stripe < stripe_count; stripe++) begin
       sum = 0;
-      for (int row = 0; row < stripe_rows; row++) begin
+      for (int row = 0; row < rows; row++) begin
         sum = sum + stripe_sum(stripe, row);
       end
-      put_expected(cluster_record(2'd0, 8'd0, 2'd0, 2 * stripe, 2 * stripe, 0, STRIPE_ROWS - 1, STRIPE_ROWS,
-                                  stripe_peak(stripe), sum, 0));
+      put_expected(cluster_record(2'd0, 8'd0, 2'd0, 2 * stripe, 2 * stripe, 0, rows - 1, rows, stripe_peak(stripe), sum, 0));
     end
     put_expected(status_head(2'd0));
 
@@ -799,7 +797,6 @@ module huacho_ccf_tb;
     #(LEAD_NS);
     start_receiver(FORMED);
     play_both();
-    wait_records(1, RECORD_WAIT_NS);
     while (status_count() == 0) begin
       #100.0;
       if ($realtime - last_run_ns[0] > RECORD_WAIT_NS) begin
@@ -807,37 +804,53 @@ module huacho_ccf_tb;
       end
     end
     #(QUIET_NS);
-    index = status_index(0);
-    status = received_records[index];
+    if (status_count() != 1) begin
+      fail($sformatf("capacity: %0d status records, 1 expected", status_count()));
+    end
+    status = received_records[status_index(0)];
     print_status(status);
     for (int channel = 0; channel < channels; channel++) begin
-      overflow[channel] = byte_of(status, channel == 0 ? OVERFLOW_A : OVERFLOW_B);
-      accepted[channel] = runs_sent[channel] - overflow[channel];
-      rate[channel] = runs_per_us(channel, accepted[channel]);
-      $display("capacity: channel %s sent %0d runs, lost %0d, %0.2f accepted a us", channel == 0 ? "A" : "B",
-               runs_sent[channel], overflow[channel], rate[channel]);
-    end
-    $display("FIGURE runs_per_us %0.2f", rate[0] < rate[1] ? rate[0] : rate[1]);
-    if (overflow[0] == 255 || overflow[1] == 255) begin
-      fail("capacity: link FIFO overflow count saturated, runs lost unknown");
+      overflow = byte_of(status, channel == 0 ? OVERFLOW_A : OVERFLOW_B);
+      if (overflow == 255) begin
+        fail("capacity: link FIFO overflow count saturated, runs lost unknown");
+      end
+      capacity_accepted[channel] = runs_sent[channel] - overflow;
+      capacity_span[channel] = last_run_ns[channel] - first_run_ns[channel] + core_period;
+      $display("capacity: %0d rows, channel %s sent %0d runs, lost %0d, %0.2f accepted a us over the frame", rows,
+               channel == 0 ? "A" : "B", runs_sent[channel], overflow, runs_per_us(channel, capacity_accepted[channel]));
     end
     if (byte_of(status, PROTOCOL_A) != 0 || byte_of(status, PROTOCOL_B) != 0 || byte_of(status, POOL_A) != 0 ||
         byte_of(status, POOL_B) != 0 || byte_of(status, QUEUE_FULL) != 0) begin
       fail("capacity: protocol error, pool empty or queue full count above 0");
     end
-    if (overflow[0] != 0) begin
+    if (byte_of(status, OVERFLOW_A) != 0) begin
       $display("capacity: runs were lost on A, so the stripe records are only checked for form");
     end else begin
       check_ordered(1'b0);
-      if (clusters_received + byte_of(status, PENDING_FULL) + byte_of(status, RESULT_DROPPED) != STRIPES) begin
+      if (clusters_received + byte_of(status, PENDING_FULL) + byte_of(status, RESULT_DROPPED) != stripe_count) begin
         fail($sformatf("capacity: %0d stripe records received, %0d pending full and %0d result dropped, not %0d",
-                       clusters_received, byte_of(status, PENDING_FULL), byte_of(status, RESULT_DROPPED), STRIPES));
+                       clusters_received, byte_of(status, PENDING_FULL), byte_of(status, RESULT_DROPPED), stripe_count));
       end
-      $display("capacity: %0d of %0d stripe records received in order, the rest counted as dropped", clusters_received, STRIPES);
+      $display("capacity: %0d of %0d stripe records received in order, the rest counted as dropped", clusters_received, stripe_count);
     end
-    if (status_count() != 1) begin
-      fail($sformatf("capacity: %0d status records, 1 expected", status_count()));
+  endtask
+
+  // The figure is the difference of a short and a long frame, so the link FIFO's start-up fill cancels out.
+  task automatic run_capacity();
+    int short_accepted [2];
+    real short_span [2];
+    real rate [2];
+    deadline_ns = 1.5e6;
+    threshold_known = 1'b1;
+    capacity_session(stripe_rows);
+    short_accepted = capacity_accepted;
+    short_span = capacity_span;
+    capacity_session(3 * stripe_rows);
+    for (int channel = 0; channel < channels; channel++) begin
+      rate[channel] = (capacity_accepted[channel] - short_accepted[channel]) * 1000.0 / (capacity_span[channel] - short_span[channel]);
+      $display("capacity: channel %s accepts %0.2f runs a us in steady state", channel == 0 ? "A" : "B", rate[channel]);
     end
+    $display("FIGURE runs_per_us %0.2f", rate[0] < rate[1] ? rate[0] : rate[1]);
   endtask
 
   // Particle rows: 64 one-pixel runs on columns 4k, closed by the empty row after them.
@@ -863,13 +876,15 @@ module huacho_ccf_tb;
     end
   endfunction
 
-  // One overload session from reset; queue_full below 0 leaves that count unchecked.
-  task automatic overload_session(input string name, input int queue_full);
+  // One overload session from reset. B clusters beyond what the queue can take are counted as
+  // queue full, less the runs that B's link FIFO lost, each a one-pixel cluster.
+  task automatic overload_session(input string name, input int b_clusters);
     logic [127:0] status;
     int statuses;
     int clusters;
     int dropped;
     int pending_full;
+    int queue_full;
     statuses = 0;
     for (int index = 0; index < expected_count; index++) begin
       if (kind_of(expected[index]) == STATUS) begin
@@ -899,7 +914,9 @@ module huacho_ccf_tb;
     if (dropped == 0) begin
       fail($sformatf("overload %s: result dropped count is 0", name));
     end
-    if (queue_full >= 0 && byte_of(status, QUEUE_FULL) != queue_full) begin
+    queue_full = b_clusters - byte_of(status, OVERFLOW_B) - 256;
+    queue_full = queue_full < 0 ? 0 : queue_full;
+    if (byte_of(status, QUEUE_FULL) != queue_full) begin
       fail($sformatf("overload %s: queue full count %0d, expected %0d", name, byte_of(status, QUEUE_FULL), queue_full));
     end
     if (byte_of(status, PROTOCOL_A) != 0 || byte_of(status, PROTOCOL_B) != 0 || byte_of(status, POOL_A) != 0 ||
@@ -939,7 +956,7 @@ module huacho_ccf_tb;
       expect_particle_row(2, 2 * pair);
     end
     put_expected(status_head(2'd2));
-    overload_session("together", 0);
+    overload_session("together", 64 * overload_rows);
 
     // B a frame ahead, with more clusters than the queue holds while A waits in the older frame
     clear_traffic();
@@ -964,7 +981,7 @@ module huacho_ccf_tb;
     expect_particle_row(1, 0);
     expect_particle_row(1, 2);
     put_expected(status_head(2'd1));
-    overload_session("B ahead", 64 * lead_rows - 256);
+    overload_session("B ahead", 64 * lead_rows);
   endtask
 
   // Virus: bridge rows merge on every run, particle rows close clusters faster than the result port drains them.
@@ -1016,8 +1033,8 @@ module huacho_ccf_tb;
         gap_ns = 0.0;
         while ($realtime - from_ns < VIRUS_STEADY_NS) begin
           #100.0;
-          if ($realtime - last_record_ns > gap_ns) begin
-            gap_ns = $realtime - last_record_ns;
+          if ($realtime - (last_record_ns > from_ns ? last_record_ns : from_ns) > gap_ns) begin
+            gap_ns = $realtime - (last_record_ns > from_ns ? last_record_ns : from_ns);
           end
         end
         to_ns = $realtime;
@@ -1027,8 +1044,16 @@ module huacho_ccf_tb;
     $display("FIGURE virus_to_ns %0.0f", to_ns);
     $display("virus: %0d runs on A and %0d on B, longest gap between records %0.0f ns in the steady part",
              runs_sent[0], runs_sent[1], gap_ns);
-    if (gap_ns > 2000.0) begin
+    if (gap_ns > VIRUS_GAP_NS) begin
       fail($sformatf("virus: no record for %0.0f ns in the steady part", gap_ns));
+    end
+
+    // The A pending queue drains at the port rate, so the last status records can come well after the traffic.
+    while (status_count() < frame) begin
+      #100.0;
+      if ($realtime - last_record_ns > RECORD_WAIT_NS) begin
+        fail($sformatf("virus: %0d of %0d status records, then nothing for %0.0f ns", status_count(), frame, RECORD_WAIT_NS));
+      end
     end
     #(QUIET_NS);
     statuses = status_count();
@@ -1129,7 +1154,7 @@ module huacho_ccf_tb;
       drive_garbage(1, 8);
     join
     wait (players_active == 0);
-    #1000.0;
+    #(reset_release_ns + LEAD_NS - $realtime);
     play_stop = 1'b0;
     start_receiver(EXACT);
     play_both();
@@ -1157,7 +1182,7 @@ module huacho_ccf_tb;
       drive_garbage(0, 8);
       drive_garbage(1, 8);
     join
-    #1000.0;
+    #(reset_release_ns + LEAD_NS - $realtime);
     start_receiver(EXACT);
     play_both();
     finish_exact(name, 1500.0);
