@@ -28,10 +28,19 @@ module ccf_fifo #(
 
   assign full = (count >= (POINTER_WIDTH + 1)'(DEPTH - RESERVED));
   assign head_valid = (count != '0);
-  assign head_data = storage[read_pointer];
   assign refused = push_priority ? (count == (POINTER_WIDTH + 1)'(DEPTH)) : full;
   assign write_enable = push_valid && !refused;
   assign read_enable = pop && head_valid;
+
+  // Head read, defined for every pointer value when DEPTH is not a power of 2
+  always_comb begin
+    head_data = storage[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      if (read_pointer == POINTER_WIDTH'(index)) begin
+        head_data = storage[index];
+      end
+    end
+  end
 
   // Storage
   always_ff @(posedge clk) begin
