@@ -125,8 +125,8 @@ Columns run from 0 to 255, so ``16'hFFFF`` is a run of the single column
 ``sum`` the run's summed intensity, both as sent by the detector.
 
 Runs within a row must come in column order with at least one empty column
-between them: a run whose start is not greater than the previous run's end
-plus one, in the same row, is dropped as a pair and counted as a protocol
+between them. A run whose start is not greater than the end of the last run
+kept in the same row plus one is dropped as a pair and counted as a protocol
 error. Rows are numbered from 0 after each frame marker, in 16 bits. A frame
 marker also ends the row in progress. A frame holds at most 65,535 rows.
 
@@ -211,12 +211,20 @@ queue, newest first. The B queue's head moves into the window when
   0 to r - 1 of that frame, and the head is of an older frame than f, or
   of frame f with max row + 1 at most r + D.
 
-D is the row tolerance register. The oldest pending A cluster, of frame f
-and max row m, is compared once channel B is in a newer frame than f, or
-is in frame f and has ended its row m + 1 + D, and once the B queue's head
-can no longer move into the window. At that point the window holds exactly
-the last WINDOW_DEPTH B clusters (not dropped) whose frame is older than f,
-or equal to f with max row at most m + D.
+D is the row tolerance register. With no row ended yet in its frame,
+channel A's r is 0. Status tokens in the A pending queue are not clusters,
+and the loader looks past them.
+
+The oldest pending A cluster, of frame f and max row m, is compared once
+channel B is in a newer frame than f, or is in frame f and has ended its
+row m + 1 + D, and once the B queue's head can no longer move into the
+window. Loading stops at the first B cluster that may not move, so the
+window then holds the last WINDOW_DEPTH B clusters of the loaded prefix of
+B's closing order. B clusters close in max-row order within a frame, except
+that a frame marker which directly follows runs closes clusters of the last
+two rows in label order. Outside that case the window holds exactly the last
+WINDOW_DEPTH B clusters (not dropped) whose frame is older than f, or equal
+to f with max row at most m + D.
 
 The compare looks at the newest *window size* entries. For each entry of
 frame f it takes the overlap of the two boxes,
@@ -334,7 +342,10 @@ Cluster record, one for each compared A cluster:
 
 Status record, one at each frame marker of link A except the first after
 reset, after the cluster records of the frame that the marker ends. Each
-count is the number of events since reset, saturated at 255.
+count is the number of events since reset, saturated at 255. Counts of
+events on channel B, and the window evicted count, depend on when the
+record is formed relative to channel B's traffic, so they are exact only
+when channel B is idle at the frame marker.
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +372,10 @@ count is the number of events since reset, saturated at 255.
      - 0
 
 The port carries 57.5 M bytes a second, so at most 3.59 M records a second.
-A cluster record that finds the result FIFO (4 records) full is dropped and
+A cluster record that finds the result FIFO full is dropped and
 counted as *result dropped*, so neither labeler ever waits for the host. A
-status record waits for room instead.
+status record waits for room instead. The FIFO holds 4 records, and the
+record being sent stays in it until its last byte has gone.
 
 Link FIFOs and overflow
 -----------------------
@@ -395,7 +407,8 @@ word is written towards a core that is still in reset.
 
 While a link domain is in reset its receiver takes no word. After reset it
 discards every word until it has seen the pair ``16'hFF00`` followed
-directly by a frame marker. Run data cannot form that pair, so the channel
+directly by a frame marker (the next valid word; idle cycles may lie
+between). That row end is not a row end of any frame. Run data cannot form that pair, so the channel
 then starts at the true beginning of a frame, with the frame number that
 the marker carries. The first frame marker after reset sends no status
 record. Configuration registers return to their reset values; status counts
