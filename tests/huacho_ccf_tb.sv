@@ -11,6 +11,7 @@ module huacho_ccf_tb;
   localparam real LEAD_NS = 2000.0;
   localparam real QUIET_NS = 4000.0;
   localparam real RECORD_WAIT_NS = 60000.0;
+  localparam int BURST_BASE = WORDS_MAX / 2;
 
   // receiver modes
   localparam int IGNORE = 0;
@@ -86,12 +87,13 @@ module huacho_ccf_tb;
   int row_columns = 256;
   int stripe_count = STRIPES;
   int stripe_rows = STRIPE_ROWS;
-  int sweep_steps = 8;
+  int sweep_steps = 16;
   int channels = 2;
   int virus_patterns = VIRUS_PATTERNS;
   int overload_rows = OVERLOAD_ROWS;
   int lead_rows = 5;
   int random_cycles = 60;
+  int burst_rows = 10;
 
   // run settings
   string test_name = "";
@@ -120,6 +122,8 @@ module huacho_ccf_tb;
   realtime first_run_ns [2] = '{-1.0, -1.0};
   realtime last_run_ns [2] = '{-1.0, -1.0};
   int junk_index = 0;
+  int play_offset = 0;
+  int burst_lines [2] = '{0, 0};
 
   // receiver state
   int receive_mode = IGNORE;
@@ -510,7 +514,7 @@ module huacho_ccf_tb;
     second = 1'b0;
     run_word = 1'b0;
     for (int index = 0; index < count; index++) begin
-      entry = (channel == 0) ? a_words[index] : b_words[index];
+      entry = (channel == 0) ? a_words[play_offset + index] : b_words[play_offset + index];
       link_edge(channel);
       if (play_stop) begin
         break;
@@ -1123,8 +1127,10 @@ module huacho_ccf_tb;
     $display("reset: offset %0.3f ns after a link A edge, pause %0d", offset_ns, pause);
     receive_mode = IGNORE;
     play_stop = 1'b0;
+    play_offset = BURST_BASE;
     fork
-      play_both();
+      play_link(0, burst_lines[0]);
+      play_link(1, burst_lines[1]);
     join_none
     #600.0;
     @(posedge link_a_clk);
@@ -1156,6 +1162,7 @@ module huacho_ccf_tb;
     wait (players_active == 0);
     #(reset_release_ns + LEAD_NS - $realtime);
     play_stop = 1'b0;
+    play_offset = 0;
     start_receiver(EXACT);
     play_both();
     finish_exact(name, 1500.0);
@@ -1166,8 +1173,20 @@ module huacho_ccf_tb;
     name = "latency";
     idle_junk = 1'b1;
     deadline_ns = 1.5e6;
-    load_case(name);
     set_link_clocks(10.001, 9.9995, 2.8, 6.1);
+
+    // A word on every link cycle, so each reset meets words in every stage of the crossing.
+    lines = '{BURST_BASE, BURST_BASE};
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 1);
+      for (int row = 0; row < burst_rows; row++) begin
+        put_particle_row(channel, row);
+      end
+    end
+    burst_lines[0] = lines[0] - BURST_BASE;
+    burst_lines[1] = lines[1] - BURST_BASE;
+    load_case(name);
 
     // random start
     for (int cycle = 0; cycle < random_cycles; cycle++) begin
@@ -1189,7 +1208,7 @@ module huacho_ccf_tb;
 
     // sweep over a link period
     for (int step = 0; step < sweep_steps; step++) begin
-      reset_in_traffic(name, 1.25 * step, 0);
+      reset_in_traffic(name, 0.625 * step, 0);
     end
     reset_in_traffic(name, 3.0, 1);
     reset_in_traffic(name, 7.0, 2);
