@@ -785,8 +785,12 @@ module huacho_ccf_tb;
         end
         put_row_end(channel);
       end
-      put_frame(channel, 1);
     end
+
+    // B's counts in the status record are final only when B is idle at A's frame marker.
+    put_idle(0, 300);
+    put_frame(0, 1);
+    put_frame(1, 1);
     for (int stripe = 0; stripe < stripe_count; stripe++) begin
       sum = 0;
       for (int row = 0; row < rows; row++) begin
