@@ -39,6 +39,15 @@ set result_outputs [get_ports {result_valid result_data[*]}]
 set_output_delay -clock core_clk -max 4.0 $result_outputs
 set_output_delay -clock core_clk -min 0.0 $result_outputs
 
+# BIST status multicycle
+# done and fail are given two core cycles to reach the tester, since the
+# output pad alone takes about 4 ns into the board load. Once done is set,
+# neither changes until reset, and fail settles a cycle before done rises
+# (proved by make check-constraints), so the tester reads both whole.
+set bist_status [get_ports {result_data[0] result_data[1]}]
+set_multicycle_path -setup 2 -to $bist_status
+set_multicycle_path -hold 1 -to $bist_status
+
 # Forwarded clock pad, timed as the other result pads
 set_output_delay -clock core_clk -max 4.0 [get_ports result_clk]
 set_output_delay -clock core_clk -min 0.0 [get_ports result_clk]

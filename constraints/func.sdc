@@ -23,6 +23,13 @@ create_generated_clock -name result_clk_pin -source [get_pins u_core.u_result_tx
   -combinational [get_ports result_clk]
 set_clock_uncertainty -setup 0.522 [get_clocks {result_clk result_clk_pin}]
 set_clock_uncertainty -hold 0.05 [get_clocks {result_clk result_clk_pin}]
+# Before the tree is built the forwarded clock would reach its pin with no
+# delay, while the data pays for the output pad. It gets the delay of the
+# divider, buffer and pad as ideal latency instead, which propagated clocks
+# ignore.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 4.6 [get_clocks result_clk_pin]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -60,6 +67,13 @@ set_input_delay -clock core_clk -min 0.0 $test_inputs
 set result_outputs [get_ports {result_valid result_data[*]}]
 set_output_delay -clock result_clk_pin -max 7.0 $result_outputs
 set_output_delay -clock result_clk_pin -min 0.0 $result_outputs
+
+# Result port launch edge
+# The output flops load only on the core edge at which result_clk falls
+# (proved by make check-constraints). Hold is therefore judged against the
+# rising edge half a result period earlier, not the one that coincides with
+# a core edge at which the outputs never change.
+set_multicycle_path -hold 1 -to $result_outputs
 
 # Link A and core crossings
 # The Gray pointers, the synchronized counts, the FIFO words and the reset
