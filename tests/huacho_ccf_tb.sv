@@ -46,7 +46,7 @@ module huacho_ccf_tb;
   localparam real VIRUS_GAP_NS = 5000.0;
   localparam int OVERLOAD_ROWS = 3;
 
-  // BIST bounds, 10 operations a word over 512 words
+  // BIST bounds: March C- makes 10 accesses a word over 512 words, at most two a cycle
   localparam int BIST_FLOOR_CYCLES = 2560;
   localparam int BIST_LIMIT_CYCLES = 8000;
 
