@@ -90,7 +90,7 @@ module ccf_labeler #(
   localparam logic [2:0] OP_MARK   = 3'd5;
   localparam logic [2:0] OP_STATUS = 3'd6;
 
-  localparam int RUN_DEPTH = 4;
+  localparam int ITEM_DEPTH = 4;
   localparam int TOUCH_DEPTH = 8;
 
   // label and column maps
@@ -101,11 +101,19 @@ module ccf_labeler #(
   logic [255:0] cur_roots;
   logic [255:0] base_used;
   logic [255:0] cur_used;
-  logic         cur_bank;
 
   logic [15:0]  row_count;
   logic [1:0]   frame_number;
   logic         frame_started;
+
+  // run committed last cycle, written to the current row's bank now
+  logic         commit_valid;
+  logic         commit_keep;
+  logic [7:0]   commit_label;
+  logic         commit_new;
+  logic         commit_bank;
+  logic [7:0]   commit_start;
+  logic [7:0]   commit_end;
 
   // memory ports
   logic         runs_a_req;
@@ -129,75 +137,104 @@ module ccf_labeler #(
   logic [31:0]  intensity_rdata;
 
   // ---------------------------------------------------------------------
-  // Run queue
+  // Entry queue
 
-  logic [7:0]   run_start [RUN_DEPTH];
-  logic [7:0]   run_end [RUN_DEPTH];
-  logic [7:0]   run_scan_from [RUN_DEPTH];
-  logic [8:0]   run_width [RUN_DEPTH];
-  logic [9:0]   run_sum [RUN_DEPTH];
-  logic [5:0]   run_peak [RUN_DEPTH];
-  logic [2:0]   run_write_ptr;
-  logic [2:0]   run_scan_ptr;
-  logic [2:0]   run_commit_ptr;
-  logic         run_full;
-  logic         run_push;
+  // Entries wait here from the FIFO pop to their commit. After a row end or
+  // frame marker no entry is taken until the scan has passed it, so the
+  // queue never holds runs of more than two rows.
+  logic [1:0]   item_kind [ITEM_DEPTH];
+  logic [31:0]  item_data [ITEM_DEPTH];
+  logic [7:0]   item_scan_from [ITEM_DEPTH];
+  logic         item_bank [ITEM_DEPTH];
+  logic [2:0]   item_write_ptr;
+  logic [2:0]   item_scan_ptr;
+  logic [2:0]   item_commit_ptr;
+  logic         item_full;
+  logic         item_push;
+  logic         item_commit;
   logic         run_commit;
-  logic         scan_pending;
+  logic         pop_blocked;
+  logic         pop_bank;
 
   logic [1:0]   entry_type;
-  logic [7:0]   entry_start;
-  logic [7:0]   entry_end;
+  logic         entry_dropped;
 
   assign entry_type = entry[33:32];
-  assign entry_start = entry[31:24];
-  assign entry_end = entry[23:16];
-  assign run_full = (run_write_ptr - run_commit_ptr) == 3'(RUN_DEPTH);
-  assign scan_pending = run_scan_ptr != run_write_ptr;
+  assign item_full = (item_write_ptr - item_commit_ptr) == 3'(ITEM_DEPTH);
+
+  // Runs and row ends before the first frame marker are not labeled.
+  assign entry_dropped = !frame_started && (entry_type == ENTRY_RUN || entry_type == ENTRY_ROW_END);
+  assign item_push = entry_valid && !pop_blocked && !item_full && !entry_dropped;
+  assign entry_pop = item_push || (entry_valid && !pop_blocked && entry_dropped);
 
   always_ff @(posedge clk) begin
-    if (run_push) begin
-      run_start[run_write_ptr[1:0]] <= entry_start;
-      run_end[run_write_ptr[1:0]] <= entry_end;
-      run_scan_from[run_write_ptr[1:0]] <= (entry_start == 8'd0) ? 8'd0 : entry_start - 8'd1;
-      run_width[run_write_ptr[1:0]] <= {1'b0, entry_end} - {1'b0, entry_start} + 9'd1;
-      run_sum[run_write_ptr[1:0]] <= entry[9:0];
-      run_peak[run_write_ptr[1:0]] <= entry[15:10];
+    if (item_push) begin
+      item_kind[item_write_ptr[1:0]] <= entry_type;
+      item_data[item_write_ptr[1:0]] <= entry[31:0];
+      item_scan_from[item_write_ptr[1:0]] <= (entry[31:24] == 8'd0) ? 8'd0 : entry[31:24] - 8'd1;
+      item_bank[item_write_ptr[1:0]] <= pop_bank;
     end
   end
+
+  // the item at the commit pointer
+  logic [1:0]   head_kind;
+  logic [31:0]  head_data;
+  logic         head_bank;
+  logic [7:0]   head_start;
+  logic [7:0]   head_end;
+  logic [8:0]   head_width;
+
+  assign head_kind = item_kind[item_commit_ptr[1:0]];
+  assign head_data = item_data[item_commit_ptr[1:0]];
+  assign head_bank = item_bank[item_commit_ptr[1:0]];
+  assign head_start = head_data[31:24];
+  assign head_end = head_data[23:16];
+  assign head_width = {1'b0, head_end} - {1'b0, head_start} + 9'd1;
 
   // ---------------------------------------------------------------------
   // Previous-row scan
 
-  logic         scan_first;
-  logic [7:0]   scan_position;
+  logic [1:0]   scan_kind;
   logic [7:0]   scan_from;
   logic [7:0]   scan_end;
+  logic         scan_bank;
+  logic         scan_pending;
+  logic         scan_first;
+  logic [7:0]   scan_position;
   logic [255:0] scan_mask;
   logic         scan_found;
   logic [7:0]   scan_column;
   logic         scan_last;
   logic         scan_emit;
+  logic         scan_row_end;
 
   logic         issue_valid;
   logic         issue_read;
   logic [7:0]   issue_column;
+  logic         issue_bank;
   logic         issue_last;
+  logic         issue_marker;
   logic [7:0]   issue_end;
+  logic         issue_hazard;
   logic         wait_valid;
   logic         wait_read;
   logic         wait_last;
+  logic         wait_marker;
   logic [7:0]   wait_end;
   logic         data_valid;
   logic         data_read;
   logic         data_last;
+  logic         data_marker;
   logic [7:0]   data_end;
 
   logic [3:0]   touch_count;
   logic [1:0]   touch_inflight;
 
-  assign scan_from = scan_first ? run_scan_from[run_scan_ptr[1:0]] : scan_position;
-  assign scan_end = run_end[run_scan_ptr[1:0]];
+  assign scan_pending = item_scan_ptr != item_write_ptr;
+  assign scan_kind = item_kind[item_scan_ptr[1:0]];
+  assign scan_end = item_data[item_scan_ptr[1:0]][23:16];
+  assign scan_bank = item_bank[item_scan_ptr[1:0]];
+  assign scan_from = scan_first ? item_scan_from[item_scan_ptr[1:0]] : scan_position;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
@@ -216,13 +253,29 @@ module ccf_labeler #(
 
   // The first previous run that ends at or beyond our end is the last one
   // that can touch, because runs of a row are at least one column apart.
-  assign scan_last = !scan_found || scan_column >= scan_end;
+  assign scan_last = scan_kind != ENTRY_RUN || !scan_found || scan_column >= scan_end;
   assign touch_inflight = 2'(issue_valid) + 2'(wait_valid) + 2'(data_valid);
-  assign scan_emit = scan_pending && (touch_count + 4'(touch_inflight)) < 4'(TOUCH_DEPTH);
+  assign scan_emit = scan_pending && !issue_hazard &&
+                     (touch_count + 4'(touch_inflight)) < 4'(TOUCH_DEPTH);
+  assign scan_row_end = scan_emit && (scan_kind == ENTRY_ROW_END || scan_kind == ENTRY_FRAME);
+
+  // A read of a previous-row entry whose run is not yet committed waits for
+  // that run's write.
+  always_comb begin
+    issue_hazard = commit_valid && commit_bank == issue_bank && commit_end == issue_column;
+    for (int i = 0; i < ITEM_DEPTH; i++) begin
+      if ({1'b0, 2'(i) - item_commit_ptr[1:0]} < item_write_ptr - item_commit_ptr &&
+          item_kind[i] == ENTRY_RUN && item_bank[i] == issue_bank &&
+          item_data[i][23:16] == issue_column) begin
+        issue_hazard = 1'b1;
+      end
+    end
+    issue_hazard = issue_hazard && issue_valid && issue_read;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_scan_ptr <= '0;
+      item_scan_ptr <= '0;
       scan_first <= 1'b1;
       scan_position <= '0;
       issue_valid <= 1'b0;
@@ -231,34 +284,42 @@ module ccf_labeler #(
     end else begin
       if (scan_emit) begin
         if (scan_last) begin
-          run_scan_ptr <= run_scan_ptr + 3'd1;
+          item_scan_ptr <= item_scan_ptr + 3'd1;
           scan_first <= 1'b1;
         end else begin
           scan_position <= scan_column + 8'd1;
           scan_first <= 1'b0;
         end
       end
-      issue_valid <= scan_emit;
-      wait_valid <= issue_valid;
+      if (!issue_hazard) begin
+        issue_valid <= scan_emit;
+      end
+      wait_valid <= issue_valid && !issue_hazard;
       data_valid <= wait_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_read <= scan_found;
-    issue_column <= scan_column;
-    issue_last <= scan_last;
-    issue_end <= scan_end;
+    if (!issue_hazard) begin
+      issue_read <= scan_kind == ENTRY_RUN && scan_found;
+      issue_column <= scan_column;
+      issue_bank <= ~scan_bank;
+      issue_last <= scan_last;
+      issue_marker <= scan_kind != ENTRY_RUN;
+      issue_end <= scan_end;
+    end
     wait_read <= issue_read;
     wait_last <= issue_last;
+    wait_marker <= issue_marker;
     wait_end <= issue_end;
     data_read <= wait_read;
     data_last <= wait_last;
+    data_marker <= wait_marker;
     data_end <= wait_end;
   end
 
-  assign runs_a_req = issue_valid && issue_read;
-  assign runs_a_addr = {~cur_bank, issue_column};
+  assign runs_a_req = issue_valid && issue_read && !issue_hazard;
+  assign runs_a_addr = {issue_bank, issue_column};
 
   // ---------------------------------------------------------------------
   // Touch queue
@@ -268,15 +329,19 @@ module ccf_labeler #(
   logic         touch_queue_touch [TOUCH_DEPTH];
   logic [7:0]   touch_queue_label [TOUCH_DEPTH];
   logic         touch_queue_last [TOUCH_DEPTH];
+  logic         touch_queue_marker [TOUCH_DEPTH];
   logic [2:0]   touch_read_ptr;
   logic [2:0]   touch_write_ptr;
   logic         touch_valid;
   logic         touch_touch;
   logic [7:0]   touch_label;
   logic         touch_last;
+  logic         touch_marker;
   logic         touch_pop;
 
-  assign touch_in_touch = data_read && ({1'b0, runs_a_rdata[7:0]} <= {1'b0, data_end} + 9'd1);
+  // bit 16 of a previous-row entry marks a run that kept a label
+  assign touch_in_touch = data_read && runs_a_rdata[16] &&
+                          ({1'b0, runs_a_rdata[7:0]} <= {1'b0, data_end} + 9'd1);
   assign touch_in_label = runs_a_rdata[15:8];
 
   always_ff @(posedge clk) begin
@@ -284,6 +349,7 @@ module ccf_labeler #(
       touch_queue_touch[touch_write_ptr] <= touch_in_touch;
       touch_queue_label[touch_write_ptr] <= touch_in_label;
       touch_queue_last[touch_write_ptr] <= data_last;
+      touch_queue_marker[touch_write_ptr] <= data_marker;
     end
   end
 
@@ -307,6 +373,7 @@ module ccf_labeler #(
   assign touch_touch = touch_queue_touch[touch_read_ptr];
   assign touch_label = touch_queue_label[touch_read_ptr];
   assign touch_last = touch_queue_last[touch_read_ptr];
+  assign touch_marker = touch_queue_marker[touch_read_ptr];
 
   // ---------------------------------------------------------------------
   // Root find and commit
@@ -333,12 +400,7 @@ module ccf_labeler #(
   logic [7:0]   loser_label;
   logic [7:0]   loser_parent;
 
-  logic         commit_valid;
-  logic [7:0]   commit_label;
-  logic         commit_new;
-  logic [7:0]   commit_start;
-  logic [7:0]   commit_end;
-
+  logic         run_token;
   logic [7:0]   candidate;
   logic         candidate_root;
   logic         start_find;
@@ -365,6 +427,7 @@ module ccf_labeler #(
   logic         op_ready;
 
   assign parent_ready = parent_issue2;
+  assign run_token = touch_valid && !touch_marker;
 
   always_comb begin
     if (find_state == FIND_PARENT) begin
@@ -377,11 +440,11 @@ module ccf_labeler #(
   assign candidate_root = root_map[candidate];
 
   // A loser write owns the parent port, so a find waits one cycle for it.
-  assign start_find = find_state == FIND_RUN && touch_valid && touch_touch &&
+  assign start_find = find_state == FIND_RUN && run_token && touch_touch &&
                       !candidate_root && !loser_valid;
   assign find_step = find_state == FIND_PARENT && parent_ready && !candidate_root;
 
-  assign resolving = (find_state == FIND_RUN && touch_valid && (!touch_touch || candidate_root)) ||
+  assign resolving = (find_state == FIND_RUN && run_token && (!touch_touch || candidate_root)) ||
                      (find_state == FIND_PARENT && (parent_ready || held) && candidate_root);
   assign has_root = find_state == FIND_PARENT || touch_touch;
 
@@ -419,8 +482,6 @@ module ccf_labeler #(
   assign merge_fire = find_state == FIND_MERGE && op_ready;
   assign merge_step = find_fire && new_root && root_count != 2'd0;
   assign discard = find_fire && is_alloc && !free_found;
-  assign run_commit = (find_fire && touch_last && !is_merge) || merge_fire;
-  assign touch_pop = find_fire;
   assign find_op_valid = (find_fire && need_push) || merge_fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -437,17 +498,17 @@ module ccf_labeler #(
       parent_issue1 <= 1'b0;
       parent_issue2 <= 1'b0;
       commit_valid <= 1'b0;
+      commit_keep <= 1'b0;
       commit_label <= '0;
       commit_new <= 1'b0;
+      commit_bank <= 1'b0;
       commit_start <= '0;
       commit_end <= '0;
-      free_blocked <= 1'b0;
       pool_empty_event <= 1'b0;
     end else begin
       parent_issue1 <= start_find || find_step;
       parent_issue2 <= parent_issue1;
       commit_valid <= 1'b0;
-      free_blocked <= 1'b0;
       pool_empty_event <= discard;
       loser_valid <= merge_step;
       if (merge_step) begin
@@ -465,15 +526,20 @@ module ccf_labeler #(
         held_label <= candidate;
       end
 
+      if (merge_fire || (find_fire && touch_last && !is_merge)) begin
+        commit_valid <= 1'b1;
+        commit_bank <= head_bank;
+        commit_start <= head_start;
+        commit_end <= head_end;
+      end
+
       if (merge_fire) begin
         find_state <= FIND_RUN;
         root_count <= 2'd0;
         run_tag <= ~run_tag;
-        commit_valid <= 1'b1;
+        commit_keep <= 1'b1;
         commit_label <= winner;
         commit_new <= 1'b0;
-        commit_start <= run_start[run_commit_ptr[1:0]];
-        commit_end <= run_end[run_commit_ptr[1:0]];
       end
 
       if (find_fire) begin
@@ -482,18 +548,9 @@ module ccf_labeler #(
           find_state <= FIND_RUN;
           root_count <= 2'd0;
           run_tag <= ~run_tag;
-          if (is_single) begin
-            commit_valid <= 1'b1;
-            commit_label <= new_root ? candidate : winner;
-            commit_new <= 1'b0;
-          end else if (free_found) begin
-            commit_valid <= 1'b1;
-            commit_label <= free_label;
-            commit_new <= 1'b1;
-            free_blocked <= 1'b1;
-          end
-          commit_start <= run_start[run_commit_ptr[1:0]];
-          commit_end <= run_end[run_commit_ptr[1:0]];
+          commit_keep <= !discard;
+          commit_label <= is_single ? (new_root ? candidate : winner) : free_label;
+          commit_new <= is_alloc;
         end else begin
           if (new_root) begin
             winner <= (root_count == 2'd0) ? candidate : step_winner;
@@ -513,7 +570,7 @@ module ccf_labeler #(
 
   always_comb begin
     commit_onehot = '0;
-    commit_onehot[commit_label] = commit_valid;
+    commit_onehot[commit_label] = commit_valid && commit_keep;
   end
 
   assign free_vector = ~(base_used | cur_used | (commit_new ? commit_onehot : '0));
@@ -543,41 +600,46 @@ module ccf_labeler #(
   assign parent_addr = loser_valid ? loser_label : candidate;
   assign parent_wdata = {8'd0, loser_parent};
 
-  // current-row memory write
+  // current-row entry, written also for a discarded run so that its column
+  // reads as empty
   assign runs_b_req = commit_valid;
-  assign runs_b_addr = {cur_bank, commit_end};
-  assign runs_b_wdata = {16'd0, commit_label, commit_start};
+  assign runs_b_addr = {commit_bank, commit_end};
+  assign runs_b_wdata = {15'd0, commit_keep, commit_label, commit_start};
 
   // ---------------------------------------------------------------------
   // Row end and frame sequencer
 
-  typedef enum logic [2:0] {
-    SEQ_IDLE,
-    SEQ_CONFIG,
-    SEQ_CLOSE,
-    SEQ_SWAP,
+  typedef enum logic [1:0] {
+    SEQ_ROW,
     SEQ_STATUS,
     SEQ_MARK,
     SEQ_WAIT
   } seq_state_t;
 
   seq_state_t   seq_state;
-  logic         seq_frame;
-  logic [15:0]  rows_left;
+  logic         seq_fresh;
+  logic [15:0]  seq_rows_left;
   logic [1:0]   rows_done;
   logic [3:0]   config_pending;
   logic [15:0]  config_value [4];
   logic [1:0]   config_index;
 
-  logic         front_idle;
+  logic         marker;
+  logic         marker_config;
+  logic         marker_frame;
+  logic         marker_row_end;
+  logic         config_store;
   logic         record_idle;
-  logic         seq_start;
+  logic [15:0]  rows_left;
+  logic [255:0] commit_roots;
   logic [255:0] closing;
   logic         closing_found;
   logic [7:0]   closing_label;
   logic [255:0] closing_onehot;
+  logic         config_fire;
   logic         close_fire;
   logic         swap_fire;
+  logic         marker_done;
   logic         row_last;
   logic [15:0]  row_next;
 
@@ -588,14 +650,15 @@ module ccf_labeler #(
   logic [15:0]  seq_op_row;
   logic [1:0]   seq_op_frame;
 
-  assign front_idle = run_write_ptr == run_commit_ptr && !issue_valid && !wait_valid &&
-                      !data_valid && !touch_valid && find_state == FIND_RUN &&
-                      !commit_valid && !loser_valid && !parent_issue1 && !parent_issue2;
+  assign marker = touch_valid && touch_marker && find_state == FIND_RUN;
+  assign marker_config = marker && head_kind == ENTRY_CONFIG;
+  assign marker_frame = marker && head_kind == ENTRY_FRAME;
+  assign marker_row_end = marker && head_kind == ENTRY_ROW_END;
+  assign config_store = marker_config && CHANNEL_A && head_data[23:18] == 6'd0;
 
-  assign seq_start = seq_state == SEQ_IDLE && entry_valid && front_idle &&
-                     (entry_type == ENTRY_ROW_END || entry_type == ENTRY_FRAME);
-
-  assign closing = seq_frame ? (prev_roots | cur_roots) : (prev_roots & ~cur_roots);
+  // A root committed this cycle already counts as referenced by its row.
+  assign commit_roots = cur_roots | commit_onehot;
+  assign closing = head_kind == ENTRY_FRAME ? (prev_roots | commit_roots) : (prev_roots & ~commit_roots);
 
   ccf_labeler_lowest u_closing_lowest (
     .bits   (closing),
@@ -614,6 +677,7 @@ module ccf_labeler #(
   end
 
   // Beyond the third row end of an entry nothing is left to close or free.
+  assign rows_left = seq_fresh ? head_data[15:0] : seq_rows_left;
   assign row_last = rows_left <= 16'd1 || rows_done == 2'd2;
   assign row_next = row_last ? row_count + ((rows_left == 16'd0) ? 16'd1 : rows_left) : row_count + 16'd1;
 
@@ -624,19 +688,31 @@ module ccf_labeler #(
     seq_op_flag = 1'b0;
     seq_op_row = row_next;
     seq_op_frame = frame_number;
+    config_fire = 1'b0;
+    close_fire = 1'b0;
+    swap_fire = 1'b0;
+    marker_done = marker_config;
     case (seq_state)
-      SEQ_CONFIG: begin
-        seq_op_valid = CHANNEL_A && config_pending != 4'd0;
-        seq_op_kind = OP_CFG;
-        seq_op_label = {6'd0, config_index};
-        seq_op_row = config_value[config_index];
-      end
-      SEQ_CLOSE: begin
-        seq_op_valid = closing_found;
-        seq_op_kind = OP_CLOSE;
-      end
-      SEQ_SWAP: begin
-        seq_op_valid = !seq_frame;
+      SEQ_ROW: begin
+        if (marker_row_end || marker_frame) begin
+          if (CHANNEL_A && config_pending != 4'd0) begin
+            seq_op_valid = 1'b1;
+            seq_op_kind = OP_CFG;
+            seq_op_label = {6'd0, config_index};
+            seq_op_row = config_value[config_index];
+            config_fire = op_ready;
+          end else if (closing_found) begin
+            seq_op_valid = 1'b1;
+            seq_op_kind = OP_CLOSE;
+            close_fire = op_ready;
+          end else if (marker_row_end) begin
+            seq_op_valid = 1'b1;
+            swap_fire = op_ready;
+            marker_done = op_ready && row_last;
+          end else begin
+            swap_fire = 1'b1;
+          end
+        end
       end
       SEQ_STATUS: begin
         seq_op_valid = CHANNEL_A && frame_started;
@@ -645,63 +721,58 @@ module ccf_labeler #(
       SEQ_MARK: begin
         seq_op_valid = 1'b1;
         seq_op_row = 16'd0;
-        seq_op_frame = entry[1:0];
+        seq_op_frame = head_data[1:0];
         seq_op_flag = 1'b1;
       end
       default: begin
+        marker_done = record_idle;
       end
     endcase
   end
 
-  assign close_fire = seq_state == SEQ_CLOSE && closing_found && op_ready;
-  assign swap_fire = seq_state == SEQ_SWAP && (seq_frame || op_ready);
+  assign run_commit = (find_fire && touch_last && !is_merge) || merge_fire;
+  assign item_commit = run_commit || marker_done;
+  assign touch_pop = find_fire || marker_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_state <= SEQ_IDLE;
-      seq_frame <= 1'b0;
-      rows_left <= '0;
+      seq_state <= SEQ_ROW;
+      seq_fresh <= 1'b1;
+      seq_rows_left <= '0;
       rows_done <= '0;
       config_pending <= '0;
       row_count <= '0;
       frame_number <= '0;
       frame_started <= 1'b0;
-      cur_bank <= 1'b0;
+      free_blocked <= 1'b0;
     end else begin
-      if (entry_pop && entry_type == ENTRY_CONFIG && CHANNEL_A && entry[23:18] == 6'd0) begin
-        config_pending[entry[17:16]] <= 1'b1;
+      free_blocked <= 1'b0;
+      if (find_fire && is_alloc && free_found) begin
+        free_blocked <= 1'b1;
+      end
+      if (config_store) begin
+        config_pending[head_data[17:16]] <= 1'b1;
+      end
+      if (config_fire) begin
+        config_pending[config_index] <= 1'b0;
+      end
+      if ((marker_row_end || marker_frame) && seq_fresh) begin
+        seq_fresh <= 1'b0;
+        seq_rows_left <= head_data[15:0];
+      end
+      if (swap_fire) begin
+        // the labels freed now may be taken from the cycle after next
+        free_blocked <= 1'b1;
       end
       case (seq_state)
-        SEQ_IDLE: begin
-          if (seq_start) begin
-            seq_state <= SEQ_CONFIG;
-            seq_frame <= entry_type == ENTRY_FRAME;
-            rows_left <= entry[15:0];
-            rows_done <= 2'd0;
-          end
-        end
-        SEQ_CONFIG: begin
-          if (!CHANNEL_A || config_pending == 4'd0) begin
-            seq_state <= SEQ_CLOSE;
-          end else if (op_ready) begin
-            config_pending[config_index] <= 1'b0;
-          end
-        end
-        SEQ_CLOSE: begin
-          if (!closing_found) begin
-            seq_state <= SEQ_SWAP;
-          end
-        end
-        SEQ_SWAP: begin
+        SEQ_ROW: begin
           if (swap_fire) begin
-            cur_bank <= ~cur_bank;
-            if (seq_frame) begin
+            if (marker_frame) begin
               seq_state <= SEQ_STATUS;
             end else begin
               row_count <= row_next;
-              rows_left <= rows_left - 16'd1;
+              seq_rows_left <= rows_left - 16'd1;
               rows_done <= rows_done + 2'd1;
-              seq_state <= row_last ? SEQ_IDLE : SEQ_CLOSE;
             end
           end
         end
@@ -712,51 +783,49 @@ module ccf_labeler #(
         end
         SEQ_MARK: begin
           if (op_ready) begin
-            frame_number <= entry[1:0];
+            frame_number <= head_data[1:0];
             frame_started <= 1'b1;
             row_count <= 16'd0;
             seq_state <= SEQ_WAIT;
           end
         end
         default: begin
-          if (record_idle) begin
-            seq_state <= SEQ_IDLE;
-          end
         end
       endcase
+      if (marker_done && !marker_config) begin
+        seq_state <= SEQ_ROW;
+        seq_fresh <= 1'b1;
+        rows_done <= 2'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_pop && entry_type == ENTRY_CONFIG && CHANNEL_A && entry[23:18] == 6'd0) begin
-      config_value[entry[17:16]] <= entry[15:0];
+    if (config_store) begin
+      config_value[head_data[17:16]] <= head_data[15:0];
     end
   end
 
-  // entry consumption
-  assign run_push = seq_state == SEQ_IDLE && entry_valid && entry_type == ENTRY_RUN && !run_full;
-
-  always_comb begin
-    entry_pop = 1'b0;
-    if (seq_state == SEQ_IDLE && entry_valid) begin
-      entry_pop = (entry_type == ENTRY_RUN && !run_full) || entry_type == ENTRY_CONFIG;
-    end else if (seq_state == SEQ_SWAP && !seq_frame) begin
-      entry_pop = entry_valid && swap_fire && row_last;
-    end else if (seq_state == SEQ_WAIT) begin
-      entry_pop = entry_valid && record_idle;
-    end
-  end
-
+  // entry queue pointers and the pop side
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_write_ptr <= '0;
-      run_commit_ptr <= '0;
+      item_write_ptr <= '0;
+      item_commit_ptr <= '0;
+      pop_blocked <= 1'b0;
+      pop_bank <= 1'b0;
     end else begin
-      if (run_push) begin
-        run_write_ptr <= run_write_ptr + 3'd1;
+      if (item_push) begin
+        item_write_ptr <= item_write_ptr + 3'd1;
       end
-      if (run_commit) begin
-        run_commit_ptr <= run_commit_ptr + 3'd1;
+      if (item_commit) begin
+        item_commit_ptr <= item_commit_ptr + 3'd1;
+      end
+      if (item_push && (entry_type == ENTRY_ROW_END || entry_type == ENTRY_FRAME)) begin
+        pop_blocked <= 1'b1;
+        pop_bank <= ~pop_bank;
+      end else if ((scan_row_end && scan_kind == ENTRY_ROW_END) ||
+                   (marker_done && marker_frame)) begin
+        pop_blocked <= 1'b0;
       end
     end
   end
@@ -764,7 +833,7 @@ module ccf_labeler #(
   // ---------------------------------------------------------------------
   // Map updates
 
-  logic [255:0] commit_column;
+  logic [255:0] entry_column;
   logic [255:0] step_onehot;
   logic [255:0] prev_map_next;
   logic [255:0] cur_map_next;
@@ -775,17 +844,28 @@ module ccf_labeler #(
   logic [255:0] cur_used_next;
 
   always_comb begin
-    commit_column = '0;
-    commit_column[commit_end] = 1'b1;
+    entry_column = '0;
+    entry_column[entry[23:16]] = 1'b1;
     step_onehot = '0;
     step_onehot[step_loser] = 1'b1;
+  end
+
+  // column maps, written at the pop and moved on when the scan passes a row end
+  always_comb begin
+    prev_map_next = prev_map;
+    cur_map_next = cur_map;
+    if (item_push && entry_type == ENTRY_RUN) begin
+      cur_map_next = cur_map_next | entry_column;
+    end
+    if (scan_row_end) begin
+      prev_map_next = (scan_kind == ENTRY_FRAME || item_data[item_scan_ptr[1:0]][15:1] != 15'd0) ? '0 : cur_map;
+      cur_map_next = '0;
+    end
   end
 
   // Later steps see the earlier ones: a root committed last cycle can lose
   // a merge in this one.
   always_comb begin
-    prev_map_next = prev_map;
-    cur_map_next = cur_map;
     root_map_next = root_map;
     prev_roots_next = prev_roots;
     cur_roots_next = cur_roots;
@@ -795,7 +875,6 @@ module ccf_labeler #(
     if (commit_valid) begin
       cur_used_next = cur_used_next | commit_onehot;
       cur_roots_next = cur_roots_next | commit_onehot;
-      cur_map_next = cur_map_next | commit_column;
       if (commit_new) begin
         root_map_next = root_map_next | commit_onehot;
       end
@@ -808,7 +887,7 @@ module ccf_labeler #(
       cur_used_next = cur_used_next | step_onehot;
     end
 
-    if (seq_start && entry_type == ENTRY_FRAME) begin
+    if (marker_frame && seq_fresh) begin
       cur_used_next = '0;
     end
 
@@ -821,10 +900,8 @@ module ccf_labeler #(
     if (swap_fire) begin
       base_used_next = cur_used_next;
       cur_used_next = '0;
-      prev_roots_next = seq_frame ? '0 : cur_roots_next;
+      prev_roots_next = marker_frame ? '0 : cur_roots_next;
       cur_roots_next = '0;
-      prev_map_next = seq_frame ? '0 : cur_map_next;
-      cur_map_next = '0;
     end
   end
 
@@ -874,11 +951,11 @@ module ccf_labeler #(
     .op_label         (op_label),
     .op_tag           (run_tag),
     .op_flag          (op_flag),
-    .op_start         (run_start[run_commit_ptr[1:0]]),
-    .op_end           (run_end[run_commit_ptr[1:0]]),
-    .op_width         (run_width[run_commit_ptr[1:0]]),
-    .op_sum           (run_sum[run_commit_ptr[1:0]]),
-    .op_peak          (run_peak[run_commit_ptr[1:0]]),
+    .op_start         (head_start),
+    .op_end           (head_end),
+    .op_width         (head_width),
+    .op_sum           (head_data[9:0]),
+    .op_peak          (head_data[15:10]),
     .op_row           (op_row),
     .op_frame         (op_frame),
     .min_pixels       (min_pixels),
@@ -905,7 +982,12 @@ module ccf_labeler #(
     .idle             (record_idle)
   );
 
-  assign busy = !front_idle || !record_idle || seq_state != SEQ_IDLE || pool_empty_event;
+  logic front_idle;
+
+  assign front_idle = item_write_ptr == item_commit_ptr && !issue_valid && !wait_valid &&
+                      !data_valid && !touch_valid && find_state == FIND_RUN &&
+                      !commit_valid && !loser_valid && !parent_issue1 && !parent_issue2;
+  assign busy = !front_idle || !record_idle || pool_empty_event;
 
   // ---------------------------------------------------------------------
   // Memories
