@@ -140,8 +140,15 @@ module ccf_labeler_tb #(
   int first_run_cycle;
   int last_run_cycle;
   int pop_cycles [$];
+  bit pop_idle [$];
   int latency_min;
   int latency_max;
+  int idle_latency_max;
+  bit run_found;
+  int run_tokens;
+  int parent_issue_cycle;
+  int find_steps;
+  int find_step_max;
 
   task automatic fail(string message);
     errors++;
@@ -182,6 +189,7 @@ module ccf_labeler_tb #(
           last_run_cycle = cycle;
           run_pops++;
           pop_cycles.push_back(cycle);
+          pop_idle.push_back(!busy);
         end
         popped_next = popped + 1;
       end
@@ -198,11 +206,31 @@ module ccf_labeler_tb #(
       arrived <= arrived_next;
       popped <= popped_next;
 
+      // Label latency of a run that entered an idle labeler, touched one
+      // root and needed no parent read; find steps between parent reads.
+      if (dut.find_step || (dut.find_state == 2'd1 && dut.find_fire && !dut.held)) begin
+        find_steps++;
+        if (cycle - parent_issue_cycle > find_step_max) find_step_max = cycle - parent_issue_cycle;
+      end
+      if (dut.start_find || dut.find_step) begin
+        parent_issue_cycle = cycle;
+        run_found = 1'b1;
+      end
       if (dut.run_commit) begin
         int latency;
+        bit idle;
         latency = cycle - pop_cycles.pop_front();
+        idle = pop_idle.pop_front();
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
+        if (idle && !run_found && run_tokens == 0 && dut.find_fire && dut.is_single &&
+            latency > idle_latency_max) begin
+          idle_latency_max = latency;
+        end
+        run_found = 1'b0;
+        run_tokens = 0;
+      end else if (dut.find_fire) begin
+        run_tokens++;
       end
 
       // outputs
@@ -303,6 +331,12 @@ module ccf_labeler_tb #(
     run_pops = 0;
     latency_min = 1 << 30;
     latency_max = 0;
+    idle_latency_max = 0;
+    run_found = 1'b0;
+    run_tokens = 0;
+    parent_issue_cycle = 0;
+    find_steps = 0;
+    find_step_max = 0;
     min_pixels = 16'd1;
     last_progress_started = 1'b0;
     last_progress_frame = 2'd0;
@@ -327,11 +361,14 @@ module ccf_labeler_tb #(
     if (config_index != int'(info[2])) fail($sformatf("%0d config writes, expected %0d", config_index, info[2]));
     if (pool_count != int'(info[4])) fail($sformatf("%0d pool-empty events, expected %0d", pool_count, info[4]));
     if (progress_index != int'(info[3])) fail($sformatf("last progress %0d of %0d", progress_index, info[3]));
+    if (idle_latency_max > 7) fail($sformatf("label %0d cycles after the pop", idle_latency_max));
+    if (find_step_max > 2) fail($sformatf("find step of %0d cycles", find_step_max));
 
-    $display("RESULT %s mode %0d: runs %0d, closes %0d, cycles per run %0.3f, latency %0d..%0d, FIFO peak %0d, %s",
+    $display("RESULT %s mode %0d: runs %0d, closes %0d, cycles per run %0.3f, latency %0d..%0d (idle %0d), find steps %0d (%0d cycles), FIFO peak %0d, %s",
              directory, mode, run_pops, close_index,
              (run_pops > 1) ? real'(last_run_cycle - first_run_cycle) / real'(run_pops - 1) : 0.0,
-             latency_min, latency_max, fifo_peak, errors == 0 ? "PASS" : "FAIL");
+             latency_min, latency_max, idle_latency_max, find_steps, find_step_max, fifo_peak,
+             errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
 

@@ -170,6 +170,27 @@ def case_single():
     return entries
 
 
+def case_latency():
+    """Isolated runs on roots, each into an idle labeler, then merges and finds."""
+    entries = [frame_entry(0)]
+    for row in range(6):
+        entries += [gap(40), run_entry(20, 22, 3, 30), gap(40), run_entry(60, 60, 4, 40)]
+        entries += [gap(40), row_end_entry()]
+    # a row that merges two columns, then runs whose labels lost the merge
+    entries += [run_entry(20, 60, 5, 50), gap(40), row_end_entry()]
+    for row in range(3):
+        entries += [gap(40), run_entry(30, 30, 6, 60), gap(40), row_end_entry()]
+    # A label that loses a merge later in its own row is found through the
+    # parent table in the next row (one find step).
+    entries += [frame_entry(1), row_end_entry(), run_entry(106, 106, 1, 1), row_end_entry()]
+    entries += [run_entry(100, 104, 1, 1), run_entry(106, 106, 1, 1), row_end_entry()]
+    entries += row_of([100, 104, 106]) + [row_end_entry()]
+    entries += [run_entry(100, 100, 1, 1), run_entry(103, 106, 1, 1), row_end_entry()]
+    entries += [gap(40), run_entry(100, 100, 2, 2), gap(40), row_end_entry()]
+    entries += [gap(40), run_entry(100, 100, 2, 2), gap(40), row_end_entry(3), frame_entry(2)]
+    return entries
+
+
 def case_stripes(rows=12):
     entries = [frame_entry(0)]
     for _ in range(rows):
@@ -319,6 +340,7 @@ def write_case(directory, entries, channel_a):
 
 CASES = {
     "single": case_single,
+    "latency": case_latency,
     "stripes": case_stripes,
     "vee": case_vee,
     "comb64": lambda: case_comb(64),
