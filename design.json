@@ -11,6 +11,8 @@
     "rtl/ccf_sram_1p_256x64.sv",
     "rtl/ccf_async_fifo.sv",
     "rtl/ccf_link_rx.sv",
+    "rtl/ccf_labeler_lowest.sv",
+    "rtl/ccf_labeler_record.sv",
     "rtl/ccf_labeler.sv",
     "rtl/ccf_fifo.sv",
     "rtl/ccf_cluster_queue.sv",

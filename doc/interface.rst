@@ -456,4 +456,7 @@ In bist mode, the memory BIST starts when reset ends. It writes and reads
 every word of all nine SRAMs in the March C- order (up w0; up r0 w1; up r1
 w0; down r0 w1; down r1 w0; up r0). ``result_data[0]`` rises when it has
 finished and ``result_data[1]`` is 1 if any read differed; both then hold
-until reset. The links are ignored and no record is sent.
+until reset. The single-port memories and port A of the two-port memories
+are tested in a first pass and port B in a second, so done rises 10,253
+core cycles after reset ends (89 us at 115 MHz). The links are held in
+reset and no record is sent.
