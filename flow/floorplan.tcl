@@ -106,3 +106,44 @@ foreach key [lsort [dict keys $macros]] {
   puts [format "floorplan: %-12s %-40s %s %8.2f %8.2f" $key [$inst getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# Unit regions. The link capture flops sit at their clock pad, so the
+# forwarded clock reaches them on a short tree and their inputs stay within
+# the pin budget. The result output flops and the result clock divider sit
+# together at the result pads, since the outputs are timed against that
+# forwarded clock. Regions are fences here: other cells stay out of them,
+# so only these few flops get one.
+proc unit_region {name x0 y0 x1 y1 patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts [format "floorplan: region %-16s %8.2f %8.2f %8.2f %8.2f, %d cells" $name \
+    [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($y0) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($x1) / [$block getDbUnitsPerMicron]}] [expr {double($y1) / [$block getDbUnitsPerMicron]}] $members]
+}
+
+set strip [expr {round(60 * $dbu)}]
+set reach [expr {round(200 * $dbu)}]
+set link_a_y [[[$block findInst u_pad_link_a_clk] getBBox] yCenter]
+unit_region link_a_capture $core_x0 [expr {$link_a_y - $reach}] [expr {$core_x0 + $strip}] [expr {$link_a_y + $reach}] \
+  {u_core.u_link_rx_a.link_data_q* u_core.u_link_rx_a.link_valid_q*}
+set link_b_y [[[$block findInst u_pad_link_b_clk] getBBox] yCenter]
+unit_region link_b_capture [expr {$core_x1 - $strip}] [expr {$link_b_y - $reach}] $core_x1 [expr {$link_b_y + $reach}] \
+  {u_core.u_link_rx_b.link_data_q* u_core.u_link_rx_b.link_valid_q*}
+
+set result_x [[[$block findInst u_pad_result_clk] getBBox] xCenter]
+unit_region result_output [expr {$result_x - $reach}] [expr {$core_y1 - 2 * $strip}] [expr {$result_x + $reach}] $core_y1 \
+  {u_core.u_result_tx.result_data* u_core.u_result_tx.result_valid* u_core.u_result_tx.result_clk_q* u_core.u_result_tx.u_result_clk_buf}
+

@@ -23,10 +23,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch \
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $strap_pitch \
   -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
 
-# Denser straps: the matcher in the middle and the clock root in the south
-# slot both lie between the previous-row memories. A second set at a
-# quarter pitch puts a strap between every two there, on TopMetal1 over the
-# slot's columns and on TopMetal2 over the slot's rows and the middle rows.
+# Denser straps: the matcher and the clock root both lie in the columns of
+# the south slot, the clock root in its rows and the matcher anywhere
+# between the parent tables and the box memories, next to the B queue. A
+# second set at a quarter pitch puts a strap between every two there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   if {[string match *_1P_256x16_* $kind]} {
     set middle_y0 $y1
   }
-  if {[string match *_1P_256x32_* $kind]} {
+  if {[string match *_1P_256x64_* $kind] && [string match *labeler* [$inst getName]]} {
     set middle_y1 $y0
   }
 }

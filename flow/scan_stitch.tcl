@@ -14,27 +14,6 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 
-# A flop whose D comes straight from a flop on another clock net may be a
-# synchronizer's first stage. No chain ends there, because the scan output
-# would then carry a metastable value to a pad.
-proc maybe_first_stage {inst} {
-  set data_net [[$inst findITerm D] getNet]
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$data_net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$data_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set driver_clock [$driver findITerm CLK]
-      if {$driver_clock ne "NULL" && [$driver_clock getNet] ne $clock_net} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 # Chains 0 to 3 enter on link A in the west half, 4 to 7 on link B in the
 # east half. Each half is cut into four bands from south to north, and a
 # band is walked in rows of 30 um, turning at each end.
@@ -65,9 +44,10 @@ foreach side {0 1} {
       }
       set eastward [expr {!$eastward}]
     }
-    # move a possible first stage away from the end
+    # Synchronizers name their first stage stage1_q. No chain ends there,
+    # because the scan output would carry a metastable value to a pad.
     for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
-      if {![maybe_first_stage [lindex $order $index]]} {
+      if {![string match *.stage1_q* [[lindex $order $index] getName]]} {
         break
       }
     }

@@ -33,6 +33,36 @@ foreach inst [$block getInsts] {
   $scan setDoNotTouch $dont_touch
   incr swapped
 }
+
+# Synthesis ties the test enable of the clock gates that it infers low,
+# which would stop their registers in shift. They take scan_en as well.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+set opened 0
+foreach inst $gates {
+  set test_enable [$inst findITerm SCE]
+  set tie_net [$test_enable getNet]
+  set tied [expr {$tie_net eq "NULL"}]
+  foreach iterm [expr {$tied ? {} : [$tie_net getITerms]}] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  incr opened
+}
 global_connect
 
-puts "scan_swap: $swapped flops swapped, scan enable on [$scan_enable getName]"
+puts "scan_swap: $swapped flops swapped, $opened clock gates opened by scan enable [$scan_enable getName]"
