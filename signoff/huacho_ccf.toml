@@ -60,3 +60,38 @@ reason = "the interface drives a 10 pF board load, which the output pad's delay 
 hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "the chains exist only after layout and leave on the result pads, which scan_mode hands to them, so both are held low to compare the functional design"
+
+# clock-domain crossings: link receivers and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx_a.u_fifo.write_gray_q", "u_core.u_link_rx_a.u_fifo.read_gray_q", "u_core.u_link_rx_b.u_fifo.write_gray_q", "u_core.u_link_rx_b.u_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx_a.overflow_count_gray", "u_core.u_link_rx_a.error_count_gray", "u_core.u_link_rx_b.overflow_count_gray", "u_core.u_link_rx_b.error_count_gray"]
+reason = "Gray-coded link error counts, which step by one, synchronized bit by bit into the core for the status record"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_rx_a.u_fifo.storage", "u_core.u_link_rx_b.u_fifo.storage"]
+to = ["u_core.u_link_rx_a.u_fifo.read_data", "u_core.u_link_rx_b.u_fifo.read_data"]
+reason = "FIFO words, written on the edge that moves the write pointer past them, and read only once the synchronized copy of that pointer has arrived, two read cycles or more later"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_test_ctrl.u_reset_core.stage2_q"]
+gated_by = ["bist_mode", "scan_mode"]
+reason = "the core domain's release, synchronized into each link domain so that a link leaves reset after the core; BIST holds the links in reset through the mode pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously in every domain and released through each domain's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan modes every reset comes straight from the pad, past the synchronizers, and the pad is timed against core_clk like the other test pins"
