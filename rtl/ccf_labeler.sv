@@ -97,8 +97,6 @@ module ccf_labeler #(
   logic [255:0] prev_map;
   logic [255:0] cur_map;
   logic [255:0] root_map;
-  logic [255:0] prev_roots;
-  logic [255:0] cur_roots;
   logic [255:0] base_used;
   logic [255:0] cur_used;
 
@@ -369,11 +367,22 @@ module ccf_labeler #(
     end
   end
 
+  // head of the queue in its own register, so that the root lookup starts
+  // from a flop
+  logic [2:0]   touch_next_ptr;
+  logic         touch_bypass;
+
+  assign touch_next_ptr = touch_read_ptr + 3'(touch_pop);
+  assign touch_bypass = data_valid && touch_write_ptr == touch_next_ptr;
+
+  always_ff @(posedge clk) begin
+    touch_touch <= touch_bypass ? touch_in_touch : touch_queue_touch[touch_next_ptr];
+    touch_label <= touch_bypass ? touch_in_label : touch_queue_label[touch_next_ptr];
+    touch_last <= touch_bypass ? data_last : touch_queue_last[touch_next_ptr];
+    touch_marker <= touch_bypass ? data_marker : touch_queue_marker[touch_next_ptr];
+  end
+
   assign touch_valid = touch_count != 4'd0;
-  assign touch_touch = touch_queue_touch[touch_read_ptr];
-  assign touch_label = touch_queue_label[touch_read_ptr];
-  assign touch_last = touch_queue_last[touch_read_ptr];
-  assign touch_marker = touch_queue_marker[touch_read_ptr];
 
   // ---------------------------------------------------------------------
   // Root find and commit
@@ -437,9 +446,11 @@ module ccf_labeler #(
     end
   end
 
-  assign candidate_root = root_map[candidate];
+  // A loser leaves the root map with its parent write, one cycle after the
+  // merge, so until then it is compared here.
+  assign candidate_root = root_map[candidate] && !(loser_valid && candidate == loser_label);
 
-  // A loser write owns the parent port, so a find waits one cycle for it.
+  // The loser write owns the parent port, so a find waits one cycle for it.
   assign start_find = find_state == FIND_RUN && run_token && touch_touch &&
                       !candidate_root && !loser_valid;
   assign find_step = find_state == FIND_PARENT && parent_ready && !candidate_root;
@@ -631,7 +642,7 @@ module ccf_labeler #(
   logic         config_store;
   logic         record_idle;
   logic [15:0]  rows_left;
-  logic [255:0] commit_roots;
+  logic [255:0] commit_used;
   logic [255:0] closing;
   logic         closing_found;
   logic [7:0]   closing_label;
@@ -656,9 +667,12 @@ module ccf_labeler #(
   assign marker_row_end = marker && head_kind == ENTRY_ROW_END;
   assign config_store = marker_config && CHANNEL_A && head_data[23:18] == 6'd0;
 
-  // A root committed this cycle already counts as referenced by its row.
-  assign commit_roots = cur_roots | commit_onehot;
-  assign closing = head_kind == ENTRY_FRAME ? (prev_roots | commit_roots) : (prev_roots & ~commit_roots);
+  // A run committed this cycle already counts as one of its row. A cluster
+  // loses its root bit when it closes, so held labels never close again.
+  assign commit_used = cur_used | commit_onehot;
+  assign closing = head_kind == ENTRY_FRAME ?
+                   ((root_map | (commit_new ? commit_onehot : '0)) & (base_used | commit_used)) :
+                   (root_map & base_used & ~commit_used);
 
   ccf_labeler_lowest u_closing_lowest (
     .bits   (closing),
@@ -834,20 +848,18 @@ module ccf_labeler #(
   // Map updates
 
   logic [255:0] entry_column;
-  logic [255:0] step_onehot;
+  logic [255:0] loser_onehot;
   logic [255:0] prev_map_next;
   logic [255:0] cur_map_next;
   logic [255:0] root_map_next;
-  logic [255:0] prev_roots_next;
-  logic [255:0] cur_roots_next;
   logic [255:0] base_used_next;
   logic [255:0] cur_used_next;
 
   always_comb begin
     entry_column = '0;
     entry_column[entry[23:16]] = 1'b1;
-    step_onehot = '0;
-    step_onehot[step_loser] = 1'b1;
+    loser_onehot = '0;
+    loser_onehot[loser_label] = 1'b1;
   end
 
   // column maps, written at the pop and moved on when the scan passes a row end
@@ -867,41 +879,37 @@ module ccf_labeler #(
   // a merge in this one.
   always_comb begin
     root_map_next = root_map;
-    prev_roots_next = prev_roots;
-    cur_roots_next = cur_roots;
     base_used_next = base_used;
     cur_used_next = cur_used;
 
     if (commit_valid) begin
       cur_used_next = cur_used_next | commit_onehot;
-      cur_roots_next = cur_roots_next | commit_onehot;
       if (commit_new) begin
         root_map_next = root_map_next | commit_onehot;
       end
     end
 
-    if (merge_step) begin
-      root_map_next = root_map_next & ~step_onehot;
-      prev_roots_next = prev_roots_next & ~step_onehot;
-      cur_roots_next = cur_roots_next & ~step_onehot;
-      cur_used_next = cur_used_next | step_onehot;
+    if (loser_valid) begin
+      root_map_next = root_map_next & ~loser_onehot;
+      cur_used_next = cur_used_next | loser_onehot;
     end
 
+    // A frame marker keeps exactly the clusters it closes in use, so their
+    // labels move to the base map at once and leave the reference maps.
     if (marker_frame && seq_fresh) begin
+      base_used_next = closing;
       cur_used_next = '0;
     end
 
     if (close_fire) begin
-      prev_roots_next = prev_roots_next & ~closing_onehot;
-      cur_roots_next = cur_roots_next & ~closing_onehot;
+      root_map_next = root_map_next & ~closing_onehot;
       cur_used_next = cur_used_next | closing_onehot;
     end
 
+    // No merge or closure shares a cycle with the swap.
     if (swap_fire) begin
-      base_used_next = cur_used_next;
+      base_used_next = (marker_frame && seq_fresh) ? '0 : commit_used;
       cur_used_next = '0;
-      prev_roots_next = marker_frame ? '0 : cur_roots_next;
-      cur_roots_next = '0;
     end
   end
 
@@ -910,16 +918,12 @@ module ccf_labeler #(
       prev_map <= '0;
       cur_map <= '0;
       root_map <= '0;
-      prev_roots <= '0;
-      cur_roots <= '0;
       base_used <= '0;
       cur_used <= '0;
     end else begin
       prev_map <= prev_map_next;
       cur_map <= cur_map_next;
       root_map <= root_map_next;
-      prev_roots <= prev_roots_next;
-      cur_roots <= cur_roots_next;
       base_used <= base_used_next;
       cur_used <= cur_used_next;
     end
