@@ -180,14 +180,12 @@ module ccf_labeler #(
   logic         head_bank;
   logic [7:0]   head_start;
   logic [7:0]   head_end;
-  logic [8:0]   head_width;
 
   assign head_kind = item_kind[item_commit_ptr[1:0]];
   assign head_data = item_data[item_commit_ptr[1:0]];
   assign head_bank = item_bank[item_commit_ptr[1:0]];
   assign head_start = head_data[31:24];
   assign head_end = head_data[23:16];
-  assign head_width = {1'b0, head_end} - {1'b0, head_start} + 9'd1;
 
   // ---------------------------------------------------------------------
   // Previous-row scan
@@ -957,7 +955,6 @@ module ccf_labeler #(
     .op_flag          (op_flag),
     .op_start         (head_start),
     .op_end           (head_end),
-    .op_width         (head_width),
     .op_sum           (head_data[9:0]),
     .op_peak          (head_data[15:10]),
     .op_row           (op_row),

@@ -20,7 +20,6 @@ module ccf_labeler_record #(
   input  logic        op_flag,
   input  logic [7:0]  op_start,
   input  logic [7:0]  op_end,
-  input  logic [8:0]  op_width,
   input  logic [9:0]  op_sum,
   input  logic [5:0]  op_peak,
   input  logic [15:0] op_row,
@@ -81,18 +80,36 @@ module ccf_labeler_record #(
     logic        flag;
     logic [7:0]  start;
     logic [7:0]  stop;
-    logic [8:0]  width;
     logic [9:0]  sum;
     logic [5:0]  peak;
     logic [15:0] row;
     logic [1:0]  frame;
   } operation_t;
 
+  // what a read or token carries down the pipeline
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [7:0]  label;
+    logic        tag;
+    logic        first;
+    logic        flag;
+    logic [15:0] row;
+    logic [1:0]  frame;
+  } slot_t;
+
+  typedef struct packed {
+    logic [7:0]  start;
+    logic [7:0]  stop;
+    logic [9:0]  sum;
+    logic [5:0]  peak;
+    logic [15:0] row;
+  } run_t;
+
   // record word: {minc, maxc, minr, maxr, pixels} then {sum, peak}
-  function automatic logic [95:0] run_record(input logic [7:0] start, input logic [7:0] stop,
-                                             input logic [8:0] width, input logic [9:0] sum,
-                                             input logic [5:0] peak, input logic [15:0] row);
-    run_record = {start, stop, row, row, 7'd0, width, 16'd0, sum, peak};
+  function automatic logic [95:0] run_record(input run_t run);
+    logic [8:0] width;
+    width = {1'b0, run.stop} - {1'b0, run.start} + 9'd1;
+    run_record = {run.start, run.stop, run.row, run.row, 7'd0, width, 16'd0, run.sum, run.peak};
   endfunction
 
   function automatic logic [95:0] merge_records(input logic [95:0] a, input logic [95:0] b);
@@ -127,8 +144,8 @@ module ccf_labeler_record #(
   logic                 pop;
 
   assign incoming = '{kind: op_kind, label: op_label, tag: op_tag, flag: op_flag,
-                      start: op_start, stop: op_end, width: op_width, sum: op_sum,
-                      peak: op_peak, row: op_row, frame: op_frame};
+                      start: op_start, stop: op_end, sum: op_sum, peak: op_peak,
+                      row: op_row, frame: op_frame};
   assign op_ready = count != (PTR_BITS+1)'(DEPTH);
   assign head = queue[read_ptr];
   assign head_valid = count != '0;
@@ -157,45 +174,45 @@ module ccf_labeler_record #(
 
   // pending write, read pipeline, accumulator
   logic        write_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  operation_t  write_op;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  write_label;
+  logic        write_tag;
   logic        write_alone;
   logic        read1_valid;
-  operation_t  read1_op;
+  slot_t       read1;
   logic        read2_valid;
-  operation_t  read2_op;
+  slot_t       read2;
+  run_t        run_fields;
   logic [95:0] accumulator;
-  logic        cache_valid;
-  logic [7:0]  cache_label;
-  logic [95:0] cache_record;
+  logic        last_held;
+  logic [7:0]  last_label;
   logic        head_read_done;
   logic [1:0]  config_gap;
 
-  logic read1_run;
-  logic read2_run;
-  logic write_blocked;
-  logic write_fire;
-  logic write_free;
-  logic run_read_ok;
-  logic issue_read;
-  logic issue_token;
-  logic load_write;
+  logic        read1_run;
+  logic        read2_run;
+  logic        write_blocked;
+  logic        write_fire;
+  logic        write_free;
+  logic        run_read_ok;
+  logic        issue_read;
+  logic        issue_token;
+  logic        issue_first;
+  logic        load_write;
   logic [95:0] write_record;
 
-  assign read1_run = read1_valid && (read1_op.kind == OP_READ || read1_op.kind == OP_RMW);
-  assign read2_run = read2_valid && (read2_op.kind == OP_READ || read2_op.kind == OP_RMW);
+  assign read1_run = read1_valid && (read1.kind == OP_READ || read1.kind == OP_RMW);
+  assign read2_run = read2_valid && (read2.kind == OP_READ || read2.kind == OP_RMW);
 
   // A write waits until every read of its own run has merged.
-  assign write_blocked = (read1_run && read1_op.tag == write_op.tag) ||
-                         (read2_run && read2_op.tag == write_op.tag);
+  assign write_blocked = (read1_run && read1.tag == write_tag) ||
+                         (read2_run && read2.tag == write_tag);
   assign write_fire = write_valid && !write_blocked;
   assign write_free = !write_valid || write_fire;
 
   // A read of the next run may start only when the pending write goes out
   // next cycle at the latest, so it merges after that write.
   assign run_read_ok = !write_fire &&
-                       (!write_valid || !(read1_run && read1_op.tag == write_op.tag));
+                       (!write_valid || !(read1_run && read1.tag == write_tag));
 
   always_comb begin
     issue_read = 1'b0;
@@ -234,14 +251,16 @@ module ccf_labeler_record #(
     end
   end
 
-  assign write_alone = write_op.kind == OP_WRITE && write_op.flag;
-  assign write_record = write_alone ? run_record(write_op.start, write_op.stop, write_op.width,
-                                                 write_op.sum, write_op.peak, write_op.row)
-                                    : accumulator;
+  assign issue_first = issue_read && ((head.kind == OP_READ && head.flag) ||
+                                      (head.kind == OP_RMW && !head_read_done));
+
+  // A run written alone is stored from the run fields. They stay put until
+  // that write has gone, because the next run's first read comes after it.
+  assign write_record = write_alone ? run_record(run_fields) : accumulator;
 
   assign mem_req = write_fire || issue_read;
   assign mem_we = write_fire;
-  assign mem_addr = write_fire ? write_op.label : head.label;
+  assign mem_addr = write_fire ? write_label : head.label;
   assign box_wdata = write_record[95:32];
   assign intensity_wdata = write_record[31:0];
 
@@ -250,7 +269,7 @@ module ccf_labeler_record #(
       write_valid <= 1'b0;
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
-      cache_valid <= 1'b0;
+      last_held <= 1'b0;
       head_read_done <= 1'b0;
       config_gap <= 2'd0;
     end else begin
@@ -261,8 +280,10 @@ module ccf_labeler_record #(
       end
       read1_valid <= issue_read || issue_token;
       read2_valid <= read1_valid;
-      if (write_fire) begin
-        cache_valid <= 1'b1;
+      if (read2_run) begin
+        last_held <= 1'b0;
+      end else if (write_fire) begin
+        last_held <= 1'b1;
       end
       if (pop) begin
         head_read_done <= 1'b0;
@@ -281,31 +302,38 @@ module ccf_labeler_record #(
 
   always_ff @(posedge clk) begin
     if (load_write) begin
-      write_op <= head;
+      write_label <= head.label;
+      write_tag <= head.tag;
+      write_alone <= head.kind == OP_WRITE && head.flag;
     end
-    read1_op <= head;
-    read2_op <= read1_op;
+    if (issue_first || (load_write && head.kind == OP_WRITE && head.flag)) begin
+      run_fields <= '{start: head.start, stop: head.stop, sum: head.sum, peak: head.peak, row: head.row};
+    end
+    read1 <= '{kind: head.kind, label: head.label, tag: head.tag, first: issue_first,
+               flag: head.flag, row: head.row, frame: head.frame};
+    read2 <= read1;
     if (write_fire) begin
-      cache_label <= write_op.label;
-      cache_record <= write_record;
+      last_label <= write_label;
     end
   end
 
-  // merge stage
+  // Merge stage. From a write until the next run read merges, the
+  // accumulator holds the record just written, so a first read or closure
+  // read of that label takes it from there: its memory read may have gone
+  // out before the write.
   logic [95:0] read_record;
+  logic        bypass;
   logic [95:0] merge_base;
-  logic        read2_first;
 
-  assign read_record = (cache_valid && cache_label == read2_op.label) ? cache_record
-                                                                     : {box_rdata, intensity_rdata};
-  assign read2_first = read2_op.kind == OP_RMW || read2_op.flag;
-  assign merge_base = read2_first ? run_record(read2_op.start, read2_op.stop, read2_op.width,
-                                               read2_op.sum, read2_op.peak, read2_op.row)
-                                  : accumulator;
+  assign bypass = (read2.first || read2.kind == OP_CLOSE) && last_held && read2.label == last_label;
+  assign read_record = bypass ? accumulator : {box_rdata, intensity_rdata};
+  assign merge_base = read2.first ? run_record(run_fields) : accumulator;
 
   always_ff @(posedge clk) begin
     if (read2_run) begin
       accumulator <= merge_records(merge_base, read_record);
+    end else if (write_fire && write_alone) begin
+      accumulator <= write_record;
     end
   end
 
@@ -326,26 +354,26 @@ module ccf_labeler_record #(
       progress_rows <= '0;
       progress_started <= 1'b0;
     end else begin
-      close_valid <= read2_valid && read2_op.kind == OP_CLOSE && read_record[47:32] >= min_pixels;
-      close_status <= read2_valid && read2_op.kind == OP_STATUS;
-      cfg_valid <= read2_valid && read2_op.kind == OP_CFG;
-      if (read2_valid && read2_op.kind == OP_CLOSE) begin
+      close_valid <= read2_valid && read2.kind == OP_CLOSE && read_record[47:32] >= min_pixels;
+      close_status <= read2_valid && read2.kind == OP_STATUS;
+      cfg_valid <= read2_valid && read2.kind == OP_CFG;
+      if (read2_valid && read2.kind == OP_CLOSE) begin
         close_box <= read_record[95:48];
         close_pixels <= read_record[47:32];
         close_sum <= read_record[31:6];
         close_peak <= read_record[5:0];
       end
-      if (read2_valid && (read2_op.kind == OP_CLOSE || read2_op.kind == OP_STATUS)) begin
-        close_frame <= read2_op.frame;
+      if (read2_valid && (read2.kind == OP_CLOSE || read2.kind == OP_STATUS)) begin
+        close_frame <= read2.frame;
       end
-      if (read2_valid && read2_op.kind == OP_CFG) begin
-        cfg_addr <= read2_op.label;
-        cfg_data <= read2_op.row;
+      if (read2_valid && read2.kind == OP_CFG) begin
+        cfg_addr <= read2.label;
+        cfg_data <= read2.row;
       end
-      if (read2_valid && read2_op.kind == OP_MARK) begin
-        progress_frame <= read2_op.frame;
-        progress_rows <= read2_op.row;
-        if (read2_op.flag) begin
+      if (read2_valid && read2.kind == OP_MARK) begin
+        progress_frame <= read2.frame;
+        progress_rows <= read2.row;
+        if (read2.flag) begin
           progress_started <= 1'b1;
         end
       end
