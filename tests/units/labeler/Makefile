@@ -6,7 +6,7 @@ SRAM      ?= $(ROOT)/rtl/ccf_sram_2p_512x32.sv $(ROOT)/rtl/ccf_sram_1p_256x16.sv
              $(ROOT)/rtl/ccf_sram_1p_256x32.sv $(ROOT)/rtl/ccf_sram_1p_256x64.sv
 SRAM_LIBS ?= $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_core_behavioral*.v) \
              $(foreach m,2P_512x32 1P_256x16 1P_256x32 1P_256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_$(m)_c2_bm_bist.v)
-RANDOM    ?= 20
+RANDOM    ?= 100
 MODES     ?= 0 2 3
 
 .PHONY: all sim lint synth cases clean

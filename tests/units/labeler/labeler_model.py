@@ -267,10 +267,10 @@ def case_config():
     return entries
 
 
-def random_row(rng, density):
+def random_row(rng, density, limit=256):
     runs = []
     column = rng.randrange(3)
-    while column < 256:
+    while column < limit:
         if rng.random() < density:
             width = 1 + int(rng.expovariate(0.3))
             end = min(255, column + width - 1)
@@ -288,10 +288,12 @@ def case_random(seed):
     entries.append(frame_entry(frame))
     for _ in range(rng.randrange(2, 6)):
         density = rng.choice([0.05, 0.2, 0.5, 0.9])
+        # narrow frames put closures right behind the writes of short rows
+        limit = rng.choice([256, 256, 24, 8])
         for _ in range(rng.randrange(1, 24)):
             if rng.random() < 0.15:
                 entries.append(config_entry(rng.choice([0, 1, 2, 2, 3, 9]), rng.randrange(1, 6)))
-            for start, end in random_row(rng, density):
+            for start, end in random_row(rng, density, limit):
                 entries.append(run_entry(start, end, rng.randrange(64), rng.randrange(1024)))
                 if rng.random() < 0.05:
                     entries.append(gap(rng.randrange(1, 40)))
