@@ -1,6 +1,6 @@
 // Core of huacho-ccf: units, unit clock gates and memory BIST wiring
 module ccf_core #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

@@ -5,7 +5,7 @@
 // entry computes its overlap with the A box, and a pipelined maximum tree picks the largest
 // overlap, ties to the oldest entry, while status tokens pass straight through.
 module ccf_matcher #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
