@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# eqcheck of a netlist against the RTL of design.json
+# usage: tools/eqcheck/equiv.sh NETLIST STAGES_DIR WORK_DIR
+set -euo pipefail
+
+netlist=$1
+stages=$2
+work=$3
+
+# kit views, slow corner
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs=(
+  "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+)
+mapfile -t macros < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))')
+for macro in "${macros[@]}"; do
+  [ -n "$macro" ] || continue
+  libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+done
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+clocks=$(python3 -c 'import json; print(", ".join("'"'"'%s'"'"'" % c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+# eqcheck refuses a path through a link and inputs in its own folder, so
+# the work folder is resolved and the inputs go one folder below it.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+# reference
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+if ! gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
+  "${sources[@]/#/$PWD/}" > "$work/ref.log" 2>&1; then
+  echo "equiv: gatesyn ref failed, see $work/ref.log"
+  tail -5 "$work/ref.log"
+  exit 1
+fi
+
+# An x, an undriven net or a full or parallel case in the reference may
+# take any value that serves (the default arms of unique case statements),
+# otherwise the netlist has to agree whatever it holds.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "equiv: golden_x dont_care, for these reference findings:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | head -10
+fi
+
+# Bond pads, pad fillers, corners, fill and decap cells have no logic and
+# no Liberty view, so eqcheck drops them.
+physical=$(grep -ohE '^\s+(bondpad_[A-Za-z0-9_]+|sg13g2_Filler[0-9]+|sg13g2_Corner|sg13g2_fill_[0-9]+|sg13g2_decap_[0-9]+)\s' "$work/in/net.v" \
+  | tr -d ' ' | sort -u | sed "s/.*/'&'/" | paste -sd, - || true)
+
+# job
+# Every clock of design.json is listed. They are asynchronous, so
+# control_rule is off and crossings and glitches are left to sign-off. scan_en and scan_mode are held low
+# because the chains exist only in the netlist and share the result pads.
+quoted_libs=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted_libs%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: [${clocks}]
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+hints: ['in/stages']
+ignored_cells: [${physical}]
+budget_wall_s: ${EQUIV_BUDGET_S:-1200}
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+# Only exit 0 is a proof; 2 is no answer and fails too.
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -m1 'Verdict' run.log || tail -5 run.log
+exit $status

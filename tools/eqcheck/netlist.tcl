@@ -1,0 +1,3 @@
+# Verilog of a placed laypnr database, for eqcheck
+read_db $::env(PLACED_ODB)
+write_verilog $::env(PLACED_NETLIST)
