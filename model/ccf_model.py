@@ -6,7 +6,7 @@ import os
 import sys
 from dataclasses import dataclass, field
 
-WINDOW_DEPTH = 16
+WINDOW_DEPTH = 8
 LABELS = 256
 B_QUEUE_DEPTH = 256
 A_PENDING_DEPTH = 32

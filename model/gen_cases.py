@@ -17,10 +17,11 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'test
 class Streams:
     """Both links, one list entry per link cycle."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, depth=model.WINDOW_DEPTH):
         self.a = []
         self.b = []
         self.random = random.Random(seed)
+        self.depth = depth
 
     def align(self):
         length = max(len(self.a), len(self.b))
@@ -118,11 +119,12 @@ def shifted(image, rows, columns):
 def flush_window(streams):
     # With few B clusters a frame, the window keeps entries of four frames
     # back, which carry the same frame number, and whether their eviction
-    # counts would depend on the timing. Sixteen B-only clusters well below
-    # the last A cluster push out every older entry before the marker.
+    # counts would depend on the timing. One row of WINDOW_DEPTH B-only
+    # clusters away from the A clusters pushes out every older entry. More
+    # than that would evict entries of the same row.
     for _ in range(9):
         streams.row([], [], gap=4)
-    streams.row([], [(16 * k, 16 * k) for k in range(16)], gap=20)
+    streams.row([], [(16 * k, 16 * k) for k in range(streams.depth)], gap=20)
     streams.row([], [], gap=20)
 
 
@@ -134,9 +136,11 @@ def case_directed(streams):
     # reused frame number. Evicting such an entry counts or not depending on
     # the timing, so later frames would make the eviction count inexact.
 
-    # long B-only stretch, sixteen clusters every third row, then a particle
+    # long B-only stretch, WINDOW_DEPTH clusters every third row, then a
+    # particle. A row of more clusters would evict entries of its own row,
+    # and whether those count depends on the timing.
     for row in range(42):
-        b_runs = [(15 * k + row % 5, 15 * k + row % 5 + 2) for k in range(16)]
+        b_runs = [(15 * k + row % 5, 15 * k + row % 5 + 2) for k in range(streams.depth)]
         streams.row([], b_runs if row % 3 == 0 else [], gap=4)
     streams.row([(100, 104)], [(101, 104)], gap=10)
     streams.row([(100, 104)], [(100, 105)], gap=10)
@@ -197,6 +201,11 @@ def case_directed(streams):
     streams.row([(140, 150)], [(140, 150)], gap=6)
     streams.row([], [], gap=60)
     streams.marker(1, gap=300)
+
+    # The window still holds entries of the first frames 2 and 3, which
+    # would count as evicted in the last frames depending on the timing.
+    # B-only clusters above the next A box push them out first.
+    flush_window(streams)
     streams.row([(140, 150)], [], gap=6)
     streams.row([(140, 150)], [], gap=6)
     streams.row([], [(170, 180)], gap=6)
@@ -449,26 +458,61 @@ def case_sustained(streams):
     generator = random.Random(50)
     streams.sync(0)
     streams.idle(20)
-    rows = 32
-    image = {}
+    rows = 24
+    a_image = {}
+    b_image = {}
 
-    # A die-street grid gives most of the runs. Its bars join every street
-    # into one cluster, so only the particles close along the way, at most
-    # one every other row, and the result port keeps up.
-    bars = (10, 22)
-    for street in range(32):
-        paint(image, range(0, rows - 2), range(8 * street, 8 * street + generator.randint(2, 3)))
-    for bar in bars:
-        paint(image, [bar], range(0, 256))
-    particle_rows = [row for row in range(2, rows - 4, 2)
-                     if all(abs(row - bar) > 2 for bar in bars)]
-    for row in particle_rows:
-        street = generator.randrange(31)
-        blob(image, generator, row, 8 * street + 5, 1)
-    b_image = noise(shifted(image, 1, 1), generator, 8, rows)
-    for row in range(rows):
-        streams.row(runs_of(image.get(row, ())), runs_of(b_image.get(row, ())))
-    streams.row([], [], gap=40)
+    # Pattern of ten line groups, each of eight lines at a pitch of 3
+    # columns. A group's lines form a comb of nine rows, joined by a bar at
+    # the top, or at the bottom with seven merges, and an empty row follows.
+    # The groups are out of phase, so one comb closes a row, and each group
+    # ends with its last whole comb, so the closures stay spread at the end.
+    phases = list(range(10))
+    generator.shuffle(phases)
+    for group, phase in enumerate(phases):
+        left = 24 * group
+        shift = generator.randint(0, 2)
+        top = 0
+        bottom = phase
+        while bottom < rows:
+            bar = bottom if generator.random() < 0.5 else top
+            comb = {}
+            for line in range(8):
+                for row in range(top, bottom + 1):
+                    width = generator.randint(1, 2)
+                    paint(comb, [row], range(left + 3 * line, left + 3 * line + width))
+            paint(comb, [bar], range(left, left + 23))
+            for row, cells in comb.items():
+                paint(a_image, [row], cells)
+                paint(b_image, [row + shift], cells)
+            top = bottom + 2
+            bottom = top + 8
+
+    # particles and a scratch in the band at the right edge
+    paint(a_image, range(2, rows - 6), [246])
+    paint(b_image, range(2, rows - 6), [246])
+    for row in range(1, rows - 6, 3):
+        column = 242 if row % 2 else 251
+        shift = generator.randint(0, 2)
+        particle = {}
+        blob(particle, generator, row, column, 1)
+        for particle_row, cells in particle.items():
+            paint(a_image, [particle_row], cells)
+            paint(b_image, [particle_row + shift], cells)
+
+    # noise on one channel only
+    for _ in range(6):
+        image = a_image if generator.random() < 0.5 else b_image
+        paint(image, [generator.randrange(rows)], [255])
+
+    # Each link carries its rows back to back, without waiting for the
+    # other, because a row of A and B differ in length. Idle rows at the end
+    # spread out the compares of the last clusters.
+    for lines, image in ((streams.a, a_image), (streams.b, b_image)):
+        for row in range(rows + 2):
+            streams.words(lines, streams.run_words(runs_of(image.get(row, ()))) + [ROW_END])
+    for _ in range(3):
+        streams.row([], [], gap=120)
     streams.marker(1, gap=400)
 
 
@@ -498,7 +542,7 @@ def main():
     for name in arguments.names or CASES:
         # random cases widen their row gap until no ceiling is reached
         for slack in range(0, 200, 10):
-            streams = Streams(seed=sum(map(ord, name)))
+            streams = Streams(sum(map(ord, name)), arguments.depth)
             if name.startswith('random'):
                 CASES[name](streams, slack)
             else:
@@ -522,11 +566,12 @@ def main():
             print(f'{"":10} {stats["window_differs"]} A clusters compared with the loaded '
                   f'prefix, which is not the whole stated window')
         if name == 'sustained':
-            heads = [cycle for cycle, value in enumerate(streams.a)
-                     if value & VALID and value >> 8 & 0xFF <= value & 0xFF]
-            span_us = (heads[-1] - heads[0]) * model.LINK_PERIOD_NS / 1000
-            print(f'{"":10} link A: {stats["runs_a"] / span_us:.1f} M runs/s over '
-                  f'{span_us:.1f} us')
+            for channel, lines in (('A', streams.a), ('B', streams.b)):
+                runs = [item.cycle for item in model.decode_link(lines, channel).items
+                        if item.kind == 'run']
+                span_us = (runs[-1] - runs[0]) * model.LINK_PERIOD_NS / 1000
+                print(f'{"":10} link {channel}: {len(runs) / span_us:.1f} M runs/s over '
+                      f'{span_us:.1f} us')
         for text in result.errors:
             print(f'  error: {text}')
             failed = True
