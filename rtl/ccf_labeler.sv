@@ -198,6 +198,7 @@ module ccf_labeler #(
   logic         scan_first;
   logic [7:0]   scan_position;
   logic [255:0] scan_mask;
+  logic [255:0] scan_below_end;
   logic         scan_found;
   logic [7:0]   scan_column;
   logic         scan_last;
@@ -235,6 +236,7 @@ module ccf_labeler #(
   always_comb begin
     for (int i = 0; i < 256; i++) begin
       scan_mask[i] = prev_map[i] && (8'(i) >= scan_from);
+      scan_below_end[i] = 8'(i) < scan_end;
     end
   end
 
@@ -248,8 +250,9 @@ module ccf_labeler #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // The first previous run that ends at or beyond our end is the last one
-  // that can touch, because runs of a row are at least one column apart.
-  assign scan_last = scan_kind != ENTRY_RUN || !scan_found || scan_column >= scan_end;
+  // that can touch, because runs of a row are at least one column apart. So
+  // the run is done when no candidate is left below its end column.
+  assign scan_last = scan_kind != ENTRY_RUN || !(|(scan_mask & scan_below_end));
   assign touch_inflight = 2'(issue_valid) + 2'(wait_valid) + 2'(data_valid);
   assign scan_emit = scan_pending && !issue_hazard &&
                      (touch_count + 4'(touch_inflight)) < 4'(TOUCH_DEPTH);
@@ -571,7 +574,7 @@ module ccf_labeler #(
     end
   end
 
-  // lowest free label, registered; a label taken now is masked out
+  // lowest free label, registered, without the label taken this cycle
   logic [255:0] free_vector;
   logic [255:0] commit_onehot;
   logic         free_next_found;
@@ -640,7 +643,6 @@ module ccf_labeler #(
   logic         config_store;
   logic         record_idle;
   logic [15:0]  rows_left;
-  logic [255:0] commit_used;
   logic [255:0] closing;
   logic         closing_found;
   logic [7:0]   closing_label;
@@ -659,18 +661,17 @@ module ccf_labeler #(
   logic [15:0]  seq_op_row;
   logic [1:0]   seq_op_frame;
 
-  assign marker = touch_valid && touch_marker && find_state == FIND_RUN;
+  // A marker waits for the last run's commit, so that closing reads settled maps.
+  assign marker = touch_valid && touch_marker && find_state == FIND_RUN && !commit_valid;
   assign marker_config = marker && head_kind == ENTRY_CONFIG;
   assign marker_frame = marker && head_kind == ENTRY_FRAME;
   assign marker_row_end = marker && head_kind == ENTRY_ROW_END;
   assign config_store = marker_config && CHANNEL_A && head_data[23:18] == 6'd0;
 
-  // A run committed this cycle already counts as one of its row. A cluster
-  // loses its root bit when it closes, so held labels never close again.
-  assign commit_used = cur_used | commit_onehot;
-  assign closing = head_kind == ENTRY_FRAME ?
-                   ((root_map | (commit_new ? commit_onehot : '0)) & (base_used | commit_used)) :
-                   (root_map & base_used & ~commit_used);
+  // A cluster loses its root bit when it closes, so held labels never close
+  // again.
+  assign closing = head_kind == ENTRY_FRAME ? (root_map & (base_used | cur_used))
+                                            : (root_map & base_used & ~cur_used);
 
   ccf_labeler_lowest u_closing_lowest (
     .bits   (closing),
@@ -906,7 +907,7 @@ module ccf_labeler #(
 
     // No merge or closure shares a cycle with the swap.
     if (swap_fire) begin
-      base_used_next = (marker_frame && seq_fresh) ? '0 : commit_used;
+      base_used_next = (marker_frame && seq_fresh) ? '0 : cur_used;
       cur_used_next = '0;
     end
   end
