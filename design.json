@@ -52,7 +52,8 @@
       "+test=config",
       "+test=error",
       "+test=overload",
-      "+test=bist"
+      "+test=bist",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,19 @@ module huacho_ccf_tb;
   localparam real VIRUS_GAP_NS = 5000.0;
   localparam int OVERLOAD_ROWS = 3;
 
+  // scan and overflow traffic
+  localparam real SCAN_PERIOD_NS = 40.0;
+  localparam real SCAN_DRAIN_NS = 20000.0;
+  localparam int FLUSH_CYCLES = 20000;
+  localparam int SPARSE_STEP = 64;
+  localparam int FLOOD_ROWS = 300;
+  localparam int TAIL_ROWS = 8;
+  localparam int DRAIN_CYCLES = 2000;
+  localparam int TAIL_GAP_CYCLES = 40;
+  localparam int WINDOW_MIN = 8;
+  localparam int WINDOW_MAX = 32;
+  localparam real LONE_RECORD_NS = 1000.0;
+
   // BIST bounds: two passes of March C-, 10 accesses a word over 512 words; the interface gives 10,253 cycles
   localparam int BIST_FLOOR_CYCLES = 2560;
   localparam int BIST_LIMIT_CYCLES = 11000;
@@ -94,6 +107,9 @@ module huacho_ccf_tb;
   int lead_rows = 5;
   int random_cycles = 60;
   int burst_rows = 10;
+  int flood_rows = FLOOD_ROWS;
+  int tail_rows = TAIL_ROWS;
+  int window_groups = WINDOW_MAX + 1;
 
   // run settings
   string test_name = "";
@@ -106,6 +122,10 @@ module huacho_ccf_tb;
   logic idle_junk = 1'b0;
   realtime deadline_ns = 1.0e9;
   realtime reset_release_ns = 0.0;
+  realtime core_rise_ns = -1.0;
+  logic links_on_core = 1'b0;
+  logic scan_watch = 1'b0;
+  logic scan_flushed = 1'b0;
 
   // traffic and expected records
   logic [16:0] a_words [0:WORDS_MAX-1];
@@ -121,6 +141,7 @@ module huacho_ccf_tb;
   int runs_sent [2] = '{0, 0};
   realtime first_run_ns [2] = '{-1.0, -1.0};
   realtime last_run_ns [2] = '{-1.0, -1.0};
+  realtime last_word_ns [2] = '{-1.0, -1.0};
   int junk_index = 0;
   int play_offset = 0;
   int burst_lines [2] = '{0, 0};
@@ -134,6 +155,7 @@ module huacho_ccf_tb;
   int clusters_received = 0;
   logic [127:0] received_records [0:RECORDS_MAX-1];
   realtime last_record_ns = 0.0;
+  realtime first_record_ns = -1.0;
   logic threshold_known = 1'b0;
   logic result_clk_seen = 1'b0;
   logic [8:0] result_seen = '0;
@@ -161,6 +183,9 @@ module huacho_ccf_tb;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+      if (core_clk) begin
+        core_rise_ns = $realtime;
+      end
     end
   end
 
@@ -312,6 +337,9 @@ module huacho_ccf_tb;
     end
     received_records[received] = record;
     last_record_ns = $realtime;
+    if (received == 0) begin
+      first_record_ns = $realtime;
+    end
     if (kind_of(record) == CLUSTER) begin
       clusters_received = clusters_received + 1;
     end
@@ -370,11 +398,23 @@ module huacho_ccf_tb;
     result_seen = {result_valid, result_data};
   end
 
+  // Scan outputs replace the record port, so no record may show while scan_mode is 1, and
+  // once zeros have been shifted through every chain the scan outputs are 0.
+  always @(negedge core_clk) begin
+    if (scan_watch && result_valid !== 1'b0) begin
+      fail("scan mode: result_valid is not 0");
+    end
+    if (scan_flushed && result_data !== 8'h00) begin
+      fail($sformatf("shift mode: result_data is %02h after zeros were shifted through the chains", result_data));
+    end
+  end
+
   task automatic start_receiver(input int mode);
     record_bytes = 0;
     received = 0;
     clusters_received = 0;
     last_record_ns = $realtime;
+    first_record_ns = -1.0;
     receive_mode = mode;
   endtask
 
@@ -498,7 +538,9 @@ module huacho_ccf_tb;
   endfunction
 
   task automatic link_edge(input int channel);
-    if (channel == 0) begin
+    if (links_on_core) begin
+      @(posedge core_clk);
+    end else if (channel == 0) begin
       @(posedge link_a_clk);
     end else begin
       @(posedge link_b_clk);
@@ -521,6 +563,7 @@ module huacho_ccf_tb;
       end
       drive_link(channel, entry);
       if (entry[16]) begin
+        last_word_ns[channel] = $realtime;
         if (second) begin
           second = 1'b0;
           if (run_word) begin
@@ -547,6 +590,7 @@ module huacho_ccf_tb;
     runs_sent = '{0, 0};
     first_run_ns = '{-1.0, -1.0};
     last_run_ns = '{-1.0, -1.0};
+    last_word_ns = '{-1.0, -1.0};
   endtask
 
   task automatic play_both();
@@ -655,13 +699,27 @@ module huacho_ccf_tb;
     $display("case %s: %0d and %0d link cycles up to the last word, %0d records", name, lines[0], lines[1], expected_count);
   endtask
 
+  // The core leaves reset on the second core edge after rst_n rises, so result_clk may rise on the third at the earliest.
+  // A release on a core edge leaves the count open and is not judged.
+  task automatic check_release();
+    #0.01;
+    if (core_rise_ns < reset_release_ns) begin
+      repeat (2) @(posedge core_clk);
+      #(core_period / 4.0);
+      if (rst_n === 1'b1 && result_clk !== 1'b0) begin
+        fail("result_clk rose before the core domain had left reset");
+      end
+    end
+  endtask
+
   // reset
   task automatic reset_chip(input real length_ns);
     receive_mode = IGNORE;
     judge_outputs = 1'b0;
     rst_n = 1'b0;
     #(length_ns);
-    if (result_clk !== 1'b0 || result_valid !== 1'b0 || result_data !== 8'h00) begin
+    // In scan mode result_data carries the chain ends, which need not be reset.
+    if (result_clk !== 1'b0 || result_valid !== 1'b0 || (!scan_mode && result_data !== 8'h00)) begin
       fail($sformatf("result outputs %b/%b/%02h at the end of reset, not 0", result_clk, result_valid, result_data));
     end
     rst_n = 1'b1;
@@ -669,9 +727,14 @@ module huacho_ccf_tb;
     fork
       begin
         #(20.0 * core_period);
-        judge_outputs = !bist_mode;
+        judge_outputs = !bist_mode && !scan_mode;
       end
     join_none
+    if (!scan_mode) begin
+      fork
+        check_release();
+      join_none
+    end
   endtask
 
   task automatic run_case(input string name, input real period_a, input real period_b, input real phase_a, input real phase_b);
@@ -870,18 +933,26 @@ module huacho_ccf_tb;
     return (column * 13 + row * 7 + 9) % 1024;
   endfunction
 
-  function automatic void put_particle_row(input int channel, input int row);
-    for (int column = 0; column < row_columns; column = column + 4) begin
+  function automatic void put_dot_row(input int channel, input int row, input int step);
+    for (int column = 0; column < row_columns; column = column + step) begin
       put_run(channel, column, column, particle_peak(column, row), particle_sum(column, row));
     end
     put_row_end(channel);
   endfunction
 
-  function automatic void expect_particle_row(input int frame, input int row);
-    for (int column = 0; column < row_columns; column = column + 4) begin
+  function automatic void expect_dot_row(input int frame, input int row, input int step);
+    for (int column = 0; column < row_columns; column = column + step) begin
       put_expected(cluster_record(2'd2, 8'd255, frame[1:0], column, column, row, row, 1, particle_peak(column, row),
                                   particle_sum(column, row), particle_sum(column, row)));
     end
+  endfunction
+
+  function automatic void put_particle_row(input int channel, input int row);
+    put_dot_row(channel, row, 4);
+  endfunction
+
+  function automatic void expect_particle_row(input int frame, input int row);
+    expect_dot_row(frame, row, 4);
   endfunction
 
   // One overload session from reset. B clusters beyond what the queue can take are counted as
@@ -990,6 +1061,96 @@ module huacho_ccf_tb;
     expect_particle_row(1, 2);
     put_expected(status_head(2'd1));
     overload_session("B ahead", 64 * lead_rows);
+
+    overflow_session();
+  endtask
+
+  // Channel A overflow: rows of one run at one word per core cycle overrun the labeler, so the
+  // link FIFO fills and row ends are held. Every run is a cluster of its own, and B is a frame
+  // ahead, so each kept run ends as a record, a result drop or a pending full drop.
+  // The tail rows come after a drain and one record time apart, because the result FIFO holds only 4.
+  task automatic overflow_session();
+    logic [127:0] status;
+    int column;
+    int kept;
+    int overflow;
+    int dropped;
+    int pending_full;
+    int tail_first;
+    realtime from_ns;
+    clear_traffic();
+    put_row_end(0);
+    put_frame(0, 0);
+    for (int row = 0; row < flood_rows + tail_rows; row++) begin
+      if (row == flood_rows) begin
+        put_idle(0, DRAIN_CYCLES);
+      end
+      column = (4 * row) % row_columns;
+      put_run(0, column, column, particle_peak(column, row), particle_sum(column, row));
+      put_row_end(0);
+      if (row >= flood_rows) begin
+        put_idle(0, TAIL_GAP_CYCLES);
+      end
+      put_expected(cluster_record(2'd0, 8'd0, 2'd0, column, column, row, row, 1, particle_peak(column, row),
+                                  particle_sum(column, row), 0));
+    end
+    put_row_end(0);
+    put_frame(0, 1);
+    put_expected(status_head(2'd0));
+    put_row_end(1);
+    put_frame(1, 0);
+    put_frame(1, 1);
+
+    set_link_clocks(core_period, 10.0, 1.9, 4.1);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    play_both();
+    from_ns = $realtime;
+    while (status_count() == 0) begin
+      #100.0;
+      if ($realtime - from_ns > RECORD_WAIT_NS) begin
+        fail("overflow: no status record");
+      end
+    end
+    #(QUIET_NS);
+    if (status_count() != 1) begin
+      fail($sformatf("overflow: %0d status records, 1 expected", status_count()));
+    end
+    status = received_records[status_index(0)];
+    print_status(status);
+    check_ordered(1'b0);
+
+    // The tail follows a drain, so none of it is lost and its rows show that no held row end went missing.
+    tail_first = received - 1 - tail_rows;
+    if (tail_first < 0) begin
+      fail($sformatf("overflow: %0d records, fewer than the tail", received));
+    end
+    for (int index = 0; index < tail_rows; index++) begin
+      if (received_records[tail_first + index] !== expected[expected_count - 1 - tail_rows + index]) begin
+        fail($sformatf("overflow: tail record %0d is %032h, expected %032h", index, received_records[tail_first + index],
+                       expected[expected_count - 1 - tail_rows + index]));
+      end
+    end
+
+    // lost runs against the count
+    overflow = byte_of(status, OVERFLOW_A);
+    dropped = byte_of(status, RESULT_DROPPED);
+    pending_full = byte_of(status, PENDING_FULL);
+    kept = clusters_received + dropped + pending_full + byte_of(status, POOL_A);
+    $display("overflow: %0d runs sent on A, %0d received, %0d result dropped, %0d pending full, %0d counted as link FIFO overflow",
+             runs_sent[0], clusters_received, dropped, pending_full, overflow);
+    if (overflow == 0 || overflow == 255 || dropped == 255 || pending_full == 255) begin
+      fail("overflow: a count is 0 or saturated, so the lost runs cannot be checked");
+    end
+    if (overflow != runs_sent[0] - kept) begin
+      fail($sformatf("overflow: link FIFO overflow count %0d, but %0d of %0d runs are missing", overflow, runs_sent[0] - kept, runs_sent[0]));
+    end
+    if (byte_of(status, OVERFLOW_B) != 0 || byte_of(status, PROTOCOL_A) != 0 || byte_of(status, PROTOCOL_B) != 0 ||
+        byte_of(status, POOL_A) != 0 || byte_of(status, POOL_B) != 0 || byte_of(status, QUEUE_FULL) != 0 ||
+        byte_of(status, WINDOW_EVICTED) != 0) begin
+      fail("overflow: a count other than A's overflow and the two drops is above 0");
+    end
   endtask
 
   // Virus: bridge rows merge on every run, particle rows close clusters faster than the result port drains them.
@@ -1218,6 +1379,151 @@ module huacho_ccf_tb;
     reset_in_traffic(name, 7.0, 2);
   endtask
 
+  // Window depth: group k puts its B partner behind k newer B clusters, so the A cluster of
+  // group k can only match window entry k. Groups below WINDOW_DEPTH must match and the rest
+  // come unmatched. The specification allows a depth of 8 to 32, so the bench finds the cutoff
+  // and holds it to that range. Groups are 40 link cycles apart, so the 4-record result FIFO
+  // never fills.
+  task automatic run_window();
+    int row;
+    int a_sum;
+    int b_sum;
+    int depth_seen;
+    logic [127:0] model;
+    deadline_ns = 1.5e6;
+    threshold_known = 1'b1;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 0);
+    end
+    for (int group = 0; group < window_groups; group++) begin
+      row = 4 * group;
+      a_sum = (group * 97 + 13) % 1024;
+      b_sum = (group * 53 + 101) % 1024;
+      put_run(0, 0, 3, group % 63 + 1, a_sum);
+      put_run(1, 0, 3, 40, b_sum);
+      for (int newer = 0; newer < group; newer++) begin
+        put_run(1, 8 + 4 * newer, 8 + 4 * newer, 7, newer * 31 + 7);
+      end
+      for (int channel = 0; channel < channels; channel++) begin
+        repeat (4) put_row_end(channel);
+        put_idle(channel, 40);
+      end
+      put_expected(cluster_record(2'd2, 8'd255, 2'd0, 0, 3, row, row, 4, group % 63 + 1, a_sum, b_sum));
+    end
+    set_link_clocks(10.0, 10.0, 3.7, 8.8);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    play_both();
+    wait_records(expected_count, RECORD_WAIT_NS);
+    #(QUIET_NS);
+    if (received != expected_count || record_bytes != 0) begin
+      fail($sformatf("window: %0d records and %0d bytes, %0d expected", received, record_bytes, expected_count));
+    end
+    depth_seen = 0;
+    while (depth_seen < expected_count && received_records[depth_seen] === expected[depth_seen]) begin
+      depth_seen = depth_seen + 1;
+    end
+    for (int group = depth_seen; group < expected_count; group++) begin
+      model = unmatched_form(expected[group]);
+      if (received_records[group] !== model) begin
+        fail($sformatf("window: group %0d gave %032h, expected %032h or its unmatched form", group, received_records[group], expected[group]));
+      end
+    end
+    $display("window: the partner is matched up to window entry %0d", depth_seen - 1);
+    if (depth_seen < WINDOW_MIN || depth_seen > WINDOW_MAX) begin
+      fail($sformatf("window: %0d entries compared, outside %0d to %0d", depth_seen, WINDOW_MIN, WINDOW_MAX));
+    end
+  endtask
+
+  // Capture mode runs every domain on core_clk: the link words go in on core edges with the link
+  // clocks stopped, and the record port stays silent. Row 0 is compared there and row 4 is left
+  // pending, to come out once the chip is back in func mode and B ends its rows.
+  task automatic run_scan();
+    real function_period;
+    realtime latency_ns;
+    deadline_ns = 1.0e6;
+    threshold_known = 1'b1;
+    function_period = core_period;
+    core_period = SCAN_PERIOD_NS;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    links_on_core = 1'b1;
+
+    // Shift: the link words keep bits 3:0 at 0, so only zeros enter the chains. The chip has
+    // fewer than FLUSH_CYCLES flops, so after that many cycles every chain holds zeros. The
+    // RTL has no chains and keeps running, so A's cluster is compared and its record is made.
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_idle(channel, FLUSH_CYCLES);
+      put_row_end(channel);
+      put_frame(channel, 0);
+      put_run(channel, 0, 16, 1, 32);
+      put_row_end(channel);
+      repeat (3) put_row_end(channel);
+    end
+    scan_watch = 1'b1;
+    reset_chip(2.0 * RESET_NS);
+    fork
+      play_both();
+      begin
+        repeat (FLUSH_CYCLES) @(posedge core_clk);
+        scan_flushed = 1'b1;
+      end
+    join
+    #(SCAN_DRAIN_NS);
+    scan_flushed = 1'b0;
+
+    // capture traffic
+    scan_en = 1'b0;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 0);
+      put_dot_row(channel, 0, SPARSE_STEP);
+      repeat (3) put_row_end(channel);
+    end
+    put_dot_row(0, 4, SPARSE_STEP);
+    put_row_end(0);
+    scan_watch = 1'b1;
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    play_both();
+    #(SCAN_DRAIN_NS);
+    scan_watch = 1'b0;
+
+    // Back to func without a reset, on a low core_clk with the link clocks stopped low, so no mux makes an edge.
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    links_on_core = 1'b0;
+    core_period = function_period;
+    set_link_clocks(10.0, 10.0, 2.6, 7.3);
+    judge_outputs = 1'b1;
+
+    // B ends row 7, the last that row 4's compare waits for
+    clear_traffic();
+    put_dot_row(1, 4, SPARSE_STEP);
+    repeat (3) put_row_end(1);
+    put_idle(0, lines[1] + 200);
+    put_frame(0, 1);
+    expect_dot_row(0, 4, SPARSE_STEP);
+    put_expected(status_head(2'd0));
+    start_receiver(EXACT);
+    play_both();
+    finish_exact("scan", QUIET_NS);
+
+    // A lone compare must not wait for other traffic to open its clock gates. The record's bytes
+    // take 278 ns and the crossing, row end, compare and divide some 40 core cycles, so 1 us
+    // leaves about twice that as margin and still ends before A's frame marker arrives.
+    latency_ns = first_record_ns - last_word_ns[1];
+    $display("scan: first record complete %0.1f ns after B's last word", latency_ns);
+    if (latency_ns > LONE_RECORD_NS) begin
+      fail($sformatf("scan: first record %0.1f ns after B's last word, more than %0.0f ns", latency_ns, LONE_RECORD_NS));
+    end
+  endtask
+
   // memory BIST
   task automatic run_bist();
     int cycles;
@@ -1292,6 +1598,7 @@ module huacho_ccf_tb;
         plan_case("comb", 10.0, 10.0, 0.7, 2.9);
         plan_case("pool", 10.0, 10.0, 4.4, 8.2);
         plan_case("frames", 10.0, 10.0, 6.0, 1.9);
+        run_window();
         run_plan();
       end
       "random": begin
@@ -1311,6 +1618,7 @@ module huacho_ccf_tb;
       "overload": run_overload();
       "reset": run_reset();
       "bist": run_bist();
+      "scan": run_scan();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("BENCH PASS");
