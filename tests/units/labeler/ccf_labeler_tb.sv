@@ -233,6 +233,11 @@ module ccf_labeler_tb #(
         run_tokens++;
       end
 
+      if ($isunknown({entry_pop, close_valid, close_status, cfg_valid, pool_empty_event, busy,
+                      progress_started, progress_frame, progress_rows})) begin
+        fail("unknown control output");
+      end
+
       // outputs
       if (close_valid || close_status) begin
         logic [111:0] got;
