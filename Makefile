@@ -90,11 +90,13 @@ place: flow-inputs
 # checks of the placed design
 SLOW_LIBS := $(SYNTH_LIBS)
 LAST_DB = $(lastword $(wildcard $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb))
-PLACED_DEF := $(RESULTS)/3_place_gp.def
+PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: ci-flow check-flow check-floorplan placed-views picture
-ci-flow: global-place
-	$(MAKE) --no-print-directory check-flow CHECK_STAGE_DB=$(RESULTS)/3_3_place_gp.odb
+# The checks read the detailed placement, a few seconds past global
+# placement, since cells off their rows would show as cut off the rails.
+ci-flow: place
+	$(MAKE) --no-print-directory check-flow CHECK_STAGE_DB=$(RESULTS)/3_place.odb
 
 check-flow:
 	CHECK_DB=$(or $(CHECK_STAGE_DB),$(LAST_DB)) CHECK_SDC=$(FLOW_SDC) CHECK_LIBS='$(SLOW_LIBS)' \
@@ -106,9 +108,24 @@ check-floorplan:
 
 placed-views: $(PLACED_DEF)
 
-$(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb
+$(PLACED_DEF): $(RESULTS)/3_place.odb
 	echo 'read_db $<; write_def $@' > $(FLOW_DIR)/write_def.tcl
 	$(PNR_EXE) -exit $(FLOW_DIR)/write_def.tcl
+
+# slow-corner timing of the placement, with the worst endpoints
+.PHONY: timing
+timing:
+	TIMING_LIBS='$(SLOW_LIBS)' TIMING_DB=$(LAST_DB) TIMING_SDC=$(FLOW_SDC) \
+	  TIMING_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_PATHS=20 $(PNR_EXE) -exit scripts/report_timing.tcl
+
+# global route of the placement, for congestion
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+.PHONY: congestion
+congestion:
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) ROUTE_DB=$(LAST_DB) ROUTE_LAYERS=flow/route_layers.tcl \
+	  ROUTE_REPORT=$(FLOW_DIR)/congestion.rpt $(PNR_EXE) -threads $(THREADS) -exit scripts/route_estimate.tcl \
+	  > $(FLOW_DIR)/congestion.log 2>&1
+	grep -A12 'Final congestion report' $(FLOW_DIR)/congestion.log
 
 # layout picture: a DEF of the given stage, drawn by openroad
 PICTURE_STAGE ?= 3_place

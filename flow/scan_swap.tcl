@@ -35,12 +35,20 @@ foreach inst [$block getInsts] {
 }
 
 # Synthesis ties the test enable of the clock gates that it infers low,
-# which would stop their registers in shift. They take scan_en as well.
+# which would stop their registers in shift. They take the test enable of
+# the unit clock gates in the RTL, which opens them in scan mode.
 set gates {}
+set gate_enable ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend gates $inst
+    if {[string match u_core.u_cg_*.u_cell [$inst getName]]} {
+      set gate_enable [[$inst findITerm SCE] getNet]
+    }
   }
+}
+if {$gate_enable eq ""} {
+  error "scan_swap: no unit clock gate gives the test enable"
 }
 set opened 0
 foreach inst $gates {
@@ -56,7 +64,7 @@ foreach inst $gates {
     continue
   }
   $test_enable disconnect
-  $test_enable connect $scan_enable
+  $test_enable connect $gate_enable
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
@@ -65,4 +73,4 @@ foreach inst $gates {
 }
 global_connect
 
-puts "scan_swap: $swapped flops swapped, $opened clock gates opened by scan enable [$scan_enable getName]"
+puts "scan_swap: $swapped flops swapped, scan enable [$scan_enable getName]; $opened clock gates on test enable [$gate_enable getName]"

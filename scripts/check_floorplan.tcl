@@ -164,6 +164,28 @@ proc net_source {net} {
   }
   return ""
 }
+# the pad that clocks a flop in functional mode
+proc clock_pad {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set source [net_source $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set driver [[ord::get_db_block] findInst $source]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return $source
+    }
+    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : [string match sg13g2_mux2* $master] ? "A0" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
 set unenabled 0
 foreach inst $cells {
   set enable [$inst findITerm SCE]
@@ -226,8 +248,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set last [$iterm getInst]
     }
   }
-  set crossing [string match *.stage1_q* [$last getName]]
-  check [expr {!$crossing}] "chain $chain ends on [$last getName], no synchronizer's first stage"
+  set first_stage [string match *.stage1_q* [$last getName]]
+  set last_clock [clock_pad $last]
+  check [expr {!$first_stage && $last_clock eq "u_pad_core_clk"}] \
+    "chain $chain ends on [$last getName], clocked from $last_clock, no synchronizer's first stage"
 }
 check [expr {$stitched == $scan_flops}] "chains hold all $scan_flops scan flops ($stitched stitched)"
 set lengths [lsort -integer $lengths]
