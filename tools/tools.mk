@@ -18,3 +18,6 @@ PNR_VERSION_CMD = laypnr -version
 # simulation and equivalence
 SIM_EXE := $(shell command -v poppy)
 EQUIV_EXE := $(shell command -v eqcheck)
+
+# equivalence of the placed netlist with the RTL
+include tools/eqcheck.mk
