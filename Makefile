@@ -7,8 +7,6 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-include tools/tools.mk
-
 # sources and constraints
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC ?= constraints/func.sdc
@@ -140,4 +138,6 @@ picture:
 	  PICTURE_FILE=$(PICTURE_FILE) PICTURE_WIDTH=$(or $(PICTURE_WIDTH),800) \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
+# The tools' include comes last: its rules read the folders above.
+include tools/tools.mk
 -include constraints/constraints.mk
