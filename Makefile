@@ -10,7 +10,7 @@ SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
 # sources and constraints
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC ?= constraints/func.sdc
-SDC_HELPER_DIR := /opt/signoff
+SDC_INCLUDE_DIR := /opt/signoff
 
 # synthesis settings, slow corner
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
