@@ -1063,6 +1063,53 @@ module huacho_ccf_tb;
     overload_session("B ahead", 64 * lead_rows);
 
     overflow_session();
+    progress_session();
+  endtask
+
+  // Loads on A's progress: A has taken its frame marker and ended no row, so B's row 0 clusters
+  // may enter the window (max row + 1 at most D) and leave the queue, while the later dot rows
+  // wait in it. Rows 2 and 4 fill the 256 entries exactly and row 6 finds it full. Each closing
+  // of 128 clusters gets 2 us of idle link, so B's link FIFO never overflows.
+  task automatic progress_session();
+    logic [127:0] status;
+    realtime from_ns;
+    clear_traffic();
+    put_row_end(1);
+    put_frame(1, 0);
+    for (int pair = 0; pair < 4; pair++) begin
+      put_dot_row(1, 2 * pair, 2);
+      put_row_end(1);
+      put_idle(1, 200);
+    end
+    put_row_end(0);
+    put_frame(0, 0);
+    put_idle(0, lines[1] + 400);
+    put_frame(0, 1);
+
+    set_link_clocks(10.0, 10.0, 4.4, 0.8);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    play_both();
+    from_ns = $realtime;
+    while (status_count() == 0) begin
+      #100.0;
+      if ($realtime - from_ns > RECORD_WAIT_NS) begin
+        fail("progress: no status record");
+      end
+    end
+    #(QUIET_NS);
+    status = received_records[status_index(0)];
+    print_status(status);
+    if (received != 1 || byte_of(status, 0) != byte_of(status_head(2'd0), 0)) begin
+      fail($sformatf("progress: %0d records, one status record of frame 0 expected", received));
+    end
+    if (byte_of(status, QUEUE_FULL) != 128) begin
+      fail($sformatf("progress: queue full count %0d, expected 128 with B's row 0 moved into the window", byte_of(status, QUEUE_FULL)));
+    end
+    if (byte_of(status, OVERFLOW_B) != 0 || byte_of(status, POOL_B) != 0 || byte_of(status, PROTOCOL_B) != 0) begin
+      fail("progress: B overflow, pool empty or protocol error count above 0");
+    end
   endtask
 
   // Channel A overflow: rows of one run at one word per core cycle overrun the labeler, so the
