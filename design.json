@@ -5,6 +5,7 @@
     "rtl/ccf_reset_sync.sv",
     "rtl/ccf_clock_gate.sv",
     "rtl/ccf_clock_mux.sv",
+    "rtl/ccf_test_mux.sv",
     "rtl/ccf_sram_2p_512x32.sv",
     "rtl/ccf_sram_1p_256x16.sv",
     "rtl/ccf_sram_1p_256x32.sv",

@@ -85,17 +85,28 @@ module ccf_test_ctrl (
   sg13g2_buf_1 u_scan_out_7 (.A(1'b0), .X(scan_out[7]));
 
   // Result pads
-  always_comb begin
-    if (scan_mode) begin
-      result_valid = 1'b0;
-      result_data  = scan_out;
-    end else if (bist_mode) begin
-      result_valid = 1'b0;
-      result_data  = {6'd0, bist_fail, bist_done};
-    end else begin
-      result_valid = function_result_valid;
-      result_data  = function_result_data;
-    end
+  // The scan outputs pass through kit mux cells, so that holding scan_mode at 0
+  // blocks every path from a chain end to a result pad.
+  logic       mission_valid;
+  logic [7:0] mission_data;
+
+  assign mission_valid = bist_mode ? 1'b0 : function_result_valid;
+  assign mission_data  = bist_mode ? {6'd0, bist_fail, bist_done} : function_result_data;
+
+  ccf_test_mux u_result_valid_mux (
+    .data0   (mission_valid),
+    .data1   (1'b0),
+    .select  (scan_mode),
+    .data_out(result_valid)
+  );
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_result_mux
+    ccf_test_mux u_mux (
+      .data0   (mission_data[bit_index]),
+      .data1   (scan_out[bit_index]),
+      .select  (scan_mode),
+      .data_out(result_data[bit_index])
+    );
   end
 
 endmodule
