@@ -1485,6 +1485,68 @@ module huacho_ccf_tb;
     end
   endtask
 
+  // Merge hazard: the bottom run touches a, b and c in that order, where b and c belong to one
+  // cluster and b's label loses the merge with a's. c's label is then a loser whose parent write
+  // is still on its way, so it must not count as a root of its own. The second group puts a
+  // fourth run of the same cluster behind c. Both channels get the same rows, so every record
+  // is a particle with the ratio 255.
+  int merge_pixels;
+  int merge_sum;
+  int merge_peak;
+
+  function automatic void put_merge_run(input int first, input int last, input int peak, input int sum);
+    for (int channel = 0; channel < channels; channel++) begin
+      put_run(channel, first, last, peak, sum);
+    end
+    merge_pixels = merge_pixels + last - first + 1;
+    merge_sum = merge_sum + sum;
+    merge_peak = peak > merge_peak ? peak : merge_peak;
+  endfunction
+
+  function automatic void put_merge_row_end();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+    end
+  endfunction
+
+  task automatic run_merge();
+    int row;
+    int last_column;
+    deadline_ns = 1.5e6;
+    threshold_known = 1'b1;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 0);
+    end
+    for (int group = 0; group < 2; group++) begin
+      row = 8 * group;
+      last_column = 20 + 4 * group;
+      merge_pixels = 0;
+      merge_sum = 0;
+      merge_peak = 0;
+      put_merge_run(0, 2, 11 + group, 101);
+      put_merge_run(10, last_column, 12, 203);
+      put_merge_row_end();
+      put_merge_run(0, 2, 13, 305);
+      put_merge_run(10, 12, 9, 407);
+      put_merge_run(16, 17, 8, 509);
+      if (group > 0) begin
+        put_merge_run(20, 21, 7, 611);
+      end
+      put_merge_row_end();
+      put_merge_run(0, last_column, 5 + group, 713);
+      repeat (6) put_merge_row_end();
+      put_expected(cluster_record(2'd2, 8'd255, 2'd0, 0, last_column, row, row + 2, merge_pixels, merge_peak, merge_sum, merge_sum));
+    end
+    set_link_clocks(10.0, 10.0, 5.1, 2.3);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(EXACT);
+    play_both();
+    finish_exact("merge", QUIET_NS);
+  endtask
+
   // Capture mode runs every domain on core_clk: the link words go in on core edges with the link
   // clocks stopped, and the record port stays silent. Row 0 is compared there and row 4 is left
   // pending, to come out once the chip is back in func mode and B ends its rows.
@@ -1646,6 +1708,7 @@ module huacho_ccf_tb;
         plan_case("pool", 10.0, 10.0, 4.4, 8.2);
         plan_case("frames", 10.0, 10.0, 6.0, 1.9);
         run_window();
+        run_merge();
         run_plan();
       end
       "random": begin
