@@ -1547,6 +1547,46 @@ module huacho_ccf_tb;
     finish_exact("merge", QUIET_NS);
   endtask
 
+  // Read hazard: at one word per core cycle the run of row y reads the previous-row entry of
+  // row y - 1 before that run's write has landed. The same bank and column still hold row y - 3's
+  // run, a cluster that has closed, so a read that did not wait would join the wrong label.
+  // Groups are 200 link cycles apart, so the result FIFO takes all their records.
+  task automatic run_hazard();
+    int row;
+    deadline_ns = 1.5e6;
+    threshold_known = 1'b1;
+    clear_traffic();
+    for (int channel = 0; channel < channels; channel++) begin
+      put_row_end(channel);
+      put_frame(channel, 0);
+    end
+    for (int group = 0; group < 4; group++) begin
+      row = 5 * group;
+      for (int channel = 0; channel < channels; channel++) begin
+        put_run(channel, 0, 1, 20 + group, 100 + group);
+        put_row_end(channel);
+        put_row_end(channel);
+        put_run(channel, 0, 1, 30 + group, 200 + group);
+        put_row_end(channel);
+        put_run(channel, 0, 1, 40 + group, 300 + group);
+        put_row_end(channel);
+        put_row_end(channel);
+        put_idle(channel, 200);
+      end
+      put_expected(cluster_record(2'd2, 8'd255, 2'd0, 0, 1, row, row, 2, 20 + group, 100 + group, 100 + group));
+      put_expected(cluster_record(2'd2, 8'd255, 2'd0, 0, 1, row + 2, row + 3, 4, 40 + group, 500 + 2 * group, 500 + 2 * group));
+    end
+    for (int channel = 0; channel < channels; channel++) begin
+      repeat (3) put_row_end(channel);
+    end
+    set_link_clocks(core_period, core_period, 1.3, 6.1);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(EXACT);
+    play_both();
+    finish_exact("hazard", QUIET_NS);
+  endtask
+
   // Capture mode runs every domain on core_clk: the link words go in on core edges with the link
   // clocks stopped, and the record port stays silent. Row 0 is compared there and row 4 is left
   // pending, to come out once the chip is back in func mode and B ends its rows.
@@ -1709,6 +1749,7 @@ module huacho_ccf_tb;
         plan_case("frames", 10.0, 10.0, 6.0, 1.9);
         run_window();
         run_merge();
+        run_hazard();
         run_plan();
       end
       "random": begin
