@@ -38,11 +38,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode pins
-# Functional mode is scan_mode and bist_mode low. scan_en stays free, so that
-# the shift paths are timed and hold-repaired in the flow that reads this file.
+# Functional mode is scan_mode low. scan_en stays free, so that the shift
+# paths are timed and hold-repaired in the flow that reads this file.
+# bist_mode stays free too: held at 0 it would close the BIST unit's clock
+# gate and leave the BIST flops and the SRAMs' BIST pins unclocked.
 set_case_analysis 0 [get_ports scan_mode]
-# BIST controller idle
-set_case_analysis 0 [get_ports bist_mode]
 
 # Drivers and board load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
