@@ -1664,8 +1664,8 @@ module huacho_ccf_tb;
     finish_exact("scan", QUIET_NS);
 
     // A lone compare must not wait for other traffic to open its clock gates. The record's bytes
-    // take 278 ns and the crossing, row end, compare and divide some 40 core cycles, so 1 us
-    // leaves about twice that as margin and still ends before A's frame marker arrives.
+    // take 278 ns and the crossing, row end, compare and divide some 40 core cycles (348 ns), so
+    // 1 us leaves about 370 ns of margin and still ends well before A's frame marker arrives.
     latency_ns = first_record_ns - last_word_ns[1];
     $display("scan: first record complete %0.1f ns after B's last word", latency_ns);
     if (latency_ns > LONE_RECORD_NS) begin
