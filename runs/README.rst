@@ -53,7 +53,14 @@ routed, so there is no DRC count.
      - -0.44
      - 393
      - 2,430,180
+   * - depth 8, scan outputs through mux cells, bist_mode free
+     - detailed placement
+     - -0.30
+     - -0.33
+     - -0.42
+     - 62
+     - 2,437,111
 
-The records are ``first_synthesis.rst`` and ``first_placement.rst``. The
-layout picture is ``placement.png``, made by ``make picture`` from the last
-row.
+The records are ``first_synthesis.rst``, ``first_placement.rst`` and
+``placement_scan_mux.rst``. The layout picture is ``placement.png``, made by
+``make picture`` from the last row.
