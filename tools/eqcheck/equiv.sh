@@ -7,11 +7,11 @@ netlist=$1
 stages=$2
 work=$3
 
-# kit views, slow corner
+# kit views, slow corner; the pads come from pads.v beside this script
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+pads=$(dirname "$(realpath "$0")")/pads.v
 libs=(
   "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-  "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 )
 mapfile -t macros < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))')
 for macro in "${macros[@]}"; do
@@ -28,7 +28,14 @@ mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
+# Bond pads and supply pads carry no signal, and eqcheck would take them
+# for boxes without a partner, so their instances are left out of the copy.
+python3 - "$netlist" "$work/in/net.v" <<'STRIP'
+import re, sys
+text = open(sys.argv[1]).read()
+open(sys.argv[2], "w").write(re.sub(r"^\s*(bondpad_\w+|sg13g2_IOPad(IO)?V(dd|ss))\s+[^;]*;\n", "", text, flags=re.M))
+STRIP
+cp "$pads" "$work/in/pads.v"
 cp -r "$stages" "$work/in/stages"
 
 # reference
@@ -37,7 +44,7 @@ for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
 if ! gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
-  "${sources[@]/#/$PWD/}" > "$work/ref.log" 2>&1; then
+  "$work/in/pads.v" "${sources[@]/#/$PWD/}" > "$work/ref.log" 2>&1; then
   echo "equiv: gatesyn ref failed, see $work/ref.log"
   tail -5 "$work/ref.log"
   exit 1
@@ -53,9 +60,9 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; th
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | head -10
 fi
 
-# Bond pads, pad fillers, corners, fill and decap cells have no logic and
+# Pad fillers, corners, fill and decap cells have no logic and
 # no Liberty view, so eqcheck drops them.
-physical=$(grep -ohE '^\s+(bondpad_[A-Za-z0-9_]+|sg13g2_Filler[0-9]+|sg13g2_Corner|sg13g2_fill_[0-9]+|sg13g2_decap_[0-9]+)\s' "$work/in/net.v" \
+physical=$(grep -ohE '^\s+(sg13g2_Filler[0-9]+|sg13g2_Corner|sg13g2_fill_[0-9]+|sg13g2_decap_[0-9]+)\s' "$work/in/net.v" \
   | tr -d ' ' | sort -u | sed "s/.*/'&'/" | paste -sd, - || true)
 
 # job
@@ -66,7 +73,7 @@ quoted_libs=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted_libs%, }]

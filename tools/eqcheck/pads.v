@@ -1,0 +1,23 @@
+// Logic of the pad cells for eqcheck, which would otherwise take them as
+// boxes and so cut the held test pins off from the core
+
+module sg13g2_IOPadIn (input pad, output p2c);
+  assign p2c = pad;
+endmodule
+
+module sg13g2_IOPadOut30mA (input c2p, output pad);
+  assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadVdd ();
+endmodule
+
+module sg13g2_IOPadVss ();
+endmodule
+
+module sg13g2_IOPadIOVdd ();
+endmodule
+
+module sg13g2_IOPadIOVss ();
+endmodule
+
