@@ -39,21 +39,23 @@ ci-proofs:
 	$(call ci_step,proofs,$(MAKE) --no-print-directory check-constraints)
 
 ci-flow-step:
-	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_step,flow,$(MAKE) --no-print-directory -j 1 ci-flow)
 
 ci-views: ci-flow-step
-	$(call ci_step,views,$(MAKE) --no-print-directory placed-views)
+	$(call ci_step,views,$(MAKE) --no-print-directory -j 1 placed-views)
 
 ci-equiv: ci-flow-step
-	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,equiv,$(MAKE) --no-print-directory -j 1 equiv)
 
 ci-early: ci-views
 	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early)
 
 ci-floorplan: ci-flow-step
-	$(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory -j 1 check-floorplan)
 
 # The bench runs beside the flow; the checks of the placed design follow it.
+# The steps' own makes run serially, because the flow's stages are not
+# safe under parallel make.
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
