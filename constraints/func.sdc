@@ -73,7 +73,8 @@ set_output_delay -clock result_clk_pin -min 0.0 $result_outputs
 # (proved by make check-constraints). Hold is therefore judged against the
 # rising edge half a result period earlier, not the one that coincides with
 # a core edge at which the outputs never change.
-set_multicycle_path -hold 1 -to $result_outputs
+set result_flops [get_cells {u_core.u_result_tx.result_valid* u_core.u_result_tx.result_data*}]
+set_multicycle_path -hold 1 -from $result_flops -to $result_outputs
 
 # Link A and core crossings
 # The Gray pointers, the synchronized counts, the FIFO words and the reset
