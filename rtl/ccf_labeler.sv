@@ -182,6 +182,17 @@ module ccf_labeler #(
   logic [7:0]   head_end;
 
   assign head_kind = item_kind[item_commit_ptr[1:0]];
+
+  // A marker reaches the find stage cycles after its entry was queued, so a
+  // registered copy of the head's kind serves the closing select.
+  logic         head_frame;
+  logic [1:0]   head_next_ptr;
+
+  assign head_next_ptr = item_commit_ptr[1:0] + 2'(item_commit);
+
+  always_ff @(posedge clk) begin
+    head_frame <= item_kind[head_next_ptr] == ENTRY_FRAME;
+  end
   assign head_data = item_data[item_commit_ptr[1:0]];
   assign head_bank = item_bank[item_commit_ptr[1:0]];
   assign head_start = head_data[31:24];
@@ -191,7 +202,6 @@ module ccf_labeler #(
   // Previous-row scan
 
   logic [1:0]   scan_kind;
-  logic [7:0]   scan_from;
   logic [7:0]   scan_end;
   logic         scan_bank;
   logic         scan_pending;
@@ -228,14 +238,55 @@ module ccf_labeler #(
   logic [1:0]   touch_inflight;
 
   assign scan_pending = item_scan_ptr != item_write_ptr;
-  assign scan_kind = item_kind[item_scan_ptr[1:0]];
-  assign scan_end = item_data[item_scan_ptr[1:0]][23:16];
-  assign scan_bank = item_bank[item_scan_ptr[1:0]];
-  assign scan_from = scan_first ? item_scan_from[item_scan_ptr[1:0]] : scan_position;
+  // The entry under scan is copied into registers one cycle ahead (or from
+  // the pop when the queue is empty), so the encoder starts from flops.
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [7:0] stop;
+    logic       bank;
+    logic [7:0] start_from;
+    logic       many_rows;
+  } scan_item_t;
+
+  logic [7:0]   scan_start_from;
+  logic         scan_many_rows;
+  scan_item_t   scan_stay;
+  scan_item_t   scan_step;
+  scan_item_t   pushed_item;
+  logic [2:0]   scan_step_ptr;
+
+  // Both candidates are formed beside the scan and picked by its last flag.
+  assign scan_step_ptr = item_scan_ptr + 3'd1;
+  assign pushed_item = '{kind: entry_type, stop: entry[23:16], bank: pop_bank,
+                         start_from: (entry[31:24] == 8'd0) ? 8'd0 : entry[31:24] - 8'd1,
+                         many_rows: entry[15:1] != 15'd0};
+
+  always_comb begin
+    scan_stay = '{kind: item_kind[item_scan_ptr[1:0]], stop: item_data[item_scan_ptr[1:0]][23:16],
+                  bank: item_bank[item_scan_ptr[1:0]], start_from: item_scan_from[item_scan_ptr[1:0]],
+                  many_rows: item_data[item_scan_ptr[1:0]][15:1] != 15'd0};
+    if (item_push && item_write_ptr == item_scan_ptr) begin
+      scan_stay = pushed_item;
+    end
+    scan_step = '{kind: item_kind[scan_step_ptr[1:0]], stop: item_data[scan_step_ptr[1:0]][23:16],
+                  bank: item_bank[scan_step_ptr[1:0]], start_from: item_scan_from[scan_step_ptr[1:0]],
+                  many_rows: item_data[scan_step_ptr[1:0]][15:1] != 15'd0};
+    if (item_push && item_write_ptr == scan_step_ptr) begin
+      scan_step = pushed_item;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_emit && scan_last) begin
+      {scan_kind, scan_end, scan_bank, scan_start_from, scan_many_rows} <= scan_step;
+    end else begin
+      {scan_kind, scan_end, scan_bank, scan_start_from, scan_many_rows} <= scan_stay;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      scan_mask[i] = prev_map[i] && (8'(i) >= scan_from);
+      scan_mask[i] = prev_map[i] && (scan_first ? 8'(i) >= scan_start_from : 8'(i) > scan_position);
       scan_below_end[i] = 8'(i) < scan_end;
     end
   end
@@ -286,7 +337,7 @@ module ccf_labeler #(
           item_scan_ptr <= item_scan_ptr + 3'd1;
           scan_first <= 1'b1;
         end else begin
-          scan_position <= scan_column + 8'd1;
+          scan_position <= scan_column;
           scan_first <= 1'b0;
         end
       end
@@ -574,18 +625,22 @@ module ccf_labeler #(
     end
   end
 
-  // lowest free label, registered, without the label taken this cycle
+  // lowest free label, registered; a new label enters the use map in the
+  // cycle that takes it
   logic [255:0] free_vector;
   logic [255:0] commit_onehot;
+  logic [255:0] taken_onehot;
   logic         free_next_found;
   logic [7:0]   free_next_label;
 
   always_comb begin
     commit_onehot = '0;
     commit_onehot[commit_label] = commit_valid && commit_keep;
+    taken_onehot = '0;
+    taken_onehot[free_label] = 1'b1;
   end
 
-  assign free_vector = ~(base_used | cur_used | (commit_new ? commit_onehot : '0));
+  assign free_vector = ~(base_used | cur_used);
 
   /* verilator lint_off PINCONNECTEMPTY */
   ccf_labeler_lowest u_free_lowest (
@@ -670,7 +725,7 @@ module ccf_labeler #(
 
   // A cluster loses its root bit when it closes, so held labels never close
   // again.
-  assign closing = head_kind == ENTRY_FRAME ? (root_map & (base_used | cur_used))
+  assign closing = head_frame ? (root_map & (base_used | cur_used))
                                             : (root_map & base_used & ~cur_used);
 
   ccf_labeler_lowest u_closing_lowest (
@@ -869,7 +924,7 @@ module ccf_labeler #(
       cur_map_next = cur_map_next | entry_column;
     end
     if (scan_row_end) begin
-      prev_map_next = (scan_kind == ENTRY_FRAME || item_data[item_scan_ptr[1:0]][15:1] != 15'd0) ? '0 : cur_map;
+      prev_map_next = (scan_kind == ENTRY_FRAME || scan_many_rows) ? '0 : cur_map;
       cur_map_next = '0;
     end
   end
@@ -886,6 +941,10 @@ module ccf_labeler #(
       if (commit_new) begin
         root_map_next = root_map_next | commit_onehot;
       end
+    end
+
+    if (find_fire && is_alloc && free_found) begin
+      cur_used_next = cur_used_next | taken_onehot;
     end
 
     if (loser_valid) begin

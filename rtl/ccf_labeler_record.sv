@@ -185,6 +185,8 @@ module ccf_labeler_record #(
   logic [95:0] accumulator;
   logic        last_held;
   logic [7:0]  last_label;
+  logic        last_held_next;
+  logic [7:0]  last_label_next;
   logic        head_read_done;
   logic [1:0]  config_gap;
 
@@ -280,11 +282,7 @@ module ccf_labeler_record #(
       end
       read1_valid <= issue_read || issue_token;
       read2_valid <= read1_valid;
-      if (read2_run) begin
-        last_held <= 1'b0;
-      end else if (write_fire) begin
-        last_held <= 1'b1;
-      end
+      last_held <= last_held_next;
       if (pop) begin
         head_read_done <= 1'b0;
       end else if (issue_read && head.kind == OP_RMW) begin
@@ -312,9 +310,7 @@ module ccf_labeler_record #(
     read1 <= '{kind: head.kind, label: head.label, tag: head.tag, first: issue_first,
                flag: head.flag, row: head.row, frame: head.frame};
     read2 <= read1;
-    if (write_fire) begin
-      last_label <= write_label;
-    end
+    last_label <= last_label_next;
   end
 
   // Merge stage. From a write until the next run read merges, the
@@ -325,7 +321,14 @@ module ccf_labeler_record #(
   logic        bypass;
   logic [95:0] merge_base;
 
-  assign bypass = (read2.first || read2.kind == OP_CLOSE) && last_held && read2.label == last_label;
+  // decided a stage early from the state that the merge stage will see
+  assign last_held_next = !read2_run && (write_fire || last_held);
+  assign last_label_next = write_fire ? write_label : last_label;
+
+  always_ff @(posedge clk) begin
+    bypass <= (read1.first || read1.kind == OP_CLOSE) && last_held_next && read1.label == last_label_next;
+  end
+
   assign read_record = bypass ? accumulator : {box_rdata, intensity_rdata};
   assign merge_base = read2.first ? run_record(run_fields) : accumulator;
 
