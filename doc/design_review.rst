@@ -194,11 +194,13 @@ A second review of the plan found six more cases.
        window has lost the identical partner from row m, so A is tagged
        unmatched and nothing is counted.
      - serious
-     - Every such loss is counted as window evicted in the status record.
-       The specification gives the density that a window holds, and the
-       window depth is set from 8 to 32 after the first synthesis.
-     - not checked yet, as ``+test=overload`` only reports the window
-       evicted count
+     - Every such loss is counted as window evicted in the status record,
+       and the specification gives the density that a window holds. The
+       case stays open: the cell count set the depth to 8, which holds two
+       closures a row at D = 2.
+     - ``+test=directed`` (window cutoff at entry 8, and a row of 20 B
+       clusters whose evictions are counted exactly in model case
+       ``directed``)
    * - 18
      - A bar under 128 teeth needs far more than the plan's 64 cycles, so
        about 110 runs arrive against a 32-run FIFO and most of the next row

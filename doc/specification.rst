@@ -719,8 +719,14 @@ a row, which needs 27 entries at D = 2. An entry that leaves the window
 while it is of the oldest pending A cluster's frame and ends at or below
 that cluster's max row is counted as window evicted, so the host sees when
 the window is too shallow for its traffic. A partner that ended above the
-A cluster's last row is not counted. WINDOW_DEPTH is 16 as planned and is
-set from 8 to 32 after the first synthesis.
+A cluster's last row is not counted.
+
+The plan set WINDOW_DEPTH at 16, to be moved between 8 and 32 after the
+first synthesis so that the chip comes nearest 31,000 cells. That synthesis
+gave 80,360 logic cells at 16 entries (about 1,370 an entry), so the depth
+is 8, which gives 69,024. At D = 2 the window then holds every partner of a
+one-row cluster up to two B closures a row. Denser traffic loses partners,
+and each loss shows in the window evicted count.
 
 Result port and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,8 +920,9 @@ flow's power runs on the sustained, virus and idle workloads.
      - 3.1 mW
 
 The total is far above the planned 31,000 cells, mostly because of the
-flop FIFOs of the links and the A pending queue. The first synthesis gives
-the real count, and WINDOW_DEPTH and the outline are set from it.
+flop FIFOs of the links and the A pending queue. The first synthesis of
+the RTL counted 80,360 logic cells at WINDOW_DEPTH 16 and 69,024 at 8, with
+16,331 flops at 8, so this estimate was low as well.
 
 The workloads are taken as follows. In the sustained run each link carries
 50 M runs a second, A closes 2.5 M clusters a second, the labelers are
