@@ -141,3 +141,4 @@ picture:
 # The tools' include comes last: its rules read the folders above.
 include tools/tools.mk
 -include constraints/constraints.mk
+-include scripts/own_checks.mk

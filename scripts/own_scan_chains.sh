@@ -1,0 +1,28 @@
+#!/bin/sh
+# Chain lengths from the scan stitching log, as simulation plusargs
+set -e
+log=$1
+test -r "$log" || { echo "scan chains: no stitching log $log" >&2; exit 1; }
+awk '
+  /^scan_stitch: chain [0-9]+ from .*, [0-9]+ flops/ {
+    chain = $3
+    flops = $0
+    sub(/ flops.*/, "", flops)
+    sub(/.*, /, "", flops)
+    if (chain in length_of) {
+      print "scan chains: chain " chain " stitched twice" > "/dev/stderr"
+      failed = 1
+    }
+    length_of[chain] = flops
+  }
+  END {
+    for (chain = 0; chain < 8; chain++) {
+      if (!(chain in length_of) || length_of[chain] < 1) {
+        print "scan chains: no length for chain " chain > "/dev/stderr"
+        failed = 1
+      }
+      print "+chain" chain "=" length_of[chain]
+    }
+    exit failed
+  }
+' "$log"
