@@ -50,3 +50,10 @@ before the clock tree. The placement picture is ``placement.png``.
 
 Logic cells at synthesis are 69,024 (all cells 75,002 with 5,908 buffers
 and ties and 70 pads), of which 16,331 are flops.
+
+The flow check (``make check-flow``) now leaves out the ``result_clk``
+port, because it is the source of the forwarded generated clock against
+which the data outputs are timed, and prints a note naming it. It counts
+every other listed endpoint. With the link A input delays deleted from a
+copy of the functional constraints, it failed with 21 unconstrained
+endpoints; with the committed constraints it passes.

@@ -30,11 +30,37 @@ foreach line $unmatched {
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set messages [sta::redirect_string_end]
-set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} $messages -> unconstrained
-check [expr {$unconstrained == 0}] "no unconstrained endpoint ($unconstrained)"
-if {$unconstrained > 0} {
-  puts [join [lrange [split $messages "\n"] 0 20] "\n"]
+set listed -1
+regexp {There (?:is|are) (\d+) unconstrained endpoint} $messages -> listed
+if {$listed < 0 && ![regexp {no unconstrained endpoints} $messages]} {
+  set listed [llength [split $messages "\n"]]
+}
+
+# A forwarded clock's output port is the source of its generated clock, and
+# the data outputs are timed against it, so the timer lists it as an
+# endpoint without an output delay. Every other listed name counts.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set unconstrained {}
+foreach line [split $messages "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name] || [string match "There *" $name]} {
+    continue
+  }
+  if {$name in $clock_sources} {
+    puts "note: forwarded clock port $name is a clock source, not a data endpoint"
+    continue
+  }
+  lappend unconstrained $name
+}
+check [expr {[llength $unconstrained] == 0 && $listed <= [llength $unconstrained] + [llength $clock_sources]}] \
+  "no unconstrained endpoint ([llength $unconstrained])"
+foreach name [lrange $unconstrained 0 20] {
+  puts "  $name"
 }
 
 # macros placed, fixed, inside the core and apart
