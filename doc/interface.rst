@@ -450,7 +450,10 @@ In both scan modes every flop is clocked by ``core_clk``: the link clocks are
 replaced by core_clk in a clock mux, every clock gate is enabled by scan_en,
 and resets come from ``rst_n`` directly. Chain i enters on
 ``link_a_data[i]`` for i from 0 to 3 and on ``link_b_data[i-4]`` for i from
-4 to 7, and leaves on ``result_data[i]``.
+4 to 7, and leaves on ``result_data[i]``. The tester holds ``link_a_clk``,
+``link_b_clk``, ``link_a_valid`` and ``link_b_valid`` low in both scan
+modes, and every link pin low in bist mode; the constraints of those modes
+assume it.
 
 In bist mode, the memory BIST starts when reset ends. It writes and reads
 every word of all nine SRAMs in the March C- order (up w0; up r0 w1; up r1
