@@ -141,4 +141,5 @@ picture:
 # The tools' include comes last: its rules read the folders above.
 include tools/tools.mk
 -include constraints/constraints.mk
+-include flow/backend.mk
 -include scripts/own_checks.mk

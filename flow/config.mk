@@ -51,3 +51,31 @@ export MAX_ROUTING_LAYER = TopMetal2
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)scan_stitch.tcl
+
+# clock tree
+# IHP's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
+# 8 sinks. The tree builder keeps at least 40 rows (151 um) between its
+# cells, so 160 um is the shortest step it takes.
+export PRE_CTS_TCL = $(FLOW_INPUTS)cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_INPUTS)post_cts.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+# hold into the SRAM data inputs
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+# Antennas are repaired in the hook, with a 30% margin on the ratios.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route and fill
+# Decap cells break rule M1.b beside the routing, so rows get plain fill.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_FILLCELL_TCL = $(FLOW_INPUTS)eco.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)final.tcl

@@ -1,0 +1,73 @@
+# Timing ECO on the routed design
+
+source [file join [file dirname [info script]] port_parasitics.tcl]
+
+set block [ord::get_db_block]
+if {![info exists ::env(EXTRACT_TOOL_ARGS)]} {
+  set ::env(EXTRACT_TOOL_ARGS) {}
+}
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc routed_figures {rules} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules {*}$::env(EXTRACT_TOOL_ARGS)
+  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  drop_port_parasitics $::env(RESULTS_DIR)/5_2_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+set_propagated_clock [all_clocks]
+lassign [routed_figures $rules] setup_slack hold_slack
+
+# repair
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before [cell_places $block]
+  global_route -start_incremental
+  repair_timing_helper -setup_margin 0 -hold_margin 0.05
+  detailed_placement
+
+  # Nets of new, resized or moved cells lose their wires, so that the router
+  # takes them up again from the updated guides.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [dict size $touched] nets rerouted"
+
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    routed_figures $rules
+  }
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
