@@ -17,7 +17,19 @@ proc routed_figures {rules} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]
+}
+
+# Worst slack into registers and macros. Paths that end at a port are left
+# out, since no cell change in the core moves the board's side of them.
+proc internal_slack {delay} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 200 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {![[$path_end pin] is_top_level_port]} {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+  }
+  return $worst
 }
 
 proc cell_places {block} {
@@ -29,7 +41,10 @@ proc cell_places {block} {
 }
 
 set_propagated_clock [all_clocks]
-lassign [routed_figures $rules] setup_slack hold_slack
+routed_figures $rules
+set setup_slack [internal_slack max]
+set hold_slack [internal_slack min]
+puts [format "eco: worst internal slack %.3f ns setup, %.3f ns hold" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
 
 # repair
 if {$setup_slack < 0 || $hold_slack < 0} {
