@@ -24,3 +24,45 @@ route: backend-inputs
 final: backend-inputs
 	$(FLOW) $(CURDIR)/$(RESULTS)/6_final.def
 
+# chip GDS: the flow's stream, then the kit's seal ring and metal fill,
+# then our own Activ and GatPoly fill
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+CHIP_GDS := $(RESULTS)/$(DESIGN).gds
+
+.PHONY: flow-gds chip-gds
+flow-gds: backend-inputs
+	$(FLOW) $(CURDIR)/$(RESULTS)/6_final.gds
+
+$(RESULTS)/7_1_seal_ring.gds: $(RESULTS)/6_final.gds
+	size=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' $(RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< \
+	  -rd width=$$size -rd height=$$size -rd output=$(CURDIR)/$@ > $(LOGS)/7_1_seal_ring.log 2>&1
+
+$(RESULTS)/7_2_metal_fill.gds: $(RESULTS)/7_1_seal_ring.gds
+	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(CURDIR)/$@ $< \
+	  > $(LOGS)/7_2_metal_fill.log 2>&1
+
+$(CHIP_GDS): $(RESULTS)/7_2_metal_fill.gds flow/fill.py
+	klayout -zz -r flow/fill.py -rd input=$< -rd output=$@ > $(LOGS)/7_3_fill.log 2>&1
+	grep '^fill:' $(LOGS)/7_3_fill.log
+
+chip-gds: flow-gds
+	$(MAKE) --no-print-directory $(CHIP_GDS)
+
+# Sign-off: every result from the RTL to the chip GDS, the sign-off command
+# on all checks and modes, then the project's own checks. Both always run,
+# and either failing fails the target.
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+
+.PHONY: signoff
+signoff: chip-gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	  echo "signoff: no own-checks target, so the project's own checks did not run"; status=1; \
+	fi; \
+	exit $$status
