@@ -3,10 +3,12 @@ Runs
 
 Each row is one run of the flow that decided something. Figures are at the
 slow corner (1.08 V, 125 C) with the functional constraints, 5% derates and
-the setup uncertainty, with wires estimated from the placement and ideal
-clocks, since no run has reached the clock tree yet. Overflow is from a
-global route of the placement (``make congestion``). No run has been
-routed, so there is no DRC count.
+the setup uncertainty. Up to detailed placement, wires are estimated from
+the placement and clocks are ideal, and overflow is from a global route of
+the placement (``make congestion``). From the clock tree on, clocks are
+propagated, hold is at the fast corner, and routed figures use the
+extracted wires. Overflow there counts gcell edges over the derated
+capacity.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,23 @@ routed, so there is no DRC count.
      - -0.42
      - 62
      - 2,437,111
+   * - clock tree, skew bound 0.5 ns
+     - clock tree
+     - -2.52
+     - -21.6
+     - 0.10
+     - 
+     - 
+   * - first routed pass, skew bound 0.35 ns
+     - chip GDS
+     - -1.77
+     - -14.2
+     - -1.83
+     - 47
+     - 2,552,587
 
-The records are ``first_synthesis.rst``, ``first_placement.rst`` and
-``placement_scan_mux.rst``. The layout picture is ``placement.png``, made by
-``make picture`` from the last row.
+The records are ``first_synthesis.rst``, ``first_placement.rst``,
+``placement_scan_mux.rst`` and ``clock_tree_and_route.rst``. The layout
+pictures are ``placement.png``, made by ``make picture`` from the depth-8
+placement with the scan output muxes, and ``routed.png`` from the first
+routed pass.
