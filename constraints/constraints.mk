@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 EARLY_DIR := build/constraints/early
 CI_DIR := build/ci
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: early check-constraints ci ci-bench ci-proofs ci-flow-step ci-views ci-equiv ci-early ci-floorplan
 
