@@ -92,7 +92,7 @@ own-clock-skew: own-layout
 	  SKEW_LIBS="$$libs" SKEW_DB=$(LAYOUT_DIR)/stage.odb SKEW_SDC=constraints/$$mode.sdc SKEW_SPEF='$(LAYOUT_SPEF)' \
 	  SKEW_RC=$(PLATFORM_DIR)/setRC.tcl SKEW_LIMIT=$(SKEW_LIMIT) SKEW_MODE=$$mode SKEW_CORNER=$$corner \
 	    timeout 600 $(PNR_EXE) -exit scripts/own_clock_skew.tcl > $(SKEW_DIR)/$$mode.$$corner.log 2>&1 || failed=1; \
-	  grep -A2 '^skew ' $(SKEW_DIR)/$$mode.$$corner.log || { echo "skew $$mode $$corner: FAIL, no result"; tail -5 $(SKEW_DIR)/$$mode.$$corner.log; failed=1; }; \
+	  grep -A3 '^skew ' $(SKEW_DIR)/$$mode.$$corner.log || { echo "skew $$mode $$corner: FAIL, no result"; tail -5 $(SKEW_DIR)/$$mode.$$corner.log; failed=1; }; \
 	done; done; exit $$failed
 
 # core utilization of the placement

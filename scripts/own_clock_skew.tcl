@@ -30,11 +30,14 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
     continue
   }
   incr sinks
-  if {[string match RM_IHPSG13* $cell]} {
-    incr macro_pins
-  }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
+  if {[string match RM_IHPSG13* $cell]} {
+    incr macro_pins
+  } else {
+    set flop_early [expr {[info exists flop_early] ? min($flop_early, $early) : $early}]
+    set flop_late [expr {[info exists flop_late] ? max($flop_late, $late) : $late}]
+  }
   if {$earliest eq "" || $early < [lindex $earliest 0]} {
     set earliest [list $early [get_full_name $pin]]
   }
@@ -53,6 +56,7 @@ set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
 set label "$::env(SKEW_MODE) $::env(SKEW_CORNER)"
 puts [format "skew %s: %s, %.3f ns over %d pins, %d of them on SRAMs (limit %s ns), insertion delay %.3f to %.3f ns" \
   $label $verdict $skew $sinks $macro_pins $limit [lindex $earliest 0] [lindex $latest 0]]
+puts [format "  flops alone %.3f ns, insertion delay %.3f to %.3f ns" [expr {$flop_late - $flop_early}] $flop_early $flop_late]
 puts "  earliest [lindex $earliest 1]"
 puts "  latest   [lindex $latest 1]"
 exit [expr {$verdict ne "PASS"}]
