@@ -48,8 +48,15 @@ $(CHIP_GDS): $(RESULTS)/7_2_metal_fill.gds flow/fill.py
 	klayout -zz -r flow/fill.py -rd input=$< -rd output=$@ > $(LOGS)/7_3_fill.log 2>&1
 	grep '^fill:' $(LOGS)/7_3_fill.log
 
+# Sign-off reads the final layout as OpenROAD's own database, which also
+# names the pad and bond pad views that a DEF leaves to the reader.
+SIGNOFF_ODB := $(RESULTS)/6_final_signoff.odb
+$(SIGNOFF_ODB): $(RESULTS)/6_final.def flow/final_db.tcl
+	FINAL_LEFS='$(PICTURE_LEFS)' FINAL_DEF=$< FINAL_ODB=$@ \
+	  openroad -no_init -exit flow/final_db.tcl > $(LOGS)/6_final_signoff.log 2>&1
+
 chip-gds: flow-gds
-	$(MAKE) --no-print-directory $(CHIP_GDS)
+	$(MAKE) --no-print-directory $(CHIP_GDS) $(SIGNOFF_ODB)
 
 # Sign-off: every result from the RTL to the chip GDS, the sign-off command
 # on all checks and modes, then the project's own checks. Both always run,

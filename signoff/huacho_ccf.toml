@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/huacho_ccf/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/huacho_ccf/base/6_final.def"
+odb = "build/flow/results/ihp-sg13g2/huacho_ccf/base/6_final_signoff.odb"
 gds = "build/flow/results/ihp-sg13g2/huacho_ccf/base/huacho_ccf.gds"
 
 # kit corners, with the pad cells' Liberty beside the standard cells'
