@@ -32,3 +32,7 @@ export CTS_TOOL_ARGS = -max_skew 0.35
 # 51 port nets as open where each bond pad only abuts its pad cell's pin.
 # The router's own check finds that metal joined, so the result is kept.
 export EXTRACT_TOOL_ARGS = -allow_connection_faults
+
+# A repair of the clock tree on the global route, in laypnr's own command,
+# which the flow's global route hook sources.
+export GLOBAL_ROUTE_TOOL_TCL = $(CURDIR)/tools/clock_tree_repair.tcl
