@@ -1,12 +1,15 @@
 # Clock tree, routing, GDS and sign-off
 
-# The tools' own options reach the stages through the environment, so a
-# copy of them stands in the input folder as a stage input.
+# The tools' own options and hooks reach the stages through the
+# environment, so a copy of them stands in the input folder as a stage input.
 .PHONY: backend-inputs
 backend-inputs: flow-inputs
 	@printf '%s\n' 'CTS_TOOL_ARGS = $(CTS_TOOL_ARGS)' 'EXTRACT_TOOL_ARGS = $(EXTRACT_TOOL_ARGS)' > $(INPUT_DIR)/tool_options.new
 	@cmp -s $(INPUT_DIR)/tool_options.new $(INPUT_DIR)/tool_options.txt \
 	  && rm $(INPUT_DIR)/tool_options.new || mv $(INPUT_DIR)/tool_options.new $(INPUT_DIR)/tool_options.txt
+	@{ echo 'GLOBAL_ROUTE_TOOL_TCL = $(GLOBAL_ROUTE_TOOL_TCL)'; cat $(GLOBAL_ROUTE_TOOL_TCL) /dev/null; } > $(INPUT_DIR)/tool_hooks.new
+	@cmp -s $(INPUT_DIR)/tool_hooks.new $(INPUT_DIR)/tool_hooks.txt \
+	  && rm $(INPUT_DIR)/tool_hooks.new || mv $(INPUT_DIR)/tool_hooks.new $(INPUT_DIR)/tool_hooks.txt
 
 .PHONY: cts global-route detailed-route route final
 cts: backend-inputs

@@ -1,4 +1,9 @@
-# Antennas and figures after global route
+# Clock tree repair, antennas and figures after global route
+
+# The tools may even out the clock tree on the routed estimate.
+if {[info exists ::env(GLOBAL_ROUTE_TOOL_TCL)] && $::env(GLOBAL_ROUTE_TOOL_TCL) ne ""} {
+  source $::env(GLOBAL_ROUTE_TOOL_TCL)
+}
 
 repair_antennas -ratio_margin 30
 check_placement -verbose
