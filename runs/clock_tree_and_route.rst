@@ -181,6 +181,43 @@ core's Activ is the cells' own. Density is judged by sign-off's DRC.
    fill: Activ 58656 tiles, 7.9% of the die
    fill: GatPoly 49655 tiles, 4.0% of the die
 
+Core clock skew after routing
+-----------------------------
+
+The project's own skew check (derates off, every flop and SRAM clock pin
+of core_clk, slow corner) read 0.798 ns on the extracted layout of this
+run, over the 0.6 ns limit, while the tree had left the clock tree stage
+at 0.32 ns. The same check on the global route's estimate read 0.800 ns, so
+the spread comes from the global route of the clock nets and can be judged
+there. A repair of the tree on that estimate, now a hook of the global
+route stage, brought it to 0.51 ns on this netlist by its own estimate.
+
+The netlist changed with the RTL before the sign-off build. On the new one
+the tree came out at 0.32 ns again, the global route's estimate read
+0.392 ns with and without the repair, and the sign-off build's routed
+layout read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core clock skew (ns)
+     - first netlist
+     - new netlist
+   * - global route estimate, slow
+     - 0.800
+     - 0.392
+   * - extracted, slow
+     - 0.798
+     - 0.479
+   * - extracted, fast
+     - 0.316
+     - 0.170
+
+On the new netlist every register and macro input meets setup (+0.09 ns,
+slow) and hold (+0.06 ns at an SRAM data input, fast) on the extracted
+layout, so the ECO stage had nothing to repair. The port paths of the
+modes miss as before (-2.04 ns setup, -1.67 ns hold).
+
 Run times
 ---------
 
@@ -213,4 +250,7 @@ Not done or failing
 - The global route leaves 47 edges over the derated capacity. Detailed
   route closed without violations, so they were left.
 - The ECO stage's repair adds hold buffers on port paths that it cannot
-  close.
+  close, whenever an internal path misses as well.
+- The skew repair on the global route was seen to help on the first
+  netlist only in a separate session. In the flow it ran on the new
+  netlist, where it had nothing to gain.
