@@ -1,5 +1,6 @@
 // Dual-clock FIFO with Gray-coded pointers and a registered read port.
-// Storage is a flop array written on the write clock. Each pointer crosses
+// Storage is a flop array behind a clock gate that opens for writes. Each
+// pointer crosses
 // to the other side through its own two-flop synchronizers, so full and
 // empty are conservative. The head entry is copied into an output register,
 // which frees its slot and keeps the storage mux off the reader's paths.
@@ -10,6 +11,7 @@ module ccf_async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             test_enable,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
@@ -51,7 +53,18 @@ module ccf_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
+  // The storage tree runs only in cycles that write, so an idle link
+  // leaves it quiet. Pointers and synchronizers stay on the free clock.
+  logic storage_clk;
+
+  ccf_clock_gate u_storage_gate (
+    .clk        (write_clk),
+    .enable     (write_accept),
+    .test_enable(test_enable),
+    .gclk       (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (write_accept) begin
       storage[write_binary_q[ADDR_WIDTH-1:0]] <= write_data;
     end

@@ -4,6 +4,8 @@
 // row end directly followed by a frame marker. While the FIFO is full, runs
 // and configuration writes are dropped and counted, and row ends and one
 // frame marker are held back and written later, with row ends merged.
+// The decode logic and the FIFO storage run on gated clocks, which stop
+// while the link is idle.
 
 module ccf_link_rx #(
   parameter bit CHANNEL_A = 1'b1
@@ -12,6 +14,7 @@ module ccf_link_rx #(
   input  logic        link_rst_n,
   input  logic        link_valid,
   input  logic [15:0] link_data,
+  input  logic        test_enable,
   output logic [7:0]  overflow_count_gray,
   output logic [7:0]  error_count_gray,
 
@@ -77,7 +80,24 @@ module ccf_link_rx #(
   // A run must start beyond the previous run's end plus one.
   assign run_in_order = ~row_has_run_q | ({1'b0, link_data_q[15:8]} > row_limit_q);
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
+  // Decode clock gate
+  logic decode_clk;
+  logic decode_enable;
+  logic before_valid_q;
+  logic frame_held_q;
+
+  // Every decode, staging and count register holds its value in a cycle
+  // with no captured word, no event pulse to clear and nothing held back.
+  assign decode_enable = link_valid_q | event_valid_q | error_event_q | before_valid_q | frame_held_q;
+
+  ccf_clock_gate u_decode_gate (
+    .clk        (link_clk),
+    .enable     (decode_enable),
+    .test_enable(test_enable),
+    .gclk       (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       parse_state_q  <= HUNT;
       hunt_row_end_q <= 1'b0;
@@ -156,9 +176,7 @@ module ccf_link_rx #(
   logic        fifo_full;
   logic        fifo_write;
   logic [33:0] fifo_data;
-  logic        before_valid_q;
   logic [15:0] before_count_q;
-  logic        frame_held_q;
   logic [1:0]  held_frame_q;
   logic        after_valid_q;
   logic [15:0] after_count_q;
@@ -207,7 +225,7 @@ module ccf_link_rx #(
 
   // An event that arrives behind a backlog, or at a full FIFO, never
   // overtakes what is held, so runs and configuration writes are dropped.
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
+  always_ff @(posedge decode_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       before_valid_q <= 1'b0;
       before_count_q <= '0;
@@ -249,7 +267,7 @@ module ccf_link_rx #(
   assign overflow_count_next = (overflow_event & (overflow_count_q != 8'hff)) ? overflow_count_q + 8'd1 : overflow_count_q;
   assign error_count_next    = (error_event_q & (error_count_q != 8'hff)) ? error_count_q + 8'd1 : error_count_q;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
+  always_ff @(posedge decode_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       overflow_count_q    <= '0;
       error_count_q       <= '0;
@@ -270,6 +288,7 @@ module ccf_link_rx #(
   ) u_fifo (
     .write_clk   (link_clk),
     .write_rst_n (link_rst_n),
+    .test_enable (test_enable),
     .write_enable(fifo_write),
     .write_data  (fifo_data),
     .write_full  (fifo_full),

@@ -9,9 +9,9 @@ SEEDS   ?= 1 2 3 4
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps \
                    -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-lint -Wno-style
 
-LINK_RTL := $(RTL)/ccf_sync.sv $(RTL)/ccf_async_fifo.sv $(RTL)/ccf_link_rx.sv
+LINK_RTL := $(RTL)/ccf_sync.sv $(RTL)/ccf_clock_gate.sv $(RTL)/ccf_async_fifo.sv $(RTL)/ccf_link_rx.sv
 TEST_RTL := $(RTL)/ccf_sync.sv $(RTL)/ccf_clock_mux.sv $(RTL)/ccf_clock_gate.sv \
-            $(RTL)/ccf_reset_sync.sv $(RTL)/ccf_test_ctrl.sv
+            $(RTL)/ccf_reset_sync.sv $(RTL)/ccf_test_mux.sv $(RTL)/ccf_test_ctrl.sv
 
 .PHONY: all link_rx test_ctrl
 all: link_rx test_ctrl
@@ -19,12 +19,15 @@ all: link_rx test_ctrl
 link_rx:
 	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_link_rx -Mdir $(BUILD)/link_rx -o tb \
-	  $(LINK_RTL) tb_link_rx.sv
+	  -v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v $(LINK_RTL) tb_link_rx.sv
 	for seed in $(SEEDS); do \
 	  $(BUILD)/link_rx/tb +verilator+seed+$$seed > $(BUILD)/link_rx_$$seed.log || exit 1; \
 	  grep -q '^PASS' $(BUILD)/link_rx_$$seed.log || exit 1; \
 	  echo "tb_link_rx seed $$seed passed"; \
 	done
+	$(BUILD)/link_rx/tb +verilator+seed+1 +test_enable > $(BUILD)/link_rx_test_enable.log || exit 1
+	grep -q '^PASS' $(BUILD)/link_rx_test_enable.log
+	echo "tb_link_rx with test enable passed"
 
 test_ctrl:
 	mkdir -p $(BUILD)

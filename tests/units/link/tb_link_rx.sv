@@ -29,12 +29,16 @@ module tb_link_rx;
   logic [33:0] entry [2];
   logic [7:0]  overflow_gray [2];
   logic [7:0]  error_gray [2];
+  logic        test_enable;
+
+  initial test_enable = $test$plusargs("test_enable");
 
   ccf_link_rx #(.CHANNEL_A(1'b1)) u_dut_a (
     .link_clk           (link_clk),
     .link_rst_n         (link_rst_n),
     .link_valid         (link_valid),
     .link_data          (link_data),
+    .test_enable        (test_enable),
     .overflow_count_gray(overflow_gray[0]),
     .error_count_gray   (error_gray[0]),
     .clk                (clk),
@@ -49,6 +53,7 @@ module tb_link_rx;
     .link_rst_n         (link_rst_n),
     .link_valid         (link_valid),
     .link_data          (link_data),
+    .test_enable        (test_enable),
     .overflow_count_gray(overflow_gray[1]),
     .error_count_gray   (error_gray[1]),
     .clk                (clk),
@@ -315,6 +320,38 @@ module tb_link_rx;
     $display("%s: checked %0d and %0d entries, overflow %0d/%0d, protocol error %0d/%0d", phase, checked[0], checked[1], overflow_count[0], overflow_count[1], error_count[0], error_count[1]);
   endtask
 
+  // Gated clock edges, counted against the free link clock
+  int link_edges;
+  int decode_edges [2];
+  int storage_edges [2];
+
+  always @(posedge link_clk) link_edges++;
+  always @(posedge u_dut_a.decode_clk) decode_edges[0]++;
+  always @(posedge u_dut_b.decode_clk) decode_edges[1]++;
+  always @(posedge u_dut_a.u_fifo.storage_clk) storage_edges[0]++;
+  always @(posedge u_dut_b.u_fifo.storage_clk) storage_edges[1]++;
+
+  // With nothing captured or held, the gated clocks must stay low, and in
+  // test mode they must follow the link clock.
+  task automatic idle_and_check_gates(input string phase, input int cycles);
+    int expected;
+    idle(4);
+    link_edges = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      decode_edges[channel] = 0;
+      storage_edges[channel] = 0;
+    end
+    idle(cycles);
+    expected = test_enable ? link_edges : 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (decode_edges[channel] != expected || storage_edges[channel] != expected) begin
+        $error("%s: channel %0d gave %0d decode and %0d storage clock edges in %0d link cycles, expected %0d", phase, channel, decode_edges[channel], storage_edges[channel], link_edges, expected);
+        errors++;
+      end
+    end
+    $display("%s: %0d decode and %0d storage clock edges in %0d idle link cycles", phase, decode_edges[0], storage_edges[0], link_edges);
+  endtask
+
   // Reset as in the chip: asserted at once, core released first, links two of their cycles later
   task automatic chip_reset(input int hold_ns);
     #($urandom_range(999) / 100.0);
@@ -412,6 +449,7 @@ module tb_link_rx;
       $error("sync after reset: expected exactly one frame entry");
       errors++;
     end
+    idle_and_check_gates("idle after sync", 50);
 
     // Every word kind
     send(16'h0000);
@@ -518,6 +556,7 @@ module tb_link_rx;
     stalled = 1'b0;
     pop_enable = 1'b1;
     drain_and_check("FIFO full");
+    idle_and_check_gates("idle after backlog", 50);
 
     // Reset in mid-traffic, then random traffic at random clock ratios
     for (int segment = 0; segment < 12; segment++) begin
