@@ -76,9 +76,16 @@ capacity.
      - -1.83
      - 47
      - 2,552,587
+   * - clock gates on the link FIFO storage and decode
+     - final layout
+     - -2.04
+     - -17.2
+     - -1.69
+     - 69
+     - 2,548,762
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
-``placement_scan_mux.rst`` and ``clock_tree_and_route.rst``. The layout
-pictures are ``placement.png``, made by ``make picture`` from the depth-8
-placement with the scan output muxes, and ``routed.png`` from the first
-routed pass.
+``placement_scan_mux.rst``, ``clock_tree_and_route.rst`` and
+``idle_gating.rst``. The layout pictures are ``placement.png``, made by
+``make picture`` from the depth-8 placement with the scan output muxes, and
+``routed.png`` from the first routed pass.
