@@ -305,7 +305,15 @@ the link FIFOs (Gray pointers through two-flop synchronizers), the link
 error counts (Gray values into the status unit) and the reset release. Each
 unit of the core domain has its own clock gate, placed near the clock root,
 and the gate is enabled while the unit is busy or has input pending, so an
-idle unit stops its whole branch.
+idle unit stops its whole branch. Each link receiver has two gates of its
+own on the link clock. One feeds the FIFO storage and opens only in cycles
+that write, the other feeds the decode, staging and count registers and
+opens while a captured word is valid or anything is held back. The capture
+flops, the write pointer and the synchronizers stay on the free link
+clock, because a synchronizer that stopped during an idle stretch would
+report the FIFO fuller than it is. The first measurement on the routed chip
+took idle standard-cell power from 19.03 to 2.74 mW with these gates
+(run record "Idle power: clock gates in the link receivers").
 
 There is one reset pin, ``rst_n``. Its assertion is asynchronous in every
 domain at once. Its release is synchronized in each domain by two flops,
