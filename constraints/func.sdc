@@ -76,6 +76,16 @@ set_output_delay -clock result_clk_pin -min 0.0 $result_outputs
 set result_flops [get_cells {u_core.u_result_tx.result_valid* u_core.u_result_tx.result_data*}]
 set_multicycle_path -hold 1 -from $result_flops -to $result_outputs
 
+# BIST selection at the result pads
+# bist_mode is left free above only to keep the BIST clock gate live. In this
+# mode it is 0 throughout, because the tester changes it only while rst_n is
+# low (interface, Test modes; the testbench asserts this), so no functional
+# path starts at it. With it at 0 the BIST status flops cannot reach the
+# result pads (proved by make check-constraints, mission_select). Both paths
+# are timed in the bist mode.
+set_false_path -from [get_ports bist_mode] -to $result_outputs
+set_false_path -from [get_cells {u_core.u_mbist.done* u_core.u_mbist.fail*}] -to $result_outputs
+
 # Link A and core crossings
 # The Gray pointers, the synchronized counts, the FIFO words and the reset
 # release cross between asynchronous clocks. Each path is held to 8 ns

@@ -453,7 +453,7 @@ and resets come from ``rst_n`` directly. Chain i enters on
 4 to 7, and leaves on ``result_data[i]``. The tester holds ``link_a_clk``,
 ``link_b_clk``, ``link_a_valid`` and ``link_b_valid`` low in both scan
 modes, and every link pin low in bist mode; the constraints of those modes
-assume it.
+assume it. ``bist_mode`` changes only while ``rst_n`` is low.
 
 In bist mode, the memory BIST starts when reset ends. It writes and reads
 every word of all nine SRAMs in the March C- order (up w0; up r0 w1; up r1
