@@ -39,8 +39,8 @@ module huacho_ccf_tb;
   localparam int STRIPES = 128;
 
   // virus and overload traffic
-  localparam int VIRUS_PATTERNS = 5;
-  localparam int VIRUS_PATTERNS_PER_FRAME = 2;
+  localparam int VIRUS_ROWS = 24;
+  localparam int VIRUS_FRAME_ROWS = 8;
   localparam real VIRUS_WARMUP_NS = 5000.0;
   localparam real VIRUS_STEADY_NS = 10000.0;
   localparam real VIRUS_GAP_NS = 5000.0;
@@ -102,7 +102,8 @@ module huacho_ccf_tb;
   int stripe_rows = STRIPE_ROWS;
   int sweep_steps = 16;
   int channels = 2;
-  int virus_patterns = VIRUS_PATTERNS;
+  int virus_rows = VIRUS_ROWS;
+  int virus_blocks = 44;
   int overload_rows = OVERLOAD_ROWS;
   int lead_rows = 5;
   int random_cycles = 60;
@@ -1200,7 +1201,41 @@ module huacho_ccf_tb;
     end
   endtask
 
-  // Virus: bridge rows merge on every run, particle rows close clusters faster than the result port drains them.
+  // Virus rows. On the left, blocks of three columns cycle through two one-pixel tops, a bridge
+  // under both that merges them, and nothing, so each row end closes a third of the blocks. B's
+  // blocks sit two columns to the right, so an A box overlaps two B boxes. On the right, lines on
+  // even columns cost the labeler less than their link time. They keep the FIFO from overflowing,
+  // because an overflowing link FIFO is written less often and draws less.
+  int virus_runs [2] = '{0, 0};
+
+  function automatic void put_virus_run(input int channel, input int first, input int last);
+    if (virus_runs[channel] % 2 == 0) begin
+      put_run(channel, first, last, 6'h2A, 10'h155);
+    end else begin
+      put_run(channel, first, last, 6'h15, 10'h2AA);
+    end
+    virus_runs[channel] = virus_runs[channel] + 1;
+  endfunction
+
+  function automatic void put_virus_row(input int channel, input int row);
+    int first;
+    int phase;
+    for (int block = 0; block < virus_blocks - channel; block++) begin
+      first = 4 * block + 2 * channel;
+      phase = (row + block) % 3;
+      if (phase == 0) begin
+        put_virus_run(channel, first, first);
+        put_virus_run(channel, first + 2, first + 2);
+      end else if (phase == 1) begin
+        put_virus_run(channel, first, first + 2);
+      end
+    end
+    for (int column = 4 * virus_blocks; column < row_columns; column = column + 2) begin
+      put_virus_run(channel, column, column);
+    end
+    put_row_end(channel);
+  endfunction
+
   task automatic run_virus();
     realtime from_ns;
     realtime to_ns;
@@ -1212,29 +1247,23 @@ module huacho_ccf_tb;
     deadline_ns = 1.0e6;
     threshold_known = 1'b1;
     clear_traffic();
+    virus_runs = '{0, 0};
     for (int channel = 0; channel < channels; channel++) begin
       put_row_end(channel);
       put_frame(channel, 0);
+      // Row tolerance 0, so an A cluster is compared once B has ended the same row.
+      if (channel == 0) begin
+        put_word(channel, 16'hFE03);
+        put_word(channel, 16'h0000);
+      end
       frame = 0;
-      for (int pattern = 0; pattern < virus_patterns; pattern++) begin
-        for (int column = 0; column < row_columns; column = column + 4) begin
-          put_run(channel, column, column, 63, 1023);
-        end
-        put_row_end(channel);
-        for (int column = 0; column < row_columns - 4; column = column + 4) begin
-          put_run(channel, column + 1, column + 3, 42, 681);
-        end
-        put_row_end(channel);
-        put_row_end(channel);
-        put_particle_row(channel, pattern);
-        put_row_end(channel);
-        if (pattern % VIRUS_PATTERNS_PER_FRAME == VIRUS_PATTERNS_PER_FRAME - 1) begin
+      for (int row = 0; row < virus_rows; row++) begin
+        put_virus_row(channel, row);
+        if (row % VIRUS_FRAME_ROWS == VIRUS_FRAME_ROWS - 1) begin
           frame = frame + 1;
           put_frame(channel, frame);
         end
       end
-      frame = frame + 1;
-      put_frame(channel, frame);
     end
 
     set_link_clocks(10.0, 10.0, 0.6, 5.2);
