@@ -102,10 +102,10 @@ Results
 
 The flow ran to the final layout (``6_final.odb``, extracted parasitics)
 from the checkout that holds the link clock gates, before the false paths
-to the result pads joined the functional constraints, and ``make
-own-power`` measured it at the typical corner. Its sustained and idle figures equal
-those of the run record "Idle power: clock gates in the link
-receivers".
+to the result pads joined the functional constraints, and
+``make own-power`` measured it at the typical corner. Its sustained and
+idle figures equal those of the run record "Idle power: clock gates in the
+link receivers".
 
 .. list-table::
    :header-rows: 1
