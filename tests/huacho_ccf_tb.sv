@@ -177,6 +177,15 @@ module huacho_ccf_tb;
     end
   end
 
+  // mode pin protocol
+  // The functional constraints cut paths from bist_mode on the promise that
+  // it changes only while rst_n is low.
+  always @(bist_mode) begin
+    if ($realtime > 0.0 && rst_n === 1'b1) begin
+      fail("bist_mode changed while rst_n was high");
+    end
+  end
+
   // clocks
   initial begin
     core_clk = 1'b0;
