@@ -15,3 +15,34 @@ proc write_spef {file args} {
   write_spef_base {*}$args $file
   drop_port_parasitics $file
 }
+
+# One pin per port
+# Each port has a pin on its bond pad and a second one on the pad cell's
+# pin, and the router's checker refuses ports with two pins. The bond pad's,
+# where the board connects, is kept.
+set merged 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set keep ""
+  set keep_area -1
+  foreach pin $pins {
+    set area 0
+    foreach box [$pin getBoxes] {
+      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    if {$area > $keep_area} {
+      set keep $pin
+      set keep_area $area
+    }
+  }
+  foreach pin $pins {
+    if {$pin ne $keep} {
+      odb::dbBPin_destroy $pin
+    }
+  }
+  incr merged
+}
+puts "final: $merged ports left with their bond pad pin alone"
