@@ -83,9 +83,16 @@ capacity.
      - -1.69
      - 69
      - 2,548,762
+   * - BIST selection paths cut in the functional constraints
+     - final layout
+     - +0.12
+     - 0.0
+     - +0.06
+     - 210
+     - 2,548,372
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
-``placement_scan_mux.rst``, ``clock_tree_and_route.rst`` and
-``idle_gating.rst``. The layout pictures are ``placement.png``, made by
+``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
+``idle_gating.rst``, ``virus_workload.rst`` and ``final_false_paths.rst``. The layout pictures are ``placement.png``, made by
 ``make picture`` from the depth-8 placement with the scan output muxes, and
 ``routed.png`` from the first routed pass.
