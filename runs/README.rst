@@ -76,6 +76,13 @@ capacity.
      - -1.83
      - 47
      - 2,552,587
+   * - sign-off build, new netlist
+     - chip GDS, sign-off run
+     - -2.05
+     - 
+     - -3.44
+     - 58
+     - 
    * - clock gates on the link FIFO storage and decode
      - final layout
      - -2.04

@@ -218,6 +218,75 @@ slow) and hold (+0.06 ns at an SRAM data input, fast) on the extracted
 layout, so the ECO stage had nothing to repair. The port paths of the
 modes miss as before (-2.04 ns setup, -1.67 ns hold).
 
+Sign-off run
+------------
+
+``make signoff`` rebuilt the new netlist from synthesis to the chip GDS and
+ran the sign-off command on every check and mode. The first attempt stopped
+at every layout check, because from a DEF alone the command reads no pad or
+bond pad view. Sign-off now reads an OpenROAD database written from the
+final DEF with those views. The second attempt gave these results by the
+time of this record (the decks were still running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
+       structure, placement, grid, antenna, macros, parasitics, electrical,
+       corners, exceptions, clocks, constrained, power, ir
+   * - open (on the pending list)
+     - sdc (result_clk has no output budget outside func mode)
+   * - fail
+     - slack, crossings
+   * - error
+     - routing
+
+The slack misses, with the worst item of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - worst (ns)
+     - path
+   * - output_setup/func, slow
+     - -2.05
+     - bist_mode to result_data[6]
+   * - output_hold/func, slow
+     - -3.44
+     - bist_mode to result_data[3]
+   * - output_hold/func, fast
+     - -1.65
+     - bist_mode to result_data[3]
+   * - removal/shift, slow
+     - -1.65
+     - rst_n to the link B reset synchronizer (291 of 4,793 ends)
+   * - hold/shift, slow
+     - -2.49
+     - link_a_data[3] to a scan input (39 of 34,512 ends)
+
+The functional misses are the mode-pin paths above, which the functional
+constraints have since cut (see the record "Final layout with the BIST
+selection paths cut"). The shift misses have
+the same root: in scan mode ``rst_n`` and the scan inputs reach their flops
+straight from the pads with a 0 ns minimum input delay at the pin, while
+the core clock arrives about 3 ns later. The link data pins are also the
+link capture flops' inputs, whose functional setup slack is only about
+3 ns, so hold buffers that cover the whole 3 ns in shift would take
+most of it. Timing these ports from the clock's mean arrival, as sign-off
+counts port budgets, or a shorter core clock tree would close them. Both
+are open.
+
+``crossings`` finds ``bist_mode`` crossing into the two link reset
+synchronizers with no listed scheme. ``routing`` stopped because the
+router's checker refuses a port with two pins, and every port had one on
+its bond pad and one on the pad cell's pin. The final report now keeps the
+bond pad's alone, which a trial build confirmed on all 55 ports. No
+sign-off run has read a layout with that change.
+
 Run times
 ---------
 
@@ -246,11 +315,15 @@ Run times
 Not done or failing
 -------------------
 
-- The mode-pin paths above fail setup and hold.
+- The mode-pin paths above fail setup and hold, and the shift-mode reset
+  and scan input paths fail removal and hold.
+- The sign-off command's routing check and the decks have not judged a
+  layout with one pin per port.
+- No ``runs/signoff.csv`` has been recorded for the sign-off record check.
 - The global route leaves 47 edges over the derated capacity. Detailed
   route closed without violations, so they were left.
 - The ECO stage's repair adds hold buffers on port paths that it cannot
   close, whenever an internal path misses as well.
 - The skew repair on the global route was seen to help on the first
-  netlist only in a separate session. In the flow it ran on the new
-  netlist, where it had nothing to gain.
+  netlist only in a separate session. A trial build of the new netlist ran
+  it with nothing to gain, and the sign-off build ran before it was added.
