@@ -86,6 +86,12 @@ gated_by = ["bist_mode", "scan_mode"]
 reason = "the core domain's release, synchronized into each link domain so that a link leaves reset after the core; BIST holds the links in reset through the mode pins"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+to = ["u_core.u_test_ctrl.u_reset_link_a.stage1_q", "u_core.u_test_ctrl.u_reset_link_b.stage1_q"]
+reason = "the mode pin holds the link domains in reset during BIST; it changes only while rst_n is low and reaches each link domain only through its reset synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
