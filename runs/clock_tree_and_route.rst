@@ -226,7 +226,8 @@ ran the sign-off command on every check and mode. The first attempt stopped
 at every layout check, because from a DEF alone the command reads no pad or
 bond pad view. Sign-off now reads an OpenROAD database written from the
 final DEF with those views. The second attempt gave these results by the
-time of this record (the decks were still running):
+time of this record. DRC, with the kit's extra rules, was still running
+after an hour, so it and the verdict are missing.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,7 @@ time of this record (the decks were still running):
    * - pass
      - lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
        structure, placement, grid, antenna, macros, parasitics, electrical,
-       corners, exceptions, clocks, constrained, power, ir
+       corners, exceptions, clocks, constrained, power, ir, lvs
    * - open (on the pending list)
      - sdc (result_clk has no output budget outside func mode)
    * - fail
@@ -317,8 +318,8 @@ Not done or failing
 
 - The mode-pin paths above fail setup and hold, and the shift-mode reset
   and scan input paths fail removal and hold.
-- The sign-off command's routing check and the decks have not judged a
-  layout with one pin per port.
+- The sign-off command's DRC had not finished, and neither its routing
+  check nor its decks have judged a layout with one pin per port.
 - No ``runs/signoff.csv`` has been recorded for the sign-off record check.
 - The global route leaves 47 edges over the derated capacity. Detailed
   route closed without violations, so they were left.
