@@ -103,3 +103,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``idle_gating.rst``, ``virus_workload.rst`` and ``final_false_paths.rst``. The layout pictures are ``placement.png``, made by
 ``make picture`` from the depth-8 placement with the scan output muxes, and
 ``routed.png`` from the first routed pass.
+
+RTL freeze was declared after the run "clock gates on the link FIFO storage
+and decode": later RTL changes need a reason from a report, a review or a
+failing test. The outline was fixed with it (die 2,933.28 um square, core
+2,147.04 um).
