@@ -145,4 +145,5 @@ picture:
 include tools/tools.mk
 -include constraints/constraints.mk
 -include flow/backend.mk
+-include flow/views.mk
 -include scripts/own_checks.mk

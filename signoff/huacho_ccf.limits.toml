@@ -2,7 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 31,000 cells; ceiling at twice that
+# the requirements estimate 31,000 cells; the first synthesis counted about
+# 70,000 logic cells at the smallest window depth, so synthesis is held
+# within 1.5 times this setting
 cells = 62000
 
 # 2% (24 mV) at 1.25 times virus power, so 1.6% at the virus run's own power
@@ -47,10 +49,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
 
-# result clock, core_clk divided by 2 and forwarded
+# result clock, core_clk divided by 2 and forwarded wherever the divider runs
 [[timing.clock]]
 name = "result_clk"
-modes = ["func"]
+modes = ["func", "bist"]
 period_ns = 17.391
 uncertainty_ns = [0.05, 0.522]
 
@@ -156,10 +158,18 @@ output_ns = [0.0, 4.0]
 load_ff = 10000
 against = "pin"
 
+# the result clock pad as a test output in the scan modes
+[[timing.port]]
+name = "result_clk"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.0]
+load_ff = 10000
+against = "pin"
+
 # board load on the forwarded clock, and drivers on the clock pads
 [[timing.port]]
 name = "result_clk"
-modes = ["func", "shift", "capture", "bist"]
+modes = ["func", "bist"]
 load_ff = 10000
 against = "pin"
 
@@ -185,3 +195,9 @@ against = "pin"
 [[goal]]
 figure = "bench_runs_per_us"
 min = 57.0
+
+# outline fixed at RTL freeze: square die of 2,933.28 um around a core
+# sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8604200

@@ -58,14 +58,15 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
-# The result clock is core_clk divided by 2 in every mode where the
-# divider runs. The locked limits give its period for func alone, and BIST
-# forwards the same clock, so it gets the same period and uncertainty.
-[[timing.clock]]
-name = "result_clk"
-modes = ["bist"]
-period_ns = 17.391
-uncertainty_ns = [0.05, 0.522]
+# Every SRAM accessed on each cycle, which the specification's virus case
+# asks for and no legal traffic reaches. Each instance is charged its
+# datasheet energy per access at the typical corner, once per port at
+# 115 MHz, on top of the macro power that the workload's own activity gives.
+[power]
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 2.336
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 4.339
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.344
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 10.950
 
 # result pads into the board's 10 pF, beyond their Liberty limit of 2.6 pF but inside their tables (30 pF)
 [[timing.macro_pin]]
