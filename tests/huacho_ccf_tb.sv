@@ -48,8 +48,9 @@ module huacho_ccf_tb;
 
   // scan and overflow traffic
   localparam real SCAN_PERIOD_NS = 40.0;
-  localparam real SCAN_DRAIN_NS = 20000.0;
   localparam int FLUSH_CYCLES = 20000;
+  localparam int SCAN_CHECK_CYCLES = 200;
+  localparam int CAPTURE_CYCLES = 4;
   localparam int SPARSE_STEP = 64;
   localparam int FLOOD_ROWS = 300;
   localparam int TAIL_ROWS = 8;
@@ -59,9 +60,9 @@ module huacho_ccf_tb;
   localparam int WINDOW_MAX = 32;
   localparam real LONE_RECORD_NS = 1000.0;
 
-  // BIST bounds: two passes of March C-, 10 accesses a word over 512 words; the interface gives 10,253 cycles
-  localparam int BIST_FLOOR_CYCLES = 2560;
-  localparam int BIST_LIMIT_CYCLES = 11000;
+  // BIST: done rises 10,253 core cycles after reset ends, as the interface states
+  localparam int BIST_CYCLES = 10253;
+  localparam int BIST_HOLD_CYCLES = 500;
 
   // pins
   logic core_clk;
@@ -125,7 +126,6 @@ module huacho_ccf_tb;
   realtime deadline_ns = 1.0e9;
   realtime reset_release_ns = 0.0;
   realtime core_rise_ns = -1.0;
-  logic links_on_core = 1'b0;
   logic scan_watch = 1'b0;
   logic scan_flushed = 1'b0;
 
@@ -241,6 +241,20 @@ module huacho_ccf_tb;
       end
     join
     $display("link clocks: A %0.4f ns, B %0.4f ns, offsets %0.3f and %0.3f ns from a core edge", period_a, period_b, phase_a, phase_b);
+  endtask
+
+  // The tester holds every link pin low in the scan and BIST modes.
+  task automatic stop_links();
+    link_a_running = 1'b0;
+    link_b_running = 1'b0;
+    link_a_valid = 1'b0;
+    link_a_data = 16'h0000;
+    link_b_valid = 1'b0;
+    link_b_data = 16'h0000;
+    #(2.0 * (link_a_period > link_b_period ? link_a_period : link_b_period) + 1.0);
+    if (link_a_clk !== 1'b0 || link_b_clk !== 1'b0) begin
+      fail("link clocks did not stop low");
+    end
   endtask
 
   // record fields
@@ -549,9 +563,7 @@ module huacho_ccf_tb;
   endfunction
 
   task automatic link_edge(input int channel);
-    if (links_on_core) begin
-      @(posedge core_clk);
-    end else if (channel == 0) begin
+    if (channel == 0) begin
       @(posedge link_a_clk);
     end else begin
       @(posedge link_b_clk);
@@ -1627,78 +1639,63 @@ module huacho_ccf_tb;
     finish_exact("hazard", QUIET_NS);
   endtask
 
-  // Capture mode runs every domain on core_clk: the link words go in on core edges with the link
-  // clocks stopped, and the record port stays silent. Row 0 is compared there and row 4 is left
-  // pending, to come out once the chip is back in func mode and B ends its rows.
+  // In both scan modes the tester holds the link clocks and valid lines low, and the link data
+  // pins carry only scan inputs. The RTL has no chains, so there the record port must stay
+  // silent. On a netlist the zeros shifted in must also come out on every chain end.
   task automatic run_scan();
     real function_period;
     realtime latency_ns;
     deadline_ns = 1.0e6;
     threshold_known = 1'b1;
+    stop_links();
     function_period = core_period;
     core_period = SCAN_PERIOD_NS;
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    links_on_core = 1'b1;
-
-    // Shift: the link words keep bits 3:0 at 0, so only zeros enter the chains. The chip has
-    // fewer than FLUSH_CYCLES flops, so after that many cycles every chain holds zeros. The
-    // RTL has no chains and keeps running, so A's cluster is compared and its record is made.
-    clear_traffic();
-    for (int channel = 0; channel < channels; channel++) begin
-      put_idle(channel, FLUSH_CYCLES);
-      put_row_end(channel);
-      put_frame(channel, 0);
-      put_run(channel, 0, 16, 1, 32);
-      put_row_end(channel);
-      repeat (3) put_row_end(channel);
-    end
     scan_watch = 1'b1;
+
+    // Shift zeros. The chip has fewer than FLUSH_CYCLES flops, so after that many cycles every chain holds zeros.
     reset_chip(2.0 * RESET_NS);
-    fork
-      play_both();
-      begin
-        repeat (FLUSH_CYCLES) @(posedge core_clk);
-        scan_flushed = 1'b1;
-      end
-    join
-    #(SCAN_DRAIN_NS);
+    repeat (FLUSH_CYCLES) @(posedge core_clk);
+    scan_flushed = 1'b1;
+    repeat (SCAN_CHECK_CYCLES) @(posedge core_clk);
     scan_flushed = 1'b0;
 
-    // capture traffic
+    // capture pulses, a reset in capture, and shift again
+    @(negedge core_clk);
     scan_en = 1'b0;
+    repeat (CAPTURE_CYCLES) @(posedge core_clk);
+    reset_chip(2.0 * RESET_NS);
+    repeat (CAPTURE_CYCLES) @(posedge core_clk);
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    repeat (SCAN_CHECK_CYCLES) @(posedge core_clk);
+
+    // Back to func on a low core_clk with the link clocks stopped low, so no clock mux makes an edge.
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_watch = 1'b0;
+    core_period = function_period;
+
+    // A's dots wait in the pending queue until B ends row 3, long after A has gone quiet.
     clear_traffic();
     for (int channel = 0; channel < channels; channel++) begin
       put_row_end(channel);
       put_frame(channel, 0);
-      put_dot_row(channel, 0, SPARSE_STEP);
-      repeat (3) put_row_end(channel);
     end
-    put_dot_row(0, 4, SPARSE_STEP);
-    put_row_end(0);
-    scan_watch = 1'b1;
+    put_dot_row(0, 0, SPARSE_STEP);
+    repeat (3) put_row_end(0);
+    put_idle(1, lines[0] + 300);
+    put_dot_row(1, 0, SPARSE_STEP);
+    repeat (3) put_row_end(1);
+    put_idle(0, lines[1] - lines[0] + 200);
+    put_frame(0, 1);
+    expect_dot_row(0, 0, SPARSE_STEP);
+    put_expected(status_head(2'd0));
+    set_link_clocks(10.0, 10.0, 2.6, 7.3);
     reset_chip(2.0 * RESET_NS);
     #(LEAD_NS);
-    play_both();
-    #(SCAN_DRAIN_NS);
-    scan_watch = 1'b0;
-
-    // Back to func without a reset, on a low core_clk with the link clocks stopped low, so no mux makes an edge.
-    @(negedge core_clk);
-    scan_mode = 1'b0;
-    links_on_core = 1'b0;
-    core_period = function_period;
-    set_link_clocks(10.0, 10.0, 2.6, 7.3);
-    judge_outputs = 1'b1;
-
-    // B ends row 7, the last that row 4's compare waits for
-    clear_traffic();
-    put_dot_row(1, 4, SPARSE_STEP);
-    repeat (3) put_row_end(1);
-    put_idle(0, lines[1] + 200);
-    put_frame(0, 1);
-    expect_dot_row(0, 4, SPARSE_STEP);
-    put_expected(status_head(2'd0));
     start_receiver(EXACT);
     play_both();
     finish_exact("scan", QUIET_NS);
@@ -1713,54 +1710,53 @@ module huacho_ccf_tb;
     end
   endtask
 
-  // memory BIST
+  // memory BIST, with every link pin low, then a reset into func mode
   task automatic run_bist();
     int cycles;
+    logic clock_seen;
     deadline_ns = 1.0e6;
+    stop_links();
     bist_mode = 1'b1;
-    clear_traffic();
-    for (int channel = 0; channel < channels; channel++) begin
-      put_row_end(channel);
-      put_frame(channel, 0);
-      put_particle_row(channel, 0);
-      put_row_end(channel);
-      put_frame(channel, 1);
-    end
-    set_link_clocks(10.0, 10.0, 1.0, 2.0);
     reset_chip(2.0 * RESET_NS);
-    fork
-      play_both();
-    join_none
     cycles = 0;
+    clock_seen = 1'b0;
     while (1) begin
       @(negedge core_clk);
       cycles = cycles + 1;
-      if (result_valid !== 1'b0 || result_data[7:2] !== 6'b0) begin
-        fail($sformatf("bist mode: result_valid %b, result_data %02h", result_valid, result_data));
+      if (result_valid !== 1'b0 || result_data[7:1] !== 7'b0) begin
+        fail($sformatf("bist mode: result_valid %b, result_data %02h after %0d core cycles", result_valid, result_data, cycles));
       end
+      if (cycles > 8 && result_clk === clock_seen) begin
+        fail("bist mode: result_clk is not core_clk divided by 2");
+      end
+      clock_seen = result_clk;
       if (result_data[0] === 1'b1) begin
         break;
       end
       if (result_data[0] !== 1'b0) begin
         fail("bist mode: done flag unknown");
       end
-      if (cycles > BIST_LIMIT_CYCLES) begin
+      if (cycles > BIST_CYCLES) begin
         fail($sformatf("BIST not done after %0d core cycles", cycles));
       end
     end
     $display("BIST done after %0d core cycles, fail flag %b", cycles, result_data[1]);
-    if (cycles < BIST_FLOOR_CYCLES) begin
-      fail($sformatf("BIST done after only %0d core cycles, a March C- needs at least %0d", cycles, BIST_FLOOR_CYCLES));
+    if (cycles != BIST_CYCLES) begin
+      fail($sformatf("BIST done after %0d core cycles, not %0d", cycles, BIST_CYCLES));
     end
-    if (result_data[1] !== 1'b0) begin
-      fail("BIST fail flag set");
-    end
-    for (int hold = 0; hold < 500; hold++) begin
+    for (int hold = 0; hold < BIST_HOLD_CYCLES; hold++) begin
       @(negedge core_clk);
       if (result_data !== 8'h01 || result_valid !== 1'b0) begin
         fail($sformatf("bist mode: result_data %02h, result_valid %b after done, not held", result_data, result_valid));
       end
     end
+
+    // bist_mode falls inside a reset, and the labelers must then work from the memories that BIST left.
+    rst_n = 1'b0;
+    #(RESET_NS);
+    bist_mode = 1'b0;
+    idle_junk = 1'b1;
+    run_case("latency", 10.0, 10.0, 1.0, 2.0);
   endtask
 
   // main sequence
