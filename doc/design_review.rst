@@ -255,7 +255,8 @@ its section on differences from the plan.
    * - Entries that leave the window while still needed are counted as
        window evicted.
      - 17
-     - not checked yet (reported by ``+test=overload``)
+     - ``+test=directed`` with model case ``directed`` (twelve entries
+       counted as evicted, status records compared exactly)
    * - A status record after each frame reports every drop and error count.
      - 3, 5, 10, 17
      - ``+test=error``, ``+test=overload``, model case ``sustained``

@@ -70,7 +70,7 @@ outputs, data and clock alike, use ``sg13g2_IOPadOut30mA``.
    * - ``result_clk``
      - out
      - north
-     - forwarded result clock, core_clk divided by 2
+     - forwarded result clock, core_clk divided by 2, in func and bist; a test output in shift and capture
    * - ``result_valid``
      - out
      - north
@@ -310,9 +310,11 @@ Result port
 
 ``result_clk`` is ``core_clk`` divided by 2. Every byte is launched on the
 core edge at which ``result_clk`` falls and is held for one result_clk
-period, so the host samples it on the rising edge of ``result_clk``. Outputs
-are valid within 7.0 ns after a rising edge of result_clk into 10 pF. When
-no record is sent, ``result_valid`` and ``result_data`` are 0.
+period, so the host samples it on the rising edge of ``result_clk``. Into
+10 pF, ``result_valid`` and ``result_data`` are valid at the pins at least
+7.0 ns before that rising edge of result_clk at its pin, and they hold until
+after it (0.0 ns). When no record is sent, ``result_valid`` and
+``result_data`` are 0.
 
 Each record is 16 bytes, sent back to back with ``result_valid`` high on
 each, byte 0 first. Byte 0 tells the two kinds apart. Multi-byte fields are
@@ -454,6 +456,34 @@ and resets come from ``rst_n`` directly. Chain i enters on
 ``link_b_clk``, ``link_a_valid`` and ``link_b_valid`` low in both scan
 modes, and every link pin low in bist mode; the constraints of those modes
 assume it. ``bist_mode`` changes only while ``rst_n`` is low.
+
+In the test modes the pins are timed against ``core_clk`` at its pin, all
+into or from the same 10 pF and drivers as in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - modes
+     - timing
+   * - ``rst_n``, ``scan_mode``, ``scan_en``, ``bist_mode``
+     - every mode
+     - input 0.0 ns to 4.0 ns after the rising edge of core_clk
+   * - ``link_a_data[3:0]``, ``link_b_data[3:0]`` (scan inputs)
+     - shift, capture
+     - input 0.0 ns to 4.0 ns after the rising edge of core_clk
+   * - ``result_data[7:0]``, ``result_valid``
+     - shift, capture, bist
+     - valid 4.0 ns before the next rising edge of core_clk, held 0.0 ns
+       after it; done and fail in bist are given two core cycles
+   * - ``result_clk``
+     - shift, capture
+     - as the result pads
+
+In shift and capture ``result_valid`` is 0, and ``result_clk`` shows the
+result clock divider, itself a flop of a scan chain: its chain bit in
+shift, the divider's next value in capture. In func and bist
+``result_clk`` is the forwarded clock of the section Result port.
 
 In bist mode, the memory BIST starts when reset ends. It writes and reads
 every word of all nine SRAMs in the March C- order (up w0; up r0 w1; up r1

@@ -8,8 +8,10 @@ clusters with union-find, a matcher compares every closed channel-A cluster
 in one pass with a flop window of recent channel-B clusters, and a
 classifier tags the A cluster as particle, pattern or unmatched. The result
 port sends one 16-byte record per A cluster to the host. The chip is a flat
-IHP SG13G2 design, planned at about 31,000 cells, with nine SRAMs in a 70-pad ring,
-with its core at 115 MHz (8.696 ns).
+IHP SG13G2 design of about 70,000 logic cells at a window depth of 8, with
+nine SRAMs in a 70-pad ring and its core at 115 MHz (8.696 ns). The
+requirements estimated about 31,000 cells, and the section Cell count
+explains the difference.
 
 What is seen at the pins (ports, link words, registers, records, the
 rules that decide every record and its order, resets and test modes) is
@@ -296,9 +298,21 @@ Clocks, resets and modes
      - pad, east
      - 10 ns in func, replaced by core_clk in scan
    * - ``result_clk``
-     - flop ``result_clk_q`` toggling on every core_clk edge, through a
-       kit buffer to its pad
-     - 17.391 ns in func
+     - flop ``result_clk_q`` toggling on every rising core_clk edge,
+       through a kit buffer to its pad
+     - 17.391 ns in func and bist, a test output in shift and capture
+
+The constraints give core_clk 8.6955 ns in func and bist, half a
+picosecond under the 8.696 ns, so that the divided clock stays within the
+17.391 ns of result_clk.
+
+``result_clk`` is a forwarded clock in func and bist. The divider runs on
+the free core clock in both modes, and the result outputs are timed
+against the copy of result_clk at its pad. In shift and capture the divider
+flop is a scan flop like every other, so the pad shows its chain bit in
+shift and the divider's next value in capture. The pad is then a test
+output and is timed like the other result pads, with an output delay of
+0.0 ns to 4.0 ns against core_clk into 10 pF.
 
 The three pad clocks are asynchronous to each other. The only crossings are
 the link FIFOs (Gray pointers through two-flop synchronizers), the link
@@ -397,11 +411,14 @@ interface, section Test modes.
    * - bist
      - March C- on all nine SRAMs at 115 MHz, done on result_data[0] and
        fail on result_data[1]
-     - core_clk only, the links are ignored
+     - core_clk and the divided result_clk, the link domains held in
+       reset
 
 Scan flops are swapped in after the floorplan and stitched by location after
-global placement. The eight chains end at placeholder buffers in
-``ccf_test_ctrl`` that drive the result pads in scan mode.
+global placement. Each chain ends on a core_clk flop that is not the first
+stage of a synchronizer, and from there at a placeholder buffer in
+``ccf_test_ctrl`` that drives its result pad through a mux cell in scan
+mode.
 
 Floorplan
 ---------
@@ -505,10 +522,9 @@ power-virus power. Sign-off runs at the virus run's own power, so it holds
 that run to 2% / 1.25 = 1.6% (19.2 mV). The expected hot spots are the
 matcher, where one A box fans out to every comparator, and the gated
 buffers near the clock root in the south slot. Both get denser straps, and
-an IR map is kept before and after each such change. Where legal traffic
-cannot access an SRAM on every cycle, the IR run still charges it with one
-access a cycle from its datasheet power, so the drop is judged at the
-requirement's virus load.
+an IR map is kept before and after each such change. The drop is judged
+at the requirements' virus load, with every SRAM charged for an access on
+each cycle as the section Power describes under SRAMs and the IR load.
 
 Sizes and margins
 -----------------
@@ -722,19 +738,85 @@ A cluster of h rows needs c (h + D).
      - 16
      - 10
 
-At the result port ceiling with rows of 128 runs, about nine clusters close
-a row, which needs 27 entries at D = 2. An entry that leaves the window
-while it is of the oldest pending A cluster's frame and ends at or below
-that cluster's max row is counted as window evicted, so the host sees when
-the window is too shallow for its traffic. A partner that ended above the
-A cluster's last row is not counted.
+At WINDOW_DEPTH 8 and the default D = 2, the window holds every partner
+of a one-row A cluster only up to two B closures a row. At the result
+port's ceiling with rows of 128 runs, about nine clusters close a row,
+which needs 27 entries at D = 2, so partners are evicted before the
+compare. The A cluster is then compared with the entries that are left
+and may come out unmatched, and its record carries no mark of the loss.
 
-The plan set WINDOW_DEPTH at 16, to be moved between 8 and 32 after the
-first synthesis so that the chip comes nearest 31,000 cells. That synthesis
-gave 80,360 logic cells at 16 entries (about 1,370 an entry), so the depth
-is 8, which gives 69,024. At D = 2 the window then holds every partner of a
-one-row cluster up to two B closures a row. Denser traffic loses partners,
-and each loss shows in the window evicted count.
+An entry is counted as window evicted when it leaves the window while it
+is of the oldest pending A cluster's frame and its max row is at or above
+that cluster's max row. With no A cluster pending, channel A's frame and
+its last ended row take their place. Such an entry could still have been
+the partner. An entry that ended before the A cluster's last row is not
+counted, although a taller A cluster could have matched it.
+
+The host reads the count in byte 10 of the status record that follows
+each frame marker of link A. It runs from reset, saturates at 255, and is
+exact only when channel B is idle at A's frame marker. A count that rose
+since the last status record means that the frame's records may hold
+such losses. Footprints that match row for row can be compared with
+D = 0, which holds eight closures a row. The depth follows from the cell
+count, and the envelope stays a listed open item of sign-off.
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimated about 31,000 cells. The first synthesis of
+the whole RTL counted 80,360 logic cells at WINDOW_DEPTH 16 and 69,245 at
+8, and builds for area alone gave about 1,370 logic cells for each window
+entry (run record "First synthesis"). No depth between 8 and 32 comes
+near 31,000, so the depth is 8 and the planned size is about 70,000 logic
+cells, with no function added or removed. Logic cells are all cells but
+pads, macros, buffers and ties. Sign-off counts 70,325 on the netlist of
+the last whole sign-off run, and the locked cell setting of 62,000 holds
+synthesis under 93,000.
+
+The record's count by unit, taken on the first placement at depth 16,
+shows where the cells went. Our estimate before synthesis is beside it.
+The placement holds more cells than the synthesized netlist, so the
+column adds up to 99,498.
+
+.. list-table:: Cells by unit, WINDOW_DEPTH 16
+   :header-rows: 1
+
+   * - unit
+     - estimate before synthesis
+     - first placement
+     - area at the first placement (um2)
+   * - link receivers and FIFOs, A and B
+     - 7,200
+     - 23,956
+     - 469,931
+   * - labelers, A and B
+     - 13,000
+     - 36,331
+     - 696,551
+   * - A pending queue
+     - 4,300
+     - 6,439
+     - 256,291
+   * - window and matcher
+     - 19,600
+     - 25,572
+     - 379,266
+   * - everything else
+     - 4,800
+     - 7,200
+     - 149,473
+   * - total
+     - 48,900
+     - 99,498
+     - 1,951,512
+
+Most of the difference is storage in flops. The two 64-entry link FIFOs
+hold 2,176 flops each (64 x 34 bits) and the 32-entry A pending queue
+3,168 (32 x 99 bits), together 40% of all flops. The plan had a FIFO of
+at least 32 runs a link and no A pending queue. Each labeler keeps five 256-bit maps in flops (1,280
+flops) with the 256-wide searches over them (first previous run, lowest
+free label, closing roots). A window entry takes about 1,370 logic cells
+against the plan's 1,100.
 
 Result port and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,10 +830,14 @@ result dropped, so neither labeler ever waits for the host. A status record
 waits for room instead, at most one a frame.
 
 Data is launched on the core edge at which result_clk falls, and the host
-samples on the next rising edge of result_clk, 8.696 ns later. Outputs are
-valid within 7.0 ns into 10 pF, which leaves 1.7 ns for the skew between
-the data and clock pads. Data, valid and the forwarded clock all use
-``sg13g2_IOPadOut30mA`` so that their delays into 10 pF track.
+samples on the next rising edge of result_clk, 8.696 ns later. The host
+needs the outputs 7.0 ns before that edge, into 10 pF, which leaves 1.7 ns
+(1.2 ns after the 0.522 ns setup uncertainty) for the difference between
+the data and clock paths from the core clock to their pads. Data, valid
+and the forwarded clock all use ``sg13g2_IOPadOut30mA`` so that their
+delays into 10 pF track. A byte holds until the next falling edge of
+result_clk, so the host's hold (0.0 ns in the constraints) is judged
+against the rising edge half a result period before the launch.
 
 The other ports leave these budgets.
 
@@ -772,8 +858,19 @@ The other ports leave these budgets.
        must stay shorter than 0.95 ns plus the data pad's delay, so the
        capture flops sit by the pads on a shallow tree
    * - reset and test pins
-     - 4.0 ns after core_clk, 0.261 ns uncertainty
-     - 4.4 ns for the pad and the first flop, in every mode
+     - 4.0 ns after core_clk, 0.261 ns uncertainty (1.2 ns in shift and
+       capture)
+     - 4.4 ns for the pad and the first flop in func and bist, 34.8 ns in
+       shift and capture
+   * - scan inputs on the link data pads
+     - 0.0 ns to 4.0 ns after core_clk, shift and capture
+     - 34.8 ns, and hold against a core clock that reaches the link
+       domains about 3.5 ns after its pad
+   * - result pads in shift, capture and bist
+     - valid 4.0 ns before the next core_clk edge, 0.0 ns hold, 10 pF
+     - 34.8 ns in shift and capture. In bist about 4.4 ns, less than the
+       output pad takes into 10 pF, so done and fail get two core cycles
+       (each changes at most once after reset)
    * - core clock skew
      - at most 0.6 ns
      - over every flop and SRAM clock pin of core_clk
@@ -838,178 +935,227 @@ which items are dropped when a queue or FIFO fills, the window evicted
 count, and the point at which a configuration write reaches channel B
 traffic and A clusters already pending.
 
-Power estimate
---------------
+Power
+-----
 
-The figures below are an estimate. No netlist has been synthesized for it.
-Cells and flops are counted from the storage widths of each unit and the
-usual structure of its logic, and the window uses the plan's 1,100 cells
-an entry. Energies are at the typical corner (1.20 V, 25 C) and come from
-the kit's Liberty and SRAM datasheets. We take 0.035 pJ for a flop's clock
-pin with its share of net and tree per clocked cycle, 0.027 pJ per flop
-output toggle and 0.010 pJ per combinational output toggle. Leakage is
-about 10 uW and is left out. The measured figures will come from the
-flow's power runs on the sustained, virus and idle workloads.
+Power is measured at the typical corner (1.20 V, 25 C) on the final layout
+with its extracted wires. The project's power check runs each workload of
+the chip testbench on the netlist, dumps its activity inside the window
+that the run prints (``FIGURE NAME_from_ns`` and ``NAME_to_ns``), and
+reads the power from it. Standard-cell power is the total less the macros
+and the pads. Glitches are not counted, because the netlist runs without
+delays. The 10 pF loads on the result pads draw from the I/O supply and
+are not in these figures.
 
-.. list-table:: Standard cells by unit, WINDOW_DEPTH = 16 (estimate)
+Workloads
+~~~~~~~~~
+
+The sustained run plays the model case ``sustained``, wafer-like traffic
+at 50 M runs a second on each channel, and compares every record in exact
+order with the model.
+
+The virus run sends one word every 10 ns on both links from the first
+frame marker on, in 24 rows with a frame marker after every eighth. Each
+row has two parts. Columns 0 to 175 of link A hold 44 blocks of three
+columns, and block k of row y is in phase (y + k) mod 3:
+
+.. code-block:: text
+
+   phase 0   X . X    two one-pixel tops, two new labels
+   phase 1   X X X    a bridge under both, one merge
+   phase 2   . . .    nothing, so the V closes at the row end
+
+About 15 blocks merge and 15 clusters close at every row end. Columns 176
+to 254 hold one-pixel lines on the even columns, which continue their
+clusters up to the next frame marker. A line costs the labeler less than
+its two words take on the link, so the lines keep the link FIFO from
+overflowing. An overflowing FIFO is written no faster than the labeler
+reads it, and its gated storage then draws less. Link B
+sends the same rows with its 43 blocks two columns to the right, so an A
+box overlaps two B boxes. The intensity word alternates between
+``{6'h2A, 10'h155}`` and ``{6'h15, 10'h2AA}`` from run to run.
+
+After its first frame marker, link A writes 0 into the row tolerance
+register (address ``8'h03``), so each A cluster is compared as soon as B
+has ended the same row. About 15 B closures a row keep the 8-entry window
+full and turn it over on every row, and A's closures run above the
+result port's ceiling, so the result FIFO and the A pending queue stay
+full and records are dropped. The steady part is the 10 us that follow
+5 us of warm-up.
+
+The virus run does not compare its records with the model, because link
+FIFO overflow is legal there and changes some clusters. It checks that
+no 5 us pass without a record in the steady part, that every record is
+well formed, that one status record follows each frame marker of link A
+with the right frame number, that no status count falls from one record
+to the next, that the protocol error and label pool empty counts stay at
+0, and that the result dropped count is above 0.
+
+The idle run plays the model case ``latency`` and waits for its records,
+which it compares in exact order. One microsecond later the idle window
+opens for 20 us, with both links idle (valid low), the link clocks at
+100 MHz and the core clock at 115 MHz. The run checks that nothing is sent
+in that time.
+
+Measured power
+~~~~~~~~~~~~~~
+
+.. list-table:: Standard-cell power against the targets
+   :header-rows: 1
+
+   * - workload
+     - target
+     - estimate before synthesis (depth 16)
+     - measured, final layout of the last whole sign-off run
+   * - sustained
+     -
+     - 23.5 mW
+     - 40.87 mW
+   * - virus
+     - at least 1.3 times sustained
+     - 44.4 mW (1.89 times)
+     - 43.78 mW (1.07 times), missed
+   * - idle
+     - at most 15% of sustained
+     - 3.1 mW (13%)
+     - 2.53 mW (6.2%)
+
+The estimate counted cells from the storage widths and gave the window
+the plan's 1,100 cells an entry. It expected the window and matcher to
+add 13 mW in the virus run, and on the layout they add about 0.5 mW. The
+clock tree buffers are the largest group in every busy run, and the
+labelers already run near their peak in the sustained workload. The
+instance report of the
+run record "Virus workload", made on the layout with the link clock gates
+(40.58 mW sustained there), splits the power by unit:
+
+.. list-table:: Standard-cell power by unit (mW)
    :header-rows: 1
 
    * - unit
-     - cells
-     - flops
+     - idle
      - sustained
      - virus
-     - idle
-   * - link receivers and FIFOs (two)
-     - 7,200
-     - 4,660
-     - 1.7 mW
-     - 1.7 mW
-     - 1.3 mW
-   * - labelers (two)
-     - 13,000
-     - 4,000
-     - 16.2 mW
-     - 19.5 mW
-     - 0
+   * - clock tree buffers
+     - 1.92
+     - 17.00
+     - 17.94
+   * - labeler A
+     - 0.01
+     - 6.23
+     - 6.17
+   * - labeler B
+     - 0.01
+     - 6.17
+     - 6.08
+   * - link receiver A
+     - 0.19
+     - 5.50
+     - 5.99
+   * - link receiver B
+     - 0.17
+     - 3.98
+     - 4.28
+   * - matcher and classifier
+     - 0.00
+     - 0.42
+     - 0.95
    * - A pending queue
-     - 4,300
-     - 3,220
-     - 0.1 mW
-     - 0.5 mW
-     - 0
-   * - B queue control
-     - 400
-     - 100
-     - 0.1 mW
-     - 0.5 mW
-     - 0
-   * - window and matcher
-     - 19,600
-     - 1,900
-     - 2.4 mW
-     - 15.4 mW
-     - 0
-   * - classifier
-     - 1,100
-     - 300
-     - 0.7 mW
-     - 4.1 mW
-     - 0
+     - 0.00
+     - 0.57
+     - 0.88
+   * - B queue
+     - 0.00
+     - 0.13
+     - 0.39
    * - result port
-     - 1,200
-     - 660
-     - 0.6 mW
-     - 0.8 mW
-     - 0.01 mW
-   * - configuration, status and test control
-     - 1,250
-     - 350
-     - 1.4 mW
-     - 1.4 mW
-     - 1.4 mW
-   * - memory BIST
-     - 850
-     - 150
-     - 0
-     - 0
-     - 0
-   * - clock root and unit gates
-     -
-     -
-     - 0.4 mW
-     - 0.4 mW
-     - 0.4 mW
-   * - total
-     - 48,900
-     - 15,340
-     - 23.5 mW
-     - 44.4 mW
-     - 3.1 mW
+     - 0.05
+     - 0.14
+     - 0.30
+   * - status, configuration, test control, BIST
+     - 0.37
+     - 0.45
+     - 0.47
 
-The total is far above the planned 31,000 cells, mostly because of the
-flop FIFOs of the links and the A pending queue. The first synthesis of
-the RTL counted 80,360 logic cells at WINDOW_DEPTH 16 and 69,024 at 8, with
-16,331 flops at 8, so this estimate was low as well.
+Taking each unit's highest figure over every stream measured on that
+layout gives 44.25 mW, 1.09 times sustained, so no traffic at the 100 MHz
+link rate reaches 1.3. The virus ratio stays a listed miss of sign-off.
 
-The workloads are taken as follows. In the sustained run each link carries
-50 M runs a second, A closes 2.5 M clusters a second, the labelers are
-busy 90% of the cycles and 8% of their nodes toggle per cycle. In the virus
-run both channels merge on every run of the bridge rows and close the
-particle rows' clusters, about 17 M A closures a second, so the matcher
-compares on about one cycle in seven and its clock runs on every cycle. In
-the idle run every unit gate is off, and what remains is the always-clocked
-logic. That is the link capture and decode flops on the running link
-clocks, the FIFO read pointers, the status and configuration flops, the
-result clock flop and the clock root.
+SRAMs and the IR load
+~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: SRAMs (datasheet energy per access, typical corner, estimate)
+No legal traffic accesses every SRAM on every cycle, as the requirements'
+virus run asks. The virus run reaches the duties below, counted over the
+1,150 core cycles of its steady window (both labelers within 0.01).
+
+.. list-table:: SRAM energy, IR charge and virus duty
    :header-rows: 1
 
    * - memory
-     - energy per access
-     - accesses per cycle, sustained
-     - sustained, both channels
-     - virus (one access a cycle a port)
+     - instances
+     - energy per access (datasheet, typical corner)
+     - IR charge per instance at 115 MHz
+     - duty in the virus run
    * - previous-row runs (2P 512x32)
-     - 47.6 pJ
-     - 0.87
-     - 9.5 mW
-     - 21.9 mW
-   * - parent table (256x16)
+     - 2
+     - 47.6 pJ a port
+     - 10.950 mW for two ports
+     - 0.437 on port A, 0.383 on port B
+   * - parent table (1P 256x16)
+     - 2
      - 20.3 pJ
-     - 0.5
-     - 2.3 mW
-     - 4.7 mW
-   * - box and pixels (256x64)
-     - 72.6 pJ
-     - 0.8
-     - 13.4 mW
-     - 16.7 mW
-   * - intensity (256x32)
+     - 2.336 mW
+     - 0.064
+   * - intensity (1P 256x32)
+     - 2
      - 37.7 pJ
-     - 0.8
-     - 6.9 mW
-     - 8.7 mW
-   * - B queue (256x64)
+     - 4.339 mW
+     - 0.850
+   * - box and pixels (1P 256x64)
+     - 2
      - 72.6 pJ
-     - 0.04
-     - 0.4 mW
-     - 8.3 mW
-   * - total
+     - 8.344 mW
+     - 0.850
+   * - B queue (1P 256x64)
+     - 1
+     - 72.6 pJ
+     - 8.344 mW
+     - 0.171
+   * - all nine
      -
      -
-     - 32.5 mW
-     - 60.3 mW
+     - 60.28 mW
+     -
 
-.. list-table:: Core power against the targets (estimate)
+The IR case therefore charges every SRAM with its datasheet energy per
+access at the typical corner, once per port on every cycle at 115 MHz,
+which is the charge column above. The 60.28 mW for the nine instances is
+added on top of the macro power that the virus run's own activity gives,
+and the standard cells keep the virus run's activity. Sign-off's ir check
+judges the static drop of that load, fed from the twelve core pads,
+against the limit in the section Power grid. Both the energy figures and
+the charge rest on the datasheets' typical values and are estimates.
+
+.. list-table:: Static IR drop at the virus load
    :header-rows: 1
 
-   * - figure
-     - estimate
-     - target
-   * - sustained, standard cells
-     - 23.5 mW
-     -
-   * - virus, standard cells
-     - 44.4 mW (1.89 times sustained)
-     - at least 1.3 times sustained
-   * - idle, standard cells
-     - 3.1 mW (13% of sustained)
-     - at most 15% of sustained
-   * - virus, cells and SRAMs
-     - 105 mW
-     -
-   * - IR load, 1.25 times virus
-     - 131 mW, about 110 mA a rail at 1.2 V
-     - 24 mV per rail
+   * - load
+     - check
+     - drop, worst rail
+   * - virus run's activity alone
+     - sign-off's ir check, last whole sign-off run
+     - 1.08% (12.96 mV on VDD)
+   * - with every SRAM charged as above
+     - sign-off's ir check
+     - pending, no sign-off run yet with the charge
+   * - with every SRAM charged as above
+     - the project's own IR check, same layout
+     - 2.56% on VDD, 1.66% on VSS, missed
 
-The idle figure is the tight one. It is almost all clock power in logic
-that no unit gate covers, so every flop added outside the gated units
-counts against it, and gating the status counts and configuration
-registers would bring idle to about 1.7 mW. The SRAM column assumes that a
-two-port access costs the datasheet figure per port. The 10 pF loads on
-the result pads draw from the I/O supply and are not in these figures.
+The project's own check takes the supply from the rails' own pin shapes
+and reads 1.93% on the activity alone where sign-off reads 1.08%, so its
+figure is likely high. Until sign-off judges the charged load, the drop
+stays a listed miss.
 
 Verification
 ------------
@@ -1025,7 +1171,10 @@ from the huacho-ccf interface. Each run is selected by ``+test=NAME``.
    * - ``directed``
      - plays the model cases ``directed``, ``latency``, ``comb``, ``pool``
        and ``frames`` at fixed link clock phases and compares every record
-       in exact order
+       in exact order, after three cases of its own: the window depth
+       (the partner behind 0 to 32 newer B clusters, matched up to a
+       cutoff between 8 and 32), a merge whose loser is touched again, and
+       the previous-row read hazard at one word per core cycle
    * - ``random``
      - plays ``random1`` to ``random3`` with the link clocks at 10 ns and
        slightly off it, at different phases, in exact order
@@ -1037,11 +1186,13 @@ from the huacho-ccf interface. Each run is selected by ``+test=NAME``.
      - the model case ``sustained`` at 50 M runs a second a channel,
        checked in exact order, and the activity for sustained power
    * - ``virus``
-     - bridge rows and particle rows on both channels at the full link
-       rate, with ``FIGURE virus_from_ns`` and ``FIGURE virus_to_ns``
-       around its steady part
+     - the virus traffic of the section Power on both channels at the
+       full link rate, with ``FIGURE virus_from_ns`` and
+       ``FIGURE virus_to_ns`` around its steady part
    * - ``idle``
-     - a short burst, then both links idle with the core clock running
+     - the model case ``latency``, then 20 us with both links idle and
+       every clock running, with ``FIGURE idle_from_ns`` and
+       ``FIGURE idle_to_ns`` around it
    * - ``capacity``
      - no-merge stripes with the links at the core clock rate, printing
        ``FIGURE runs_per_us`` as the runs accepted per microsecond on the
@@ -1051,10 +1202,15 @@ from the huacho-ccf interface. Each run is selected by ``+test=NAME``.
        dropped count and the order of the records that arrive
    * - ``reset``
      - a reset of the minimum length from a random start state, then
-       resets in mid-traffic at steps across a link period, each followed
-       by an exact case
+       resets in mid-traffic at steps across a link period and with a
+       link clock stopped across the reset, each followed by an exact case
    * - ``bist``
      - bist mode, checking done and fail on result_data and that they hold
+   * - ``scan``
+     - shift and capture on core_clk at 25 MHz, then back to func without
+       a reset, checking that the record left pending in capture comes
+       out exactly (the RTL has no chains, so the chains themselves are
+       simulated on the netlist by the project's scan shift check)
 
 The reference model is written in Python with the standard library only
 and follows the rules of the huacho-ccf interface exactly. For each case it
@@ -1076,9 +1232,10 @@ the pins.
 Differences from the plan
 -------------------------
 
-The design changes the plan in six places, each to answer a failing case
-of the plan's review, which the huacho-ccf design review lists with its
-covering runs.
+The design changes the plan in eight places. The first six answer failing
+cases of the plan's review, which the huacho-ccf design review lists with
+their covering runs. The last two came from measurements on the layout and
+have had no review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -1115,3 +1272,14 @@ covering runs.
    * - A status record follows each frame of link A.
      - The host must see every drop and error count, since nothing in the
        core waits for it.
+   * - Each link receiver has two clock gates of its own on the link
+       clock, one for the FIFO storage and one for the decode registers.
+     - The forwarded link clocks keep running while a link is idle. Without
+       the gates the idle run drew 0.395 times the sustained power, where
+       0.15 is allowed (run record "Idle power: clock gates in the link
+       receivers").
+   * - ``bist_mode`` changes only while ``rst_n`` is low.
+     - The functional constraints can then cut the paths from bist_mode
+       and the BIST status flops to the result pads, which no layout
+       closed as timed paths (run record "Final layout with the BIST
+       selection paths cut").
