@@ -83,4 +83,13 @@ signoff: chip-gds
 	else \
 	  echo "signoff: no own-checks target, so the project's own checks did not run"; status=1; \
 	fi; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
 	exit $$status
+
+# Drop maps of both rails, drawn from the sign-off run's own ir results
+# with the SRAMs, the feed points and the worst pin marked
+IR_MAPS_DIR := build/figures/ir
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_map.py --run $(SIGNOFF_DIR) --def $(RESULTS)/6_final.def \
+	  --lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) --out $(IR_MAPS_DIR)

@@ -16,14 +16,15 @@ proc write_spef {file args} {
   drop_port_parasitics $file
 }
 
-# One pin per port
-# Each port has a pin on its bond pad and a second one on the pad cell's
-# pin, and the router's checker refuses ports with two pins. The bond pad's,
-# where the board connects, is kept.
+# One pin per signal port
+# Each signal port has a pin on its bond pad and a second one on the pad
+# cell's pin, and the router's checker refuses ports with two pins. The bond
+# pad's, where the board connects, is kept. A supply port keeps a pin on each
+# of its bond pads, since those are where the supply enters the chip.
 set merged 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set pins [$bterm getBPins]
-  if {[llength $pins] < 2} {
+  if {[llength $pins] < 2 || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set keep ""

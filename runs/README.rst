@@ -110,8 +110,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst`` and
 ``all_modes_signoff.rst``. The layout pictures are ``placement.png``, made
 by ``make picture`` from the depth-8 placement with the scan output muxes,
-and ``routed.png`` from the layout of ``all_modes_signoff.rst``, whose
-static drop maps are ``ir_vdd.png`` and ``ir_vss.png``. The last row's
+and ``routed.png`` from the layout of ``all_modes_signoff.rst``. The
+static drop maps are in the power integrity document. The last row's
 slack is sign-off's, over every mode and corner; the others are from the
 flow or our own timing sessions. ``signoff.csv`` holds the main figures of
 the last whole sign-off run, written by ``make signoff

@@ -124,9 +124,9 @@ through all 8 chains, no unknown result output after reset, core skew
 placement. Power at the typical corner: sustained 40.87 mW, idle 2.53 mW
 (6.2%), virus 43.78 mW (1.07, under the 1.3 that the requirement asks).
 ``make own-ir`` charges each SRAM with one access a cycle (60.3 mW for the
-nine) and reads 2.56% on VDD and 1.66% on VSS, against 1.6%. Its maps are
-``ir_vdd.png`` and ``ir_vss.png`` (blue for the least drop on the rail,
-red for the most). On the activity load alone the same analysis reads
+nine) and reads 2.56% on VDD and 1.66% on VSS, against 1.6%. Its maps
+were removed with that check, once sign-off's own ir check took over the
+SRAM load. On the activity load alone the same analysis reads
 1.93% where sign-off reads 1.08%, since it takes the supply from the
 rails' own pin shapes, so its figure is likely high. It stays a listed
 miss.

@@ -1,18 +1,19 @@
 #!/usr/bin/env python3
-"""Draw a rail's static drop map from sign-off's ir/NET.voltage.csv as a PNG.
-
-Each pixel shows the worst drop among the pins inside it, from blue (the
-smallest drop on the rail) to red (the largest). Pixels without pins stay
-black.
-"""
+"""Draw each rail's static drop map from a sign-off run's ir folder."""
 
 import argparse
 import csv
+import pathlib
+import re
 import struct
 import sys
 import zlib
 
 import numpy
+
+WHITE = (255, 255, 255)
+GREY = (110, 110, 110)
+MAGENTA = (255, 0, 255)
 
 
 def read_pins(path):
@@ -25,6 +26,65 @@ def read_pins(path):
     if not volts:
         sys.exit(f"ir_map: no pins in {path}")
     return numpy.array(xs), numpy.array(ys), numpy.array(volts)
+
+
+def read_report(path):
+    text = path.read_text()
+    fields = {}
+    for key, pattern in (("supply", r"Supply voltage\s*:\s*(\S+) V"),
+                         ("worst", r"Worstcase IR drop\s*:\s*(\S+) V"),
+                         ("percent", r"Percentage drop\s*:\s*(\S+) %")):
+        found = re.search(pattern, text)
+        if not found:
+            sys.exit(f"ir_map: no '{pattern}' in {path}")
+        fields[key] = float(found.group(1))
+    return fields
+
+
+def read_sources(path):
+    """Feed points of the run, as its analysis script lists them (layer and box in database units)."""
+    text = path.read_text()
+    line = re.search(r"^set ::so::sources \[list (.*)\]$", text, re.M)
+    boxes = re.findall(r'\[list "\S+" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line.group(1)) if line else []
+    if not boxes:
+        sys.exit(f"ir_map: no feed points in {path}")
+    return [tuple(float(value) for value in box) for box in boxes]
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    unit = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    side = (float(die.group(3)) - float(die.group(1))) / unit
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    placed = []
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", components, re.M | re.S):
+        where = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        if where:
+            placed.append((match.group(1), match.group(2), float(where.group(1)) / unit,
+                           float(where.group(2)) / unit, where.group(3)))
+    pins = {}
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);\s*$", section, re.M | re.S):
+        body = match.group(3)
+        for port in re.finditer(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+                                r"\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", body):
+            x0, y0, x1, y1, x, y = (float(value) / unit for value in port.groups())
+            pins.setdefault(match.group(2), []).append((x + x0, y + y0, x + x1, y + y1))
+    return unit, side, placed, pins
 
 
 def write_png(path, pixels):
@@ -43,35 +103,112 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("csv")
-    parser.add_argument("png")
-    parser.add_argument("--supply", type=float, required=True,
-                        help="the rail's ideal voltage: the supply for a power rail, 0 for ground")
-    parser.add_argument("--die", type=float, required=True, help="die side in um")
-    parser.add_argument("--size", type=int, default=600)
-    args = parser.parse_args()
+def colour(share):
+    red = 255 * share
+    green = 255 * (1.0 - numpy.abs(2.0 * share - 1.0))
+    blue = 255 * (1.0 - share)
+    return numpy.stack([red, green, blue], axis=-1).astype(numpy.uint8)
 
-    xs, ys, volts = read_pins(args.csv)
-    drop = numpy.abs(volts - args.supply)
-    worst = float(drop.max())
+
+class Canvas:
+    def __init__(self, size, side):
+        self.size = size
+        self.scale = size / side
+        self.pixels = numpy.zeros((size + 24, size, 3), dtype=numpy.uint8)
+
+    def point(self, x, y):
+        column = int(numpy.clip(x * self.scale, 0, self.size - 1))
+        row = int(numpy.clip((1.0 - y * self.scale / self.size) * self.size, 0, self.size - 1))
+        return row, column
+
+    def box(self, x0, y0, x1, y1, rgb, filled=False):
+        row1, column0 = self.point(x0, y0)
+        row0, column1 = self.point(x1, y1)
+        if filled:
+            self.pixels[row0:row1 + 1, column0:column1 + 1] = rgb
+            return
+        self.pixels[row0, column0:column1 + 1] = rgb
+        self.pixels[row1, column0:column1 + 1] = rgb
+        self.pixels[row0:row1 + 1, column0] = rgb
+        self.pixels[row0:row1 + 1, column1] = rgb
+
+    def ring(self, x, y, radius, rgb):
+        row, column = self.point(x, y)
+        angles = numpy.linspace(0.0, 2.0 * numpy.pi, 400)
+        for width in (0, 1):
+            rows = numpy.clip((row + (radius + width) * numpy.sin(angles)).astype(int), 0, self.size - 1)
+            columns = numpy.clip((column + (radius + width) * numpy.cos(angles)).astype(int), 0, self.size - 1)
+            self.pixels[rows, columns] = rgb
+        self.pixels[max(row - 3, 0):row + 4, column] = rgb
+        self.pixels[row, max(column - 3, 0):column + 4] = rgb
+
+
+def draw(net, run, unit, side, placed, sizes, out, size):
+    report = read_report(run / "ir" / f"{net}.log")
+    xs, ys, volts = read_pins(run / "ir" / f"{net}.voltage.csv")
+    ideal = report["supply"] if net != "VSS" else 0.0
+    drop = numpy.abs(volts - ideal)
+    worst_index = int(drop.argmax())
+    worst = float(drop[worst_index])
     least = float(drop.min())
     span = worst - least
 
-    columns = numpy.clip((xs / args.die * args.size).astype(int), 0, args.size - 1)
-    rows = numpy.clip(((1.0 - ys / args.die) * args.size).astype(int), 0, args.size - 1)
-    grid = numpy.full((args.size, args.size), -1.0)
+    canvas = Canvas(size, side)
+    columns = numpy.clip((xs * canvas.scale).astype(int), 0, size - 1)
+    rows = numpy.clip(((1.0 - ys / side) * size).astype(int), 0, size - 1)
+    grid = numpy.full((size, size), -1.0)
     numpy.maximum.at(grid, (rows, columns), drop)
-
-    share = numpy.where(grid >= 0, (grid - least) / span if span > 0 else 0.0, 0.0)
-    pixels = numpy.zeros((args.size, args.size, 3), dtype=numpy.uint8)
     covered = grid >= 0
-    pixels[..., 0] = numpy.where(covered, 255 * share, 0).astype(numpy.uint8)
-    pixels[..., 1] = numpy.where(covered, 255 * (1.0 - numpy.abs(2.0 * share - 1.0)), 0).astype(numpy.uint8)
-    pixels[..., 2] = numpy.where(covered, 255 * (1.0 - share), 0).astype(numpy.uint8)
-    write_png(args.png, pixels)
-    print(f"ir_map: {len(volts)} pins, drop {1000.0 * least:.2f} (blue) to {1000.0 * worst:.2f} mV (red), {args.png}")
+    share = numpy.where(covered, (grid - least) / span if span > 0 else 0.0, 0.0)
+    canvas.pixels[:size][covered] = colour(share[covered])
+
+    # macros and the rail's feed points
+    for name, master, x, y, orient in placed:
+        if master not in sizes or not master.startswith("RM_"):
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        canvas.box(x, y, x + width, y + height, WHITE)
+    sources = read_sources(run / "ir" / f"{net}.tcl")
+    for other in ("VDD", "VSS"):
+        if other != net:
+            for box in read_sources(run / "ir" / f"{other}.tcl"):
+                canvas.box(*(value / unit for value in box), GREY)
+    for box in sources:
+        canvas.box(*(value / unit for value in box), WHITE, filled=True)
+    canvas.ring(xs[worst_index], ys[worst_index], 9, MAGENTA)
+
+    # scale bar, least drop on the left
+    bar = numpy.linspace(0.0, 1.0, size)[None, :].repeat(16, axis=0)
+    canvas.pixels[size + 6:size + 22] = colour(bar)
+
+    path = out / f"ir_{net.lower()}.png"
+    write_png(path, canvas.pixels)
+    print(f"ir_map {net}: {report['percent']:.3f}% ({1000.0 * report['worst']:.2f} mV) worst, "
+          f"map {1000.0 * least:.2f} mV (blue) to {1000.0 * worst:.2f} mV (red), "
+          f"worst pin {xs[worst_index]:.1f} {ys[worst_index]:.1f} um, "
+          f"{len(sources)} feed points, {len(volts)} pins, {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True, help="the sign-off run's folder, which holds ir/")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout that the run judged")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--size", type=int, default=600)
+    args = parser.parse_args()
+
+    run = pathlib.Path(args.run)
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    unit, side, placed, _ = read_def(args.def_file)
+    sizes = read_lef_sizes(args.lef)
+    if not any(master.startswith("RM_") and master in sizes for _, master, *_ in placed):
+        sys.exit("ir_map: no SRAM of the layout found in the LEFs")
+    for net in ("VDD", "VSS"):
+        draw(net, run, unit, side, placed, sizes, out, args.size)
 
 
 if __name__ == "__main__":
