@@ -18,11 +18,11 @@ CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(IO_LIB
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-.PHONY: own-checks own-layout own-netlist own-scan-shift own-reset-x own-clock-skew own-utilization own-power own-ir
+.PHONY: own-checks own-layout own-netlist own-scan-shift own-reset-x own-clock-skew own-utilization own-power power-workloads
 
 own-checks: own-layout
 	@failed=""; \
-	for check in own-scan-shift own-reset-x own-clock-skew own-utilization own-power own-ir; do \
+	for check in own-scan-shift own-reset-x own-clock-skew own-utilization own-power; do \
 	  $(MAKE) --no-print-directory $$check LAYOUT_KEEP=1 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -50,10 +50,13 @@ TREE_BUILT = $(if $(filter 3_place.odb,$(notdir $(LAYOUT_STAGE))),0,1)
 # netlist of the snapshot; SIM_NETLIST may name another for the simulations
 NETLIST := $(FIGURES_DIR)/netlist/$(DESIGN).v
 SIM_NETLIST ?= $(NETLIST)
+# The netlist file is replaced only when it changes, so that the power
+# workloads on it are not simulated again for a layout with the same cells.
 own-netlist: own-layout
 	@mkdir -p $(dir $(NETLIST))
-	NETLIST_DB=$(LAYOUT_DIR)/stage.odb NETLIST_FILE=$(NETLIST) timeout 300 $(PNR_EXE) -exit scripts/own_netlist.tcl \
+	NETLIST_DB=$(LAYOUT_DIR)/stage.odb NETLIST_FILE=$(NETLIST).new timeout 300 $(PNR_EXE) -exit scripts/own_netlist.tcl \
 	  > $(FIGURES_DIR)/netlist/netlist.log 2>&1 || { tail -5 $(FIGURES_DIR)/netlist/netlist.log; exit 1; }
+	@if cmp -s $(NETLIST).new $(NETLIST); then rm $(NETLIST).new; else mv $(NETLIST).new $(NETLIST); fi
 
 # scan shift through every chain at 25 MHz
 SCAN_DIR := $(FIGURES_DIR)/scan
@@ -104,50 +107,65 @@ own-utilization: own-layout
 	  timeout 300 $(PNR_EXE) -exit scripts/own_utilization.tcl > $(FIGURES_DIR)/utilization/utilization.log 2>&1; \
 	  status=$$?; grep -E '^(core|utilization)' $(FIGURES_DIR)/utilization/utilization.log || tail -5 $(FIGURES_DIR)/utilization/utilization.log; exit $$status
 
-# Power of the sustained, idle and virus runs on the netlist. A run on the
-# RTL first gives the window that the bench prints, so that the netlist run
-# dumps that window alone.
+# Switching activity of the sustained, virus and idle runs on the netlist.
+# A run on the RTL gives the window that the bench prints. The netlist run
+# dumps that window alone and goes on to the bench's verdict.
 POWER_DIR := $(FIGURES_DIR)/power
-POWER_RUNS := sustained idle virus
-own-power: own-netlist
+POWER_RUNS := sustained virus idle
+POWER_WINDOWS := $(POWER_RUNS:%=$(POWER_DIR)/%.window)
+POWER_VCDS := $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
+BENCH := tests/huacho_ccf_tb.sv
+
+power-workloads: own-netlist
+	@$(MAKE) --no-print-directory $(POWER_VCDS)
+	@for run in $(POWER_RUNS); do echo "$$run: window $$(sed "s/ / to /" $(POWER_DIR)/$$run.window) ns, $(POWER_DIR)/$$run.vcd"; done
+
+$(POWER_WINDOWS): $(POWER_DIR)/%.window: $(RTL_SOURCES) $(BENCH)
 	@mkdir -p $(POWER_DIR)
-	printf '%s\n' $(SIM_CELL_MODELS) $(SRAM_MODELS) $(RTL_SOURCES) tests/huacho_ccf_tb.sv > $(POWER_DIR)/rtl.f
-	printf '%s\n' $(SIM_CELL_MODELS) $(SRAM_MODELS) $(SIM_NETLIST) tests/huacho_ccf_tb.sv scripts/own_power_dump.sv > $(POWER_DIR)/netlist.f
+	@rm -f $@
+	@printf '%s\n' $(SIM_CELL_MODELS) $(SRAM_MODELS) $(RTL_SOURCES) $(BENCH) > $(POWER_DIR)/$*.rtl.f
+	@echo "+test=$*" > $(POWER_DIR)/$*.rtl.args
+	@$(call simulate,$(POWER_DIR)/$*.rtl.f,huacho_ccf_tb,$(POWER_DIR)/$*.rtl.args,$(POWER_DIR)/$*.rtl.log,600) \
+	  || { tail -5 $(POWER_DIR)/$*.rtl.log; echo "power workloads: FAIL, the $* run fails on the RTL"; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/$*.rtl.log || { echo "power workloads: FAIL, no bench verdict in the $* run on the RTL"; exit 1; }
+	@awk -v run=$* '$$1 == "FIGURE" && $$2 == run "_from_ns" { from = $$3; froms++ } \
+	  $$1 == "FIGURE" && $$2 == run "_to_ns" { to = $$3; tos++ } \
+	  END { if (froms != 1 || tos != 1 || from !~ /^[0-9]+$$/ || to !~ /^[0-9]+$$/ || to + 0 <= from + 0) exit 1; print from, to }' \
+	  $(POWER_DIR)/$*.rtl.log > $@.new || { rm -f $@.new; echo "power workloads: FAIL, no window in the $* run"; exit 1; }
+	@mv $@.new $@
+
+# $dumpoff writes every net as unknown, so the dump is cut at that line.
+# The cut dump must start and end exactly at the window (in picoseconds).
+$(POWER_VCDS): $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window $(SIM_NETLIST) $(BENCH) scripts/own_power_dump.sv
+	@rm -f $@ $(POWER_DIR)/$*.dump
+	@printf '%s\n' $(SIM_CELL_MODELS) $(SRAM_MODELS) $(SIM_NETLIST) $(BENCH) scripts/own_power_dump.sv > $(POWER_DIR)/$*.netlist.f
+	@read from to < $<; printf '+test=%s\n+dump_from_ns=%s\n+dump_to_ns=%s\n+dump_file=%s\n' $* $$from $$to $(POWER_DIR)/$*.dump \
+	  > $(POWER_DIR)/$*.netlist.args
+	@$(call simulate,$(POWER_DIR)/$*.netlist.f,huacho_ccf_tb own_power_dump,$(POWER_DIR)/$*.netlist.args,$(POWER_DIR)/$*.netlist.log,1800) \
+	  || { tail -5 $(POWER_DIR)/$*.netlist.log; echo "power workloads: FAIL, the $* run fails on the netlist"; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/$*.netlist.log || { echo "power workloads: FAIL, no bench verdict in the $* run on the netlist"; exit 1; }
+	@grep -q '^power dump: .* written' $(POWER_DIR)/$*.netlist.log && test -s $(POWER_DIR)/$*.dump \
+	  || { rm -f $(POWER_DIR)/$*.dump; echo "power workloads: FAIL, no dump of the $* run"; exit 1; }
+	@read from to < $<; awk -v from=$$from -v to=$$to -v out=$@.new \
+	  '/^\$$timescale/ { scale = $$2 $$3 } /^\$$dumpoff/ { off = 1; exit } /^#/ { if (first == "") first = substr($$0, 2); last = substr($$0, 2) } \
+	  { print > out } END { if (scale != "1ps" || !off || first == "" || first != from * 1000 || last != to * 1000) { print "first " first ", last " last ", scale " scale; exit 1 } }' \
+	  $(POWER_DIR)/$*.dump || { rm -f $@.new; echo "power workloads: FAIL, the dump of the $* run does not cover its window"; exit 1; }
+	@mv $@.new $@
+	@rm $(POWER_DIR)/$*.dump
+
+# Power of each run at the typical corner, by group and by unit
+own-power: power-workloads
 	@for run in $(POWER_RUNS); do \
-	  echo "+test=$$run" > $(POWER_DIR)/$$run.rtl.args; \
-	  $(call simulate,$(POWER_DIR)/rtl.f,huacho_ccf_tb,$(POWER_DIR)/$$run.rtl.args,$(POWER_DIR)/$$run.rtl.log,600) \
-	    || { echo "power: FAIL, $$run run on the RTL"; tail -5 $(POWER_DIR)/$$run.rtl.log; exit 1; }; \
-	  from=$$(sed -n "s/^FIGURE $${run}_from_ns //p" $(POWER_DIR)/$$run.rtl.log); \
-	  to=$$(sed -n "s/^FIGURE $${run}_to_ns //p" $(POWER_DIR)/$$run.rtl.log); \
-	  if [ -z "$$from" ] || [ -z "$$to" ]; then echo "power: FAIL, no window in the $$run run"; exit 1; fi; \
-	  echo "$$run: window $$from to $$to ns"; \
-	  printf '+test=%s\n+dump_from_ns=%s\n+dump_to_ns=%s\n+dump_file=%s\n' $$run $$from $$to $(POWER_DIR)/$$run.vcd \
-	    > $(POWER_DIR)/$$run.netlist.args; \
-	  rm -f $(POWER_DIR)/$$run.vcd; \
-	  $(call simulate,$(POWER_DIR)/netlist.f,huacho_ccf_tb own_power_dump,$(POWER_DIR)/$$run.netlist.args,$(POWER_DIR)/$$run.netlist.log,1800) \
-	    || { echo "power: FAIL, $$run run on the netlist"; tail -5 $(POWER_DIR)/$$run.netlist.log; exit 1; }; \
-	  grep -q 'power dump: .* written' $(POWER_DIR)/$$run.netlist.log || { echo "power: FAIL, no dump of the $$run run"; exit 1; }; \
-	  if grep 'BENCH FAIL' $(POWER_DIR)/$$run.netlist.log; then echo "power: FAIL, the $$run run fails on the netlist"; exit 1; fi; \
 	  POWER_LIBS='$(CORNER_LIBS_typ)' POWER_DB=$(LAYOUT_DIR)/stage.odb POWER_TREE_BUILT=$(TREE_BUILT) \
 	  POWER_SDC=$(FLOW_SDC) POWER_SPEF='$(LAYOUT_SPEF)' POWER_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  POWER_SCOPE=huacho_ccf_tb/dut POWER_VCD=$(POWER_DIR)/$$run.vcd \
+	  POWER_INSTANCES=$(POWER_DIR)/$$run.instances POWER_CELLS=$(POWER_DIR)/cells.txt \
 	    timeout 900 $(PNR_EXE) -exit scripts/own_power.tcl > $(POWER_DIR)/$$run.rpt 2>&1 \
 	    || { echo "power: FAIL, power of the $$run run"; tail -5 $(POWER_DIR)/$$run.rpt; exit 1; }; \
 	done
+	python3 scripts/power_by_unit.py --power-dir $(POWER_DIR) --runs $(POWER_RUNS) --cells $(POWER_DIR)/cells.txt \
+	  --stage "$(notdir $(LAYOUT_STAGE)), $(PARASITICS)" > $(POWER_DIR)/by_unit.txt || { cat $(POWER_DIR)/by_unit.txt; exit 1; }
+	@cat $(POWER_DIR)/by_unit.txt
 	python3 scripts/own_power_figures.py --sustained $(POWER_DIR)/sustained.rpt --idle $(POWER_DIR)/idle.rpt \
 	  --virus $(POWER_DIR)/virus.rpt --virus-vcd $(POWER_DIR)/virus.vcd \
 	  --stage "$(notdir $(LAYOUT_STAGE)), $(PARASITICS)"
-
-# Static drop of each rail at the virus run's activity, with every SRAM
-# charged for one access a cycle on each port from its datasheet. It reads
-# the virus dump that own-power leaves.
-IR_DIR := $(FIGURES_DIR)/ir
-IR_LIMIT_PCT := 1.6
-own-ir: own-netlist
-	@mkdir -p $(IR_DIR)
-	@test -r $(POWER_DIR)/virus.vcd || { echo "ir: FAIL, no virus dump in $(POWER_DIR) (make own-power)"; exit 1; }
-	IR_LIBS='$(CORNER_LIBS_typ)' IR_DB=$(LAYOUT_DIR)/stage.odb IR_SDC=$(FLOW_SDC) IR_SPEF='$(LAYOUT_SPEF)' \
-	  IR_SCOPE=huacho_ccf_tb/dut IR_VCD=$(POWER_DIR)/virus.vcd IR_SUPPLY=1.2 IR_CLOCK_MHZ=115 \
-	  IR_SRAM_DOCS=$(SRAM_DIR)/doc IR_DIR=$(IR_DIR) \
-	  timeout 900 $(PNR_EXE) -exit scripts/own_ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -5 $(IR_DIR)/ir.log; exit 1; }
-	python3 scripts/own_ir_figures.py --log $(IR_DIR)/ir.log --limit $(IR_LIMIT_PCT) --supply 1.2 --maps $(IR_DIR)

@@ -30,3 +30,28 @@ foreach inst [get_cells -filter "ref_name=~RM_IHPSG13*"] {
     puts "sram_pin [get_full_name $inst] [get_property $pin name] [get_full_name $net]"
   }
 }
+
+# power of every instance
+report_power -instances [get_cells *] -digits 4 > $::env(POWER_INSTANCES)
+
+# Output and input nets of every cell, for the power by unit. Synthesis
+# names most gates without their unit, so a gate takes the unit of the
+# cells around it.
+set cells [open $::env(POWER_CELLS) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$net getName]
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [$net getName]
+    }
+  }
+  puts $cells "[$inst getName] [[$inst getMaster] getName] out [join $outputs { }] in [join $inputs { }]"
+}
+close $cells

@@ -19,8 +19,10 @@ module own_power_dump;
     $dumpvars(1, huacho_ccf_tb.dut);
     #(to_ns - from_ns);
     $dumpflush;
+    // The bench runs on to its own verdict. $dumpoff marks every net
+    // unknown in the dump, so the dump is cut at that line before use.
+    $dumpoff;
     $display("power dump: %0.0f to %0.0f ns written", from_ns, to_ns);
-    $finish;
   end
 
 endmodule
