@@ -522,7 +522,7 @@ power-virus power. Sign-off runs at the virus run's own power, so it holds
 that run to 2% / 1.25 = 1.6% (19.2 mV). The expected hot spots are the
 matcher, where one A box fans out to every comparator, and the gated
 buffers near the clock root in the south slot. Both get denser straps, and
-an IR map is kept before and after each such change. The drop is judged
+an IR map is kept before and after each change to the grid or its feed. The drop is judged
 at the requirements' virus load, with every SRAM charged for an access on
 each cycle as the section Power describes under SRAMs and the IR load.
 
@@ -1142,20 +1142,20 @@ the charge rest on the datasheets' typical values and are estimates.
    * - load
      - check
      - drop, worst rail
-   * - virus run's activity alone
-     - sign-off's ir check, last whole sign-off run
+   * - virus run's activity alone, one pad per rail
+     - sign-off's ir check, whole run "hold in every mode"
      - 1.08% (12.96 mV on VDD)
-   * - with every SRAM charged as above
+   * - with every SRAM charged as above, one pad per rail
      - sign-off's ir check
-     - pending, no sign-off run yet with the charge
-   * - with every SRAM charged as above
-     - the project's own IR check, same layout
-     - 2.56% on VDD, 1.66% on VSS, missed
+     - 2.04% on VDD, 1.67% on VSS, missed
+   * - with every SRAM charged as above, six pads per rail
+     - sign-off's ir check
+     - 0.64% on VDD (7.72 mV), 0.58% on VSS (6.95 mV)
 
-The project's own check takes the supply from the rails' own pin shapes
-and reads 1.93% on the activity alone where sign-off reads 1.08%, so its
-figure is likely high. Until sign-off judges the charged load, the drop
-stays a listed miss.
+The first two rows were fed from one pad per rail, because the flow's
+final stage had kept only one pin of each supply port (run record
+"Static drop: every core supply pad feeds its rail"). The power
+integrity document shows the grid and the maps before and after.
 
 Verification
 ------------
