@@ -6,8 +6,10 @@ work began. Each finding below is a concrete case worked through the plan
 until it failed. The fix is the one in the design as specified in the
 huacho-ccf interface and the huacho-ccf specification, which may differ from
 the plan's first answer. No requirement was eased. The covering runs are
-testbench runs (``+test=NAME``) and reference model cases (model case
-``NAME``). This table names them and does not record their results.
+testbench runs (``+test=NAME``), reference model cases (model case
+``NAME``), sign-off checks and the project's own checks. Their results are
+in the run records, and the table gives a figure only where a fix falls
+short of its limit or a limit decides the case.
 
 Findings of the first review
 ----------------------------
@@ -107,8 +109,9 @@ Findings of the first review
      - serious
      - Only the south and north edges hold two wide macros, each pair with
        a slot in the middle, and the matcher fills the middle of the core.
-       The core is about 1.75 mm once scan flops and maps are counted.
-     - the first placement and global route, with no overflow at the slots
+       With about 70,000 logic cells the core fixed at RTL freeze is
+       2,147.04 um square.
+     - the global route of every flow run and sign-off's routing check
    * - 10
      - Rows of 128 one-pixel runs alternating with empty rows leave 128
        labels waiting 35.6 us each on the result port, and the next
@@ -124,25 +127,43 @@ Findings of the first review
        virus cannot reach 1.3 times sustained power. No legal traffic
        accesses the box and intensity memories every cycle.
      - serious
-     - The virus run merges on both channels with particle rows between
-       bridge rows, so the matcher compares on every A closure. The IR run
-       charges every SRAM with one access a cycle from its datasheet power.
-     - ``+test=virus``, ``+test=sustained`` and ``+test=idle``, with each
-       SRAM's access duty reported
+     - In the virus run each row of link A holds 44 blocks of three
+       columns, each block stepping from row to row through two one-pixel
+       tops, a bridge that merges them and an empty row, so about 15 blocks
+       merge and 15 clusters close at every row end. One-pixel lines on
+       the even columns from 176 to 254 keep the link FIFO from
+       overflowing. Link B sends the same rows two columns to the right,
+       and link A writes 0 into the row tolerance, so every A cluster is
+       compared as soon as B ends the same row. Sign-off's power model
+       charges every SRAM port with one access a cycle (60.28 mW for the
+       nine, datasheet typical energy at 115 MHz) on top of the run's own
+       macro power. The ratio stays a listed miss at 1.07 against 1.3.
+       Gating each register group by its load condition reached 1.18 on a
+       layout of its own and was not landed, because its mutants,
+       equivalence and timing were not checked. With every core pad
+       feeding its rail, the drop at that load is 0.64% on VDD and 0.58% on
+       VSS against 1.6%.
+     - ``+test=virus``, ``+test=sustained`` and ``+test=idle`` with the
+       project's power check, sign-off's power and ir checks, run records
+       "Virus workload", "Virus power, third attempt: gating by load
+       condition" and "Static drop: every core supply pad feeds its rail"
    * - 12
      - Twenty-one pads take 2,320 um with corners, bond pads and the seal
        ring offset, so a 2.3 mm die leaves too little for the core and its
        ring.
      - minor
-     - The die is at least 2.40 mm, sized from the core plus its ring, with
-       I/O filler on every side.
-     - the floorplan script and the die-area target at RTL freeze
+     - The core, not the pads, sets the die. The outline fixed at RTL
+       freeze is a square die of 2,933.28 um around the core, with I/O
+       filler on every side.
+     - the die-area goal of sign-off's limits (``die_area_um2`` at most
+       8,604,200 um2, the square die of 2,933.28 um)
    * - 13
      - A 4 mA output pad into 10 pF leaves about 0.2 ns of the 1.7 ns
        available for skew between the data and clock pads.
      - minor
      - Data, valid and the forwarded clock use ``sg13g2_IOPadOut30mA``.
-     - func-mode output timing at the slow and fast corners
+     - sign-off's slack check, result outputs against result_clk at its
+       pad into 10 pF at the slow, typical and fast corners
 
 Findings of the second review
 -----------------------------
@@ -217,17 +238,24 @@ A second review of the plan found six more cases.
        14 times less often than legal traffic allows, and IR sign-off can
        pass while the matcher exceeds 24 mV.
      - serious
-     - Both channels carry bridge rows, and A's particle rows close
-       clusters at the full link rate with records dropped at the full
-       result FIFO. The window is kept full.
-     - ``+test=virus`` and the IR run at 1.25 times its power
+     - Both channels send the V blocks of finding 11 at the full link
+       rate, B's two columns to the right, so an A box overlaps two B
+       boxes. With row tolerance 0, about 15 B closures a row keep the
+       8-entry window full and turn it over every row, and records are
+       dropped at the full result FIFO. Sign-off's ir check judges the drop
+       at the virus run's power with every SRAM charged, against 1.6%,
+       which is 2% at 1.25 times that power. Its worst VSS pin lies in the
+       south slot between the matcher and the clock root, at 0.58%.
+     - ``+test=virus``, sign-off's ir check, run record "Static drop: every
+       core supply pad feeds its rail"
 
 Changes to the architecture
 ---------------------------
 
-The design departs from the plan in six places. Each change answers the
-cases listed with it, and the huacho-ccf specification gives the reason in
-its section on differences from the plan.
+The design departs from the plan in eight places, and the huacho-ccf
+specification gives the reason for each in its section Differences from
+the plan. The first six answer the cases listed with them. The last two
+came from measurements on the layout and have had no review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +288,12 @@ its section on differences from the plan.
    * - A status record after each frame reports every drop and error count.
      - 3, 5, 10, 17
      - ``+test=error``, ``+test=overload``, model case ``sustained``
+   * - Each link receiver has two clock gates of its own on the link clock,
+       one for the FIFO storage and one for the decode registers.
+     - no review case, from the run record "Idle power: clock gates in
+       the link receivers"
+     - ``+test=idle`` with the project's power check
+   * - ``bist_mode`` changes only while ``rst_n`` is low.
+     - no review case, from the run record "Final layout with the BIST
+       selection paths cut"
+     - ``+test=bist``, sign-off's slack check in func and bist

@@ -7,8 +7,9 @@ clock, and the host reads one 16-byte record per channel-A cluster from an
 8-bit result port with a forwarded clock. The die is a square of
 2,933.28 um with 70 pads. These notes give what the package, the board and
 the host need. The pins, words and records are defined in the huacho-ccf
-interface, the pad positions and bond pads in the huacho-ccf pinout, and
-the reasons behind the figures in the huacho-ccf specification.
+interface, the pad positions, bond pads and test uses in the huacho-ccf
+pinout, which is generated from the final layout, and the reasons behind
+the figures in the huacho-ccf specification.
 
 Supplies and pads
 -----------------
@@ -68,17 +69,32 @@ on the east, 16 on the north and 12 on the south. Inputs use
 ``sg13g2_IOPadIn``, and all ten result outputs use ``sg13g2_IOPadOut30mA``.
 The result outputs drive their 10 pF board loads from IOVDD.
 
+The supply figures below are for the static IR case, which is the virus
+run's activity with every SRAM port charged for one access a cycle
+(60.28 mW for the nine SRAMs). They come from sign-off's power and ir
+checks on the final layout (run record "Static drop: every core supply pad
+feeds its rail"). The SRAM charge rests on the datasheets' typical energy
+per access, so the figures are estimates.
+
 .. list-table:: Figures for the supply design
    :header-rows: 1
 
    * - figure
      - value
-   * - core power at the virus load, pads included
-     - 89.2 mW (whole sign-off run, virus run's activity)
-   * - core current per rail at the IR load, with every SRAM charged
-     - pending, from the first sign-off run with that load
-   * - order in which the core and I/O supplies ramp
-     - pending
+   * - power at the IR load, pads included
+     - 149.44 mW
+   * - power through the core rails
+     - 129.5 mW
+   * - current per core rail
+     - about 108 mA at 1.20 V, shared by the six pads of the rail
+   * - static IR drop, VDD
+     - 0.64% (7.72 mV)
+   * - static IR drop, VSS
+     - 0.58% (6.95 mV)
+
+The limit is 1.6% at the virus run's own power, which is 2% at 1.25 times
+that power. No order is specified in which the core and I/O supplies
+ramp.
 
 Clocks
 ------
@@ -288,8 +304,13 @@ again. ``bist_mode`` changes only while ``rst_n`` is low.
 Open items
 ----------
 
-The chip is not signed off. The last whole sign-off run ended SIGNOFF OPEN,
-and the following items stand open.
+The chip is not signed off. The last whole sign-off run ended SIGNOFF OPEN
+on the output budgets of result_clk in shift and capture, which the
+sign-off limits did not give at the time. They now give 0.0 ns to 4.0 ns
+into 10 pF. Since that run the supply ports keep a pin on every core pad,
+and only sign-off's power and ir checks have judged that layout. The next
+whole run will judge both. The following items stay open as listed
+misses.
 
 .. list-table::
    :header-rows: 1
@@ -298,16 +319,10 @@ and the following items stand open.
      - state
    * - virus power ratio
      - 1.07 against the required 1.3 (43.78 mW virus, 40.87 mW sustained),
-       missed, with no traffic at the link rate found that reaches it
-   * - static IR drop with every SRAM accessed each cycle
-     - sign-off's figure pending; the project's own check reads 2.56% on
-       VDD and 1.66% on VSS against 1.6%
-   * - cell count
-     - 70,325 logic cells against the requirements' 31,000, the planned
-       size corrected to about 70,000
+       missed. No traffic at the link rate was found that reaches it. Clock
+       gates from each register group's load condition reached 1.18 on a
+       layout of their own and were not landed (run record "Virus power,
+       third attempt: gating by load condition").
    * - window density
      - the 8-entry window holds every partner only up to two B closures a
        row at D = 2, as above
-   * - result_clk in shift and capture
-     - its test output budget (0.0 ns to 4.0 ns) now stands in the locked
-       limits; not yet judged by a whole sign-off run
