@@ -8,7 +8,8 @@ the placement and clocks are ideal, and overflow is from a global route of
 the placement (``make congestion``). From the clock tree on, clocks are
 propagated, hold is at the fast corner, and routed figures use the
 extracted wires. Overflow there counts gcell edges over the derated
-capacity.
+capacity. DRC counts the markers of sign-off's drc check on the chip GDS,
+blank where that check did not run to the end.
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +20,11 @@ capacity.
      - TNS (ns)
      - hold (ns)
      - overflow (edges)
+     - DRC (markers)
      - area (um2, cells and macros)
    * - first synthesis, depth 16
      - synthesis
+     - 
      - 
      - 
      - 
@@ -33,10 +36,12 @@ capacity.
      - -50.70
      - -0.42
      - 24
+     - 
      - 2,700,609
    * - matcher fence trial, depth 16
      - detailed placement
      - -2.40 (core clock)
+     - 
      - 
      - 
      - 
@@ -47,6 +52,7 @@ capacity.
      - 
      - 
      - 1
+     - 
      - 2,696,752
    * - depth 8
      - detailed placement
@@ -54,6 +60,7 @@ capacity.
      - -2.80
      - -0.44
      - 393
+     - 
      - 2,430,180
    * - depth 8, scan outputs through mux cells, bist_mode free
      - detailed placement
@@ -61,6 +68,7 @@ capacity.
      - -0.33
      - -0.42
      - 62
+     - 
      - 2,437,111
    * - clock tree, skew bound 0.5 ns
      - clock tree
@@ -69,12 +77,14 @@ capacity.
      - 0.10
      - 
      - 
+     - 
    * - first routed pass, skew bound 0.35 ns
      - chip GDS
      - -1.77
      - -14.2
      - -1.83
      - 47
+     - 
      - 2,552,587
    * - sign-off build, new netlist
      - chip GDS, sign-off run
@@ -83,12 +93,14 @@ capacity.
      - -3.44
      - 58
      - 
+     - 
    * - clock gates on the link FIFO storage and decode
      - final layout
      - -2.04
      - -17.2
      - -1.69
      - 69
+     - 
      - 2,548,762
    * - BIST selection paths cut in the functional constraints
      - final layout
@@ -96,6 +108,7 @@ capacity.
      - 0.0
      - +0.06
      - 210
+     - 
      - 2,548,372
    * - hold repair in every mode, own metal fill, signals below TopMetal2
      - chip GDS, whole sign-off run
@@ -103,6 +116,7 @@ capacity.
      - 0.0
      - +0.11 (sign-off, all modes)
      - 213
+     - 0
      - 2,563,698
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
