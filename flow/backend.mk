@@ -78,11 +78,7 @@ SIGNOFF_DIR := build/signoff/$(DESIGN)
 signoff: chip-gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	else \
-	  echo "signoff: no own-checks target, so the project's own checks did not run"; status=1; \
-	fi; \
+	$(MAKE) --no-print-directory own-checks || { echo "signoff: the project's own checks failed or did not run"; status=1; }; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	exit $$status
 
