@@ -118,17 +118,43 @@ blank where that check did not run to the end.
      - 213
      - 0
      - 2,563,698
+   * - supply ports pinned on all six pads of each rail
+     - final layout, sign-off power and ir
+     - +0.36 (layout unchanged)
+     - 0.0
+     - +0.11 (layout unchanged)
+     - 213
+     - 
+     - 2,563,698
+   * - clock gating by load condition, not landed
+     - final layout, own power check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release run
+     - chip GDS, whole sign-off run
+     - +0.362 (sign-off, all modes)
+     - 0.0
+     - +0.111 (sign-off, all modes)
+     - 213
+     - 0
+     - 2,563,698
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
-``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst`` and
-``all_modes_signoff.rst``. The layout pictures are ``placement.png``, made
+``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst``,
+``all_modes_signoff.rst``, ``power_workloads.rst``, ``ir_supply_pads.rst``,
+``virus_gating.rst`` and ``release_run.rst``. The gating row's timing was
+not judged, since that change did not land. The layout pictures are ``placement.png``, made
 by ``make picture`` from the depth-8 placement with the scan output muxes,
-and ``routed.png`` from the layout of ``all_modes_signoff.rst``. The
+and ``routed.png`` from the layout of the release run. The
 static drop maps are in the power integrity document. The last row's
 slack is sign-off's, over every mode and corner; the others are from the
 flow or our own timing sessions. ``signoff.csv`` holds the main figures of
-the last whole sign-off run, written by ``make signoff
+the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 
 RTL freeze was declared after the run "clock gates on the link FIFO storage

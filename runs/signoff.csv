@@ -16,7 +16,7 @@ huacho_ccf,hold_slack_ns,0.11145
 huacho_ccf,max_delays_ns,24
 huacho_ccf,multicycles,3
 huacho_ccf,period_ns,8.6955
-huacho_ccf,power_mw,89.1587
+huacho_ccf,power_mw,149.441
 huacho_ccf,setup_slack_ns,0.362294
 huacho_ccf,synth_cells,76257
 huacho_ccf,timed_endpoints,177655
