@@ -304,13 +304,11 @@ again. ``bist_mode`` changes only while ``rst_n`` is low.
 Open items
 ----------
 
-The chip is not signed off. The last whole sign-off run ended SIGNOFF OPEN
-on the output budgets of result_clk in shift and capture, which the
-sign-off limits did not give at the time. They now give 0.0 ns to 4.0 ns
-into 10 pF. Since that run the supply ports keep a pin on every core pad,
-and only sign-off's power and ir checks have judged that layout. The next
-whole run will judge both. The following items stay open as listed
-misses.
+The chip is not signed off. In the release run (run record "Release
+run") the sign-off command passed every check in all four modes, the
+result clock's test-mode budgets and the static drop with the SRAM charge
+included. The following items stay open as listed misses of the
+project's own checks.
 
 .. list-table::
    :header-rows: 1
