@@ -19,13 +19,16 @@ def fail(message):
     sys.exit(1)
 
 
-def read_groups(path):
-    groups = {}
+def open_report(path):
     try:
-        report = open(path)
+        return open(path)
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
-    with report:
+
+
+def read_groups(path):
+    groups = {}
+    with open_report(path) as report:
         for line in report:
             fields = line.split()
             if len(fields) >= 5 and fields[0] in ("Macro", "Pad", "Total"):
@@ -42,11 +45,7 @@ def read_groups(path):
 def read_instances(path):
     power = {}
     header = 0
-    try:
-        report = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    with report:
+    with open_report(path) as report:
         for line in report:
             fields = line.split()
             if header < 3:
@@ -65,11 +64,7 @@ def read_instances(path):
 
 def read_cells(path):
     cells = {}
-    try:
-        listing = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    with listing:
+    with open_report(path) as listing:
         for line in listing:
             fields = line.split()
             if len(fields) < 4 or fields[2] != "out" or "in" not in fields[3:]:
