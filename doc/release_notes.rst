@@ -15,9 +15,13 @@ The chip is not signed off. In the release run the sign-off command gave
 SIGNOFF PASS on huacho_ccf, with every check passed in the four modes
 func, shift, capture and bist. The project's own power check missed the
 virus ratio, and two items stay listed in ``signoff/pending``. The
-sign-off command's release bars (``signoff run --release``) were started
-on the same build after the run, and had not ended when these notes
-were written.
+sign-off command's release bars (``signoff run --release``) then ran on
+the same build. All 29 checks passed again, but the run ended SIGNOFF
+FAIL on its record check alone: its checkout's ``runs/signoff.csv`` had
+been restored to the previous run's figures, so it compared this run's
+149.44 mW against 89.16 mW. The committed ``runs/signoff.csv`` holds the
+release run's figures, and the release bars were not repeated against it
+(run record "Release run").
 
 Passed in the release run
 -------------------------

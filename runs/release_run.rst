@@ -106,9 +106,23 @@ README's section on the views explains.
 Release bars
 ------------
 
-Since the sign-off command passed, ``signoff run --release`` was started
-on the same build. Its verdict is given in the release notes once it has
-ended.
+Since the sign-off command passed, ``signoff run --release`` ran on the
+same build (58 minutes). It repeated every check, and all 29 passed
+again, but it failed its record check:
+
+.. code-block:: text
+
+   FAIL  record       23 of 24 items passed, 0 s
+         fail power_mw: 149.44, recorded as 89.159 (within 1.78)
+   SIGNOFF FAIL huacho_ccf (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The release run's own ``--record`` had written 149.441 into that
+checkout's ``runs/signoff.csv``, and the file was then restored to its
+committed copy before the release bars started, so they compared against
+the previous run's figure (89.159 mW, without the SRAM charge). The
+committed ``runs/signoff.csv`` now holds the release run's figures. A
+second release run against it did not fit in the time left, so the
+release bars stand failed on this one item.
 
 Not checked
 -----------
