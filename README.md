@@ -15,7 +15,9 @@ figures from the release run at commit 6af50bb. The design is not signed
 off. In that run, one `make signoff` from a clean checkout into an empty
 build folder, the sign-off command gave SIGNOFF PASS on `huacho_ccf`:
 every check passed in all four modes, static IR drop included at the
-stated virus power. Two of the project's own items stay open in
+stated virus power. The release bars (`signoff run --release`) passed the same
+checks but failed their record check, which compared against a figure
+file restored to the previous run's power. Two of the project's own items stay open in
 `signoff/pending`. The virus power ratio misses (1.07 against 1.3) after
 three attempts, and the 8-entry window evicts partners above two B
 closures a row. Both are listed with their cause.
