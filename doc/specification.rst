@@ -329,6 +329,88 @@ report the FIFO fuller than it is. The first measurement on the routed chip
 took idle standard-cell power from 19.03 to 2.74 mW with these gates
 (run record "Idle power: clock gates in the link receivers").
 
+Clock gates by load condition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below the unit gates, release 1.1 gates the register groups that take
+most of the clock edges but load on few of them. Each gate is a
+``ccf_clock_gate`` whose enable is the load condition of the registers
+behind it, computed in the same cycle as their next value. The registers
+keep that next value as their D input, so an enable that is open on more
+cycles than the registers change costs power but never function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock above it
+     - enable
+     - flops behind it
+   * - ``u_link_rx_*.u_fifo.g_entry[i].u_entry_gate``, 64 a link
+     - the FIFO storage gate (link clock)
+     - ``write_accept`` and write pointer equal to ``i``
+     - one 34-bit entry
+   * - ``u_labeler_*.u_cur_map_gate``
+     - the labeler's unit gate
+     - a run popped into the entry queue, or the scan passing a row end or
+       frame marker
+     - ``cur_map``, 256
+   * - ``u_labeler_*.u_root_map_gate``
+     - the labeler's unit gate
+     - a commit that takes a new label, a merge's loser, or any marker at
+       the head (closures run only then)
+     - ``root_map``, 256
+   * - ``u_labeler_*.u_cur_used_gate``
+     - the labeler's unit gate
+     - a commit, an allocating find, a merge's loser, or any marker at the
+       head (closures and the row swap run only then)
+     - ``cur_used``, 256
+   * - ``u_matcher.u_window_gate``
+     - the matcher's unit gate
+     - a load from the B queue, an issue, or any valid stage of the
+       compare pipeline
+     - the 8 window entries with their overlap stages (928) and the
+       registered levels of the maximum tree (84)
+
+The marker terms are wider than the exact closure and swap conditions,
+which come from a 256-bit search and would leave the gate's enable too
+little of the period. Markers come once a row, so the extra edges are
+few. The allocating find is taken without the free-label result for the
+same reason.
+
+Every new gate takes the unit gates' test enable (scan_en and scan_mode
+both high), so in shift every gate is open and the chains shift through
+the gated flops. In capture scan_en is low and each gate follows its
+functional enable, which the scan flops drive, so capture clocks exactly
+the flops whose load condition the shifted state sets. In bist the link
+domains are held in reset, so no FIFO entry is written and the entry gates
+stay closed, and the labelers' and matcher's enables stay low while the
+BIST controller runs the SRAMs. Reset does not need the gates. The map
+registers, window valid bits and overlap stages clear asynchronously, and
+the FIFO entries and tree levels hold no state that is read before it is
+written. The latch in each gate takes its enable while its clock is low,
+so a glitch on the enable in the high phase never reaches the flops, and
+the gate's own setup check at the slow corner covers the enable path.
+
+Nested gates are safe because every register behind a new gate changes
+only in cycles when the gate above it is already open. The unit gates of
+the labelers and matcher open whenever input is pending or the unit is
+busy, and the entry gates sit below the storage gate, which opens on
+exactly the writes.
+
+The gates add 135 cells and their tree leaves. The prediction before the
+layout run, from the instance report figures of the run record "Virus
+power, third attempt" (clock power on edges that load nothing, scaled by
+the ratio of the project's power check to the instance report, 40.87
+against 50.3 mW), was a sustained run of 20.5 to 22.4 mW, since those
+gates remove 22.7 to 25 mW of that waste in the report's units. The same
+gates measured 29.73 mW on the trial layout of that record, so the
+estimate from waste alone was known to be about twice too optimistic.
+The idle run should stay at about 2.6 mW, because its links write nothing
+and the unit gates above the new gates are already closed. The virus run
+loses about as much as the sustained run, so the ratio was expected near
+the trial's 1.18. The measured figures are in the section Measured power.
+
 There is one reset pin, ``rst_n``. Its assertion is asynchronous in every
 domain at once. Its release is synchronized in each domain by two flops,
 the core domain first, and each link domain two of its own cycles after it
