@@ -1,9 +1,9 @@
 // Dual-clock FIFO with Gray-coded pointers and a registered read port.
-// Storage is a flop array behind a clock gate that opens for writes. Each
-// pointer crosses
-// to the other side through its own two-flop synchronizers, so full and
-// empty are conservative. The head entry is copied into an output register,
-// which frees its slot and keeps the storage mux off the reader's paths.
+// Storage is a flop array behind a clock gate that opens for writes, with a
+// gate per entry below it. Each pointer crosses to the other side through
+// its own two-flop synchronizers, so full and empty are conservative. The
+// head entry is copied into an output register, which frees its slot and
+// keeps the storage mux off the reader's paths.
 
 module ccf_async_fifo #(
   parameter int WIDTH = 34,
@@ -64,10 +64,27 @@ module ccf_async_fifo #(
     .gclk       (storage_clk)
   );
 
-  always_ff @(posedge storage_clk) begin
-    if (write_accept) begin
-      storage[write_binary_q[ADDR_WIDTH-1:0]] <= write_data;
+  // Each entry has its own gate below the storage gate, so a write clocks
+  // only the entry that it loads. In shift the test enable opens them all.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic             entry_load;
+    logic [WIDTH-1:0] entry_data;
+
+    assign entry_load = write_accept && (write_binary_q[ADDR_WIDTH-1:0] == ADDR_WIDTH'(index));
+
+    ccf_clock_gate u_entry_gate (
+      .clk        (storage_clk),
+      .enable     (entry_load),
+      .test_enable(test_enable),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= write_data;
     end
+
+    assign storage[index] = entry_data;
   end
 
   // Pointer crossings

@@ -269,6 +269,7 @@ module ccf_core #(
   ) u_labeler_a (
     .clk                  (labeler_a_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (clock_gate_test_enable),
     .entry_valid          (link_a_entry_valid),
     .entry                (link_a_entry),
     .entry_pop            (link_a_entry_pop),
@@ -330,6 +331,7 @@ module ccf_core #(
   ) u_labeler_b (
     .clk                  (labeler_b_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (clock_gate_test_enable),
     .entry_valid          (link_b_entry_valid),
     .entry                (link_b_entry),
     .entry_pop            (link_b_entry_pop),
@@ -465,6 +467,7 @@ module ccf_core #(
   ) u_matcher (
     .clk                  (match_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (clock_gate_test_enable),
     .a_head_valid         (a_head_valid),
     .a_head               (a_head),
     .a_pop                (a_pop),

@@ -10,6 +10,7 @@ module ccf_labeler #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // link FIFO
   input  logic        entry_valid,
@@ -974,15 +975,69 @@ module ccf_labeler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_map <= '0;
-      cur_map <= '0;
-      root_map <= '0;
       base_used <= '0;
-      cur_used <= '0;
     end else begin
       prev_map <= prev_map_next;
-      cur_map <= cur_map_next;
-      root_map <= root_map_next;
       base_used <= base_used_next;
+    end
+  end
+
+  // Map register gates
+  // The three maps below change on few cycles, and synthesis finds no
+  // enable for their bitwise updates. Each gate opens on every cycle in
+  // which its map can change (a superset for the markers, which are rare).
+  logic cur_map_load;
+  logic root_map_load;
+  logic cur_used_load;
+  logic cur_map_clk;
+  logic root_map_clk;
+  logic cur_used_clk;
+
+  assign cur_map_load = (item_push && entry_type == ENTRY_RUN) || scan_row_end;
+  assign root_map_load = (commit_valid && commit_new) || loser_valid || marker;
+  assign cur_used_load = commit_valid || (find_fire && is_alloc) || loser_valid || marker;
+
+  ccf_clock_gate u_cur_map_gate (
+    .clk         (clk),
+    .enable      (cur_map_load),
+    .test_enable (test_enable),
+    .gclk        (cur_map_clk)
+  );
+
+  ccf_clock_gate u_root_map_gate (
+    .clk         (clk),
+    .enable      (root_map_load),
+    .test_enable (test_enable),
+    .gclk        (root_map_clk)
+  );
+
+  ccf_clock_gate u_cur_used_gate (
+    .clk         (clk),
+    .enable      (cur_used_load),
+    .test_enable (test_enable),
+    .gclk        (cur_used_clk)
+  );
+
+  always_ff @(posedge cur_map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_map <= '0;
+    end else begin
+      cur_map <= cur_map_next;
+    end
+  end
+
+  always_ff @(posedge root_map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_map <= '0;
+    end else begin
+      root_map <= root_map_next;
+    end
+  end
+
+  always_ff @(posedge cur_used_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_used <= '0;
+    end else begin
       cur_used <= cur_used_next;
     end
   end

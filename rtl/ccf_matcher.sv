@@ -9,6 +9,7 @@ module ccf_matcher #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        a_head_valid,
   input  logic [98:0] a_head,
@@ -179,6 +180,21 @@ module ccf_matcher #(
   assign issue = cluster_reference && !compare_busy && !match_valid && queue_settled && b_passed;
   assign pass_status = current_valid && current_is_status && !match_valid;
 
+  // Window gate
+  // The window and the maximum tree change only on a load, an issue or a
+  // valid tree stage, which is a few percent of cycles.
+  logic window_load;
+  logic window_clk;
+
+  assign window_load = load || issue || (stage_valid != '0);
+
+  ccf_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (test_enable),
+    .gclk        (window_clk)
+  );
+
   // Window
   for (genvar index = 0; index < WINDOW_DEPTH; index++) begin : g_window
     logic        previous_valid;
@@ -196,7 +212,7 @@ module ccf_matcher #(
     assign in_window = ({1'b0, window_size} > 7'(index));
 
     ccf_window_entry u_entry (
-      .clk         (clk),
+      .clk         (window_clk),
       .rst_n       (rst_n),
       .load        (load),
       .load_valid  (previous_valid),
@@ -245,7 +261,7 @@ module ccf_matcher #(
         assign pick_position = older_wins ? g_level[level - 1].g_node[2 * node + 1].position : g_level[level - 1].g_node[2 * node].position;
 
         if (level_registered(level)) begin : g_register
-          always_ff @(posedge clk) begin
+          always_ff @(posedge window_clk) begin
             if (stage_valid[stages_before(level) - 1]) begin
               value <= pick_value;
               position <= pick_position;

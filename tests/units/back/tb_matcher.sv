@@ -48,6 +48,7 @@ module tb_matcher #(
   ) u_dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_enable          (1'b0),
     .a_head_valid         (a_head_valid),
     .a_head               (a_head),
     .a_pop                (a_pop),

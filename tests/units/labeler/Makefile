@@ -1,9 +1,10 @@
 # Labeler unit bench: model cases, simulation, lint and a synthesis read
 ROOT      := $(abspath ../../..)
 BUILD     ?= $(ROOT)/build/labeler
-RTL       := $(ROOT)/rtl/ccf_labeler.sv $(ROOT)/rtl/ccf_labeler_record.sv $(ROOT)/rtl/ccf_labeler_lowest.sv
+RTL       := $(ROOT)/rtl/ccf_clock_gate.sv $(ROOT)/rtl/ccf_labeler.sv $(ROOT)/rtl/ccf_labeler_record.sv $(ROOT)/rtl/ccf_labeler_lowest.sv
 SRAM      ?= $(ROOT)/rtl/ccf_sram_2p_512x32.sv $(ROOT)/rtl/ccf_sram_1p_256x16.sv \
              $(ROOT)/rtl/ccf_sram_1p_256x32.sv $(ROOT)/rtl/ccf_sram_1p_256x64.sv
+CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_LIBS ?= $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_core_behavioral*.v) \
              $(foreach m,2P_512x32 1P_256x16 1P_256x32 1P_256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_$(m)_c2_bm_bist.v)
 RANDOM    ?= 100
@@ -19,11 +20,13 @@ cases:
 
 $(BUILD)/sim_a/Vccf_labeler_tb: ccf_labeler_tb.sv $(RTL) $(SRAM)
 	verilator --binary -j 0 -Wno-fatal -DFUNCTIONAL --top-module ccf_labeler_tb \
-	  -Mdir $(BUILD)/sim_a lint.vlt ccf_labeler_tb.sv $(RTL) $(SRAM) $(SRAM_LIBS) >$(BUILD)/build_a.log
+	  -Mdir $(BUILD)/sim_a lint.vlt ccf_labeler_tb.sv $(RTL) $(SRAM) $(SRAM_LIBS) \
+	  -v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v >$(BUILD)/build_a.log
 
 $(BUILD)/sim_b/Vccf_labeler_tb: ccf_labeler_tb.sv $(RTL) $(SRAM)
 	verilator --binary -j 0 -Wno-fatal -DFUNCTIONAL --top-module ccf_labeler_tb -GCHANNEL_A=0 \
-	  -Mdir $(BUILD)/sim_b lint.vlt ccf_labeler_tb.sv $(RTL) $(SRAM) $(SRAM_LIBS) >$(BUILD)/build_b.log
+	  -Mdir $(BUILD)/sim_b lint.vlt ccf_labeler_tb.sv $(RTL) $(SRAM) $(SRAM_LIBS) \
+	  -v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v >$(BUILD)/build_b.log
 
 # Every case runs in three arrival modes: 0 FIFO always full, 2 entries at
 # random times, 3 one link word per 1.15 core cycles (100 MHz). The FIFO must
@@ -53,7 +56,8 @@ sim: cases $(BUILD)/sim_a/Vccf_labeler_tb $(BUILD)/sim_b/Vccf_labeler_tb
 	@! grep -q -E 'FAIL$$|^ERROR' $(BUILD)/results.txt || (grep -E 'FAIL$$|^ERROR' $(BUILD)/results.txt | head -20; false)
 
 lint:
-	verilator --lint-only -Wall -DFUNCTIONAL --top-module ccf_labeler lint.vlt $(RTL) $(SRAM) $(SRAM_LIBS)
+	verilator --lint-only -Wall -DFUNCTIONAL --top-module ccf_labeler lint.vlt $(RTL) $(SRAM) $(SRAM_LIBS) \
+	  -v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v
 
 # Synthesis reads the kit's memories as black boxes: the port list of each
 # model is cut out into the build folder.

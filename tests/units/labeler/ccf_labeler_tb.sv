@@ -47,6 +47,7 @@ module ccf_labeler_tb #(
   ccf_labeler #(.CHANNEL_A(CHANNEL_A)) dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_enable          (1'b0),
     .entry_valid          (entry_valid),
     .entry                (entry),
     .entry_pop            (entry_pop),
