@@ -92,7 +92,7 @@ reason = "Gray-coded link error counts, which step by one, synchronized bit by b
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_link_rx_a.u_fifo.storage", "u_core.u_link_rx_b.u_fifo.storage"]
+from = ["u_core.u_link_rx_a.u_fifo.g_entry[*].entry_data", "u_core.u_link_rx_b.u_fifo.g_entry[*].entry_data"]
 to = ["u_core.u_link_rx_a.u_fifo.read_data", "u_core.u_link_rx_b.u_fifo.read_data"]
 reason = "FIFO words, written on the edge that moves the write pointer past them, and read only once the synchronized copy of that pointer has arrived, two read cycles or more later"
 
