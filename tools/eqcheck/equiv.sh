@@ -30,13 +30,21 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 # Bond pads and supply pads carry no signal, and eqcheck would take them
 # for boxes without a partner, so their instances are left out of the copy.
-python3 - "$netlist" "$work/in/net.v" <<'STRIP'
-import re, sys
-text = open(sys.argv[1]).read()
-open(sys.argv[2], "w").write(re.sub(r"^\s*(bondpad_\w+|sg13g2_IOPad(IO)?V(dd|ss))\s+[^;]*;\n", "", text, flags=re.M))
-STRIP
+# The synthesis stages get the same cut and the pad models at their end,
+# since eqcheck leaves out every stage that holds an undefined pad.
 cp "$pads" "$work/in/pads.v"
-cp -r "$stages" "$work/in/stages"
+mkdir -p "$work/in/stages"
+cp "$stages"/*.lec "$stages"/*.txt "$work/in/stages/"
+python3 - "$pads" "$netlist" "$work/in" "$stages"/*.v <<'STRIP'
+import os, re, sys
+pads_file, netlist, folder, *stages = sys.argv[1:]
+pads = open(pads_file).read()
+def cut(path):
+    return re.sub(r"^\s*(bondpad_\w+|sg13g2_IOPad(IO)?V(dd|ss))\s+[^;]*;\n", "", open(path).read(), flags=re.M)
+open(os.path.join(folder, "net.v"), "w").write(cut(netlist))
+for stage in stages:
+    open(os.path.join(folder, "stages", os.path.basename(stage)), "w").write(cut(stage) + pads)
+STRIP
 
 # reference
 lib_args=()
@@ -85,14 +93,17 @@ control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/stages']
 ignored_cells: [${physical}]
+threads: ${EQUIV_THREADS:-4}
 budget_wall_s: ${EQUIV_BUDGET_S:-1200}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
-# Only exit 0 is a proof; 2 is no answer and fails too.
+# Only exit 0 with every compare point proved passes; points.py names
+# the points left open.
+here=$(dirname "$(realpath "$0")")
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -m1 'Verdict' run.log || tail -5 run.log
-exit $status
+cd - > /dev/null
+python3 "$here/points.py" chip "$work" "$status" "$here/exceptions.txt"
