@@ -18,11 +18,12 @@ CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(IO_LIB
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-.PHONY: own-checks own-layout own-netlist own-scan-shift own-reset-x own-clock-skew own-utilization own-power power-workloads
+.PHONY: own-checks own-layout own-netlist own-scan-shift own-reset-x own-clock-skew own-utilization own-power power-workloads \
+  own-current-density
 
 own-checks: own-layout
 	@failed=""; \
-	for check in own-scan-shift own-reset-x own-clock-skew own-utilization own-power; do \
+	for check in own-scan-shift own-reset-x own-clock-skew own-utilization own-power own-current-density; do \
 	  $(MAKE) --no-print-directory $$check LAYOUT_KEEP=1 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -169,3 +170,15 @@ own-power: power-workloads
 	python3 scripts/own_power_figures.py --sustained $(POWER_DIR)/sustained.rpt --idle $(POWER_DIR)/idle.rpt \
 	  --virus $(POWER_DIR)/virus.rpt --virus-vcd $(POWER_DIR)/virus.vcd \
 	  --stage "$(notdir $(LAYOUT_STAGE)), $(PARASITICS)"
+
+# DC current density of every supply segment and via array in sign-off's
+# ir results, scaled from the virus power to 1.25 times it, against the
+# technology LEF's limits
+CURRENT_DENSITY_DIR := $(FIGURES_DIR)/current_density
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+own-current-density:
+	@mkdir -p $(CURRENT_DENSITY_DIR)
+	@python3 scripts/current_density.py --ir $(SIGNOFF_DIR)/ir --def $(RESULTS)/6_final.def \
+	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) --scale 1.25 > $(CURRENT_DENSITY_DIR)/current_density.log 2>&1; \
+	  status=$$?; cat $(CURRENT_DENSITY_DIR)/current_density.log; exit $$status
