@@ -87,5 +87,5 @@ signoff: chip-gds
 IR_MAPS_DIR := build/figures/ir
 .PHONY: ir-maps
 ir-maps:
-	python3 scripts/ir_map.py --run $(SIGNOFF_DIR) --def $(RESULTS)/6_final.def \
+	python3 scripts/ir_map.py --run $(SIGNOFF_DIR) --def $(RESULTS)/6_final.def --limits signoff/$(DESIGN).limits.toml \
 	  --lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) --out $(IR_MAPS_DIR)

@@ -7,6 +7,7 @@ import pathlib
 import re
 import struct
 import sys
+import tomllib
 import zlib
 
 import numpy
@@ -14,6 +15,36 @@ import numpy
 WHITE = (255, 255, 255)
 GREY = (110, 110, 110)
 MAGENTA = (255, 0, 255)
+BAND = 64
+
+# 5 by 7 glyphs for the scale's labels
+GLYPHS = {
+    "0": (".###.", "#...#", "#..##", "#.#.#", "##..#", "#...#", ".###."),
+    "1": ("..#..", ".##..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "2": (".###.", "#...#", "....#", "...#.", "..#..", ".#...", "#####"),
+    "3": ("#####", "...#.", "..#..", "...#.", "....#", "#...#", ".###."),
+    "4": ("...#.", "..##.", ".#.#.", "#..#.", "#####", "...#.", "...#."),
+    "5": ("#####", "#....", "####.", "....#", "....#", "#...#", ".###."),
+    "6": ("..##.", ".#...", "#....", "####.", "#...#", "#...#", ".###."),
+    "7": ("#####", "....#", "...#.", "..#..", ".#...", ".#...", ".#..."),
+    "8": (".###.", "#...#", "#...#", ".###.", "#...#", "#...#", ".###."),
+    "9": (".###.", "#...#", "#...#", ".####", "....#", "...#.", ".##.."),
+    ".": (".....", ".....", ".....", ".....", ".....", ".##..", ".##.."),
+    " ": (".....",) * 7,
+    "V": ("#...#", "#...#", "#...#", "#...#", "#...#", ".#.#.", "..#.."),
+    "D": ("###..", "#..#.", "#...#", "#...#", "#...#", "#..#.", "###.."),
+    "S": (".####", "#....", "#....", ".###.", "....#", "....#", "####."),
+    "d": ("....#", "....#", ".##.#", "#..##", "#...#", "#...#", ".####"),
+    "i": ("..#..", ".....", ".##..", "..#..", "..#..", "..#..", ".###."),
+    "l": (".##..", "..#..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "m": (".....", ".....", "##.#.", "#.#.#", "#.#.#", "#...#", "#...#"),
+    "o": (".....", ".....", ".###.", "#...#", "#...#", "#...#", ".###."),
+    "p": (".....", ".....", "####.", "#...#", "####.", "#....", "#...."),
+    "r": (".....", ".....", "#.##.", "##..#", "#....", "#....", "#...."),
+    "s": (".....", ".....", ".###.", "#....", ".###.", "....#", "####."),
+    "t": (".#...", ".#...", "###..", ".#...", ".#...", ".#..#", "..##."),
+    "w": (".....", ".....", "#...#", "#...#", "#.#.#", "#.#.#", ".#.#."),
+}
 
 
 def read_pins(path):
@@ -87,7 +118,7 @@ def read_def(path):
     return unit, side, placed, pins
 
 
-def write_png(path, pixels):
+def write_png(path, pixels, comment):
     height, width, _ = pixels.shape
     rows = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
 
@@ -99,6 +130,7 @@ def write_png(path, pixels):
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", header))
+        handle.write(chunk(b"tEXt", b"Comment\x00" + comment.encode()))
         handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         handle.write(chunk(b"IEND", b""))
 
@@ -114,7 +146,7 @@ class Canvas:
     def __init__(self, size, side):
         self.size = size
         self.scale = size / side
-        self.pixels = numpy.zeros((size + 24, size, 3), dtype=numpy.uint8)
+        self.pixels = numpy.zeros((size + BAND, size, 3), dtype=numpy.uint8)
 
     def point(self, x, y):
         column = int(numpy.clip(x * self.scale, 0, self.size - 1))
@@ -142,16 +174,37 @@ class Canvas:
         self.pixels[max(row - 3, 0):row + 4, column] = rgb
         self.pixels[row, max(column - 3, 0):column + 4] = rgb
 
+    def text(self, words, row, column, rgb, zoom=2):
+        """Write words with their top left corner at row, column; gives the right edge."""
+        for character in words:
+            for line, bits in enumerate(GLYPHS[character]):
+                for place, bit in enumerate(bits):
+                    if bit == "#":
+                        top, left = row + line * zoom, column + place * zoom
+                        self.pixels[top:top + zoom, left:left + zoom] = rgb
+            column += 6 * zoom
+        return column
 
-def draw(net, run, unit, side, placed, sizes, out, size):
+
+def text_width(words, zoom=2):
+    return 6 * zoom * len(words) - zoom
+
+
+def label_column(centre, width, lowest, size):
+    return int(min(max(centre - width / 2, lowest), size - width - 4))
+
+
+def draw(net, run, unit, side, placed, sizes, out, size, limit):
     report = read_report(run / "ir" / f"{net}.log")
     xs, ys, volts = read_pins(run / "ir" / f"{net}.voltage.csv")
     ideal = report["supply"] if net != "VSS" else 0.0
     drop = numpy.abs(volts - ideal)
     worst_index = int(drop.argmax())
     worst = float(drop[worst_index])
-    least = float(drop.min())
-    span = worst - least
+    # Colour runs from no drop to the limit, or to the worst pin where that
+    # is over the limit, so that maps of two runs compare and red is near
+    # the limit.
+    top = max(worst, limit)
 
     canvas = Canvas(size, side)
     columns = numpy.clip((xs * canvas.scale).astype(int), 0, size - 1)
@@ -159,8 +212,7 @@ def draw(net, run, unit, side, placed, sizes, out, size):
     grid = numpy.full((size, size), -1.0)
     numpy.maximum.at(grid, (rows, columns), drop)
     covered = grid >= 0
-    share = numpy.where(covered, (grid - least) / span if span > 0 else 0.0, 0.0)
-    canvas.pixels[:size][covered] = colour(share[covered])
+    canvas.pixels[:size][covered] = colour(numpy.clip(grid[covered] / top, 0.0, 1.0))
 
     # macros and the rail's feed points
     for name, master, x, y, orient in placed:
@@ -179,14 +231,27 @@ def draw(net, run, unit, side, placed, sizes, out, size):
         canvas.box(*(value / unit for value in box), WHITE, filled=True)
     canvas.ring(xs[worst_index], ys[worst_index], 9, MAGENTA)
 
-    # scale bar, least drop on the left
-    bar = numpy.linspace(0.0, 1.0, size)[None, :].repeat(16, axis=0)
-    canvas.pixels[size + 6:size + 22] = colour(bar)
+    # scale bar from no drop, worst pin above it and limit below
+    bar_top = size + 22
+    canvas.pixels[bar_top:bar_top + 16] = colour(numpy.linspace(0.0, 1.0, size)[None, :].repeat(16, axis=0))
+    worst_column = min(int(worst / top * size), size - 2)
+    limit_column = min(int(limit / top * size), size - 2)
+    canvas.pixels[bar_top - 4:bar_top + 16, worst_column:worst_column + 2] = MAGENTA
+    canvas.pixels[bar_top:bar_top + 21, limit_column:limit_column + 2] = WHITE
+    title = f"{net} drop"
+    title_end = canvas.text(title, size + 3, 2, WHITE)
+    worst_label = f"worst {1000.0 * report['worst']:.3g} mV"
+    canvas.text(worst_label, size + 3, label_column(worst_column, text_width(worst_label), title_end + 12, size),
+                MAGENTA)
+    zero_end = canvas.text("0 mV", bar_top + 24, 2, WHITE)
+    limit_label = f"limit {1000.0 * limit:.1f} mV"
+    canvas.text(limit_label, bar_top + 24, label_column(limit_column, text_width(limit_label), zero_end + 12, size),
+                WHITE)
 
     path = out / f"ir_{net.lower()}.png"
-    write_png(path, canvas.pixels)
+    write_png(path, canvas.pixels, f"drawn by scripts/ir_map.py from {run / 'ir'}")
     print(f"ir_map {net}: {report['percent']:.3f}% ({1000.0 * report['worst']:.2f} mV) worst, "
-          f"map {1000.0 * least:.2f} mV (blue) to {1000.0 * worst:.2f} mV (red), "
+          f"map 0 mV (blue) to {1000.0 * top:.2f} mV (red), limit {1000.0 * limit:.2f} mV, "
           f"worst pin {xs[worst_index]:.1f} {ys[worst_index]:.1f} um, "
           f"{len(sources)} feed points, {len(volts)} pins, {path}")
 
@@ -196,6 +261,7 @@ def main():
     parser.add_argument("--run", required=True, help="the sign-off run's folder, which holds ir/")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the run judged")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limits", required=True, help="the specification's limits file, with ir_drop_pct")
     parser.add_argument("--out", required=True)
     parser.add_argument("--size", type=int, default=600)
     args = parser.parse_args()
@@ -207,8 +273,14 @@ def main():
     sizes = read_lef_sizes(args.lef)
     if not any(master.startswith("RM_") and master in sizes for _, master, *_ in placed):
         sys.exit("ir_map: no SRAM of the layout found in the LEFs")
+    with open(args.limits, "rb") as handle:
+        percent = tomllib.load(handle).get("limits", {}).get("ir_drop_pct")
+    if percent is None:
+        sys.exit(f"ir_map: no [limits] ir_drop_pct in {args.limits}")
+    # VSS's report gives 0 V as its supply, so both rails take VDD's
+    limit = percent / 100.0 * read_report(run / "ir" / "VDD.log")["supply"]
     for net in ("VDD", "VSS"):
-        draw(net, run, unit, side, placed, sizes, out, args.size)
+        draw(net, run, unit, side, placed, sizes, out, args.size, limit)
 
 
 if __name__ == "__main__":
