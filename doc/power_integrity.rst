@@ -131,11 +131,14 @@ Drop maps
 ---------
 
 The maps are drawn by ``make ir-maps`` from the voltage of every pin in
-the sign-off run's ir results. Colour runs from blue for the least drop on
-the rail to red for the most. SRAMs are outlined in white, the rail's own
-feed points are filled white, the other rail's are outlined in grey, and
-the magenta ring marks the worst pin. The bar at the bottom is the colour
-scale.
+the sign-off run's ir results. Colour runs from blue for no drop to red at
+the specification's limit, 1.6% of 1.20 V (19.2 mV) at the virus power,
+or to the worst pin where that lies above the limit, so that maps of two
+runs can be compared. SRAMs are outlined in white, the rail's own feed
+points are filled white, the other rail's are outlined in grey, and the
+magenta ring marks the worst pin. The bar at the bottom is the colour
+scale, labelled at both ends in mV. The white tick below it marks the
+limit and the magenta tick above it the worst pin, with sign-off's figure.
 
 One pad per rail
 ~~~~~~~~~~~~~~~~
@@ -153,6 +156,8 @@ worst of 24.5 mV on VDD), not in the grid over the logic.
 .. image:: ir/vss_one_pad.png
    :width: 45%
 
+These two maps are drawn from that run's own ir results.
+
 Six pads per rail
 ~~~~~~~~~~~~~~~~~
 
@@ -165,6 +170,10 @@ and routing were untouched.
 
 .. image:: ir/vss_six_pads.png
    :width: 45%
+
+These two maps are drawn from the ir results of the release run (run
+record "Release run"), which read the same figures as the first run with
+six pads.
 
 .. list-table::
    :header-rows: 1
