@@ -202,6 +202,144 @@ root. These are the hot spots that the requirements name, but neither is
 above 0.7%, so no strap, via or buffer was changed for them. At 1.25
 times the virus power the drop would scale to 0.80% on VDD, against 2%.
 
-Current density is not judged by sign-off. Its ir results list each
-segment's current, and the largest were 22.5 mA on VDD and 27.1 mA on
-VSS. No check of them against the technology's limits was made.
+Current density
+---------------
+
+Sign-off's ir check writes the current of every segment and via of both
+rails at the virus load (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``,
+in amperes) but does not judge it. ``make own-current-density``, one of
+``make own-checks``, multiplies every current by 1.25 for the
+specification's 1.25 times the virus power, since the grid and its load
+are linear, and compares it with the DC current density that the
+technology LEF gives the layer (``DCCURRENTDENSITY AVERAGE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2 to Metal5
+     - 2 mA per um of width
+   * - TopMetal1
+     - 15 mA per um of width
+   * - TopMetal2
+     - 16 mA per um of width
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+   * - TopVia2
+     - 10 mA per cut
+
+The kit's process specification (section Maximum Current Densities)
+gives the same figures, per via for the cut layers, for 11 years at
+105 C.
+
+The ir file gives a segment's two ends but not its width, so the check
+takes the width from the final layout. It builds each rail's metal from
+the DEF's special wiring with the enclosures of its vias, and from the
+supply pins of every cell, pad, bond pad and SRAM in their LEFs. A
+segment's width is that of the narrowest rectangle of its layer that
+holds both of its ends, measured across the segment. Where no rectangle
+holds both, the narrowest that holds either end is used. This errs toward
+the narrower shape where a strap runs into a ring or a via enclosure.
+
+The solver splits a large via array into single cuts and merges grid
+nodes that lie closer than its node pitch, so one via of the ir file can
+stand for one cut or several, and its ends can lie a few microns from the
+array. Each via is given to the array of its cut layer that lies nearest
+to its two ends. The array's current is the sum of its vias, and the
+current per cut is that sum over the array's cut count (rows times
+columns of the DEF via), which assumes that the cuts share the current
+equally. Every one of the layout's via arrays received current in the
+release run, so none was left without its vias.
+
+The check fails on any segment or via array over its limit, and also
+when an input is missing, a line of the ir file does not parse, a layer
+that carries current has no limit, a segment lies on no metal of the
+layout, or a via lies within 10 um of no array (or equally near two).
+
+On the release run (run record "Release run") nothing is over its limit.
+The worst of each layer at 1.25 times the virus power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - VDD
+     - margin
+     - VSS
+     - margin
+   * - Metal1
+     - 0.479 mA/um (0.26 um)
+     - 52.1%
+     - 0.477 mA/um (0.44 um)
+     - 52.3%
+   * - Metal2
+     - 0.068 mA/um (0.29 um)
+     - 96.6%
+     - 0.071 mA/um (0.29 um)
+     - 96.5%
+   * - Metal3
+     - 0.260 mA/um (18 um)
+     - 87.0%
+     - 0.219 mA/um (18 um)
+     - 89.1%
+   * - Metal4
+     - 0.260 mA/um (15.8 um)
+     - 87.0%
+     - 0.223 mA/um (2.81 um)
+     - 88.9%
+   * - Metal5
+     - 0.260 mA/um (18 um)
+     - 87.0%
+     - 0.219 mA/um (18 um)
+     - 89.1%
+   * - TopMetal1
+     - 1.126 mA/um (20 um)
+     - 92.5%
+     - 1.414 mA/um (13.33 um)
+     - 90.6%
+   * - TopMetal2
+     - 1.183 mA/um (4 um)
+     - 92.6%
+     - 1.044 mA/um (4 um)
+     - 93.5%
+   * - Via1 to Via3
+     - 0.008 mA/cut (24 cuts)
+     - 97.9%
+     - 0.011 mA/cut (10 cuts)
+     - 97.1%
+   * - Via4
+     - 0.009 mA/cut (24 cuts)
+     - 97.9%
+     - 0.011 mA/cut (10 cuts)
+     - 97.1%
+   * - TopVia1
+     - 0.133 mA/cut (4 cuts)
+     - 90.5%
+     - 0.128 mA/cut (4 cuts)
+     - 90.8%
+   * - TopVia2
+     - 0.473 mA/cut (10 cuts)
+     - 95.3%
+     - 0.418 mA/cut (10 cuts)
+     - 95.8%
+
+Margin is the share of the limit left over. The least margin is on
+Metal1, about half the limit, where the cell rails at the east edge of
+the core take their current from the core ring (0.21 mA on a 0.44 um
+rail) and where a buffer's own 0.26 um supply pin meets its rail. The
+largest currents, 22.5 mA on VDD and 27.1 mA on VSS (28.2 mA and 33.8 mA
+scaled), pass from the west bond pads into their pad cells on
+TopMetal2, which is 70 um wide there (0.48 mA/um at most). Metal3 to
+Metal5 carry the most in the pad cells' rails, and TopMetal2 in the 4 um
+straps next to the core ring. No strap, via or pad needs changing
+for current density.
+
+The pads' own current is left out of sign-off's load, so IOVDD and
+IOVSS were not checked, and neither was the metal inside the pad cells
+that their LEF views leave out. Only the average DC limit was compared,
+not peak or RMS current.
