@@ -3,8 +3,9 @@ Project checks beside sign-off
 
 The sign-off command does not measure the scan shift, the unknown state of
 the control outputs after reset, the core clock skew against the
-specification's 0.6 ns, the core utilization against the plan's 52%, or the
-idle and virus power ratios. ``make own-checks`` runs one script for each,
+specification's 0.6 ns, the core utilization against the plan's 52%, the
+idle and virus power ratios, or the current density of the supply grid.
+``make own-checks`` runs one script for each,
 and every one of them fails when it cannot run (a missing database, log,
 report line or tool, an unparsed line or a time-out) as well as when its
 figure misses its limit.
@@ -297,6 +298,34 @@ Each check was seen to fail once on a bad input:
    * - power
      - the present reports, whose ratios miss
      - ``power: FAIL, virus ratio 0.99 below 1.3, idle ratio 0.395 above 0.15``
+   * - current density
+     - ``make own-current-density SIGNOFF_DIR=build/bad/scaled``, a copy of
+       the release run's ``VDD.current.csv`` with the TopMetal2 strap
+       segment from (409.12, 633.12) to (419.12, 633.12) carrying 15 times
+       its current (an awk edit)
+     - ``(409.120, 633.120)-(419.120, 633.120)  71.006 mA over 4.00 um,
+       17.752 mA/um, margin -10.9%`` and ``current density: FAIL, over
+       their limit: 1 segments, 0 via arrays``
+   * - current density
+     - the same with 30 times the current of the TopVia2 via at (369.12,
+       633.12) instead
+     - ``via6_7_10000_4000_2_5_1960_1960 at (369.120, 633.120)  142.012 mA
+       over 10 cuts, 14.201 mA/cut, margin -42.0%`` and ``current density:
+       FAIL, over their limit: 0 segments, 1 via arrays``
+   * - current density
+     - a copy of ``VSS.current.csv`` whose line 300001 is cut short and has
+       the letter O for a zero
+     - ``current density: FAIL, build/bad/garbled/ir/VSS.current.csv: line
+       300001 does not parse: Metal1,1203.4050,7O7.2600,Metal1,1205.8650``
+   * - current density
+     - an ir folder without ``VSS.current.csv``
+     - ``current density: FAIL, missing input
+       build/bad/missing/ir/VSS.current.csv``
+   * - current density
+     - ``TECH_LEF=`` a copy of the technology LEF in the build folder without
+       Metal5's DCCURRENTDENSITY line
+     - ``current density: FAIL, Metal5 carries current and the technology
+       LEF gives it no limit``
 
 Not measured
 ------------
@@ -314,4 +343,9 @@ Not measured
 - The netlist runs use the kit's behavioural SRAM models, so the macros'
   power is the Liberty figure at the measured pin activity.
 - Each check takes its own snapshot when run alone. Only ``own-checks``
-  holds all five to one snapshot.
+  holds the five that read the layout to one snapshot.
+- The current density check takes no snapshot. It reads the ir results of
+  the last sign-off run (``build/signoff/huacho_ccf/ir``) with the flow's
+  final DEF, so it must run before the flow writes another final layout.
+  A layout that no longer matches the ir results is likely to leave
+  segments on no metal or vias far from every array, which fail the check.
