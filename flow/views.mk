@@ -25,15 +25,6 @@ VIEW_LIBS_fast := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m4
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 VIEW_LEFS := $(PICTURE_LEFS)
 
-# Extraction rules
-# The final SPEF comes from the kit's reference rules, which have a nominal
-# corner alone. The kit's second set, derived with Magic, has min, nom and
-# max, and is extracted here as well.
-RCX_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-VIEWS_EXTRA_RULES := min.magic $(RCX_DIR)/ihp-sg13g2.min.magic.rules \
-  nom.magic $(RCX_DIR)/ihp-sg13g2.nom.magic.rules \
-  max.magic $(RCX_DIR)/ihp-sg13g2.max.magic.rules
-
 # modes and their constraints
 VIEW_MODES := func shift capture bist
 VIEW_SDC_func := constraints/func.sdc constraints/func_reset.sdc
@@ -47,9 +38,15 @@ VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 VIEW_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 VIEW_PHYSICAL := $(VIEWS_DIR)/$(DESIGN)_physical.v
 VIEW_COUNTS := $(VIEWS_DIR)/counts.txt
-VIEW_SPEFS := $(VIEWS_DIR)/$(DESIGN).nom.spef $(foreach c,min nom max,$(VIEWS_DIR)/$(DESIGN).$(c).magic.spef)
 VIEW_LIBERTY := $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(c).lib)
 VIEW_SDCS := $(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(m).sdc)
+
+# Parasitics
+# One SPEF, the flow's own extraction with the kit's reference rules, which
+# have a nominal corner alone. The kit's Magic-derived min, nom and max
+# rules are not extracted: they carry about four times the reference
+# coupling between neighbouring wires (README, section Hand-off views).
+VIEW_SPEF := $(VIEWS_DIR)/$(DESIGN).nom.spef
 
 count = $(shell awk '$$1 == "$(1)" {print $$2}' $(VIEW_COUNTS))
 
@@ -64,7 +61,7 @@ endef
 
 .PHONY: views views-check pinout
 
-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) $(VIEW_SPEFS) $(VIEW_LIBERTY) $(VIEW_SDCS)
+views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDCS)
 	$(MAKE) --no-print-directory views-check
 
 # chip GDS, read back in KLayout
@@ -77,27 +74,27 @@ $(VIEW_GDS): $(FINAL_GDS)
 	@$(call read_back,gds,$(GDS_READ) $@.new,gds top cells)
 	mv $@.new $@
 
-# abstract, netlists and the extra parasitics, from one session
-$(VIEW_COUNTS): $(FINAL_ODB) flow/views_write.tcl flow/port_parasitics.tcl
+# abstract and netlists, from one session
+$(VIEW_COUNTS): $(FINAL_ODB) flow/views_write.tcl
 	@mkdir -p $(VIEWS_WORK)
 	rm -f $(VIEW_COUNTS)
-	VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_EXTRA_RULES='$(VIEWS_EXTRA_RULES)' \
+	VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_write.tcl > $(VIEWS_WORK)/write.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/write.log; exit 1; }
 	grep '^views:' $(VIEWS_WORK)/write.log
 
-$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) $(filter %.magic.spef,$(VIEW_SPEFS)): $(VIEW_COUNTS)
+$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL): $(VIEW_COUNTS)
 	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN).nom.spef: $(FINAL_SPEF)
+$(VIEW_SPEF): $(FINAL_SPEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Liberty, one corner a session, all on the nominal parasitics
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN).nom.spef $(VIEW_SDC_func) flow/views_liberty.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(VIEW_SPEF) $(VIEW_SDC_func) flow/views_liberty.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEWS_LIBS='$(VIEW_LIBS_$*)' VIEWS_ODB=$(FINAL_ODB) VIEWS_SDC='$(VIEW_SDC_func)' \
-	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).nom.spef \
+	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc VIEWS_SPEF=$(VIEW_SPEF) \
 	  VIEWS_CORNER=$* VIEWS_MODEL=$@.new \
 	  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
@@ -113,7 +110,7 @@ $(foreach m,$(VIEW_MODES),$(eval $(call sdc_rule,$(m))))
 
 # Read-backs
 # LEF and netlists into the router, Liberty into the timer alone, and
-# every mode and every SPEF with the netlist into the timer.
+# every mode with the netlist and the SPEF into the timer.
 views-check:
 	@$(call read_back,lef,VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(VIEW_LEF) VIEWS_DESIGN=$(DESIGN) \
 	  VIEWS_PORTS=$(call count,signal_ports) $(PNR_EXE) -exit flow/views_read_lef.tcl,lef macro $(DESIGN))
@@ -128,13 +125,8 @@ views-check:
 	  sta -no_init -exit flow/views_read_liberty.tcl,liberty $(c) cell $(DESIGN)))
 	@$(foreach m,$(VIEW_MODES),$(call read_back,timing_$(m),VIEWS_LEFS='$(VIEW_LEFS)' VIEWS_LIBS='$(VIEW_LIBS_slow)' \
 	  VIEWS_NETLIST=$(VIEW_NETLIST) VIEWS_DESIGN=$(DESIGN) VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_$(m).sdc \
-	  VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).nom.spef VIEWS_CORNER=slow \
+	  VIEWS_SPEF=$(VIEW_SPEF) VIEWS_CORNER=slow \
 	  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_read_timing.tcl,timing $(DESIGN)_$(m).sdc))
-	@$(foreach c,min:fast nom:typ max:slow,$(call read_back,timing_$(word 1,$(subst :, ,$(c)))_magic,VIEWS_LEFS='$(VIEW_LEFS)' \
-	  VIEWS_LIBS='$(VIEW_LIBS_$(word 2,$(subst :, ,$(c))))' VIEWS_NETLIST=$(VIEW_NETLIST) VIEWS_DESIGN=$(DESIGN) \
-	  VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$(word 1,$(subst :, ,$(c))).magic.spef \
-	  VIEWS_CORNER=$(word 2,$(subst :, ,$(c))) \
-	  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_read_timing.tcl,timing $(DESIGN)_func.sdc))
 	@for corner in $(VIEW_CORNERS); do grep '^views: liberty' $(VIEWS_WORK)/liberty_$${corner}_read.log; done \
 	  | awk '{delay[$$3] = $$(NF - 1)} END {print "views: core_clk to result_data[0], slow " delay["slow"] ", typ " delay["typ"] ", fast " delay["fast"] " ns"; \
 	    if (!(delay["fast"] < delay["typ"] && delay["typ"] < delay["slow"])) {print "views: the corner models are out of order"; exit 1}}'

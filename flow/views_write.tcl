@@ -1,4 +1,4 @@
-# Hand-off views of the final layout: abstract, netlists and parasitics
+# Hand-off views of the final layout: abstract and netlists
 
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
@@ -48,12 +48,3 @@ puts $counts "ports [llength [$block getBTerms]]"
 puts $counts "physical_masters [lsort $physical]"
 close $counts
 puts "views: $all instances, $logical without physical cells, $signal_ports signal ports"
-
-# Parasitics at the corners of the kit's second rule set
-# The port nets leave each SPEF, as they leave the final one.
-source [file join [file dirname [info script]] port_parasitics.tcl]
-foreach {corner rules} $::env(VIEWS_EXTRA_RULES) {
-  extract_parasitics -ext_model_file $rules {*}$::env(EXTRACT_TOOL_ARGS)
-  write_spef $views/$design.$corner.spef
-  drop_port_parasitics $views/$design.$corner.spef
-}
