@@ -73,7 +73,7 @@ missing or unreadable.
 | LEF abstract (`huacho_ccf.lef`) | the router: the macro's size, and as many signal pins as the layout has ports |
 | netlists (`huacho_ccf.v` without fill, decap, pad fillers, corners and bond pads; `huacho_ccf_physical.v` with them and the supplies) | the router: instance and port counts equal to the final database's |
 | Liberty models (`huacho_ccf_slow.lib`, `_typ`, `_fast`) | the timer: the 51 signal ports, and a path from core_clk to result_data[0] that must be shortest at fast and longest at slow |
-| SPEF (`huacho_ccf.nom.spef`, and `.min.magic`, `.nom.magic`, `.max.magic`) | the timer: netlist, kit libraries, parasitics and the functional constraints, with setup and hold reported |
+| SPEF (`huacho_ccf.nom.spef`) | the timer: netlist, kit libraries and parasitics with each mode's constraints at the slow corner, with setup and hold reported |
 | SDC of each mode (`huacho_ccf_func.sdc`, `_shift`, `_capture`, `_bist`) | the timer: each mode on the netlist with the nominal parasitics at the slow corner |
 
 Each Liberty model is written in a session of its own, because a model
@@ -86,16 +86,25 @@ be tighter than the chip.
 
 The kit's reference extraction rules give one corner, the nominal one,
 which the flow and sign-off use, and `huacho_ccf.nom.spef` is that
-extraction. The kit also ships min, nom and max rules derived with Magic.
-Their extractions are included, but they read 2.3 to 2.9 times the
-reference capacitance, so their min does not bracket the nominal. Timing
-was not closed on them, and on the netlist they miss setup by up to 6.6 ns
-and hold by up to 1.0 ns.
+extraction. The kit also ships min, nom and max rules derived with Magic,
+and release 1.0 handed off their three extractions as well. They are no
+longer delivered, because the rules themselves are wrong for this use.
+Their tables give neighbouring wires on Metal2 to Metal5 about four
+times the reference coupling (0.45 against 0.12 fF/um at the 0.21 um
+minimum spacing). That is twice what Magic itself extracts with the
+kit's deck, and four times a field solve of the same wires. On the final
+layout their total capacitance came out 2.3 to 2.9 times the reference,
+so even their min corner lay above the nominal, and timing on them
+missed setup by 6.6 ns and hold by 1.0 ns. Wire resistance agreed with
+the reference, within 1% at nom. The run record "Extraction corners of
+the hand-off views" traces two nets by hand. The Liberty models of
+every corner are built on the nominal parasitics, and no min or max
+parasitics are handed off.
 
 Not checked: the GDS against LVS or DRC outside sign-off, the LEF abstract
 inside a parent design, the models against flat timing of the netlist, the
-physical netlist in simulation, and the test modes at the fast corner from
-these views.
+physical netlist in simulation, the test modes at the fast corner from
+these views, and parasitics at any corner but the nominal.
 
 ## Layout of the repository
 
