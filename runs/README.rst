@@ -147,7 +147,9 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
 ``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst``,
 ``all_modes_signoff.rst``, ``power_workloads.rst``, ``ir_supply_pads.rst``,
-``virus_gating.rst`` and ``release_run.rst``. The gating row's timing was
+``virus_gating.rst``, ``release_run.rst`` and ``views_extraction.rst``.
+The last of them ran no flow, only the hand-off views of the release
+run's layout, so it has no row. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
 by ``make picture`` from the depth-8 placement with the scan output muxes,
 and ``routed.png`` from the layout of the release run. The
