@@ -53,7 +53,10 @@ set hold_slack [internal_slack min]
 puts [format "eco: worst internal slack %.3f ns setup, %.3f ns hold" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
 
 # repair
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Hold is repaired whenever it is short of the margin, not only when it is
+# negative, because sign-off's extraction reads some test-mode paths a few
+# picoseconds worse than this one.
+if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   set before [cell_places $block]
   global_route -start_incremental
   repair_timing_helper -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
