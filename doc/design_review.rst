@@ -252,10 +252,11 @@ A second review of the plan found six more cases.
 Changes to the architecture
 ---------------------------
 
-The design departs from the plan in eight places, and the huacho-ccf
+The design departs from the plan in nine places, and the huacho-ccf
 specification gives the reason for each in its section Differences from
-the plan. The first six answer the cases listed with them. The last two
-came from measurements on the layout and have had no review of their own.
+the plan. The first six answer the cases listed with them. The next two
+came from measurements on the layout and were reviewed later, with the
+clock gates by load condition, the ninth (below).
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +291,169 @@ came from measurements on the layout and have had no review of their own.
      - ``+test=error``, ``+test=overload``, model case ``sustained``
    * - Each link receiver has two clock gates of its own on the link clock,
        one for the FIFO storage and one for the decode registers.
-     - no review case, from the run record "Idle power: clock gates in
-       the link receivers"
+     - the review of the clock gates by load condition, no fault
      - ``+test=idle`` with the project's power check
    * - ``bist_mode`` changes only while ``rst_n`` is low.
-     - no review case, from the run record "Final layout with the BIST
-       selection paths cut"
+     - the review of the clock gates by load condition, one minor
+       finding on scan_mode
      - ``+test=bist``, sign-off's slack check in func and bist
+   * - The link FIFO entries, the labelers' map registers and the
+       matcher's window have clock gates by load condition.
+     - 20, 21, 22
+     - ``+test=sustained``, ``+test=virus`` and ``+test=idle`` with the
+       project's power check, sign-off's crossings and slack checks
+
+Review of the clock gates by load condition
+-------------------------------------------
+
+The change that adds the gates by load condition (a gate per link FIFO
+entry below the storage gate, three map gates in each labeler and the
+window gate in the matcher) was reviewed against the specification,
+section Clocks, resets and modes, and the interface, section Test modes.
+The cases were worked through the RTL, and the timing cases on the first
+final layout that the flow built from this change, with sign-off's slack,
+crossings and bench runs on it. Each finding
+below has a failing case. The covering runs are the unit benches, the
+sign-off checks and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - Every FIFO entry loads ``write_data`` on each edge of its gated
+       clock, with no write condition of its own. With the test enable
+       high, the storage and entry gates are open on every link cycle. Run
+       word 0x00707FF00 is written into entry 3, and on the next cycles
+       entry 3 takes the following row end (0x100000001) as well, which
+       the read side then copies out. The link unit bench's test enable
+       run stops with "channel 0 entry 3: got 100000001, expected
+       00707ff00", and it passes on the RTL before the change. The
+       specification's statement that an enable which is open too often
+       costs power but never function is false for these flops. The chip
+       itself is not affected, because the test enable is high only in
+       shift, where the scan flops take their scan input.
+     - moderate
+     - No change to the entries. A load term in their data path would add
+       a multiplexer to each of the 4,352 storage flops (10,745 cells in
+       a trial synthesis) for a case that the chip never meets. The
+       specification, section Clock gates by load condition, now says
+       that the entry gates must open exactly on the entry's writes. The
+       link unit bench's test enable run stays in and fails, as a listed
+       miss.
+     - link unit bench, ``make link_rx`` (test enable run)
+   * - 21
+     - Sign-off's crossings check fails on the netlist of this change. The
+       qualified crossing of the FIFO words still names
+       ``u_fifo.storage``, which the change replaced with
+       ``g_entry[*].entry_data``. The run reports 4,352 crossings with no
+       entry, and the stale entry matches no crossing.
+     - serious
+     - The crossing entry now names
+       ``u_core.u_link_rx_*.u_fifo.g_entry[*].entry_data``. The crossings
+       check passes on the gated layout.
+     - sign-off's crossings check
+   * - 22
+     - On the layout of this change, hold misses in shift and capture at
+       the fast corner. The worst path (-1.9 ps) runs from
+       ``u_status.u_link_sync.stage2_q[24]`` to
+       ``u_link_rx_b.overflow_count_q[2]/SCD``, and a second endpoint
+       misses by 0.9 ps. Both endpoints are decode-gated flops of link B.
+       On the release layout the worst shift hold slack was +0.131 ns, and
+       these endpoints had +0.17 ns. The subtrees below the gates now
+       arrive later than the ungated branches. In shift at the fast
+       corner, the mean clock arrival moved from 1.379 to 1.425 ns for
+       the FIFO storage, from 1.394 to 1.426 ns for the labeler maps and
+       from 1.378 to 1.433 ns for the decode-gated link flops. The
+       ungated link flops stayed at 1.353 ns. The spread over all flops
+       grew from 0.145 to 0.222 ns. The failing path is launched at
+       1.285 ns and captured at 1.436 ns. In func at the slow corner, the
+       worst setup slack fell from +0.373 to +0.002 ns, and the core
+       skew from our own check rose from 0.495 to 0.514 ns (flops alone
+       0.372 to 0.514 ns), still under the 0.6 ns limit.
+     - serious
+     - FIX22
+     - sign-off's slack check in shift and capture at the fast corner,
+       own clock skew check
+
+The following cases found no fault:
+
+- Enables that could miss a load. A one-step proof over every state and
+  input shows that each labeler map (``cur_map``, ``root_map`` and
+  ``cur_used``) can differ from its next value only when its gate's
+  enable is high. The proof covers merges, closures, frame markers, the
+  row swap, allocation with no free label (discard) and configuration
+  markers. With ``marker`` removed from the ``cur_used`` enable, the same
+  proof gives a counterexample at a frame-marker swap. Every register
+  behind the window gate keeps its own load term (``load``, ``issue``,
+  ``stage_valid[0]`` or a later stage bit), and all of these are in the
+  gate's enable. The entry enable is the old write condition of that
+  entry.
+- Timing of the enables. A gate that opens in the same cycle as its unit
+  gate takes its enable while the unit clock is low. An enable that
+  glitches while the clock is high is held off by the closed latch, or
+  by the AND with a low clock when the gate above is closed. On the
+  layout, the enables meet setup at the gate (window gate +1.95 ns and
+  map gates at least +2.8 ns at the slow corner) and hold (entry gates at
+  least +0.39 ns at the fast corner).
+- Test modes and reset. The scan shift simulation through all eight
+  chains passes on this change's netlist, and so does the four-state
+  check that no control output is unknown after reset. In capture each
+  gate follows its functional enable. In bist the link domains are held
+  in reset, so no entry is written and the map and window enables stay
+  low. The registers behind the new gates clear asynchronously or hold
+  nothing that is read before it is written.
+
+Earlier departures from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 32 26
+
+   * - departure and cases worked
+     - severity
+     - finding
+     - covered by
+   * - Each link receiver has two clock gates of its own, one for the
+       FIFO storage and one for the decode registers. Cases worked: every
+       decode, staging and count register, with ``gclk`` replaced by the
+       free clock, keeps its value whenever ``decode_enable`` was low
+       (bounded proof to 40 cycles and induction). Dropping
+       ``error_event_q`` from the enable gives a counterexample. Other
+       cases: storage loads only on ``write_accept``, a word captured at
+       one edge is decoded at the next, the Gray counts still step by
+       one, the pointers and synchronizers stay on the free clock,
+       reset is asynchronous and shift opens both gates.
+     - none
+     - No fault in the function. The extra clock stage makes the scan
+       paths from core flops into the decode-gated flops hold-critical,
+       which is where finding 22 misses.
+     - link unit bench (idle edge counts), formal check of the decode
+       gate, finding 22
+   * - ``bist_mode`` changes only while ``rst_n`` is low. Cases worked:
+       ``bist_mode`` toggling while ``rst_n`` is low reaches only flops in
+       asynchronous reset, gate latches that make no pulse, and SRAMs
+       whose requests are held low. On release in bist, the core leaves
+       reset and ``link_release`` holds the links. The false path covers
+       only ``bist_mode`` to the result pads in func. Its other paths are
+       timed (``u_cg_queue`` enable +0.86 ns at the slow corner). The
+       testbench checks the rule.
+     - minor
+     - ``bist_run`` also depends on ``scan_mode``, and the interface
+       allows any ``bist_mode`` in shift and capture. Leaving capture
+       with ``bist_mode`` high by dropping ``scan_mode`` while ``rst_n``
+       stays high starts the BIST controller from whatever state the
+       chains left. The interface now says that ``scan_mode`` too changes only while
+       ``rst_n`` is low whenever ``bist_mode`` is high. The testbench
+       already resets after scan.
+     - ``+test=bist``, sign-off's slack check in func and bist
+
+The review itself ran no gate-level bench, no equivalence check and no
+power check. Those ran on the release layout, as the release notes
+record.

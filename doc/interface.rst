@@ -455,7 +455,9 @@ and resets come from ``rst_n`` directly. Chain i enters on
 4 to 7, and leaves on ``result_data[i]``. The tester holds ``link_a_clk``,
 ``link_b_clk``, ``link_a_valid`` and ``link_b_valid`` low in both scan
 modes, and every link pin low in bist mode; the constraints of those modes
-assume it. ``bist_mode`` changes only while ``rst_n`` is low.
+assume it. ``bist_mode`` changes only while ``rst_n`` is low, and so does
+``scan_mode`` while ``bist_mode`` is high, so that the BIST controller
+always starts from reset.
 
 In the test modes the pins are timed against ``core_clk`` at its pin, all
 into or from the same 10 pF and drivers as in func.

@@ -335,9 +335,16 @@ Clock gates by load condition
 Below the unit gates, release 1.1 gates the register groups that take
 most of the clock edges but load on few of them. Each gate is a
 ``ccf_clock_gate`` whose enable is the load condition of the registers
-behind it, computed in the same cycle as their next value. The registers
-keep that next value as their D input, so an enable that is open on more
-cycles than the registers change costs power but never function.
+behind it, computed in the same cycle as their next value. The map,
+window and tree registers keep that next value, with its own load terms,
+as their D input, so an enable that is open on more cycles than the
+registers change costs power but never function. The FIFO entries are the
+exception. Each entry takes the link word on every edge of its own gated
+clock, because a load term in its data path would add a multiplexer to
+each of the 4,352 storage flops (10,745 cells in a trial synthesis). Their
+gates must therefore open exactly on the entry's writes, which holds in
+func, capture and bist. In shift the test enable opens them on every link
+cycle, and the entries then take the scan data instead of the link word.
 
 .. list-table::
    :header-rows: 1
@@ -1314,10 +1321,11 @@ the pins.
 Differences from the plan
 -------------------------
 
-The design changes the plan in eight places. The first six answer failing
+The design changes the plan in nine places. The first six answer failing
 cases of the plan's review, which the huacho-ccf design review lists with
-their covering runs. The last two came from measurements on the layout and
-have had no review of their own.
+their covering runs. The last three came from measurements on the layout
+and were reviewed afterwards, with the findings in the huacho-ccf design
+review, section Review of the clock gates by load condition.
 
 .. list-table::
    :header-rows: 1
@@ -1365,3 +1373,11 @@ have had no review of their own.
        and the BIST status flops to the result pads, which no layout
        closed as timed paths (run record "Final layout with the BIST
        selection paths cut").
+   * - The link FIFO entries, the labelers' map registers and the
+       matcher's window have clock gates by load condition below the unit
+       gates (section Clock gates by load condition).
+     - The unit gates stay open while a unit is busy, and behind them most
+       flops took every edge and loaded on a few percent of them. The
+       clock power on those edges was about half of the sustained run's
+       standard-cell power (run record "Virus power, third attempt:
+       gating by load condition").

@@ -14,7 +14,7 @@ TEST_RTL := $(RTL)/ccf_sync.sv $(RTL)/ccf_clock_mux.sv $(RTL)/ccf_clock_gate.sv 
             $(RTL)/ccf_reset_sync.sv $(RTL)/ccf_test_mux.sv $(RTL)/ccf_test_ctrl.sv
 
 .PHONY: all link_rx test_ctrl
-all: link_rx test_ctrl
+all: test_ctrl link_rx
 
 link_rx:
 	mkdir -p $(BUILD)
@@ -25,6 +25,10 @@ link_rx:
 	  grep -q '^PASS' $(BUILD)/link_rx_$$seed.log || exit 1; \
 	  echo "tb_link_rx seed $$seed passed"; \
 	done
+	# Listed miss: the FIFO entries have no data enable below their gates,
+	# so with the test enable held high in traffic every entry takes each
+	# link word, and this run fails its entry compare (design review,
+	# finding 20). The chip raises the test enable only in shift.
 	$(BUILD)/link_rx/tb +verilator+seed+1 +test_enable > $(BUILD)/link_rx_test_enable.log || exit 1
 	grep -q '^PASS' $(BUILD)/link_rx_test_enable.log
 	echo "tb_link_rx with test enable passed"
