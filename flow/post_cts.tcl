@@ -8,6 +8,163 @@ source [file join [file dirname [info script]] func_reset.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan enable: a branch of its own for the link domains, delay for the core
+# scan_en has a minimum input delay of 0 ns against the core clock's pin,
+# while the core's scan enables are clocked some 3 ns later, so every leaf
+# of its buffer tree missed hold in the functional mode and the repair put
+# two to four delay cells before each one (1,061 cells on the RTL with the
+# load-condition gates). The link domains' scan enables keep only the 8 ns
+# crossing bound from core_clk and have no hold check, and placement had
+# mixed them into the same tree, so no delay could stand at its root. They
+# move to branches of their own straight from the pad, one for each
+# polarity that the tree's inverters left them, and a chain of delay cells
+# at the root then serves the core, one cell at a time while hold from
+# scan_en is short and setup keeps 1 ns.
+set block [ord::get_db_block]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The clock pad that reaches a register or clock gate in functional mode
+# (scan_stitch.tcl walks the same way).
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return [$driver getName]
+    }
+    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : [string match sg13g2_mux2* $master] ? "A0" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+# Loads of the tree that no core_clk register or clock gate owns, with the
+# polarity (0 or 1 inverters) at which they see scan_en
+proc other_loads {net inverted} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend loads {*}[other_loads [output_net $inst] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+    } elseif {[$inst findITerm CLK] eq "NULL" || [clock_source $inst] ne "u_pad_core_clk"} {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return $loads
+}
+
+# Buffers and inverters left without loads, from the leaves up
+proc remove_unloaded {net} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      incr removed [remove_unloaded [output_net [$iterm getInst]]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [output_net $inst]
+    set loaded [expr {[llength [$out getBTerms]] > 0}]
+    foreach load [$out getITerms] {
+      if {[$load isInputSignal]} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# link branches from the pad
+set scan_en_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set link_loads [other_loads $scan_en_net 0]
+set core [$block getCoreArea]
+foreach inverted {0 1} master {sg13g2_buf_8 sg13g2_inv_8} {
+  set loads [lsearch -all -inline -index 1 $link_loads $inverted]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_en_link_$inverted]
+  # the pad stands outside the core, so its branch driver starts at the
+  # nearest place inside and is legalized below
+  lassign [[$block findInst u_pad_scan_en] getLocation] x y
+  set x [expr {max([$core xMin], min([$core xMax] - 10000, $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 10000, $y))}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_en_link_$inverted]
+  [$driver findITerm A] connect $scan_en_net
+  [$driver findITerm [expr {$inverted ? "Y" : "X"}]] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+set removed [remove_unloaded $scan_en_net]
+puts "post_cts: [llength $link_loads] scan_en loads outside core_clk on their own branch, $removed cells left unloaded removed"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# delay chain for the core
+proc core_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match scan_en_link_* [[$iterm getInst] getName]]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+set head [insert_buffer -load_pins [core_loads $scan_en_net] -buffer_cell sg13g2_dlygate4sd3_1 \
+  -buffer_name scan_en_delay -net_name scan_en_delayed]
+set chain_end [get_pins [get_full_name $head]/X]
+set scan_en_delays 1
+while {$scan_en_delays < 12} {
+  set hold [lindex [find_timing_paths -from [get_ports scan_en] -through $chain_end -path_delay min -sort_by_slack] 0]
+  set setup [lindex [find_timing_paths -from [get_ports scan_en] -through $chain_end -path_delay max -sort_by_slack] 0]
+  if {[$hold slack] * 1e9 >= $::env(HOLD_SLACK_MARGIN) || [$setup slack] * 1e9 < 1.0} {
+    break
+  }
+  set head [insert_buffer -load_pins [list [get_full_name $head]/A] -buffer_cell sg13g2_dlygate4sd3_1 \
+    -buffer_name scan_en_delay -net_name scan_en_delayed]
+  incr scan_en_delays
+}
+puts [format "post_cts: %d delay cells behind scan_en for the core, hold from it %.3f ns, setup %.3f ns" \
+  $scan_en_delays [expr {[$hold slack] * 1e9}] [expr {[$setup slack] * 1e9}]]
+
 repair_timing_helper
 detailed_placement
 
