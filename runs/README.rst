@@ -142,14 +142,23 @@ blank where that check did not run to the end.
      - 213
      - 0
      - 2,563,698
+   * - scan enable branches, RTL with the load-condition gates
+     - final layout, sign-off slack
+     - +0.383 (sign-off, all modes)
+     - 0.0
+     - +0.083 (sign-off, all modes)
+     - 133
+     - 
+     - 
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
 ``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst``,
 ``all_modes_signoff.rst``, ``power_workloads.rst``, ``ir_supply_pads.rst``,
-``virus_gating.rst``, ``release_run.rst`` and ``views_extraction.rst``.
+``virus_gating.rst``, ``release_run.rst``, ``views_extraction.rst`` and
+``clock_tree_hold.rst``.
 The last of them ran no flow, only the hand-off views of the release
-run's layout, so it has no row. The gating row's timing was
+run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
 by ``make picture`` from the depth-8 placement with the scan output muxes,
 and ``routed.png`` from the layout of the release run. The
