@@ -275,7 +275,9 @@ modes at 0.526 ns (slow corner) the closest.
 
 ``make own-scan-shift`` shifted 256 bits through each of the eight chains
 on the layout of the ECO trial, whose tree stage is the same as the last
-column's. The equivalence check, the reset check and a whole sign-off run
+column's, and sign-off's electrical check passed there (37 of 37 items),
+with the link domains' new scan enable branches under the fanout and slew
+limits. The equivalence check, the reset check and a whole sign-off run
 were not run on these layouts.
 
 Open points
