@@ -1095,19 +1095,28 @@ Measured power
    * - workload
      - target
      - estimate before synthesis (depth 16)
-     - measured, final layout of the last whole sign-off run
+     - release 1.0
+     - release 1.1, with the clock gates by load condition
    * - sustained
-     -
+     - at most 31 mW in release 1.1
      - 23.5 mW
      - 40.87 mW
+     - 28.22 mW
    * - virus
      - at least 1.3 times sustained
      - 44.4 mW (1.89 times)
      - 43.78 mW (1.07 times), missed
+     - 33.27 mW (1.18 times), missed
    * - idle
      - at most 15% of sustained
      - 3.1 mW (13%)
      - 2.53 mW (6.2%)
+     - 2.35 mW (8.3%)
+
+The release figures come from ``make own-power`` on the final layout of
+each release run (release notes). The rest of this section describes the
+release 1.0 layout, whose split by unit led to the gates by load
+condition.
 
 The estimate counted cells from the storage widths and gave the window
 the plan's 1,100 cells an entry. It expected the window and matcher to

@@ -142,6 +142,14 @@ blank where that check did not run to the end.
      - 213
      - 0
      - 2,563,698
+   * - clock gates by load condition, released flow with the ECO fix
+     - final layout, sign-off slack
+     - +0.039 (sign-off, all modes)
+     - 0.0
+     - +0.093 (sign-off, all modes)
+     - 
+     - 
+     - 
    * - scan enable branches, RTL with the load-condition gates
      - final layout, sign-off slack
      - +0.383 (sign-off, all modes)
@@ -155,7 +163,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
 ``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst``,
 ``all_modes_signoff.rst``, ``power_workloads.rst``, ``ir_supply_pads.rst``,
-``virus_gating.rst``, ``release_run.rst``, ``views_extraction.rst`` and
+``virus_gating.rst``, ``release_run.rst``, ``views_extraction.rst``,
+``equivalence_points.rst``, ``load_gating.rst`` and
 ``clock_tree_hold.rst``.
 The last of them ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
