@@ -115,7 +115,9 @@ foreach inverted {0 1} master {sg13g2_buf_8 sg13g2_inv_8} {
   if {[llength $loads] == 0} {
     continue
   }
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_en_link_$inverted]
+  # The driver and its net take different names, because a netlist reader
+  # refuses a cell and a wire of the same name.
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_en_branch_$inverted]
   # the pad stands outside the core, so its branch driver starts at the
   # nearest place inside and is legalized below
   lassign [[$block findInst u_pad_scan_en] getLocation] x y
@@ -142,7 +144,7 @@ repair_design
 proc core_loads {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match scan_en_link_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && ![string match scan_en_branch_* [[$iterm getInst] getName]]} {
       lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
