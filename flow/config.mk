@@ -32,6 +32,10 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 52
+# The outline was fixed at RTL freeze, when 52% gave this core side. Later
+# RTL changes keep it, so the floorplan script takes this side instead of
+# sizing the core again from the cells.
+export FLOORPLAN_CORE_SIDE = 2147.04
 export FLOORPLAN_SLOT_MIN = 100
 export FLOORPLAN_RING_SPACE = 60
 export MACRO_PLACE_HALO = 40 40

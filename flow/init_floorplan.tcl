@@ -63,6 +63,15 @@ proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
 set step [expr {$site_width * $row_height / [gcd $site_width $row_height]}]
 set side [expr {int(ceil(max($side_by_area, $side_by_rows) * $dbu / $step)) * $step}]
 
+# fixed outline
+if {[info exists ::env(FLOORPLAN_CORE_SIDE)]} {
+  set fixed [expr {int(round($::env(FLOORPLAN_CORE_SIDE) * $dbu))}]
+  if {$fixed % $step != 0 || $fixed < $side_by_rows * $dbu} {
+    error "init_floorplan: fixed core side $::env(FLOORPLAN_CORE_SIDE) um is off the site and row grid or too short for the macro rows"
+  }
+  set side $fixed
+}
+
 # pad ring depth plus room for the core ring
 set pad_depth [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH)}]
 set margin [expr {int(ceil(double($pad_depth + $::env(FLOORPLAN_RING_SPACE)) * $dbu / $step)) * $step}]
