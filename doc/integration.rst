@@ -299,13 +299,14 @@ March C- test then runs on all nine SRAMs. ``result_data[0]`` (done) rises
 is 1 if any read differed. Both hold until the next reset. ``result_valid``
 and ``result_data[7:2]`` stay 0, and ``result_clk`` runs as in func. To
 leave BIST, assert ``rst_n``, set ``bist_mode`` low and release ``rst_n``
-again. ``bist_mode`` changes only while ``rst_n`` is low.
+again. ``bist_mode`` changes only while ``rst_n`` is low, and so does
+``scan_mode`` while ``bist_mode`` is high.
 
 Open items
 ----------
 
-The chip is not signed off. In the release run (run record "Release
-run") the sign-off command passed every check in all four modes, the
+The chip is not signed off. In the release 1.1 run (run record "Release
+run 1.1") the sign-off command passed every check in all four modes, the
 result clock's test-mode budgets and the static drop with the SRAM charge
 included. The following items stay open as listed misses of the
 project's own checks.
@@ -316,11 +317,11 @@ project's own checks.
    * - item
      - state
    * - virus power ratio
-     - 1.07 against the required 1.3 (43.78 mW virus, 40.87 mW sustained),
-       missed. No traffic at the link rate was found that reaches it. Clock
-       gates from each register group's load condition reached 1.18 on a
-       layout of their own and were not landed (run record "Virus power,
-       third attempt: gating by load condition").
+     - 1.18 against the required 1.3 (33.61 mW virus, 28.42 mW sustained),
+       missed. No traffic at the link rate was found that reaches it. The
+       clock gates by load condition of release 1.1 lowered both runs by
+       about the same amount and raised the ratio from 1.07 (run record
+       "Clock gates by load condition").
    * - window density
      - the 8-entry window holds every partner only up to two B closures a
        row at D = 2, as above

@@ -202,6 +202,36 @@ root. These are the hot spots that the requirements name, but neither is
 above 0.7%, so no strap, via or buffer was changed for them. At 1.25
 times the virus power the drop would scale to 0.80% on VDD, against 2%.
 
+Release 1.1
+~~~~~~~~~~~
+
+The gates by load condition lowered the virus run's own power, so the ir
+case of release 1.1 draws 137.61 mW with the same SRAM charge (149.44 mW in
+release 1.0). The grid and the pads are unchanged.
+
+.. image:: ir/vdd_release_1_1.png
+   :width: 45%
+
+.. image:: ir/vss_release_1_1.png
+   :width: 45%
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - worst pin, VDD
+     - worst pin, VSS
+   * - release 1.1 (run record "Release run 1.1")
+     - 0.60% (7.20 mV)
+     - 0.52% (6.19 mV)
+     - labeler B box SRAM (2,148, 2,443 um)
+     - labeler A runs SRAM (736, 503 um)
+
+The worst VSS pin moved from the south slot to the south-west SRAM, since
+the tree and the repair buffers in the slot draw less.
+
 Current density
 ---------------
 
@@ -338,6 +368,12 @@ TopMetal2, which is 70 um wide there (0.48 mA/um at most). Metal3 to
 Metal5 carry the most in the pad cells' rails, and TopMetal2 in the 4 um
 straps next to the core ring. No strap, via or pad needs changing
 for current density.
+
+The release 1.1 run (run record "Release run 1.1") passed the same check
+at its lower load. Its least margins were 56.6% on VDD and 54.1% on VSS,
+both on Metal1 cell rails, 91.0% on TopVia1 and 93.2% on TopMetal1, and
+its largest currents were 20.4 mA on VDD and 24.7 mA on VSS (25.5 mA and
+30.9 mA scaled), again from the west bond pads.
 
 The pads' own current is left out of sign-off's load, so IOVDD and
 IOVSS were not checked, and neither was the metal inside the pad cells

@@ -1101,17 +1101,17 @@ Measured power
      - at most 31 mW in release 1.1
      - 23.5 mW
      - 40.87 mW
-     - 28.22 mW
+     - 28.42 mW
    * - virus
      - at least 1.3 times sustained
      - 44.4 mW (1.89 times)
      - 43.78 mW (1.07 times), missed
-     - 33.27 mW (1.18 times), missed
+     - 33.61 mW (1.18 times), missed
    * - idle
      - at most 15% of sustained
      - 3.1 mW (13%)
      - 2.53 mW (6.2%)
-     - 2.35 mW (8.3%)
+     - 2.55 mW (9.0%)
 
 The release figures come from ``make own-power`` on the final layout of
 each release run (release notes). The rest of this section describes the

@@ -280,6 +280,17 @@ with the link domains' new scan enable branches under the fanout and slew
 limits. The equivalence check, the reset check and a whole sign-off run
 were not run on these layouts.
 
+Release layout
+--------------
+
+The layouts above were placed in a core that the floorplan had sized again
+from the smaller cell area (2,116.80 um a side). The release 1.1 layout
+keeps the frozen core of 2,147.04 um (run record "Release run 1.1"), and
+with the same flow it has 6,639 tree cells (10.79 mW), 2,057 clock gates
+(3.46 mW), 4,102 hold cells (3,256 buffers and 846 delay gates, 2,136 of
+them from the routed ECO) with five delay cells on scan_en, and 13,995
+repair buffers. Its standard cells draw 28.42 mW in the sustained run.
+
 Open points
 -----------
 
