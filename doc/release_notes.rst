@@ -1,6 +1,228 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the same chip with lower power: the same ports, pads,
+outline, SRAMs, window depth and function, with clock gates by load
+condition in the RTL and a new clock tree stage for the scan enable. Its
+figures come from one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 2ff5647 into an empty build folder, then the release
+bars and ``make views`` on the same build (run record "Release run 1.1").
+Commits after 2ff5647 change only documents and run records. Two
+earlier starts of the release run failed (a netlist name clash, and a die
+that the floorplan had sized again), and the run record gives both.
+
+The chip is not signed off. In the release run the sign-off command gave
+SIGNOFF PASS on huacho_ccf, with all 29 checks passed in the four modes
+func, shift, capture and bist. The project's own power check missed the
+virus ratio, and two items stay listed in ``signoff/pending``.
+The sign-off command's release bars (``signoff run --release``) then ran
+on the same build against the committed ``runs/signoff.csv`` and gave
+SIGNOFF PASS on all 30 checks, the record check included. ``make views``
+wrote and read back every view in 36 s.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Clock gates by load condition (specification, section Clock gates by
+  load condition): one per link FIFO entry below the storage gate, one on
+  each labeler map register and a window gate in the matcher, 135 gates
+  with the unit gates' test enable. The design review of the change found
+  three faults, and the table in the huacho-ccf design review gives the
+  fix or the reason for none.
+- The clock tree stage gives the link domains' scan enables their own
+  branches from the scan_en pad and puts one chain of four delay cells at
+  the root of the core's, in place of 1,061 delay cells at the leaves
+  (run record "Clock tree, hold cells and repair buffers").
+- The routed ECO repairs hold whenever it is short of its 0.1 ns margin.
+- The equivalence step proves the classifier and the window entry
+  register by register and fails on any compare point that it does not
+  prove (run record "Equivalence points of the products").
+- The project's own checks compare the grid's current density with the
+  technology LEF at 1.25 times the virus power, and the drop maps have a
+  labelled scale (document "Power integrity").
+- The hand-off views no longer include the SPEF corners from the kit's
+  Magic-derived rules, which carry about four times the reference
+  coupling (run record "Extraction corners of the hand-off views").
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Standard-cell power at the typical corner (mW), ``make own-power``
+   :header-rows: 1
+
+   * - group
+     - 1.0 sustained
+     - 1.1 sustained
+     - 1.0 virus
+     - 1.1 virus
+     - 1.0 idle
+     - 1.1 idle
+   * - labelers A and B
+     - 11.48
+     - 8.83
+     - 11.32
+     - 9.23
+     - 0.00
+     - 0.00
+   * - link receivers A and B
+     - 8.04
+     - 4.50
+     - 8.62
+     - 6.04
+     - 0.32
+     - 0.32
+   * - matcher
+     - 0.22
+     - 0.19
+     - 0.54
+     - 0.52
+     - 0.00
+     - 0.00
+   * - other units
+     - 0.66
+     - 0.64
+     - 1.39
+     - 1.36
+     - 0.45
+     - 0.44
+   * - clock tree buffers
+     - 16.80
+     - 10.79
+     - 17.81
+     - 12.47
+     - 1.69
+     - 1.72
+   * - clock gates
+     - 3.67
+     - 3.46
+     - 4.12
+     - 4.00
+     - 0.06
+     - 0.06
+   * - standard cells
+     - 40.87
+     - 28.42
+     - 43.78
+     - 33.61
+     - 2.53
+     - 2.55
+   * - ratio to sustained
+     -
+     -
+     - 1.07
+     - 1.18
+     - 6.2%
+     - 9.0%
+
+.. list-table:: Cells by group on the final layout
+   :header-rows: 1
+
+   * - group
+     - release 1.0
+     - release 1.1
+   * - clock tree cells
+     - 6,270
+     - 6,639
+   * - clock gates
+     - 1,924
+     - 2,057
+   * - hold buffers and delay gates
+     - 5,395 (3,372 and 2,023)
+     - 4,102 (3,256 and 846), and 5 delay cells on scan_en
+   * - repair buffers
+     - 17,030
+     - 13,995
+   * - logic cells (sign-off size)
+     - 70,325
+     - 61,994
+   * - registers
+     - 16,325
+     - 16,325
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - worst setup, all modes and corners
+     - +0.362 ns (func, slow)
+     - +0.321 ns (func, slow)
+   * - worst hold, all modes and corners
+     - +0.111 ns
+     - +0.086 ns (func and bist, fast)
+   * - static drop at the virus load with the SRAM charge
+     - 0.64% VDD, 0.58% VSS (149.44 mW)
+     - 0.60% VDD, 0.52% VSS (137.61 mW)
+   * - core clock skew (own check, slow)
+     - 0.495 ns
+     - 0.554 ns
+   * - utilization after placement, final layout
+     - 53.0%, 55.6%
+     - 51.2%, 53.8%
+   * - die
+     - 2,933.28 um
+     - 2,933.28 um
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - coverage, mutants
+     - 98.2% and 97.2%, 26 of 30 and 17 of 20
+     - 98.2% and 97.3%, 26 of 30 and 17 of 20
+
+The sustained target of this release, at most 31 mW of standard cells,
+is met with 28.42 mW. The prediction before the layout run was 20.5 to
+22.4 mW from the instance report and 29.7 mW from the third attempt's own
+layout. The scan enable change of the clock tree stage cut the hold cells
+by about a fifth but not the power, and none of the tree builder's
+settings that were tried lowered the tree's power (run record "Clock
+tree, hold cells and repair buffers").
+
+Listed open
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - best figure
+     - cause
+   * - virus power ratio (at least 1.3)
+     - 1.18 (33.61 against 28.42 mW)
+     - Both runs clock the same registers, and the labelers are at their
+       link-rate ceiling in both. The gates by load condition lowered
+       both runs by about the same amount, so the ratio rose only from
+       1.07. Most of what is left in both runs is the clock tree above the
+       new gates.
+   * - window density
+     - 8 entries
+     - The window holds every partner only up to two B closures a row at
+       D = 2 (specification, section Window depth).
+
+Not checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules, and the stricter antenna deck.
+- Sign-off's RTL check still rests 187 of 50,946 compare points on
+  20,000 random cycles rather than a proof: the 25-bit products of the
+  classifier and the window entries, and six points of the labelers
+  (``u_labeler_a.u_parent.u_macro/A_REN``,
+  ``u_labeler_a.touch_read_ptr[0]``, ``u_labeler_a.winner[0]``,
+  ``u_labeler_b.held_label[0]``, ``u_labeler_b.scan_position[0]``,
+  ``u_labeler_b.winner[0]``), which change from run to run. The project's
+  equivalence step proves the two product units alone and the whole placed
+  chip at its outputs and macro pins, but not those labeler registers one
+  by one.
+- The link unit bench's test enable run fails, as a listed miss, because
+  the FIFO entries have no data enable below their gates (design review,
+  finding 20). The chip raises the test enable only in shift.
+- Peak and RMS current in the grid, and the pads' own supplies.
+- Parasitic corners other than the nominal one for the hand-off views.
+- No silicon exists.
+
 Release 1.0
 -----------
 

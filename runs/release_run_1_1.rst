@@ -111,7 +111,20 @@ the products").
 Release bars
 ------------
 
-RELEASE_LINES
+``runs/signoff.csv`` from the run's ``--record`` was committed in the
+release checkout, and ``signoff run signoff/huacho_ccf.toml --release``
+ran on the same build from 00:13 to 01:07 UTC:
+
+.. code-block:: text
+
+   PASS  lvs          27 of 27 items passed, 3000 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS huacho_ccf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check gave the same figures as the sign-off run. The release bars
+write into the same sign-off folder, so that run's ``report.json`` was
+copied aside first. Nothing in the build or the checkout was restored.
 
 Own checks
 ----------
@@ -144,4 +157,17 @@ so the layout repeats at 8 threads.
 Views
 -----
 
-VIEWS_LINES
+``make views`` wrote and read back every view in 36 s, without the
+Magic-derived SPEF corners (run record "Extraction corners of the
+hand-off views"):
+
+.. code-block:: text
+
+   views: timing huacho_ccf_func.sdc huacho_ccf.nom.spef slow, setup slack 0.264 ns, hold slack 0.171 ns
+   views: timing huacho_ccf_bist.sdc huacho_ccf.nom.spef slow, setup slack 0.503 ns, hold slack 0.171 ns
+   views: core_clk to result_data[0], slow 5.23, typ 3.22, fast 2.26 ns
+   views: all views in build/views read back
+
+``make pinout`` was not run for this release. The pads and chains are
+the same as in release 1.0, but ``doc/pinout.rst`` was not regenerated
+from the new layout.

@@ -10,41 +10,46 @@ host. It is a flat IHP SG13G2 chip at 115 MHz with nine SRAMs and a ring of
 
 ![Routed chip: pad ring, nine SRAMs and the core cells](runs/routed.png)
 
-Release 1.0 (`doc/release_notes.rst`) describes this design, with its
-figures from the release run at commit 6af50bb. The design is not signed
-off. In that run, one `make signoff` from a clean checkout into an empty
-build folder, the sign-off command gave SIGNOFF PASS on `huacho_ccf`:
-every check passed in all four modes, static IR drop included at the
-stated virus power. The release bars (`signoff run --release`) passed the same
-checks but failed their record check, which compared against a figure
-file restored to the previous run's power. Two of the project's own items stay open in
-`signoff/pending`. The virus power ratio misses (1.07 against 1.3) after
-three attempts, and the 8-entry window evicts partners above two B
-closures a row. Both are listed with their cause.
+Release 1.1 (`doc/release_notes.rst`) describes this design, with its
+figures from the release run at commit 2ff5647 (`runs/release_run_1_1.rst`).
+It is release 1.0 with clock gates by load condition and a new clock tree
+stage for the scan enable, and it draws 28.42 mW of standard-cell power in
+the sustained run, against 40.87 mW in release 1.0. The design is not
+signed off. In the release run, one `make signoff` from a clean checkout
+into an empty build folder, the sign-off command gave SIGNOFF PASS on
+`huacho_ccf`, with every check passed in all four modes and static IR drop
+judged at the stated virus power. The release bars (`signoff run
+--release`) then ran on the same build against the committed figure file
+and gave SIGNOFF PASS on all 30 checks, the record check included. Two of the project's own
+items stay open in `signoff/pending`. The virus power ratio misses (1.18
+against 1.3), and the 8-entry window evicts partners above two B closures
+a row. Both are listed with their cause.
 
 ## Targets and results
 
-Figures come from the release run at commit 6af50bb (`runs/release_run.rst`)
-unless the last column says otherwise.
+Figures come from the release 1.1 run at commit 2ff5647
+(`runs/release_run_1_1.rst`) unless the last column says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.362 ns (func, slow) (worst over modes and corners) | sign-off slack |
-| hold in every mode | not negative | +0.111 ns (func and bist, fast); shift and capture +0.131 ns (worst over modes and corners) | sign-off slack |
-| size | about 31,000 cells estimated; about 70,000 logic cells planned since the first synthesis | 70,325 logic cells at WINDOW_DEPTH 8 | sign-off size; specification, section Cell count |
+| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.321 ns (func, slow) (worst over modes and corners) | sign-off slack |
+| hold in every mode | not negative | +0.086 ns (func and bist, fast); shift and capture +0.093 ns | sign-off slack |
+| size | about 31,000 cells estimated; about 70,000 logic cells planned since the first synthesis | 61,994 logic cells at WINDOW_DEPTH 8 | sign-off size; specification, section Cell count |
 | SRAMs and pads | 9 SRAMs, 70 pads | 9 SRAMs, 70 pads | `doc/pinout.rst` |
-| core utilization | 52% at RTL freeze | 53.0% after placement, 55.6% on the final layout | `make own-checks`, sign-off placement |
-| die | square, at most 8,604,200 um2 | 2,933.28 um a side (8,604,131.6 um2), core 2,147.04 um | sign-off `die_area_um2` |
+| core utilization | 52% at RTL freeze | 51.2% after placement, 53.8% on the final layout | `make own-checks`, sign-off placement |
+| die | square, at most 8,604,200 um2, outline fixed at RTL freeze | 2,933.28 um a side (8,604,131.6 um2), core 2,147.04 um | sign-off `die_area_um2` |
 | link throughput | one run every two core cycles (57.0 runs/us or more) | 57.27 runs/us | bench `+test=capacity` |
 | sustained workload | 50 M runs/s a channel | 49.5 runs/us delivered and processed | bench `+test=sustained` |
-| virus power | at least 1.3 times sustained standard-cell power | 1.07 (43.78 against 40.87 mW); 1.18 with gating by load condition, not landed, missed | `make own-power`, `runs/virus_gating.rst` |
-| idle power | at most 15% of sustained standard-cell power | 6.2% (2.53 against 40.87 mW) | `make own-power` |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.64% on VDD (7.72 mV), 0.58% on VSS, with every SRAM port accessed each cycle (149.44 mW) | sign-off ir, `doc/power_integrity.rst` |
-| core clock skew | 0.6 ns | 0.495 ns slow, 0.192 ns fast, every mode | `make own-checks` |
-| scan chains | 8, shifting through | 8 chains of 2,040 and 2,041 flops shift through at 25 MHz | `make own-checks` |
+| sustained power, release 1.1 | at most 31 mW of standard cells | 28.42 mW (release 1.0: 40.87 mW) | `make own-power` |
+| virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.61 against 28.42 mW), missed | `make own-power` |
+| idle power | at most 15% of sustained standard-cell power | 9.0% (2.55 against 28.42 mW) | `make own-power` |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.20 mV), 0.52% on VSS, with every SRAM port accessed each cycle (137.61 mW) | sign-off ir, `doc/power_integrity.rst` |
+| grid current density | the technology LEF's DC limits at 1.25 times virus power | nothing over its limit, least margin 54.1% (Metal1 rail) | `make own-checks` |
+| core clock skew | 0.6 ns | 0.554 ns slow, 0.222 ns fast, every mode | `make own-checks` |
+| scan chains | 8, shifting through | 8 chains shift through at 25 MHz | `make own-checks` |
 | memory BIST | passes in simulation on the final netlist | March C- on all nine SRAMs passes from four start states | sign-off gatesim, bench `+test=bist` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | 98.2% lines, 97.2% branches | sign-off coverage |
+| coverage | 90% of lines and branches | 98.2% lines, 97.3% branches | sign-off coverage |
 | DRC, LVS | clean, with fill and seal ring | 0 DRC markers (the kit's extra rules left out above 10,000 cells), LVS clean | sign-off drc and lvs |
 
 Open items and misses stand in `signoff/pending`. The run table is
@@ -57,9 +62,11 @@ The RTL is frozen from the link receivers' clock gates on (the run record
 reason from a report, a review or a failing test. The outline is fixed with
 it: a square die of 2,933.28 um (8.60 mm2) around a core of 2,147.04 um,
 sized by the floorplan script for 52% utilization, which measured 53.1%
-after placement at the freeze and 53.0% on the layout of the last whole
-sign-off run. Sign-off measures 55.6% on that final layout, clock tree and
-hold buffers included.
+after placement at the freeze. Release 1.1 changed the RTL for power (the
+run records "Virus power, third attempt" and "Clock gates by load
+condition"), and the floorplan setting `FLOORPLAN_CORE_SIDE` keeps the
+same outline, with 51.2% after placement and 53.8% on the final layout
+as sign-off measures it, clock tree and hold buffers included.
 
 ## Hand-off views
 
@@ -134,7 +141,7 @@ each runs), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and placement |
 | `make final`, `make chip-gds` | clock tree, routing, ECO stage and final report; chip GDS with seal ring and fill |
 | `make signoff` | rebuilds everything to the chip GDS and runs the sign-off command on every check and mode, then `make own-checks` |
-| `make own-checks` | the project's own checks: scan shift, unknown outputs after reset, core clock skew, utilization, power ratios |
+| `make own-checks` | the project's own checks: scan shift, unknown outputs after reset, core clock skew, utilization, power ratios, grid current density |
 | `make power-workloads` | activity of the sustained, virus and idle runs on the final netlist, under `build/figures/power` |
 | `make ir-maps` | drop maps of both rails from the sign-off run's ir results |
 | `make views`, `make pinout` | hand-off views in `build/views`, each read back; `doc/pinout.rst` from the final layout |
