@@ -168,6 +168,5 @@ hand-off views"):
    views: core_clk to result_data[0], slow 5.23, typ 3.22, fast 2.26 ns
    views: all views in build/views read back
 
-``make pinout`` was not run for this release. The pads and chains are
-the same as in release 1.0, but ``doc/pinout.rst`` was not regenerated
-from the new layout.
+``make pinout`` then rewrote ``doc/pinout.rst`` from the release layout,
+with the same 70 pads and 8 chains. One line changed, which is committed.
