@@ -168,5 +168,12 @@ hand-off views"):
    views: core_clk to result_data[0], slow 5.23, typ 3.22, fast 2.26 ns
    views: all views in build/views read back
 
-``make pinout`` then rewrote ``doc/pinout.rst`` from the release layout,
-with the same 70 pads and 8 chains. One line changed, which is committed.
+``make pinout`` then wrote the pinout from the release layout, with the
+same 70 pads and 8 chains. It differed from the committed
+``doc/pinout.rst`` in one line: ``result_data[7]`` gained "BIST done".
+The script finds the BIST status by a six-level cone behind each output
+pad, and on this layout that cone reaches ``u_mbist.done`` through the
+logic of the result mux, although the pad stays 0 in bist (the gate-level
+BIST run checks the status pads). The committed pinout keeps the release
+1.0 table, which this layout otherwise repeats, and the script's cone
+test is a listed weakness.
