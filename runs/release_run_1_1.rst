@@ -173,7 +173,7 @@ same 70 pads and 8 chains. It differed from the committed
 ``doc/pinout.rst`` in one line: ``result_data[7]`` gained "BIST done".
 The script finds the BIST status by a six-level cone behind each output
 pad, and on this layout that cone reaches ``u_mbist.done`` through the
-logic of the result mux, although the pad stays 0 in bist (the gate-level
-BIST run checks the status pads). The committed pinout keeps the release
+logic of the result mux, although the interface keeps that pad at 0 in
+bist. Whether the bench checks that pad in bist was not looked at. The committed pinout keeps the release
 1.0 table, which this layout otherwise repeats, and the script's cone
 test is a listed weakness.
