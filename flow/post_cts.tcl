@@ -31,32 +31,7 @@ proc output_net {inst} {
   return "NULL"
 }
 
-# The clock pad that reaches a register or clock gate in functional mode
-# (scan_stitch.tcl walks the same way).
-proc clock_source {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_IOPad* $master]} {
-      return [$driver getName]
-    }
-    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : [string match sg13g2_mux2* $master] ? "A0" : "A"}]
-    if {[$driver findITerm $input] eq "NULL"} {
-      return ""
-    }
-    set net [[$driver findITerm $input] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_source.tcl]
 
 # Loads of the tree that no core_clk register or clock gate owns, with the
 # polarity (0 or 1 inverters) at which they see scan_en

@@ -14,32 +14,7 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 
-# The pad a flop's clock comes from in functional mode, through buffers,
-# clock gates and the scan clock muxes (their A0 input).
-proc clock_pad {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_IOPad* $master]} {
-      return [$driver getName]
-    }
-    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : [string match sg13g2_mux2* $master] ? "A0" : "A"}]
-    if {[$driver findITerm $input] eq "NULL"} {
-      return ""
-    }
-    set net [[$driver findITerm $input] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_source.tcl]
 
 # Chains 0 to 3 enter on link A in the west half, 4 to 7 on link B in the
 # east half. Each half is cut into four bands from south to north, and a
@@ -76,7 +51,7 @@ foreach side {0 1} {
     # no chain ends there, or a scan output would carry a metastable value.
     for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
       set last [lindex $order $index]
-      if {![string match *.stage1_q* [$last getName]] && [clock_pad $last] eq "u_pad_core_clk"} {
+      if {![string match *.stage1_q* [$last getName]] && [clock_source $last] eq "u_pad_core_clk"} {
         break
       }
     }
