@@ -18,12 +18,12 @@ CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(IO_LIB
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-.PHONY: own-checks own-layout own-netlist own-scan-shift own-reset-x own-clock-skew own-utilization own-power power-workloads \
-  own-current-density
+.PHONY: own-checks own-layout own-netlist own-scan-shift own-reset-x own-bist-pads own-clock-skew own-utilization own-power \
+  power-workloads own-current-density
 
 own-checks: own-layout
 	@failed=""; \
-	for check in own-scan-shift own-reset-x own-clock-skew own-utilization own-power own-current-density; do \
+	for check in own-scan-shift own-reset-x own-bist-pads own-clock-skew own-utilization own-power own-current-density; do \
 	  $(MAKE) --no-print-directory $$check LAYOUT_KEEP=1 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -79,6 +79,32 @@ own-reset-x: own-netlist
 	$(call simulate,$(RESET_X_DIR)/files.f,own_reset_x_tb,$(RESET_X_DIR)/empty.args,$(RESET_X_DIR)/reset_x.log,300) \
 	  || { tail -20 $(RESET_X_DIR)/reset_x.log; exit 1; }
 	@grep 'RESET X PASS' $(RESET_X_DIR)/reset_x.log
+
+# BIST status pads
+# Done and fail are read in bist mode on the pads that the pinout names,
+# once on the netlist as it is and once with a stuck SRAM read bit, where
+# fail must rise.
+BIST_PADS_DIR := $(FIGURES_DIR)/bist_pads
+BIST_PADS_TABLE ?= doc/pinout.rst
+BIST_PADS_RUNS := good fault
+
+own-bist-pads: own-netlist
+	@mkdir -p $(BIST_PADS_DIR)
+	@for status in done fail; do \
+	  pads=$$(awk -v status="BIST $$status" '/^   \* - / {field = 0} /^   \* - |^     - / {field++} \
+	    field == 2 {name = $$0} field == 9 && index($$0, status) {print name}' $(BIST_PADS_TABLE) \
+	    | sed -n 's/^     - ``result_data\[\([0-7]\)\]``$$/\1/p'); \
+	  if [ "$$(echo $$pads | wc -w)" != 1 ]; then echo "bist pads: FAIL, $(BIST_PADS_TABLE) gives '$$(echo $$pads)' for BIST $$status" >&2; exit 1; fi; \
+	  echo "+$${status}_pad=$$pads"; \
+	done > $(BIST_PADS_DIR)/good.args
+	@{ cat $(BIST_PADS_DIR)/good.args; echo +define+BIST_FAULT; echo +expect_fail; } > $(BIST_PADS_DIR)/fault.args
+	printf '%s\n' $(SIM_CELL_MODELS) $(SRAM_MODELS) $(SIM_NETLIST) scripts/own_bist_pads_tb.sv > $(BIST_PADS_DIR)/files.f
+	@for run in $(BIST_PADS_RUNS); do \
+	  $(call simulate,$(BIST_PADS_DIR)/files.f,own_bist_pads_tb,$(BIST_PADS_DIR)/$$run.args,$(BIST_PADS_DIR)/$$run.log,900) \
+	    || { tail -20 $(BIST_PADS_DIR)/$$run.log; echo "bist pads: FAIL, $$run run"; exit 1; }; \
+	  grep -q '^BIST PADS PASS' $(BIST_PADS_DIR)/$$run.log || { echo "bist pads: FAIL, no verdict in the $$run run"; exit 1; }; \
+	  echo "$$run run: $$(grep '^bist pads: done after' $(BIST_PADS_DIR)/$$run.log)"; \
+	done
 
 # core clock skew and insertion delay, every mode and corner
 SKEW_DIR := $(FIGURES_DIR)/skew
