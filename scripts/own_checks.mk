@@ -83,10 +83,12 @@ own-reset-x: own-netlist
 # BIST status pads
 # Done and fail are read in bist mode on the pads that the pinout names,
 # once on the netlist as it is and once with a stuck SRAM read bit, where
-# fail must rise.
+# fail must rise. The pinout traces these pads in the timer, so its rule
+# gets the slow Liberty here.
 BIST_PADS_DIR := $(FIGURES_DIR)/bist_pads
 BIST_PADS_TABLE ?= doc/pinout.rst
 BIST_PADS_RUNS := good fault
+doc/pinout.rst: export PINOUT_LIBS = $(CORNER_LIBS_slow)
 
 own-bist-pads: own-netlist
 	@mkdir -p $(BIST_PADS_DIR)

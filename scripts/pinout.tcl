@@ -1,5 +1,8 @@
 # Pinout table of the final layout, written as reStructuredText
 
+foreach lib $::env(PINOUT_LIBS) {
+  read_liberty $lib
+}
 foreach lef $::env(PINOUT_LEFS) {
   read_lef $lef
 }
@@ -61,6 +64,98 @@ while {[gets $log line] >= 0} {
 close $log
 if {[dict size $heads] == 0} {
   error "pinout: no scan chain in $::env(PINOUT_STITCH_LOG)"
+}
+
+# BIST status
+# The done and fail flops of the BIST unit are traced in the timer to the
+# result pads, with the mode pins held as bist mode sets them. The result
+# mux then passes only its mission input, and the constants of bist_mode
+# block every other path. Both edges must arrive unchanged, so an odd
+# number of inverters on the way fails too.
+create_clock -name core_clk -period 8.696 [get_ports core_clk]
+set_output_delay 0 -clock core_clk [get_ports {result_valid result_data[*]}]
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports bist_mode]
+
+# pads as the interface's test modes place them
+set status_flops {done result_data[0] fail result_data[1]}
+set status_test own-bist-pads
+set status_bench scripts/own_bist_pads_tb.sv
+if {![file exists $status_bench]} {
+  error "pinout: $status_bench, the check that reads the BIST status pads, is missing"
+}
+
+set status_pads [dict create]
+dict for {flop expected} $status_flops {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_core\\.u_mbist\\.$flop\(\\\$\\S*\)?\$" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 1} {
+    error "pinout: [llength $registers] flops for BIST $flop (u_core.u_mbist.$flop) in the layout"
+  }
+  set register [lindex $registers 0]
+  set outputs {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$register getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $outputs] != 1} {
+    error "pinout: BIST $flop flop [$register getName] has [llength $outputs] outputs"
+  }
+  set output_pin [get_pins [lindex $outputs 0]]
+
+  set reached {}
+  foreach edge {rise fall} arrival {^ v} {
+    set ends [find_timing_paths -${edge}_through $output_pin -to [get_ports {result_valid result_data[*]}] \
+      -group_path_count 100 -endpoint_path_count 1]
+    foreach end $ends {
+      set port [get_full_name [$end pin]]
+      if {[$end end_transition] ne $arrival} {
+        error "pinout: BIST $flop reaches $port inverted"
+      }
+      if {![regexp {^result_data\[([0-9]+)\]$} $port -> bit]} {
+        error "pinout: BIST $flop reaches $port"
+      }
+      set mux_input "u_core.u_test_ctrl.g_result_mux\[$bit\].u_mux.u_cell/A0"
+      set through_mux 0
+      foreach pin [[$end path] pins] {
+        if {[get_full_name $pin] eq $mux_input} {
+          set through_mux 1
+        }
+      }
+      if {!$through_mux} {
+        error "pinout: BIST $flop reaches $port without passing $mux_input"
+      }
+      set select [get_pins "u_core.u_test_ctrl.g_result_mux\\\[$bit\\\].u_mux.u_cell/S"]
+      if {[llength $select] != 1 || [sta::pin_sim_logic_value $select] ne "0"} {
+        error "pinout: the select of g_result_mux\[$bit\] is not held at 0 in bist mode"
+      }
+      dict lappend reached $port $edge
+    }
+  }
+  if {[dict size $reached] == 0} {
+    error "pinout: BIST $flop ([$register getName]) reaches no result pad in bist mode"
+  }
+  if {[dict size $reached] != 1} {
+    error "pinout: BIST $flop reaches [dict size $reached] pads: [dict keys $reached]"
+  }
+  set pad [lindex [dict keys $reached] 0]
+  if {[llength [dict get $reached $pad]] != 2} {
+    error "pinout: BIST $flop reaches $pad on its [dict get $reached $pad] edge alone"
+  }
+  if {$pad ne $expected} {
+    error "pinout: BIST $flop reaches $pad, the interface puts it on $expected"
+  }
+  if {[dict exists $status_pads $pad]} {
+    error "pinout: BIST done and fail both reach $pad"
+  }
+  dict set status_pads $pad "BIST $flop, read by $status_test"
+  puts "pinout: BIST $flop from [$register getName] through g_result_mux\[$bit\] to $pad, both edges"
 }
 
 # Cells that drive a net, and the flops and cells behind it, a few levels deep
@@ -152,7 +247,7 @@ foreach pad $ring {
       }
     }
 
-    # chain tails and BIST status: found behind the output pad
+    # chain tails, found behind the output pad, and the BIST status
     if {$direction eq "output"} {
       set cone [driver_cone [[$inst findITerm c2p] getNet] 6]
       dict for {chain buffer} $tails {
@@ -161,11 +256,8 @@ foreach pad $ring {
           dict incr scan_out_count $chain
         }
       }
-      if {[lsearch -glob $cone *u_mbist.done*] >= 0} {
-        lappend uses "BIST done"
-      }
-      if {[lsearch -glob $cone *u_mbist.fail*] >= 0} {
-        lappend uses "BIST fail"
+      if {[dict exists $status_pads $name]} {
+        lappend uses [dict get $status_pads $name]
       }
     }
   }
@@ -212,7 +304,10 @@ puts $output "The die is [format %.2f [expr {double($die_width) / $dbu}]] um squ
 puts $output "Pads are numbered counterclockwise from the northmost pad of the west side."
 puts $output "Coordinates are the centre of each bond pad, in um from the die's lower left corner."
 puts $output "The last column gives a pad's use in the test modes. Scan chains are read from the"
-puts $output "stitching log and traced in the layout, and the BIST status is traced to its flops."
+puts $output "stitching log and traced in the layout. The BIST done and fail flops are traced"
+puts $output "through the result multiplexer to their pads, with the mode pins held as bist mode"
+puts $output "sets them. make $status_test reads both pads in bist mode on the final netlist,"
+puts $output "once with a stuck SRAM read bit, so that fail must rise."
 puts $output ""
 puts $output ".. list-table::"
 puts $output "   :header-rows: 1"
