@@ -147,3 +147,4 @@ include tools/tools.mk
 -include flow/backend.mk
 -include flow/views.mk
 -include scripts/own_checks.mk
+-include scripts/layout_report.mk
