@@ -52,6 +52,8 @@ def read_slacks(tsv_path):
     text = tsv_path.read_text()
     if not text.endswith('\n'):
         raise TimingError(f'{tsv_path} ends within a line, so it is cut short')
+    if text.rsplit('\n', 2)[-2] != 'end':
+        raise TimingError(f'{tsv_path} lacks its closing end line, so it is cut short')
     ends = {'max': [], 'min': []}
     worst = {}
     for number, line in enumerate(text.splitlines(), 1):
