@@ -26,7 +26,9 @@ REPORT_RESET_NAMES := *u_reset_*
 REPORT_FANOUT_LIMIT := 8
 
 # Slack through the repair buffers, in the functional mode at the slow
-# corner, with the constraints that sign-off reads for that mode
+# corner, with the constraints that sign-off reads for that mode. Another
+# cause script can stand in for repair_causes.tcl if it writes the same
+# columns, with "timing" among its causes.
 REPORT_SDC := constraints/func.sdc constraints/func_reset.sdc
 REPORT_LIBS = $(CORNER_LIBS_slow)
 

@@ -431,11 +431,12 @@ def report(options):
             at_level = [row for row in members if row['level'] == level]
             kinds = collections.Counter(row['kind'] for row in at_level)
             level_repeaters = [row for row in at_level if row['kind'] in ('buffer', 'inverter')]
-            fanout = sum(int(row['fanout']) for row in level_repeaters) / len(level_repeaters) if level_repeaters else 0
+            fanout = (f'{sum(int(row["fanout"]) for row in level_repeaters) / len(level_repeaters):.2f}'
+                      if level_repeaters else '-')
             single = sum(1 for row in level_repeaters if row['fanout'] == '1' and row['tree_fanout'] == '1')
             level_rows.append([clock, level, kinds['buffer'], kinds['inverter'], kinds['gate'], kinds['mux'],
                                f'{sum(number(row["wire_um"], row["name"]) for row in at_level) / 1000:.2f}',
-                               f'{fanout:.2f}', single])
+                               fanout, single])
     write_csv(out_dir, 'tree_by_clock.csv', ['clock', 'buffers_and_inverters', 'gates', 'muxes', 'registers',
                                              'macro_pins', 'sink_levels', 'wire_mm'], summary_rows)
     write_csv(out_dir, 'tree_levels.csv', ['clock', 'level', 'buffers', 'inverters', 'gates', 'muxes', 'wire_mm',
@@ -595,6 +596,8 @@ def report(options):
     csv_files.append('repair_fanout_origins.csv')
 
     timing = [row for row in buffers if row['cause'] == 'timing']
+    if not timing:
+        raise ReportError('the repair table gives no buffer the cause "timing"')
     bins = collections.Counter()
     unconstrained = 0
     for row in timing:
