@@ -14,7 +14,7 @@ import signoff_timing
 
 POWER_RUNS = ('sustained', 'virus', 'idle')
 STAGE_LABELS = {
-    '2_floorplan': 'floorplan', '3_3_place_gp': 'global placement', '3_4_place_resized': 'placement repair',
+    '2_floorplan': 'netlist and floorplan', '3_3_place_gp': 'global placement', '3_4_place_resized': 'placement repair',
     '4_1_cts': 'clock tree', '5_1_grt': 'global route', '5_2_route': 'detailed route',
     '5_3_fillcell': 'routed ECO and fill', '6_final': 'final',
 }
