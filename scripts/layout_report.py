@@ -558,6 +558,11 @@ def report(options):
         delay = sum(1 for row in members if matches(row['cell'], options.delay_cells))
         cause_rows.append([cause, len(members), activities['static'], activities['switching'], delay]
                           + [stage_counts[stage] for stage, _ in stages] + power_of([row['name'] for row in members]))
+    by_prefix = collections.Counter((name_prefix(row['name']) or row['name'], row['cause']) for row in buffers)
+    prefix_rows = [[prefix] + [by_prefix[(prefix, cause)] for cause in sorted(causes)]
+                   for prefix in sorted({prefix for prefix, _ in by_prefix})]
+    write_csv(out_dir, 'repair_by_name.csv', ['prefix'] + sorted(causes), prefix_rows)
+    csv_files.append('repair_by_name.csv')
     write_csv(out_dir, 'repair_by_cause.csv', ['cause', 'buffers', 'static', 'switching', 'delay_gates']
               + [stage for stage, _ in stages] + [f'{run}_mw' for run in POWER_RUNS if power], cause_rows)
     csv_files.append('repair_by_cause.csv')
@@ -627,6 +632,8 @@ def report(options):
              + 'The stage columns count each buffer under the first stage layout that holds it.\n\n')
     text += table(['cause', 'buffers', 'static', 'switching', 'delay gates'] + [label for _, label in stages]
                   + power_headers, cause_rows)
+    text += '\nThe same buffers by name and cause:\n\n'
+    text += table(['name', *sorted(causes)], prefix_rows)
     text += ('\nThe fanout buffers by the origin of their net: scan_en, the reset (rst_n or a reset synchronizer '
              'or its bypass), and the other nets, enables among them.\n\n')
     text += table(['origin', 'static', 'switching', 'activity not read'], origin_rows)
