@@ -1,5 +1,8 @@
 # Timing repair behind the tree
 
+# scan chains in clock leaf order
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # The constraints are read again with the tree in place, so that the port
 # delays follow the built clock latency.
 set ::clock_tree_built 1

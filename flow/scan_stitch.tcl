@@ -1,5 +1,9 @@
 # Scan chains by location
 
+# These chains serve placement and the checks of the placed database. The
+# tree stage stitches them again in clock leaf order (scan_order.tcl),
+# with the same heads and scan outputs.
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
