@@ -4,7 +4,9 @@ include tools/simulation.mk
 
 FIGURES_DIR := build/figures
 LAYOUT_DIR := $(FIGURES_DIR)/layout
-STITCH_LOG ?= $(LOGS)/3_3_place_gp.log
+# The chains are stitched by location after global placement and again in
+# clock leaf order at the tree stage, whose log gives their lengths.
+STITCH_LOG ?= $(LOGS)/4_1_cts.log
 
 # kit views by corner
 SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -63,6 +65,8 @@ own-netlist: own-layout
 SCAN_DIR := $(FIGURES_DIR)/scan
 own-scan-shift: own-netlist
 	@mkdir -p $(SCAN_DIR)
+	@if [ $(TREE_BUILT) = 0 ]; then \
+	  echo "scan shift: FAIL, the chains are ordered at the tree stage, and the latest stage is $(LAYOUT_STAGE)"; exit 1; fi
 	scripts/own_scan_chains.sh $(LAYOUT_DIR)/stitch.log > $(SCAN_DIR)/chains.args
 	printf '%s\n' $(SIM_CELL_MODELS) $(SRAM_MODELS) $(SIM_NETLIST) scripts/own_scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	$(call simulate,$(SCAN_DIR)/files.f,own_scan_shift_tb,$(SCAN_DIR)/chains.args,$(SCAN_DIR)/shift.log,900) \

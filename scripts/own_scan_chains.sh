@@ -1,10 +1,10 @@
 #!/bin/sh
-# Chain lengths from the scan stitching log, as simulation plusargs
+# Chain lengths from the tree stage log, as simulation plusargs
 set -e
 log=$1
-test -r "$log" || { echo "scan chains: no stitching log $log" >&2; exit 1; }
+test -r "$log" || { echo "scan chains: no tree stage log $log" >&2; exit 1; }
 awk '
-  /^scan_stitch: chain [0-9]+ from .*, [0-9]+ flops/ {
+  /^scan_order: chain [0-9]+ from .*, [0-9]+ flops/ {
     chain = $3
     flops = $0
     sub(/ flops.*/, "", flops)
