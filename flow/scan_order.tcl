@@ -81,10 +81,31 @@ proc branch_box {inst next} {
   return $box
 }
 
+# A hop that spans an SRAM must cross it on TopMetal1, beside the
+# functional routes over the macros, so the walk counts such a hop 2 mm
+# longer and takes it last.
+proc spans_macro {point other} {
+  lassign $point x y
+  lassign $other u v
+  set x0 [expr {min($x, $u)}]
+  set x1 [expr {max($x, $u)}]
+  set y0 [expr {min($y, $v)}]
+  set y1 [expr {max($y, $v)}]
+  foreach macro $::scan_order_macros {
+    lassign $macro mx0 my0 mx1 my1
+    if {($x0 < $mx0 && $x1 > $mx1 && $y1 > $my0 && $y0 < $my1)
+        || ($y0 < $my0 && $y1 > $my1 && $x1 > $mx0 && $x0 < $mx1)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc box_distance {point box} {
   lassign $point x y
   lassign $box x0 y0 x1 y1
-  expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}
+  set nearest [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+  expr {[distance $point $nearest] + ([spans_macro $point $nearest] ? $::scan_order_macro_penalty : 0)}
 }
 
 proc walk_clock_net {net} {
@@ -129,6 +150,14 @@ set ::scan_order_flops {}
 set ::scan_order_seen [dict create]
 set ::scan_order_nets [dict create]
 set ::scan_order_boxes [dict create]
+set ::scan_order_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::scan_order_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set ::scan_order_macro_penalty [expr {2000 * $dbu}]
 set ::scan_order_position [center [$block findInst u_pad_link_a_data_0]]
 walk_clock_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 
@@ -285,6 +314,7 @@ foreach net [dict keys $old_nets] {
 # scan in from the link pads, scan out to the placeholder buffers
 set hop_length 0
 set same_leaf 0
+set over_macros 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$chain < 4} {
     set pad u_pad_link_a_data_$chain
@@ -306,6 +336,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {[[$previous_inst findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
         incr same_leaf
       }
+      incr over_macros [spans_macro [center $previous_inst] [center $inst]]
     }
     set previous [$output getNet]
     set previous_inst $inst
@@ -321,5 +352,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $scan_out setDoNotTouch 1
   puts "scan_order: chain $chain from $pad, $position flops, out through [$scan_out getName]"
 }
-puts [format "scan_order: %d flops, %d not under the core clock walk, %d hops under one leaf, hops %.0f um in all, %d chain ends turned, %d moved, %d buffers removed" \
-  $flop_count $unreached_count $same_leaf [expr {double($hop_length) / $dbu}] $turned_ends $moved_ends $removed]
+puts [format "scan_order: %d flops, %d not under the core clock walk, %d hops under one leaf, %d across an SRAM, hops %.0f um in all, %d chain ends turned, %d moved, %d buffers removed" \
+  $flop_count $unreached_count $same_leaf $over_macros [expr {double($hop_length) / $dbu}] $turned_ends $moved_ends $removed]
