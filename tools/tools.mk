@@ -28,6 +28,12 @@ include tools/eqcheck.mk
 # 0.6 ns core limit for routing and derates.
 export CTS_TOOL_ARGS = -max_skew 0.35
 
+# The routed ECO's hold repair in laypnr keeps slack in hand at ends that
+# already meet its margin: on the release 1.1 route, 153 ends were under
+# the 0.1 ns margin, and its 2,136 buffers also fed 2,166 ends above it.
+# With this option it buffers only the ends under the margin.
+export ECO_HOLD_TOOL_ARGS = -hold_missed_only
+
 # laypnr's extraction drops its whole result on an open, and it counts the
 # 51 port nets as open where each bond pad only abuts its pad cell's pin.
 # The router's own check finds that metal joined, so the result is kept.
