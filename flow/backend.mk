@@ -89,3 +89,41 @@ IR_MAPS_DIR := build/figures/ir
 ir-maps:
 	python3 scripts/ir_map.py --run $(SIGNOFF_DIR) --def $(RESULTS)/6_final.def --limits signoff/$(DESIGN).limits.toml \
 	  --lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) --out $(IR_MAPS_DIR)
+
+# Hold slack of the routed ECO's view (its stage database, its extraction
+# and scan_hold.tcl's scenes) against a sign-off run's endpoint tables of
+# the same layout, by mode and corner. HOLD_SPEF= (empty) with
+# HOLD_STAGE_DB=4_cts.odb HOLD_STAGE_SDC=4_cts.sdc gives the tree stage's
+# view on placement estimates instead.
+HOLD_STAGE_DB ?= 5_2_eco.odb
+HOLD_STAGE_SDC ?= 5_1_grt.sdc
+HOLD_SPEF ?= $(CURDIR)/$(RESULTS)/5_2_eco.spef
+HOLD_SIGNOFF ?= $(CURDIR)/build/so_slack/timing
+HOLD_OUT ?= $(CURDIR)/build/hold_difference
+
+.PHONY: hold-difference
+hold-difference:
+	HOLD_STAGE_DB=$(HOLD_STAGE_DB) HOLD_STAGE_SDC=$(HOLD_STAGE_SDC) HOLD_SPEF='$(HOLD_SPEF)' HOLD_SIGNOFF=$(HOLD_SIGNOFF) HOLD_OUT=$(HOLD_OUT) \
+	  HOLD_INPUTS=$(CURDIR)/$(INPUT_DIR) \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/hold_difference.tcl RUN_LOG_NAME_STEM=hold_difference
+
+# Hold cells (hold*) by stage: the tree stage, the global route, the routed
+# ECO, with buffers and delay gates apart
+HOLD_CELLS_DIR := build/hold_cells
+HOLD_CELL_STAGES := 4_cts 5_1_grt 5_2_route 5_2_eco 6_final
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(HOLD_CELLS_DIR)
+	@touch $(HOLD_CELLS_DIR)/none.txt; previous=$(HOLD_CELLS_DIR)/none.txt; \
+	for stage in $(HOLD_CELL_STAGES); do \
+	  HOLD_CELLS_DB=$(RESULTS)/$$stage.odb HOLD_CELLS_LIST=$(HOLD_CELLS_DIR)/$$stage.txt \
+	    $(PNR_EXE) -no_splash -exit scripts/hold_cells.tcl > $(HOLD_CELLS_DIR)/$$stage.log 2>&1 || exit 1; \
+	  sort -o $(HOLD_CELLS_DIR)/$$stage.txt $(HOLD_CELLS_DIR)/$$stage.txt; \
+	  cut -d' ' -f1 $$previous > $(HOLD_CELLS_DIR)/previous.names; \
+	  printf '%-10s %5d hold cells, %5d buffers, %4d delay gates, %5d new\n' $$stage \
+	    $$(wc -l < $(HOLD_CELLS_DIR)/$$stage.txt) $$(grep -c ' sg13g2_buf' $(HOLD_CELLS_DIR)/$$stage.txt) \
+	    $$(grep -c ' sg13g2_dlygate' $(HOLD_CELLS_DIR)/$$stage.txt) \
+	    $$(cut -d' ' -f1 $(HOLD_CELLS_DIR)/$$stage.txt | comm -13 $(HOLD_CELLS_DIR)/previous.names - | wc -l); \
+	  previous=$(HOLD_CELLS_DIR)/$$stage.txt; \
+	done
