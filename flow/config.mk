@@ -89,10 +89,14 @@ export SKIP_ANTENNA_REPAIR = 1
 # Decap cells break rule M1.b beside the routing, so rows get plain fill.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FILLCELL_TCL = $(FLOW_INPUTS)eco.tcl
-# The routed ECO extracts at the nominal corner, and sign-off's slow corner
-# with maximum RC read scan-mode hold 0.08 ns worse on the link receivers'
-# long trees, so the ECO keeps 0.1 ns in hand.
-export ECO_HOLD_MARGIN = 0.1
+# The routed ECO extracts at the nominal corner and sign-off at each
+# corner's own. On the release 1.1 layout, of the ends that the ECO read
+# under 0.3 ns, sign-off's fast corner read hold at most 0.093 ns worse
+# (func and bist, SRAM BIST inputs; 0.066 ns in shift and capture), and no
+# end came near the margin at the slow corner. The margin is that 0.093 ns
+# plus 0.02 ns for the change between layouts, rounded up to 5 ps (run
+# record "Routed ECO hold margin").
+export ECO_HOLD_MARGIN = 0.115
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)final.tcl

@@ -53,13 +53,17 @@ set hold_slack [internal_slack min]
 puts [format "eco: worst internal slack %.3f ns setup, %.3f ns hold" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
 
 # repair
-# Hold is repaired whenever it is short of the margin, not only when it is
-# negative, because sign-off's extraction reads some test-mode paths a few
-# picoseconds worse than this one.
+# Hold is repaired whenever an end is short of the margin, not only when it
+# is negative, because sign-off's fast corner reads hold up to 0.09 ns worse
+# than this extraction (ECO_HOLD_MARGIN). Only the ends under the margin
+# are buffered (ECO_HOLD_TOOL_ARGS).
+if {![info exists ::env(ECO_HOLD_TOOL_ARGS)]} {
+  set ::env(ECO_HOLD_TOOL_ARGS) {}
+}
 if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   set before [cell_places $block]
   global_route -start_incremental
-  repair_timing_helper -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing_helper -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_TOOL_ARGS)
   detailed_placement
 
   # Nets of new, resized or moved cells lose their wires, so that the router
