@@ -80,8 +80,8 @@ foreach mode $modes {
       set flow_ns [lindex [dict get $flow_slack $key] 0]
       set difference [expr {$flow_ns - $signoff_ns}]
       lappend differences $difference
-      # ends the ECO could leave near its margin
-      if {$signoff_ns < 0.3} {
+      # ends that a repair can bring near its margin
+      if {$flow_ns < 0.3} {
         lappend near $difference
       }
       lappend worst [list $difference $flow_ns $signoff_ns $role $endpoint $startpoint]
@@ -95,7 +95,7 @@ foreach mode $modes {
     set flow_only [expr {[dict size $flow_slack] - [llength $differences]}]
 
     puts $summary "$mode $corner: [llength $differences] endpoints matched, $signoff_only only in sign-off, $flow_only only in the flow"
-    foreach {label values} [list all $differences "sign-off slack under 0.3 ns" $near] {
+    foreach {label values} [list all $differences "flow slack under 0.3 ns" $near] {
       if {[llength $values] == 0} {
         puts $summary "  $label: none"
         continue
