@@ -166,22 +166,31 @@ blank where that check did not run to the end.
      - 126
      - 0
      - 2,478,380
+   * - routed ECO hold margin 0.115 ns, only ends under it
+     - chip GDS, sign-off slack
+     - +0.321 (sign-off, all modes)
+     - 0.0
+     - +0.059 (sign-off, all modes)
+     - 
+     - 
+     - 2,466,020
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
 ``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst``,
 ``all_modes_signoff.rst``, ``power_workloads.rst``, ``ir_supply_pads.rst``,
 ``virus_gating.rst``, ``release_run.rst``, ``views_extraction.rst``,
-``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``
-and ``release_run_1_1.rst``.
-The last of them ran no flow, only the hand-off views of the release
+``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``,
+``release_run_1_1.rst`` and ``hold_margin.rst``.
+``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
 by ``make picture`` from the depth-8 placement with the scan output muxes,
 and ``routed.png`` from the layout of the release 1.1 run. The
-static drop maps are in the power integrity document. The last row's
-slack is sign-off's, over every mode and corner; the others are from the
-flow or our own timing sessions. ``signoff.csv`` holds the main figures of
+static drop maps are in the power integrity document. The rows marked
+sign-off give sign-off's slack over every mode and corner; the others are
+from the flow or our own timing sessions. The hold margin row's overflow
+and DRC were not read. ``signoff.csv`` holds the main figures of
 the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 
