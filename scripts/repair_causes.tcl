@@ -234,7 +234,7 @@ set root_net [dict create]
 set listing {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(rebuffer|fanout|load_slew|max_cap|split|wire|static_tree_buffer_)[0-9]} $name -> kind]} {
+  if {![regexp {^(rebuffer|fanout|load_slew|max_cap|split|wire|planned_buffer_)[0-9]} $name -> kind]} {
     continue
   }
   if {![passes_through $inst]} {
@@ -255,7 +255,7 @@ foreach inst [$block getInsts] {
     dict incr static_roots "$cause [$root getName]"
   } elseif {$kind in {load_slew max_cap}} {
     set cause "slew and capacitance"
-  } elseif {$kind in {fanout split static_tree_buffer_}} {
+  } elseif {$kind in {fanout split planned_buffer_}} {
     set cause "fanout, switching nets"
   } else {
     set slack [worst_slack $inst]
