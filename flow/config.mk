@@ -56,9 +56,30 @@ export MIN_ROUTING_LAYER = Metal2
 # TopMetal2 carries the ring and the straps.
 export MAX_ROUTING_LAYER = TopMetal1
 
+# repair limits
+# Sign-off's electrical check holds every net to Liberty's limits, and on
+# IHP to the library's default fanout of 8, on clocks too. That 8 is a
+# default and no bound of the tables, but it is the figure checked, so the
+# repairs, the planned trees and the recovery keep it. The slew limit
+# (2.507 ns) and each output's capacitance limit (300 fF a unit of drive)
+# are the last points of the cells' delay tables. The repairs keep 10% of
+# both in hand, so that sign-off's maximum RC, about 11% above the flow's
+# nominal wires on the wire part of each load, leaves every driver inside
+# its characterized table.
+export REPAIR_MAX_FANOUT = 8
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)scan_stitch.tcl
+# Reset and scan enable nets get planned trees before the placement
+# repair (static_trees.tcl), and so do the buffered trees of switching
+# nets whose driver keeps 1 ns of setup slack on the placement estimate. A
+# planned tree can be up to four levels deeper than the placer's for its
+# nearest sinks, at about 0.25 ns a level at the slow corner.
+export PRE_RESIZE_TCL = $(FLOW_INPUTS)place_trees.tcl
+export PLANNED_TREE_SLACK = 1.0
 
 # clock tree
 # IHP's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
