@@ -83,6 +83,8 @@ proc remove_unloaded {net} {
 
 # link branches from the pad
 set scan_en_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+source [file join [file dirname [info script]] static_trees.tcl]
+release_static_tree $scan_en_net
 set link_loads [other_loads $scan_en_net 0]
 set core [$block getCoreArea]
 foreach inverted {0 1} master {sg13g2_buf_8 sg13g2_inv_8} {
@@ -111,6 +113,14 @@ foreach inverted {0 1} master {sg13g2_buf_8 sg13g2_inv_8} {
 }
 set removed [remove_unloaded $scan_en_net]
 puts "post_cts: [llength $link_loads] scan_en loads outside core_clk on their own branch, $removed cells left unloaded removed"
+
+# planned trees on the link branches (static_trees.tcl)
+foreach inverted {0 1} {
+  set net [$block findNet scan_en_link_$inverted]
+  if {$net ne "NULL"} {
+    plan_static_tree $block $net 1
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 repair_design
