@@ -114,6 +114,16 @@ export PRE_FILLCELL_TCL = $(FLOW_INPUTS)eco.tcl
 # with maximum RC read scan-mode hold 0.08 ns worse on the link receivers'
 # long trees, so the ECO keeps 0.1 ns in hand.
 export ECO_HOLD_MARGIN = 0.1
+# Area recovery before the routed ECO's hold repair (recover.tcl). A
+# repair buffer goes, and cells are sized down, only where every mode keeps
+# 0.5 ns of setup slack on the routed extraction, beside the delay that a
+# merged load adds at its driver. Sign-off reads wires at maximum RC, about
+# 11% slower than this extraction, and the changed nets are routed again
+# only after the choice, so the margin covers wire delay that the choice
+# cannot see. A buffer also keeps the hold margin plus its own delay at the
+# slow corner, 0.2 ns for the sizes that repairs use at their usual loads.
+export RECOVER_SETUP_MARGIN = 0.5
+export RECOVER_BUFFER_DELAY = 0.2
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)final.tcl

@@ -48,6 +48,7 @@ routed_figures $rules
 source [file join [file dirname [info script]] scan_hold.tcl]
 all_mode_scenes [file dirname [info script]] $::env(RESULTS_DIR)/5_2_eco.spef
 all_mode_report "routed, before the ECO"
+source [file join [file dirname [info script]] recover.tcl]
 set setup_slack [internal_slack max]
 set hold_slack [internal_slack min]
 puts [format "eco: worst internal slack %.3f ns setup, %.3f ns hold" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]

@@ -15,6 +15,6 @@ $(RESULTS_DIR)/4_1_cts.odb: $(FLOW_INPUTS)cts.tcl $(FLOW_INPUTS)post_cts.tcl $(F
   $(FLOW_INPUTS)static_trees.tcl \
   $(FLOW_INPUTS)scan_hold.tcl $(FLOW_INPUTS)func_reset.sdc $(FLOW_INPUTS)shift.sdc $(FLOW_INPUTS)capture.sdc $(FLOW_INPUTS)bist.sdc
 $(RESULTS_DIR)/5_1_grt.odb: $(FLOW_INPUTS)global_route.tcl $(FLOW_INPUTS)tool_hooks.txt
-$(RESULTS_DIR)/5_3_fillcell.odb: $(FLOW_INPUTS)eco.tcl $(FLOW_INPUTS)port_parasitics.tcl $(FLOW_INPUTS)tool_options.txt \
+$(RESULTS_DIR)/5_3_fillcell.odb: $(FLOW_INPUTS)eco.tcl $(FLOW_INPUTS)recover.tcl $(FLOW_INPUTS)port_parasitics.tcl $(FLOW_INPUTS)tool_options.txt \
   $(FLOW_INPUTS)scan_hold.tcl $(FLOW_INPUTS)func_reset.sdc $(FLOW_INPUTS)shift.sdc $(FLOW_INPUTS)capture.sdc $(FLOW_INPUTS)bist.sdc
 $(LOG_DIR)/6_report.log: $(FLOW_INPUTS)final.tcl $(FLOW_INPUTS)port_parasitics.tcl $(FLOW_INPUTS)tool_options.txt
