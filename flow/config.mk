@@ -80,6 +80,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)scan_stitch.tcl
 # nearest sinks, at about 0.25 ns a level at the slow corner.
 export PRE_RESIZE_TCL = $(FLOW_INPUTS)place_trees.tcl
 export PLANNED_TREE_SLACK = 1.0
+# Setup repair behind the placement sizes cells, swaps pins and takes
+# buffers out, and puts none in (run record "Repair buffers by cause").
+export SETUP_MOVE_SEQUENCE = unbuffer,size,swap
 
 # clock tree
 # IHP's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
