@@ -1,6 +1,6 @@
 # Planned buffer trees for nets that are static in the functional mode
 
-# The reset, scan enable, clock-gate test enable and mode nets switch only
+# The reset, scan enable and clock-gate test enable nets switch only
 # around a reset or in test, yet reach thousands of pins. Timing-driven
 # placement buffered them load by load for the fanout limit of 8 (about
 # 5,200 buffers on release 1.1 against about 3,300 that the limit asks
