@@ -56,9 +56,33 @@ export MIN_ROUTING_LAYER = Metal2
 # TopMetal2 carries the ring and the straps.
 export MAX_ROUTING_LAYER = TopMetal1
 
+# repair limits
+# Sign-off's electrical check holds every net to Liberty's limits, and on
+# IHP to the library's default fanout of 8, on clocks too. That 8 is a
+# default and no bound of the tables, but it is the figure checked, so the
+# repairs, the planned trees and the recovery keep it. The slew limit
+# (2.507 ns) and each output's capacitance limit (300 fF a unit of drive)
+# are the last points of the cells' delay tables. The repairs keep 10% of
+# both in hand, so that sign-off's maximum RC, about 11% above the flow's
+# nominal wires on the wire part of each load, leaves every driver inside
+# its characterized table.
+export REPAIR_MAX_FANOUT = 8
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)scan_stitch.tcl
+# Reset and scan enable nets get planned trees before the placement
+# repair (static_trees.tcl), and so do the buffered trees of switching
+# nets whose driver keeps 1 ns of setup slack on the placement estimate. A
+# planned tree can be up to four levels deeper than the placer's for its
+# nearest sinks, at about 0.25 ns a level at the slow corner.
+export PRE_RESIZE_TCL = $(FLOW_INPUTS)place_trees.tcl
+export PLANNED_TREE_SLACK = 1.0
+# Setup repair behind the placement sizes cells, swaps pins and takes
+# buffers out, and puts none in (run record "Repair buffers by cause").
+export SETUP_MOVE_SEQUENCE = unbuffer,size,swap
 
 # clock tree
 # IHP's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
@@ -97,6 +121,16 @@ export PRE_FILLCELL_TCL = $(FLOW_INPUTS)eco.tcl
 # plus 0.02 ns for the change between layouts, rounded up to 5 ps (run
 # record "Routed ECO hold margin").
 export ECO_HOLD_MARGIN = 0.115
+# Area recovery before the routed ECO's hold repair (recover.tcl). A
+# repair buffer goes, and cells are sized down, only where every mode keeps
+# 0.5 ns of setup slack on the routed extraction, beside the delay that a
+# merged load adds at its driver. Sign-off reads wires at maximum RC, about
+# 11% slower than this extraction, and the changed nets are routed again
+# only after the choice, so the margin covers wire delay that the choice
+# cannot see. A buffer also keeps the hold margin plus its own delay at the
+# slow corner, 0.2 ns for the sizes that repairs use at their usual loads.
+export RECOVER_SETUP_MARGIN = 0.5
+export RECOVER_BUFFER_DELAY = 0.2
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)final.tcl
