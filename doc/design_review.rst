@@ -457,3 +457,205 @@ Earlier departures from the plan
 The review itself ran no gate-level bench, no equivalence check and no
 power check. Those ran on the release layout, as the release notes
 record.
+
+Review of the scan chain order and the routed ECO margin
+--------------------------------------------------------
+
+Two changes were reviewed together: the chains stitched again after the
+clock tree in clock leaf order (``flow/scan_order.tcl``, run record "Scan
+chains in clock leaf order") and the routed ECO that repairs only the ends
+under a margin of 0.115 ns (``flow/eco.tcl``, run record "Routed ECO hold
+margin"). The cases were worked through the scripts and the run records,
+and the timing cases on a layout of commit 3bc9684, which holds both
+changes. That layout was made with ``make final THREADS=4`` from a build
+of the scan order change whose stage inputs equal those of commit 3bc9684,
+apart from the ECO's margin and router option, which no earlier stage
+reads, so only the routed ECO and the stages after it ran again. On it we traced all eight chains from pad to scan output,
+ran ``make own-scan-shift``, ``make own-clock-skew``, sign-off's slack
+check and ``make hold-difference`` against that check, and read the clock
+arrivals in shift in the router's timer on the final parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - Chain 3's head reaches the routed ECO 1.80 ns short of hold. The
+       tree stage repairs the path from ``link_a_data[3]`` to the head,
+       ``u_labeler_a.u_runs.rdata_b[0]``, with six delay gates
+       (``hold37011`` to ``hold37016``) placed beside the link A receiver,
+       ahead of the branch to ``u_link_rx_a.link_data_q[3]``, and about
+       680 um of wire from there to the head. The global route stage,
+       which times the functional mode alone, turns five of the six into
+       buffers (``sg13g2_buf_1``, and ``sg13g2_buf_8`` on the long wire).
+       The routed ECO then reads -1.802 ns in shift and capture (TNS
+       -3.458 ns) and adds six delay gates on the head's branch. The
+       release 1.1 stages entered the ECO at +0.052 ns. Sign-off passes
+       (shift hold +0.082 ns at the fast corner and +0.178 ns at the slow
+       corner), but hold at the heads in the test modes rests on the
+       routed ECO alone, while the run record says that the tree stage
+       repairs the new hops.
+     - minor
+     - Keep the tree stage's hold cells in the test modes out of the
+       global route stage's repair, or load the test modes' scenes there
+       as the ECO does, and have that stage report hold in every mode.
+       Start each chain on a flop near its pad's capture flops, so that
+       the head's delay stands on its own branch.
+     - the routed ECO's hold before its repair in every mode, sign-off's
+       slack check in shift and capture
+   * - 24
+     - Ends whose own difference exceeds the margin. On the layout of
+       commit 3bc9684, 23 ends read more than 0.115 ns better in the ECO's
+       view than at sign-off's fast corner: the BIST inputs of six
+       single-port SRAMs from ``u_mbist.single_din`` (bits 6, 7, 9, 11 and
+       12), ``single_addr[4]``, ``single_men`` and ``single_wen`` (up to
+       +0.155 ns, ``u_labeler_a.u_box.u_macro/A_BIST_DIN[9]``), and
+       ``u_cluster_queue.buffer_data[3][30]`` in every mode (+0.126 ns).
+       On release 1.1 the largest was +0.172 ns. An ECO that brought one
+       of them to its margin would leave it at -0.011 to -0.040 ns at
+       sign-off (-0.057 ns on release 1.1). They hold 0.46 to 1.60 ns in
+       the ECO's view now, and the derivation leaves them out by a cut at
+       0.3 ns of slack rather than by cause. Their class does reach the
+       margin: ``u_labeler_a.u_runs.u_macro/B_BIST_ADDR[6]`` stands at
+       0.116 ns in the ECO's view, and labeler B's ``B_BIST_ADDR[6]`` is
+       sign-off's worst hold end (+0.069 ns). The margin's own figures held
+       on this second tree (+0.095 ns in func and bist and +0.067 ns in the
+       test modes at the fast corner, against 0.113 ns). At the slow corner
+       ``link_a_data[14]`` into ``u_link_rx_a.link_data_q[14]`` now reads
+       0.249 ns in the ECO's view and 0.178 ns at sign-off in shift and
+       capture, so the record's statement that no slow-corner end comes
+       within 0.29 ns of the margin no longer holds. The fast corner binds
+       for that end.
+     - minor
+     - Time the ECO's fast scenes on parasitics scaled as sign-off scales
+       its minimum RC, or give the MBIST nets into the SRAM BIST pins a
+       margin of their own from their largest difference (0.172 ns) plus
+       the allowance. ``make hold-difference`` should list every end whose
+       difference exceeds the margin, with its slack.
+     - ``make hold-difference`` on each new tree, sign-off's slack check
+       in func and bist at the fast corner
+   * - 25
+     - The chain end rule gives up without an error. The end rule's loop
+       of ``flow/scan_order.tcl``, run alone on a chain of link A flops
+       whose first flop is ``u_sync_read_pointer.stage1_q``, finds no
+       core_clk flop, moves that first flop to the end and reports one
+       end moved. The chain then ends on a synchronizer's first stage in
+       the link domain, with a hop back to where the chain began. Such a
+       chain forms when a link domain's 2,360 flops, which the walk lists
+       together, begin within 319 flops before a cut between segments. On
+       this tree the cuts fall 965 and 1,395 flops into link A's run and
+       1,080 and 1,280 flops into link B's, so a change of between about
+       650 and 1,400 flops earlier in the walk forms such a chain.
+     - minor
+     - Stop with an error when a chain holds no flop that may end it, or
+       move the cut so that each link domain's share stands at a chain's
+       head with core_clk flops behind it.
+     - the end rule run on such a chain, and the chain check of
+       finding 26
+   * - 26
+     - Nothing but the shift simulation reads the tree stage's stitch. A
+       netlist of the layout of commit 3bc9684 in which ``u_scan_out_0``
+       takes the net into ``u_classifier.rec[5]``, the last flop of chain
+       0, so that chain 0 leaves that flop out, passes the shift bench
+       ("SCAN SHIFT PASS") when chain 0's length is given as 2,040, as a
+       stitch that dropped a flop would log it. With the logged 2,041 it
+       fails, as it should. The bench takes the lengths from the
+       stitching log and never counts the netlist's scan flops or reads
+       the chain ends. The chain check of ``make check-floorplan``
+       (every scan flop on a chain, balance, ends) reads the placement's
+       stitch, which the tree stage takes apart. On the final layout it
+       stops with an error at chain 0, since its walk passes buffers and
+       inverters but not the delay cells at the heads. The pinout is
+       still generated from the placement's stitching log.
+     - minor
+     - ``make own-scan-shift`` counts the netlist's scan flops and fails
+       unless the eight lengths add up to that count, and checks each
+       chain's last flop against the end rule. The chain check walks
+       through delay cells and runs on the tree stage's database in
+       ``make signoff``. The pinout reads the tree stage's log.
+     - ``make own-scan-shift`` once on the netlist with the flop left out,
+       the chain check on the final layout
+   * - 27
+     - The link clock muxes do not help hold on the four domain hops. In
+       shift on the layout of commit 3bc9684, the mean late clock arrival
+       (with the derates) at the flops is 3.567 ns for core_clk's own leaves, 3.568 ns for link
+       A and 3.632 ns for link B at the slow corner (1.487, 1.484 and
+       1.518 ns at the fast corner). The run record's 0.34 to 0.58 ns of
+       later launch pairs the late launch arrival with the early capture
+       arrival, which is the setup side of the derates. On the hop from
+       ``u_link_rx_b.error_count_gray[1]`` to
+       ``u_config.row_tolerance[2]`` (chain 6) the capture clock arrives
+       later than the launch clock (early to late arrival 3.339 to
+       3.748 ns against 3.278 to 3.681 ns at the slow corner). Sign-off reads the four hops at
+       +0.160 to +0.241 ns at the fast corner and +0.493 to +0.787 ns at
+       the slow corner, below the record's 0.22 and 0.60 ns. The walk does
+       not rule out a hop from a core flop into a link flop either. It
+       avoids one only because each link domain is longer than a chain
+       and so meets a cut, and the turn puts both of its shares at chain
+       heads.
+     - note
+     - No lockup latch is needed. The hops are timed in shift at the tree
+       stage and in the routed ECO, and their hold comes from the repair,
+       not from the mux. The run record's reasoning and figures should be
+       corrected, and it should say that a hop into a link flop would
+       take hold cells like any other hop.
+     - sign-off's slack check in shift and capture
+   * - 28
+     - Finding 22 has no fix. Its fix column reads "FIX22". The run record
+       "Clock gates by load condition" describes the fix, a routed ECO
+       that repairs whenever hold is short of its margin, and the ECO
+       still works so with a margin of 0.115 ns in every mode.
+     - minor
+     - Write the fix into finding 22 and name the layout and its shift
+       hold at sign-off.
+     - this document
+
+The following cases found no fault:
+
+- Chains and pads. On the final layout each chain runs from its pad to
+  its scan output through buffers, inverter pairs and delay cells. Chains
+  0 to 3 enter on ``link_a_data[0]`` to ``[3]``, chains 4 to 7 on
+  ``link_b_data[0]`` to ``[3]``, and chain k leaves through
+  ``u_scan_out_k``, which the result multiplexer gives ``result_data[k]``,
+  as the pinout states. Five chains hold 2,041 flops and three 2,040,
+  16,325 in all, which is every scan flop. Every chain ends on a core_clk
+  flop that is no synchronizer's first stage. The segments are cut by
+  count, so a leaf or gate group larger than a chain's share only moves a
+  cut, and a half that lay far from its pads would only lengthen the heads.
+- Shift. ``make own-scan-shift`` passes on the final netlist (8 chains,
+  2,296 edges at 40 ns) and reads the lengths from the tree stage's log,
+  the stitch that is built. A chain one flop shorter than its logged
+  length fails it (finding 26). Two chains swapped at their heads or scan
+  outputs, or a broken hop, would fail it too, since each chain carries a
+  stream of its own and the lengths are compared exactly (read, not run).
+  Every clock gate is open in shift (``scan_en & scan_mode``), and the hops
+  across gate groups (2,109 in the run record) are timed in shift and
+  repaired there.
+- Capture and BIST. Capture holds scan_en at 0, so no scan path is timed
+  and the order changes nothing. Functional and BIST timing leave scan_en
+  free, so the hops are timed at 115 MHz there too. The heads of chains 1,
+  2, 5 and 6 are link flops, whose paths from the link data pads keep
+  +1.29 ns of setup or more in func at the slow corner.
+- Clock skew. ``make own-clock-skew`` passes in every mode and corner.
+  In shift, with the link domains on core_clk, the skew is 0.478 ns at the
+  slow corner and 0.202 ns at the fast corner against 0.6 ns.
+- Timing of both changes together. Sign-off's slack check passed 84 of 84
+  items, with worst setup +0.313 ns (func, slow, ``result_data[1]``) and
+  worst hold +0.069 ns (func and bist, fast), +0.082 ns in shift and
+  capture at the fast corner and +0.178 ns at the slow corner. The test
+  mode ends that finding 22 was about are still repaired, since the ECO's
+  trigger and its one margin cover every scene.
+- The router's option. On the same routed database the ECO with the option
+  found 140 ends under its margin of 0.115 ns and added 146 hold buffers,
+  where the scan order layout's ECO without it, at 0.1 ns, added 1,466.
+  The option does what the tool include says.
+
+This review did not run a whole sign-off, the gate-level bench, the
+equivalence check, DRC, LVS, power or IR, and it did not compare the
+typical corner end by end. The trace of the chains and the reading of the
+clock arrivals used scripts kept in the build folder, not committed.
