@@ -245,10 +245,12 @@ dict for {pad order} $chains {
     incr turned_ends
     continue
   }
-  for {set index [expr {[llength $order] - 2}]} {$index > 0} {incr index -1} {
-    if {[chain_end [lindex $order $index]]} {
-      break
-    }
+  set index [expr {[llength $order] - 2}]
+  while {$index > 0 && ![chain_end [lindex $order $index]]} {
+    incr index -1
+  }
+  if {$index == 0} {
+    error "scan_order: the chain from $pad holds no core clock flop to end on"
   }
   dict set chains $pad [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   incr moved_ends
