@@ -67,7 +67,7 @@ own-scan-shift: own-netlist
 	@mkdir -p $(SCAN_DIR)
 	@if [ $(TREE_BUILT) = 0 ]; then \
 	  echo "scan shift: FAIL, the chains are ordered at the tree stage, and the latest stage is $(LAYOUT_STAGE)"; exit 1; fi
-	scripts/own_scan_chains.sh $(LAYOUT_DIR)/stitch.log > $(SCAN_DIR)/chains.args
+	scripts/own_scan_chains.sh $(LAYOUT_DIR)/stitch.log $(SIM_NETLIST) > $(SCAN_DIR)/chains.args
 	printf '%s\n' $(SIM_CELL_MODELS) $(SRAM_MODELS) $(SIM_NETLIST) scripts/own_scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	$(call simulate,$(SCAN_DIR)/files.f,own_scan_shift_tb,$(SCAN_DIR)/chains.args,$(SCAN_DIR)/shift.log,900) \
 	  || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }

@@ -2,8 +2,14 @@
 # Chain lengths from the tree stage log, as simulation plusargs
 set -e
 log=$1
+netlist=$2
 test -r "$log" || { echo "scan chains: no tree stage log $log" >&2; exit 1; }
-awk '
+test -r "$netlist" || { echo "scan chains: no netlist $netlist" >&2; exit 1; }
+
+# The lengths must add up to the netlist's scan flops, so that a flop left
+# out of every chain, or a chain logged one flop long, fails.
+scan_flops=$(grep -c -E '^ *sg13g2_sdf' "$netlist" || true)
+awk -v scan_flops="$scan_flops" '
   /^scan_order: chain [0-9]+ from .*, [0-9]+ flops/ {
     chain = $3
     flops = $0
@@ -22,6 +28,11 @@ awk '
         failed = 1
       }
       print "+chain" chain "=" length_of[chain]
+      total += length_of[chain]
+    }
+    if (total != scan_flops) {
+      print "scan chains: the chains hold " total " flops, the netlist " scan_flops > "/dev/stderr"
+      failed = 1
     }
     exit failed
   }
