@@ -133,7 +133,7 @@ views-check:
 	@echo "views: all views in $(VIEWS_DIR) read back"
 
 # pinout of the final layout
-STITCH_LOG_FILE := $(CURDIR)/$(LOGS)/3_3_place_gp.log
+STITCH_LOG_FILE := $(CURDIR)/$(LOGS)/4_1_cts.log
 pinout: doc/pinout.rst
 
 doc/pinout.rst: $(FINAL_DEF) $(STITCH_LOG_FILE) scripts/pinout.tcl
