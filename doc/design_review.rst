@@ -377,7 +377,11 @@ sign-off checks and the project's own checks.
        skew from our own check rose from 0.495 to 0.514 ns (flops alone
        0.372 to 0.514 ns), still under the 0.6 ns limit.
      - serious
-     - FIX22
+     - The routed ECO repairs hold whenever an end is short of its
+       margin, not only when some end misses (flow/eco.tcl). On the
+       release 1.1 layout sign-off read shift and capture hold at
+       +0.093 ns at the fast corner. The margin is now 0.115 ns, and only
+       the ends under it are repaired.
      - sign-off's slack check in shift and capture at the fast corner,
        own clock skew check
 
@@ -611,8 +615,8 @@ arrivals in shift in the router's timer on the final parasitics.
        that repairs whenever hold is short of its margin, and the ECO
        still works so with a margin of 0.115 ns in every mode.
      - minor
-     - Write the fix into finding 22 and name the layout and its shift
-       hold at sign-off.
+     - Finding 22's fix is written in, with the release 1.1 layout's
+       shift hold at sign-off.
      - this document
 
 The following cases found no fault:
