@@ -264,9 +264,9 @@ Scan. Stop both link clocks low and change ``scan_mode`` only while
 multiplexers that would otherwise make an edge. In scan mode ``rst_n``
 reaches every flop straight from its pad, so it stays high during shift and
 capture. Run core_clk at 25 MHz, with ``scan_en`` high to shift and low to
-capture. The chains are stitched by location, chains 0 to 3 in the west
-half of the core and 4 to 7 in the east half, each half cut into four bands
-from south to north.
+capture. The chains are stitched in the order of the core clock tree's
+leaves, walked from the clock pad. The walk is cut into eight chains of
+equal length, and chains 0 to 3 enter on link A, 4 to 7 on link B.
 
 .. list-table::
    :header-rows: 1
@@ -274,20 +274,17 @@ from south to north.
    * - chain
      - scan in
      - scan out
-     - band
    * - 0 to 3
      - ``link_a_data[0]`` to ``link_a_data[3]``
      - ``result_data[0]`` to ``result_data[3]``
-     - west half, chain 0 the southern band
    * - 4 to 7
      - ``link_b_data[0]`` to ``link_b_data[3]``
      - ``result_data[4]`` to ``result_data[7]``
-     - east half, chain 4 the southern band
 
 Every chain holds 2,040 or 2,041 flops (16,325 in the layout of the last
 whole sign-off run) and ends on a core_clk flop. The order of the flops in
-each chain follows the placement, so it is read from the scan stitching
-log of the build under test, and the test program is made from that log.
+each chain follows the clock tree, so it is read from the scan stitching
+log of the tree stage of the build under test, and the test program is made from that log.
 In shift and capture ``result_valid`` is 0, and ``result_clk`` shows the
 result clock divider, which is a flop of one chain. Pad positions are in
 the huacho-ccf pinout.

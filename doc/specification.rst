@@ -504,7 +504,11 @@ interface, section Test modes.
        reset
 
 Scan flops are swapped in after the floorplan and stitched by location after
-global placement. Each chain ends on a core_clk flop that is not the first
+global placement, so that the placed design already holds its chains and
+their loads. Once the clock
+tree is built, the chains are stitched again in the order of the tree's
+leaves, so that most hops run between flops under one clock leaf and need
+no hold cell in shift. Each chain ends on a core_clk flop that is not the first
 stage of a synchronizer, and from there at a placeholder buffer in
 ``ccf_test_ctrl`` that drives its result pad through a mux cell in scan
 mode.

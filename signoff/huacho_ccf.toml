@@ -73,7 +73,7 @@ macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 10.950
 name = ["u_pad_result_clk/pad", "u_pad_result_valid/pad", "u_pad_result_data_*/pad"]
 reason = "the interface drives a 10 pF board load, which the output pad's delay tables cover up to 30 pF"
 
-# scan flops are swapped in after the floorplan and stitched after global placement
+# scan flops are swapped in after the floorplan and stitched after global placement and again after the clock tree
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
