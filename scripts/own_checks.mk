@@ -19,11 +19,11 @@ CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 .PHONY: own-checks own-layout own-netlist own-scan-shift own-reset-x own-clock-skew own-utilization own-power power-workloads \
-  own-current-density
+  own-current-density own-antenna
 
 own-checks: own-layout
 	@failed=""; \
-	for check in own-scan-shift own-reset-x own-clock-skew own-utilization own-power own-current-density; do \
+	for check in own-scan-shift own-reset-x own-clock-skew own-utilization own-power own-current-density own-antenna; do \
 	  $(MAKE) --no-print-directory $$check LAYOUT_KEEP=1 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -182,3 +182,23 @@ own-current-density:
 	@python3 scripts/current_density.py --ir $(SIGNOFF_DIR)/ir --def $(RESULTS)/6_final.def \
 	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) --scale 1.25 > $(CURRENT_DENSITY_DIR)/current_density.log 2>&1; \
 	  status=$$?; cat $(CURRENT_DENSITY_DIR)/current_density.log; exit $$status
+
+# The kit's antenna deck, run by the kit's own runner on the chip GDS that
+# sign-off reads. Sign-off's drc leaves this deck out.
+ANTENNA_DIR := $(FIGURES_DIR)/antenna
+ANTENNA_GDS ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["gds"])')
+ANTENNA_TOP ?= $(DESIGN)
+ANTENNA_TIMEOUT := 5400
+KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+own-antenna:
+	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	@test -n "$(PYTHON_EXE)" -a -r "$(KIT_DRC_RUNNER)" || { echo "antenna: FAIL, no PYTHON_EXE or no runner at $(KIT_DRC_RUNNER)"; exit 1; }
+	@test -n "$(ANTENNA_GDS)" -a -r "$(ANTENNA_GDS)" || { echo "antenna: FAIL, no chip GDS '$(ANTENNA_GDS)'"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(ANTENNA_TIMEOUT) $(PYTHON_EXE) $(KIT_DRC_RUNNER) --path=$(abspath $(ANTENNA_GDS)) --topcell=$(ANTENNA_TOP) \
+	  --antenna_only --density_thr=$(THREADS) --run_dir=$(abspath $(ANTENNA_DIR))/run > $(ANTENNA_DIR)/antenna.log 2>&1; \
+	status=$$?; \
+	python3 scripts/antenna_markers.py --report $(ANTENNA_DIR)/run/$(basename $(notdir $(ANTENNA_GDS)))_$(ANTENNA_TOP)_antenna.lyrdb \
+	  --log $(ANTENNA_DIR)/antenna.log --status $$status --seconds $$(( $$(date +%s) - start )) --timeout $(ANTENNA_TIMEOUT) \
+	  --top $(ANTENNA_TOP) --gds $(ANTENNA_GDS) --counts $(ANTENNA_DIR)/counts.txt > $(ANTENNA_DIR)/markers.txt; \
+	status=$$?; cat $(ANTENNA_DIR)/markers.txt; exit $$status
