@@ -69,19 +69,17 @@ keep_out.merge()
 free = inside - keep_out
 print(f"fill: free area {free.area() * dbu * dbu / 1e6:.3f} mm2")
 
-# Activ squares of 3.4 um at a 4.6 by 4.8 um pitch
+# Activ squares of 3.4 um, each crossed by a GatPoly bar of 3.9 by 1.6 um,
+# at a 4.8 by 4.6 um pitch. The bar ends 0.25 um beyond the square on both
+# sides (GFil.j asks 0.18), and bars stand 0.9 um apart (GFil.c asks 0.8).
+# Squares and bars laid on two unrelated grids ended bars on or just inside
+# squares, which the kit's extra rules flag (GFil.j).
 active_index = layout.layer(1, 22)
-active_tile = layout.create_cell("ACTIV_FILL_TILE")
-active_tile.shapes(active_index).insert(db.Box(0, 0, um(3.4), um(3.4)))
-top.fill_region(free, active_tile.cell_index(), db.Box(0, 0, um(4.6), um(4.8)),
-                db.Point(0, 0))
-
-# GatPoly bars of 5 by 1.4 um at a 10 by 2.5 um pitch
 poly_index = layout.layer(5, 22)
-poly_tile = layout.create_cell("GATPOLY_FILL_TILE")
-poly_tile.shapes(poly_index).insert(db.Box(0, 0, um(5.0), um(1.4)))
-top.fill_region(free, poly_tile.cell_index(), db.Box(0, 0, um(10.0), um(2.5)),
-                db.Point(0, 0))
+tile = layout.create_cell("ACTIV_GATPOLY_FILL_TILE")
+tile.shapes(active_index).insert(db.Box(um(0.7), um(0.6), um(4.1), um(4.0)))
+tile.shapes(poly_index).insert(db.Box(um(0.45), um(1.5), um(4.35), um(3.1)))
+top.fill_region(free, tile.cell_index(), db.Box(0, 0, um(4.8), um(4.6)), db.Point(0, 0))
 
 # Metal1 to Metal5: the free area itself, cut by a grid of 4 um squares at a
 # 5 um pitch. The free area keeps 0.45 um from the layer's own shapes
@@ -134,16 +132,24 @@ for number, layer in [(1, 8), (2, 10), (3, 30), (4, 50), (5, 67)]:
     # 45 degrees, off the 5 nm grid (Offgrid in the last whole sign-off
     # run): only pieces with upright edges are kept.
     pieces = pieces.rectilinear()
+    # A piece cut in steps can keep a neck under 1 um from corner to corner,
+    # or a notch under 0.42 um, which the upright opening above does not see
+    # and the kit's extra rules flag (M2Fil.a1, M2Fil.b and their kin). Such
+    # pieces are dropped whole, since that cannot narrow any other piece.
+    narrow = pieces.width_check(um(1.0)).edges() + pieces.space_check(um(0.42)).edges()
+    dropped = pieces.interacting(narrow).count()
+    pieces = pieces.not_interacting(narrow)
     top.shapes(layout.layer(layer, 22)).insert(pieces)
     metal_fill.append((number, pieces.area()))
-    print(f"fill: Metal{number}: {removed} squares of the kit's taken out, {pieces.count()} pieces")
+    print(f"fill: Metal{number}: {removed} squares of the kit's taken out, {pieces.count()} pieces, "
+          f"{dropped} dropped for a neck or notch")
 
 die_area = top.bbox().area()
 for number, area in metal_fill:
     print(f"fill: Metal{number} {100.0 * area / die_area:.1f}% of the die")
-for label, tile, size in [("Activ", active_tile, 3.4 * 3.4), ("GatPoly", poly_tile, 5.0 * 1.4)]:
-    count = sum(instance.cell_inst.size() for instance in top.each_inst()
-                if instance.cell_index == tile.cell_index())
+count = sum(instance.cell_inst.size() for instance in top.each_inst()
+            if instance.cell_index == tile.cell_index())
+for label, size in [("Activ", 3.4 * 3.4), ("GatPoly", 3.9 * 1.6)]:
     share = 100.0 * count * size / (die_area * dbu * dbu)
     print(f"fill: {label} {count} tiles, {share:.1f}% of the die")
 
