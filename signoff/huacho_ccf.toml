@@ -1,5 +1,7 @@
 include = "signoff/huacho_ccf.limits.toml"
 design = "design.json"
+# The extra DRC rules below need more than the usual time-outs.
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/huacho_ccf/base/1_2_yosys.v"
@@ -7,12 +9,15 @@ def = "build/flow/results/ihp-sg13g2/huacho_ccf/base/6_final.def"
 odb = "build/flow/results/ihp-sg13g2/huacho_ccf/base/6_final_signoff.odb"
 gds = "build/flow/results/ihp-sg13g2/huacho_ccf/base/huacho_ccf.gds"
 
-# The kit's extra DRC rules are left out, as a release run leaves them out
-# above 10,000 cells: with them the decks had not finished after an hour
-# on this 3 mm die (last whole run before this change). Every run prints
-# that they were left out.
+# The kit's extra DRC rules run in every sign-off run, and so in make
+# signoff, although a release run above 10,000 cells leaves them out. A
+# drc run with them on the release 1.1 layout (2ff5647), at a patience of
+# 4, was killed unfinished after 89 minutes when the machine ran out of
+# memory. Three of the six parts of the extra rules had finished, in 9, 23
+# and 55 minutes beside other jobs, and two had been killed the same way.
+# Each part holds up to 5 GB, so the run needs about 30 GB free.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # kit corners, with the pad cells' Liberty beside the standard cells'
 [[corner]]
