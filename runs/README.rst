@@ -172,8 +172,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``idle_gating.rst``, ``virus_workload.rst``, ``final_false_paths.rst``,
 ``all_modes_signoff.rst``, ``power_workloads.rst``, ``ir_supply_pads.rst``,
 ``virus_gating.rst``, ``release_run.rst``, ``views_extraction.rst``,
-``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``
-and ``release_run_1_1.rst``.
+``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``,
+``release_run_1_1.rst`` and ``extra_rules_antenna.rst``.
 The last of them ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made

@@ -10,6 +10,18 @@ and every one of them fails when it cannot run (a missing database, log,
 report line or tool, an unparsed line or a time-out) as well as when its
 figure misses its limit.
 
+``own-antenna`` runs the kit's antenna deck with the kit's own runner
+(``run_drc.py --antenna_only``) on the chip GDS that sign-off reads, and
+prints the markers by rule into ``build/figures/antenna``. It fails on any
+marker, on a report that is missing, does not parse, lacks one of the
+deck's 31 rules or names another top cell, and on a run that did not end
+(a time-out of 3 hours, a runner log without its closing lines, or an exit
+status that does not match the markers). A cell of one gate with a 400 um
+Metal1 wire and no diode gave 7 markers (Ant.b on Metal1 to TopMetal2)
+and failed it, as did a report cut short and a time-out of 1 s. On the
+chip it takes more than 89 minutes (run record "Extra DRC rules and the
+antenna deck on the chip GDS").
+
 The checks first copy the flow's latest stage database, its placement and
 its scan stitching log into ``build/figures/layout``, so that a flow run
 beside them cannot mix two placements. A later stage counts only if it was

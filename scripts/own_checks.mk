@@ -188,7 +188,7 @@ own-current-density:
 ANTENNA_DIR := $(FIGURES_DIR)/antenna
 ANTENNA_GDS ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["gds"])')
 ANTENNA_TOP ?= $(DESIGN)
-ANTENNA_TIMEOUT := 5400
+ANTENNA_TIMEOUT := 10800
 KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 own-antenna:
 	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)

@@ -1,0 +1,126 @@
+Extra DRC rules and the antenna deck on the chip GDS
+====================================================
+
+The chip GDS of release 1.1 (layout of 2ff5647, with pad ring, seal ring
+and fill) had never been through the kit's extra DRC rules or its antenna
+deck. Two runs were started on it side by side: sign-off's drc with
+``extra_rules = true`` and a patience of 4, and the kit's own runner with
+``--antenna_only``. Neither finished. Other jobs on the machine had filled
+its memory, and the kernel killed parts of both runs, then both runs
+whole, 89 minutes after they started.
+
+What the runs gave
+------------------
+
+The extra rules run in six parts. Three finished, each with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the extra rules
+     - rules
+     - result
+     - time
+   * - 1
+     - LU.a
+     - 0 markers
+     - 537 s
+   * - 2
+     - LU.d
+     - 0 markers
+     - 1,404 s
+   * - 3
+     - LU.d1
+     - 0 markers
+     - 3,325 s
+   * - 4
+     - LU.c, LU.c1
+     - unfinished
+     - 
+   * - 0
+     - well, diffusion, poly, implant, contact, resistor, pad, seal ring, Activ and GatPoly fill rules
+     - killed after about 18 minutes
+     - 
+   * - 5
+     - metal enclosure and area, via, metal fill and slit rules
+     - killed after about 66 minutes
+     - 
+
+The density deck of the same run finished with no marker in 1,213 s. It
+read Activ at 39.46% (35% at least), GatPoly at 16.32% (15% at least) and
+Metal1 to Metal5 at 54.02%, 49.69%, 55.00%, 56.89% and 57.12% (60% at
+most).
+
+The antenna deck ran the per-layer ratios from 01:27 to 02:02, built its
+table of all ratios until 02:39, and had checked Ant.b and Ant.e on Metal1
+and Metal2 when it was killed. It wrote no report, and the runner exited
+with 1 after its call of KLayout failed.
+
+Fill markers on clips
+---------------------
+
+To see the markers of the two killed parts without a whole run, we cut
+three windows from the chip GDS (a 450 um corner with seal ring, corner
+cell, pads and bond pads, 400 um of the north pad row, and 250 um of the
+core) and ran the kit's extra rules deck on each. A clip cuts cells at its
+edge, and markers in cut cells or at the edge are artifacts. Away from
+them, two rule families fired in our own fill (``flow/fill.py``):
+
+- GFil.j, 472 and 495 markers in the corner and north windows. The Activ
+  squares (4.6 by 4.8 um pitch) and the GatPoly bars (10 by 2.5 um pitch)
+  were laid on two unrelated grids from one origin, so bars ended on or just
+  inside squares. For example, a bar and a square both ended at x = 445 um.
+- M2Fil.a1 and M2Fil.b and the same rules on Metal3 to Metal5, 55 markers
+  in the core window. A fill piece cut in steps kept a neck under 1 um from
+  corner to corner, or a notch under 0.42 um, which the upright opening in
+  the fill script does not see.
+
+The fill now lays one tile, an Activ square of 3.4 um crossed by a GatPoly
+bar of 3.9 by 1.6 um that ends 0.25 um beyond it on both sides, at a 4.8 by
+4.6 um pitch. Metal fill pieces that break the width or space rule are
+dropped whole. On the release 1.1 layout the new fill dropped 2,079, 722,
+198 and 61 pieces on Metal2 to Metal5 (none on Metal1), and the fill still
+covers 26.1%, 36.1%, 25.8%, 28.0% and 29.8% of the die on Metal1 to Metal5.
+GatPoly fill rose from 4.0% to 4.3% of the die and Activ fill stayed at
+7.9%. The fill took 6 minutes and 6 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window, markers away from the clip's edge
+     - old fill
+     - new fill
+   * - corner, GFil.j
+     - 472
+     - 0
+   * - core, Metal2 to Metal5 fill width and space
+     - 55
+     - 0
+
+The other markers in the windows lie in cells cut by the clip, or in the
+kit's own cells. In the uncut kit cells the windows show Pad.kR (TopVia2
+under a pad) and Pad.gR in the I/O cells' bond pads, Pad.d1R and Pad.aR at
+the bond pads, and CntB.c and CntB.g2 in the seal ring that the kit's
+script draws. These are recommended rules (the R suffix) except the seal
+ring's. They were read on clips alone and stay open until a whole run
+lists them with their places.
+
+Router and antenna deck
+-----------------------
+
+The router's own check found 43 antenna violations at global route,
+repaired them with a 30% margin, and left one net (``_000582_``, into
+``hold36788/A``, at a cumulative ratio of 628 on Metal4 and 2,603 on
+TopMetal1). Detailed routing repaired it, and ``check_antennas`` on the
+final database reports no net and no pin over the limit among its 89,292
+nets. It does not count the 61 inputs of the output pads (``c2p``) as
+gates, because the pad view has no gate area. The kit's deck did not
+finish, so the nets that it flags are not known yet.
+
+Not checked
+-----------
+
+- The extra rules on the whole chip, before and after the fill change.
+- The antenna deck on the whole chip, so the comparison with the router.
+- The new fill on a new layout. The fill script runs after the flow, so it
+  was applied to release 1.1's own stream, seal ring and TopMetal fill.
