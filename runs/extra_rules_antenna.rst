@@ -97,6 +97,47 @@ GatPoly fill rose from 4.0% to 4.3% of the die and Activ fill stayed at
      - 55
      - 0
 
+``make final THREADS=4`` on this branch gave a final DEF identical to
+release 1.1's, and ``make chip-gds`` streamed it with the new fill in 373 s.
+The kit's density deck (``run_drc.py --density_only``) passed on that GDS
+in 612 s with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer, density
+     - old fill
+     - new fill
+     - limit
+   * - Activ
+     - 39.46%
+     - 39.50%
+     - 35% to 55%
+   * - GatPoly
+     - 16.32%
+     - 16.55%
+     - 15% at least
+   * - Metal1
+     - 54.02%
+     - 54.02%
+     - 35% to 60%
+   * - Metal2
+     - 49.69%
+     - 49.56%
+     - 35% to 60%
+   * - Metal3
+     - 55.00%
+     - 54.95%
+     - 35% to 60%
+   * - Metal4
+     - 56.89%
+     - 56.88%
+     - 35% to 60%
+   * - Metal5
+     - 57.12%
+     - 57.11%
+     - 35% to 60%
+
 The other markers in the windows lie in cells cut by the clip, or in the
 kit's own cells. In the uncut kit cells the windows show Pad.kR (TopVia2
 under a pad) and Pad.gR in the I/O cells' bond pads, Pad.d1R and Pad.aR at
@@ -122,5 +163,4 @@ Not checked
 
 - The extra rules on the whole chip, before and after the fill change.
 - The antenna deck on the whole chip, so the comparison with the router.
-- The new fill on a new layout. The fill script runs after the flow, so it
-  was applied to release 1.1's own stream, seal ring and TopMetal fill.
+- The extra rules on the new chip GDS, apart from the clips.
