@@ -155,12 +155,20 @@ repaired them with a 30% margin, and left one net (``_000582_``, into
 TopMetal1). Detailed routing repaired it, and ``check_antennas`` on the
 final database reports no net and no pin over the limit among its 89,292
 nets. It does not count the 61 inputs of the output pads (``c2p``) as
-gates, because the pad view has no gate area. The kit's deck did not
-finish, so the nets that it flags are not known yet.
+gates, because the pad view has no gate area.
+
+``make own-antenna`` then ran the kit's deck on the release 1.1 chip GDS
+once the machine was free. It passed with no marker in any of the deck's
+31 rules, in 2,455 s (41 minutes, 8 threads, 8.8 GB at its peak). So
+neither check flags a net on this layout. The deck is the more lenient of
+the two on driven nets, since it takes any diffusion on the net, the
+driver's too, as a protection diode and then allows a ratio of 20,000
+(Ant.e) in place of 200 (Ant.b). It does see the gates inside the output
+pads, which the router leaves out, and finds none of those nets over its
+limit either.
 
 Not checked
 -----------
 
-- The extra rules on the whole chip, before and after the fill change.
-- The antenna deck on the whole chip, so the comparison with the router.
-- The extra rules on the new chip GDS, apart from the clips.
+- The extra rules on the whole chip, before and after the fill change,
+  apart from the clips.

@@ -19,8 +19,10 @@ deck's 31 rules or names another top cell, and on a run that did not end
 status that does not match the markers). A cell of one gate with a 400 um
 Metal1 wire and no diode gave 7 markers (Ant.b on Metal1 to TopMetal2)
 and failed it, as did a report cut short and a time-out of 1 s. On the
-chip it takes more than 89 minutes (run record "Extra DRC rules and the
-antenna deck on the chip GDS").
+release 1.1 chip GDS it passed with no marker in 41 minutes on an idle
+machine, and a first run beside other jobs was killed for memory after 89
+minutes (run record "Extra DRC rules and the antenna deck on the chip
+GDS").
 
 The checks first copy the flow's latest stage database, its placement and
 its scan stitching log into ``build/figures/layout``, so that a flow run
