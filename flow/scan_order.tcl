@@ -229,14 +229,16 @@ foreach side {a b} range {{0 3} {4 7}} {
 # Each chain ends on a core clock flop, since the scan outputs are timed
 # to the core clock, and never on a synchronizer's first stage (stage1_q),
 # or a scan output would carry a metastable value. A chain whose end is
-# neither is turned round if its head qualifies, else the nearest
-# qualifying flop moves to its end.
+# neither is turned round if its head qualifies, else its last qualifying
+# flop moves to its end.
 proc chain_end {inst} {
   expr {![string match *.stage1_q* [$inst getName]] && [clock_source $inst] eq "u_pad_core_clk"}
 }
 set moved_ends 0
 set turned_ends 0
-dict for {pad order} $chains {
+set traded_ends 0
+foreach pad [dict keys $chains] {
+  set order [dict get $chains $pad]
   if {[chain_end [lindex $order end]]} {
     continue
   }
@@ -249,11 +251,41 @@ dict for {pad order} $chains {
   while {$index > 0 && ![chain_end [lindex $order $index]]} {
     incr index -1
   }
-  if {$index == 0} {
-    error "scan_order: the chain from $pad holds no core clock flop to end on"
+  if {$index > 0} {
+    dict set chains $pad [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    incr moved_ends
+    continue
   }
-  dict set chains $pad [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-  incr moved_ends
+
+  # A chain that lies wholly inside a link domain trades its last flop for
+  # the nearest qualifying flop inside another chain, so that both keep
+  # their length.
+  set last [lindex $order end]
+  set last_place [center $last]
+  set best ""
+  dict for {other other_order} $chains {
+    if {$other eq $pad} {
+      continue
+    }
+    set position 0
+    foreach candidate $other_order {
+      if {$position > 0 && $position < [llength $other_order] - 1 && [chain_end $candidate]} {
+        set length [distance $last_place [center $candidate]]
+        if {$best eq "" || $length < $best_length} {
+          set best [list $other $position $candidate]
+          set best_length $length
+        }
+      }
+      incr position
+    }
+  }
+  if {$best eq ""} {
+    error "scan_order: no core clock flop to end the chain from $pad on"
+  }
+  lassign $best other position candidate
+  dict set chains $other [lreplace [dict get $chains $other] $position $position $last]
+  dict set chains $pad [lreplace $order end end $candidate]
+  incr traded_ends
 }
 
 # The placement's chains are taken apart. Repair buffers and nets that
@@ -354,5 +386,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $scan_out setDoNotTouch 1
   puts "scan_order: chain $chain from $pad, $position flops, out through [$scan_out getName]"
 }
-puts [format "scan_order: %d flops, %d not under the core clock walk, %d hops under one leaf, %d across an SRAM, hops %.0f um in all, %d chain ends turned, %d moved, %d buffers removed" \
-  $flop_count $unreached_count $same_leaf $over_macros [expr {double($hop_length) / $dbu}] $turned_ends $moved_ends $removed]
+puts [format "scan_order: %d flops, %d not under the core clock walk, %d hops under one leaf, %d across an SRAM, hops %.0f um in all, %d chain ends turned, %d moved, %d traded, %d buffers removed" \
+  $flop_count $unreached_count $same_leaf $over_macros [expr {double($hop_length) / $dbu}] $turned_ends $moved_ends $traded_ends $removed]
