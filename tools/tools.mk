@@ -34,6 +34,12 @@ export CTS_TOOL_ARGS = -max_skew 0.35
 # With this option it buffers only the ends under the margin.
 export ECO_HOLD_TOOL_ARGS = -hold_missed_only
 
+# With a few ends short, laypnr's setup repair before routing sizes and
+# buffers the whole design together: behind the tree one output 65 ps
+# short took 3,139 buffers in and 2,265 out. This option keeps it to the
+# cells of the failing paths.
+export TREE_REPAIR_TOOL_ARGS = -few_cells
+
 # laypnr's extraction drops its whole result on an open, and it counts the
 # 51 port nets as open where each bond pad only abuts its pad cell's pin.
 # The router's own check finds that metal joined, so the result is kept.
