@@ -5,7 +5,8 @@
 .PHONY: backend-inputs
 backend-inputs: flow-inputs
 	@printf '%s\n' 'CTS_TOOL_ARGS = $(CTS_TOOL_ARGS)' 'EXTRACT_TOOL_ARGS = $(EXTRACT_TOOL_ARGS)' \
-	  'ECO_HOLD_TOOL_ARGS = $(ECO_HOLD_TOOL_ARGS)' > $(INPUT_DIR)/tool_options.new
+	  'ECO_HOLD_TOOL_ARGS = $(ECO_HOLD_TOOL_ARGS)' \
+	  'TREE_REPAIR_TOOL_ARGS = $(TREE_REPAIR_TOOL_ARGS)' > $(INPUT_DIR)/tool_options.new
 	@cmp -s $(INPUT_DIR)/tool_options.new $(INPUT_DIR)/tool_options.txt \
 	  && rm $(INPUT_DIR)/tool_options.new || mv $(INPUT_DIR)/tool_options.new $(INPUT_DIR)/tool_options.txt
 	@{ echo 'GLOBAL_ROUTE_TOOL_TCL = $(GLOBAL_ROUTE_TOOL_TCL)'; cat $(GLOBAL_ROUTE_TOOL_TCL) /dev/null; } > $(INPUT_DIR)/tool_hooks.new

@@ -155,7 +155,11 @@ while {$scan_en_delays < 12} {
 puts [format "post_cts: %d delay cells behind scan_en for the core, hold from it %.3f ns, setup %.3f ns" \
   $scan_en_delays [expr {[$hold slack] * 1e9}] [expr {[$setup slack] * 1e9}]]
 
-repair_timing_helper
+# Setup repair on the failing paths alone (TREE_REPAIR_TOOL_ARGS)
+if {![info exists ::env(TREE_REPAIR_TOOL_ARGS)]} {
+  set ::env(TREE_REPAIR_TOOL_ARGS) {}
+}
+repair_timing_helper {*}$::env(TREE_REPAIR_TOOL_ARGS)
 detailed_placement
 
 # Hold in the scan and BIST modes, whose constraints stand beside this
