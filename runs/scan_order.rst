@@ -171,17 +171,18 @@ Domain crossings in shift
 
 Four hops cross between core_clk's own branches and a link domain, all
 from a link flop to a core flop (two from each link). In shift the link
-leaves come through the clock mux at the die's edge, so the launch is the
-later edge. On the final layout, with the extracted wires, the launching
-clock arrives 0.34 to 0.58 ns after the capturing one at the slow corner
-and 0.15 to 0.23 ns at the fast corner (the layout read in OpenROAD's
-timer with the shift constraints and the final SPEF). These hops keep
-0.60 ns of hold or more at the slow corner and 0.22 ns at the fast corner
-without any hold cell, and at least 37.4 ns of setup. No lockup latch is needed: the skew is a
-small part of the 40 ns shift period and it adds to hold. A hop from a core
-flop into a link flop would need hold cells instead, and the walk makes
-none. One of the four starts at link A's reset synchronizer first stage,
-which is in the middle of its chain and not at an end.
+leaves come through the clock mux at the die's edge, but their mean late
+arrival at the slow corner is about the core's (3.567 ns core, 3.568 ns
+link A, 3.632 ns link B), so the mux gives these hops no hold margin of
+its own. Sign-off read them at +0.160 to +0.241 ns of hold at the fast
+corner and +0.493 to +0.787 ns at the slow corner, with at least 37.4 ns
+of setup. No lockup latch is needed, since the hops are timed in shift at
+the tree stage and in the routed ECO, and their hold comes from the
+repair like any other hop's. A hop from a core flop into a link flop would
+take hold cells the same way. The walk avoids one only because each link
+domain holds more flops than a chain and so meets a cut (design review,
+finding 27). One of the four starts at link A's reset synchronizer first
+stage, which is in the middle of its chain and not at an end.
 
 Sign-off's crossings check passed (13 of 13). It takes scan_en as 0 and
 does not search the chains, so the chain ends were read from the layout:
