@@ -174,6 +174,22 @@ blank where that check did not run to the end.
      - 
      - 
      - 2,466,020
+   * - scan chains in clock leaf order
+     - final layout, sign-off slack
+     - +0.312 (sign-off, all modes)
+     - 0.0
+     - +0.129 (sign-off, all modes)
+     - 
+     - 
+     - 
+   * - release 1.2 candidate: scan order, ECO margin, planned trees, recovery
+     - final layout, sign-off slack
+     - +0.374 (sign-off, all modes)
+     - 0.0
+     - +0.064 (sign-off, all modes)
+     - 
+     - 
+     - 2,433,314
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
@@ -181,12 +197,14 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``all_modes_signoff.rst``, ``power_workloads.rst``, ``ir_supply_pads.rst``,
 ``virus_gating.rst``, ``release_run.rst``, ``views_extraction.rst``,
 ``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``,
-``release_run_1_1.rst``, ``hold_margin.rst`` and ``extra_rules_antenna.rst``.
+``release_run_1_1.rst``, ``hold_margin.rst``, ``extra_rules_antenna.rst``,
+``scan_order.rst``, ``repair_buffers.rst`` and ``layouts_1_2.rst``.
 ``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
 by ``make picture`` from the depth-8 placement with the scan output muxes,
-and ``routed.png`` from the layout of the release 1.1 run. The
+``routed.png`` from the layout of the release 1.1 run, and
+``routed_1_2.png`` from the candidate layout of release 1.2. The
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow

@@ -256,3 +256,15 @@ beyond slack and electrical, the equivalence check, the scan shift and
 reset simulations, and a whole sign-off. The chip GDS was not rebuilt. The planned trees change only
 buffers and inverters of repairs, so the netlist's function is unchanged
 by construction, but no check proved it.
+
+Later layouts
+-------------
+
+The cause of the buffers behind the clock tree was found on the layouts
+that joined this work with the scan order and the ECO margin (run record
+"Layouts of release 1.2"). It was not the crossing bound of the link
+domains' scan enables: a trial with that bound at 16 ns still took 2,965
+buffers at the tree stage. One output 65 ps short made the setup repair
+size and buffer the whole design, 3,139 buffers in and 2,265 out. Held to
+the failing paths' cells, that repair put in 119, and the layout came to
+11,064 repair buffers, still over the target.

@@ -1,0 +1,280 @@
+Layouts of release 1.2
+======================
+
+Four changes of this release meet on one layout: the scan chains
+stitched again in clock leaf order after the tree (run record "Scan chains
+in clock leaf order"), the routed ECO's hold margin from the measured
+difference to sign-off (run record "Routed ECO hold margin"), planned
+trees for static nets with a recovery stage after routing (run record
+"Repair buffers by cause"), and the tree stage's setup repair held to the
+cells of the failing paths. Each change was judged on its own layout
+first. This record follows the layouts on which they were put together.
+Every figure is from ``make layout-report`` on the named layout, with
+``make hold-cells`` for the hold cells by stage. Repair buffers are
+counted by name and include the planned trees' buffers
+(``planned_buffer*``), since they serve the same fanout limit.
+
+Layouts
+-------
+
+Each row is one ``make final`` from synthesis or from the first stage
+whose inputs changed. Power is ``make own-power`` (typical corner,
+extracted final layout) and slack is sign-off's, where they were run.
+
+.. list-table:: Final layouts, hold cells and repair buffers by name
+   :header-rows: 1
+
+   * - layout
+     - hold cells
+     - repair buffers
+     - sustained standard cells (mW)
+     - verdict
+   * - release 1.1 (2ff5647)
+     - 4,102
+     - 13,995
+     - 28.42
+     - released
+   * - scan order and ECO margin (3bc9684)
+     - 1,460
+     - not counted
+     - not run
+     - went on
+   * - and the repair work (e9ca1f2)
+     - 1,356
+     - 11,831
+     - not run
+     - went on
+   * - and a 16 ns bound on scan_en into the link domains (trial)
+     - 1,547
+     - 12,046
+     - not run
+     - dropped, no gain
+   * - and the tree stage's repair on failing paths (b1a1e80)
+     - 1,462
+     - 11,064
+     - 28.71
+     - candidate
+   * - candidate, placement keeping none of its buffers (trial)
+     - 1,775
+     - 10,485
+     - not run
+     - dropped, flow setup -1.14 ns
+   * - candidate, planned trees into SRAM inputs and gate enables (trial)
+     - 1,823
+     - 11,153
+     - not run
+     - dropped
+   * - candidate, inverter pairs in the recovery (trial)
+     - not counted
+     - 39 fewer
+     - not run
+     - dropped, too small
+   * - candidate, power recovery at the tree stage (trial)
+     - 1,379
+     - 10,963
+     - 28.60
+     - dropped, flow setup -0.12 ns
+
+The trial with a 16 ns bound from scan_en into the link domains tested
+whether the 8 ns crossing bound drove the tree stage's repair buffers. It
+did not: the tree stage still added 2,965 buffers, so the constraint was
+left as it was. Those buffers came instead from one setup repair. Behind
+the tree a single output missed by 65 ps, and the router's setup repair
+then sized and buffered the whole design for area, taking 2,265 buffers
+out and putting 3,139 in. Held to the failing paths, the same repair put
+in 119, and repair buffers fell by 767.
+
+Two trials reached a lower count and broke timing. With the placement's
+own buffers dropped, the repair that follows placement may only size and
+remove buffers, so the long nets got slew buffers (5,188) and setup
+missed by 1.14 ns. A power recovery at the tree stage sized 4,750 cells
+down and let the routed recovery take out 2,099 buffers, but the routed
+layout missed setup by 0.12 ns in the flow's own view.
+
+The candidate layout
+--------------------
+
+The candidate is the flow of commit b1a1e80, ``6_final.odb`` with sha256
+a606adaf42316a83893ff9fe103e8e885c5f0e05c39fee546763262b4c6b3716. Its
+figures are from ``make layout-report`` with sign-off's slack check of the
+same layout (``signoff run signoff/huacho_ccf.toml --only
+slack,electrical``, both passed).
+
+.. list-table:: Cells by group
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - candidate
+   * - clock tree buffers and inverters
+     - 6,639
+     - 6,826
+   * - clock gates
+     - 2,057
+     - 2,057
+   * - hold cells (hold buffers and delay gates)
+     - 4,135
+     - 1,504
+   * - repair buffers, planned trees included
+     - 13,967
+     - 11,024
+   * - registers
+     - 16,325
+     - 16,325
+   * - logic and tie cells
+     - 45,689
+     - 45,796
+   * - utilization after placement, own check
+     - 51.2%
+     - 51.4%
+
+The hold and repair groups follow the layout report's rules: every delay
+gate counts as a hold cell, so 40 delay gates with repair names move from
+the 11,064 repair buffers to the 1,504 hold cells, which hold the 1,462
+cells named by the hold repair and the two delay gates of the scan
+enable.
+
+Hold cells by class: 464 on SRAM functional inputs, 377 on SRAM BIST
+inputs, 330 on other data paths, 244 behind the link data pads in the
+scan modes, 51 on scan enables, 27 on reset, 9 on shift hops between
+chain flops (2,512 on release 1.1) and 2 in the scan enable delay chain.
+Of the cells named by the hold repair, the tree stage made 976, the
+global route 370 and the routed ECO 116.
+
+Repair buffers by estimated cause: 9,420 serve the fanout limit (4,117
+of them on static nets, 2,408 on scan_en and 719 on the core reset), 76
+the slew and capacitance limits and 1,568 timing, of which 1,559 sit on
+paths with positive setup slack and 1,156 on paths with more than 4 ns.
+The fanout limit alone asks for 8,455 buffers under the roots with more
+than 8 loads (``scripts/repair_by_root.tcl``).
+
+.. list-table:: Power, typical corner, extracted final layout (mW)
+   :header-rows: 1
+
+   * - run
+     - standard cells
+     - sequential
+     - combinational
+     - clock
+     - SRAMs
+     - pads
+   * - sustained, release 1.1
+     - 28.42
+     - 8.82
+     - 5.34
+     - 14.27
+     - 16.71
+     - 13.58
+   * - sustained, candidate
+     - 28.71
+     - 8.87
+     - 5.57
+     - 14.26
+     - 16.71
+     - 13.58
+   * - virus, candidate
+     - 33.87
+     - 11.55
+     - 5.94
+     - 16.38
+     - 15.42
+     - 19.90
+   * - idle, candidate
+     - 2.65
+     - 0.72
+     - 0.03
+     - 1.91
+     - 0.00
+     - 9.13
+
+.. list-table:: Sign-off slack of the candidate (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - 0.374
+     - 0.678
+     - 0.827
+     - 0.266
+     - 0.162
+     - 0.064
+   * - shift
+     - 24.298
+     - 28.335
+     - 30.445
+     - 0.266
+     - 0.162
+     - 0.064
+   * - capture
+     - 24.298
+     - 28.335
+     - 30.445
+     - 0.266
+     - 0.162
+     - 0.064
+   * - bist
+     - 0.374
+     - 2.163
+     - 2.922
+     - 0.266
+     - 0.162
+     - 0.064
+
+The worst paths of each mode, from the layout report (shift and capture
+give the same paths, and bist the same hold paths as func):
+
+::
+
+  func  setup 0.374 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.scan_start_from[1]/D
+  func  setup 0.381 slow  u_result_tx.result_data[5]/Q -> result_data[5] (output)
+  func  setup 0.401 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.item_scan_ptr[1]/D
+  func  hold  0.064 fast  u_link_rx_a.u_fifo.read_data[27]/Q -> u_labeler_a.item_data[3][27]/D
+  func  hold  0.076 fast  u_link_rx_a.u_fifo.read_data[12]/Q -> u_labeler_a.item_data[0][12]/D
+  func  hold  0.083 fast  u_link_rx_a.u_fifo.read_data[12]/Q -> u_labeler_a.item_data[2][12]/D
+  shift setup 24.298 slow u_labeler_b.cur_used[35]/Q -> result_data[5] (output)
+  shift setup 24.474 slow u_labeler_a.u_record.read2_valid/Q -> result_data[3] (output)
+  shift setup 24.837 slow u_a_pending.storage[21][32]/Q -> result_data[1] (output)
+  bist  setup 0.374 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.scan_start_from[1]/D
+  bist  setup 0.401 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.item_scan_ptr[1]/D
+  bist  setup 0.484 slow  u_labeler_a.scan_start_from[6]/Q -> u_labeler_a.scan_position[3]/D
+
+The own checks on the candidate: the scan shift check (eight chains,
+2,296 edges), the reset check, the BIST pad check (fail high from cycle
+1,548 in the fault run), the clock skew check (0.280 ns typical and 0.194
+ns fast in bist, every mode and corner under 0.6 ns) and the utilization
+check (51.4%) passed. The power check fails on the listed virus ratio,
+1.18. The current density check needs sign-off's drop analysis, which was
+not run on this layout.
+
+.. figure:: routed_1_2.png
+
+   The candidate layout after routing (``make picture
+   PICTURE_STAGE=6_final``).
+
+Open
+----
+
+Two targets of the release are missed on the candidate. It holds 11,064
+repair buffers against at most 10,000, and it draws 28.71 mW in standard
+cells in the sustained run against release 1.1's 28.42 mW. The fanout
+limit of 8 alone asks for 8,455 buffers. The recovery after routing cannot
+take out most of the rest: 2,173 of the repair cells are inverters, 1,393
+buffers sit in trees at the fanout limit, and 513 would leave their driver
+over half its load table (``flow/recover.tcl``). The placement's timing
+buffers are inverter repeaters on long nets, and removing them needs a
+stronger driver in their place, which no stage does yet. The power rose
+by 0.29 mW against release 1.1, 0.23 mW of it in combinational cells. The
+repair held to failing paths no longer sizes the whole design down behind
+the tree, and the longer scan hops load the flops' outputs. A trial with
+a power recovery at the tree stage gave 28.60 mW and missed setup, so the
+split between these causes was not measured.
+
+Not run on the candidate: a whole sign-off run, its drc, lvs, IR and
+current density, the equivalence and gate-level checks, the hand-off
+views and the pinout.
