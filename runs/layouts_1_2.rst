@@ -49,6 +49,11 @@ extracted final layout) and slack is sign-off's, where they were run.
      - 12,046
      - not run
      - dropped, no gain
+   * - the same, rerun for its power
+     - 1,356
+     - 11,831
+     - 28.54
+     - power read
    * - and the tree stage's repair on failing paths (b1a1e80)
      - 1,462
      - 11,064
@@ -270,10 +275,14 @@ over half its load table (``flow/recover.tcl``). The placement's timing
 buffers are inverter repeaters on long nets, and removing them needs a
 stronger driver in their place, which no stage does yet. The power rose
 by 0.29 mW against release 1.1, 0.23 mW of it in combinational cells. The
-repair held to failing paths no longer sizes the whole design down behind
-the tree, and the longer scan hops load the flops' outputs. A trial with
-a power recovery at the tree stage gave 28.60 mW and missed setup, so the
-split between these causes was not measured.
+flow of commit e9ca1f2, rerun on the candidate's placement with the tree
+stage's repair as before, drew 28.54 mW, so about 0.17 mW follows from
+the repair held to failing paths, which no longer sizes the whole design
+down behind the tree. The remaining 0.12 mW lies within the spread that
+two layouts of one flow have shown (run record "Clock tree, hold cells
+and repair buffers"), and the longer scan hops, which load the flops'
+outputs, may add to it. A trial with a power recovery at the tree stage
+gave 28.60 mW and missed setup, so the split was not measured further.
 
 Not run on the candidate: a whole sign-off run, its drc, lvs, IR and
 current density, the equivalence and gate-level checks, the hand-off
