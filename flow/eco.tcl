@@ -40,6 +40,38 @@ proc cell_places {block} {
   return $places
 }
 
+# Nets of new, resized or moved cells, and the given nets, lose their
+# wires, so that the router takes them up again from the updated guides.
+proc release_changed_nets {block before names} {
+  set touched [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $touched
+}
+
 set_propagated_clock [all_clocks]
 routed_figures $rules
 
@@ -67,28 +99,7 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   repair_timing_helper -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_TOOL_ARGS)
   detailed_placement
 
-  # Nets of new, resized or moved cells lose their wires, so that the router
-  # takes them up again from the updated guides.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set touched [release_changed_nets $block $before {}]
   global_route -end_incremental
   puts "eco: [dict size $touched] nets rerouted"
 

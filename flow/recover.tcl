@@ -192,33 +192,8 @@ repair_timing -recover_power 100 -setup_margin $setup_keep -match_cell_footprint
 detailed_placement
 
 # Nets that lost a buffer, and nets of resized or moved cells, are routed
-# again from the updated guides.
-set touched [dict create]
-foreach name $removed_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# again from the updated guides (release_changed_nets, eco.tcl).
+set touched [release_changed_nets $block $before $removed_nets]
 global_route -end_incremental
 puts "recover: $removed repair buffers removed, [dict size $touched] nets rerouted"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_recover_drc.rpt -verbose 1
