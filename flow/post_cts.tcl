@@ -124,6 +124,7 @@ foreach inverted {0 1} {
     plan_static_tree $block $net 1
   }
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design
