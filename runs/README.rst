@@ -182,14 +182,14 @@ blank where that check did not run to the end.
      - 
      - 
      - 
-   * - release 1.2 candidate: scan order, ECO margin, planned trees, recovery
+   * - release 1.2 candidate (350f725): scan order, ECO margin, planned trees, recovery
      - final layout, sign-off slack
-     - +0.374 (sign-off, all modes)
+     - +0.382 (sign-off, all modes)
      - 0.0
      - +0.064 (sign-off, all modes)
      - 
      - 
-     - 2,433,314
+     - 2,433,357
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,

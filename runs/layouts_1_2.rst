@@ -58,6 +58,11 @@ extracted final layout) and slack is sign-off's, where they were run.
      - 1,462
      - 11,064
      - 28.71
+     - went on
+   * - and the planned cells joined to the supplies where made (350f725)
+     - 1,467
+     - 11,064
+     - 28.70
      - candidate
    * - candidate, placement keeping none of its buffers (trial)
      - 1,775
@@ -99,8 +104,13 @@ layout missed setup by 0.12 ns in the flow's own view.
 The candidate layout
 --------------------
 
-The candidate is the flow of commit b1a1e80, ``6_final.odb`` with sha256
-a606adaf42316a83893ff9fe103e8e885c5f0e05c39fee546763262b4c6b3716. Its
+The candidate is the flow of commit 350f725, ``6_final.odb`` with sha256
+9c4b51c6559fce36231b3ae8fc69bc629bf9b4d6121b30e9d96d7c8654be434b. It
+differs from the layout of commit b1a1e80 only in that the planned trees'
+cells are joined to the supply nets where they are made. The flow check of
+the placed design in CI had found 13,194 supply pins of planned buffers
+unconnected, which a later stage connected. The changed placement moved
+five hold cells. Its
 figures are from ``make layout-report`` with sign-off's slack check of the
 same layout (``signoff run signoff/huacho_ccf.toml --only
 slack,electrical``, both passed).
@@ -119,7 +129,7 @@ slack,electrical``, both passed).
      - 2,057
    * - hold cells (hold buffers and delay gates)
      - 4,135
-     - 1,504
+     - 1,509
    * - repair buffers, planned trees included
      - 13,967
      - 11,024
@@ -135,16 +145,16 @@ slack,electrical``, both passed).
 
 The hold and repair groups follow the layout report's rules: every delay
 gate counts as a hold cell, so 40 delay gates with repair names move from
-the 11,064 repair buffers to the 1,504 hold cells, which hold the 1,462
+the 11,064 repair buffers to the 1,509 hold cells, which hold the 1,467
 cells named by the hold repair and the two delay gates of the scan
 enable.
 
-Hold cells by class: 464 on SRAM functional inputs, 377 on SRAM BIST
-inputs, 330 on other data paths, 244 behind the link data pads in the
-scan modes, 51 on scan enables, 27 on reset, 9 on shift hops between
+Hold cells by class: 464 on SRAM functional inputs, 376 on SRAM BIST
+inputs, 336 on other data paths, 244 behind the link data pads in the
+scan modes, 52 on scan enables, 27 on reset, 8 on shift hops between
 chain flops (2,512 on release 1.1) and 2 in the scan enable delay chain.
 Of the cells named by the hold repair, the tree stage made 976, the
-global route 370 and the routed ECO 116.
+global route 370 and the routed ECO 121.
 
 Repair buffers by estimated cause: 9,420 serve the fanout limit (4,117
 of them on static nets, 2,408 on scan_en and 719 on the core reset), 76
@@ -171,7 +181,7 @@ than 8 loads (``scripts/repair_by_root.tcl``).
      - 16.71
      - 13.58
    * - sustained, candidate
-     - 28.71
+     - 28.70
      - 8.87
      - 5.57
      - 14.26
@@ -203,57 +213,59 @@ than 8 loads (``scripts/repair_by_root.tcl``).
      - hold typical
      - hold fast
    * - func
-     - 0.374
-     - 0.678
-     - 0.827
-     - 0.266
-     - 0.162
+     - 0.382
+     - 0.679
+     - 0.828
+     - 0.267
+     - 0.163
      - 0.064
    * - shift
-     - 24.298
-     - 28.335
-     - 30.445
-     - 0.266
-     - 0.162
+     - 24.292
+     - 28.332
+     - 30.443
+     - 0.267
+     - 0.163
      - 0.064
    * - capture
-     - 24.298
-     - 28.335
-     - 30.445
-     - 0.266
-     - 0.162
+     - 24.292
+     - 28.332
+     - 30.443
+     - 0.267
+     - 0.163
      - 0.064
    * - bist
-     - 0.374
-     - 2.163
-     - 2.922
-     - 0.266
-     - 0.162
+     - 0.404
+     - 2.147
+     - 2.920
+     - 0.267
+     - 0.163
      - 0.064
 
-The worst paths of each mode, from the layout report (shift and capture
-give the same paths, and bist the same hold paths as func):
+The worst paths of each mode, from the layout report (capture gives the
+same paths as shift, and bist the same hold paths as func):
 
 ::
 
-  func  setup 0.374 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.scan_start_from[1]/D
-  func  setup 0.381 slow  u_result_tx.result_data[5]/Q -> result_data[5] (output)
-  func  setup 0.401 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.item_scan_ptr[1]/D
+  func  setup 0.382 slow  u_result_tx.result_data[5]/Q -> result_data[5] (output)
+  func  setup 0.404 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.scan_start_from[1]/D
+  func  setup 0.420 slow  u_result_tx.result_data[7]/Q -> result_data[7] (output)
   func  hold  0.064 fast  u_link_rx_a.u_fifo.read_data[27]/Q -> u_labeler_a.item_data[3][27]/D
   func  hold  0.076 fast  u_link_rx_a.u_fifo.read_data[12]/Q -> u_labeler_a.item_data[0][12]/D
-  func  hold  0.083 fast  u_link_rx_a.u_fifo.read_data[12]/Q -> u_labeler_a.item_data[2][12]/D
-  shift setup 24.298 slow u_labeler_b.cur_used[35]/Q -> result_data[5] (output)
-  shift setup 24.474 slow u_labeler_a.u_record.read2_valid/Q -> result_data[3] (output)
-  shift setup 24.837 slow u_a_pending.storage[21][32]/Q -> result_data[1] (output)
-  bist  setup 0.374 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.scan_start_from[1]/D
-  bist  setup 0.401 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.item_scan_ptr[1]/D
-  bist  setup 0.484 slow  u_labeler_a.scan_start_from[6]/Q -> u_labeler_a.scan_position[3]/D
+  func  hold  0.076 fast  u_mbist.two_port_b_din[18]/Q -> u_labeler_a.u_runs.u_macro/B_BIST_DIN[18]
+  shift setup 24.292 slow u_labeler_b.cur_used[35]/Q -> result_data[5] (output)
+  shift setup 24.529 slow u_labeler_a.u_record.read2_valid/Q -> result_data[3] (output)
+  shift setup 24.845 slow u_a_pending.storage[21][32]/Q -> result_data[1] (output)
+  shift hold  0.064 fast  u_link_rx_a.u_fifo.read_data[27]/Q -> u_labeler_a.item_data[3][27]/D
+  shift hold  0.076 fast  u_link_rx_a.u_fifo.read_data[12]/Q -> u_labeler_a.item_data[0][12]/D
+  shift hold  0.083 fast  u_link_rx_a.u_fifo.read_data[12]/Q -> u_labeler_a.item_data[2][12]/D
+  bist  setup 0.404 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.scan_start_from[1]/D
+  bist  setup 0.432 slow  u_labeler_a.scan_start_from[7]/Q -> u_labeler_a.item_scan_ptr[1]/D
+  bist  setup 0.462 slow  u_labeler_a.scan_start_from[6]/Q -> u_labeler_a.scan_position[3]/D
 
 The own checks on the candidate: the scan shift check (eight chains,
-2,296 edges), the reset check, the BIST pad check (fail high from cycle
-1,548 in the fault run), the clock skew check (0.280 ns typical and 0.194
-ns fast in bist, every mode and corner under 0.6 ns) and the utilization
-check (51.4%) passed. The power check fails on the listed virus ratio,
+2,296 edges), the reset check, the BIST pad check, the clock skew check
+(0.465 ns slow, 0.293 ns typical and 0.201 ns fast in bist, every mode
+and corner under 0.6 ns) and the utilization check (51.4%) passed. The power check fails on the listed virus ratio,
 1.18. The current density check needs sign-off's drop analysis, which was
 not run on this layout.
 
@@ -267,7 +279,8 @@ Open
 
 Two targets of the release are missed on the candidate. It holds 11,064
 repair buffers against at most 10,000, and it draws 28.71 mW in standard
-cells in the sustained run against release 1.1's 28.42 mW. The fanout
+cells in the sustained run against release 1.1's 28.42 mW (28.71 mW on
+the layout of b1a1e80, from which the split below was measured). The fanout
 limit of 8 alone asks for 8,455 buffers. The recovery after routing cannot
 take out most of the rest: 2,173 of the repair cells are inverters, 1,393
 buffers sit in trees at the fanout limit, and 513 would leave their driver
