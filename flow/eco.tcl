@@ -40,6 +40,21 @@ proc cell_places {block} {
   return $places
 }
 
+# A routing pass on the routed design must leave no violation: the router
+# gives up on some after its last iteration and says so only in its
+# report, which sign-off's deck then finds hours later.
+proc route_clean {report stage} {
+  if {![file readable $report]} {
+    error "$stage: no routing violation report $report"
+  }
+  set input [open $report]
+  set violations [regexp -all -line {^violation type:} [read $input]]
+  close $input
+  if {$violations > 0} {
+    error "$stage: $violations routing violations left, see $report"
+  }
+}
+
 # Nets of new, resized or moved cells, and the given nets, lose their
 # wires, so that the router takes them up again from the updated guides.
 proc release_changed_nets {block before names} {
@@ -105,6 +120,7 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
 
   if {[dict size $touched] > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    route_clean $::env(REPORTS_DIR)/5_eco_drc.rpt eco
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
     routed_figures $rules
   }

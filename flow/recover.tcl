@@ -197,6 +197,7 @@ set touched [release_changed_nets $block $before $removed_nets]
 global_route -end_incremental
 puts "recover: $removed repair buffers removed, [dict size $touched] nets rerouted"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_recover_drc.rpt -verbose 1
+route_clean $::env(REPORTS_DIR)/5_recover_drc.rpt recover
 
 # extraction for the hold repair that follows, in every mode
 routed_figures $::env(PLATFORM_DIR)/rcx_patterns.rules
