@@ -141,7 +141,9 @@ each runs), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make place` | synthesis, floorplan, pad ring, power grid, scan and placement |
 | `make final`, `make chip-gds` | clock tree, routing, ECO stage and final report; chip GDS with seal ring and fill |
 | `make signoff` | rebuilds everything to the chip GDS and runs the sign-off command on every check and mode, then `make own-checks` |
-| `make own-checks` | the project's own checks: scan shift, unknown outputs after reset, core clock skew, utilization, power ratios, grid current density |
+| `make own-checks` | the project's own checks: scan shift, unknown outputs after reset, BIST status pads, core clock skew, utilization, power ratios, grid current density, the kit's antenna deck on the chip GDS |
+| `make layout-report` | cells by group, clock tree by level, hold cells and repair buffers by cause, sign-off slack and worst paths, from a named layout |
+| `make hold-difference`, `make hold-cells` | the flow's hold slack against sign-off's, end by end; hold cells by stage |
 | `make power-workloads` | activity of the sustained, virus and idle runs on the final netlist, under `build/figures/power` |
 | `make ir-maps` | drop maps of both rails from the sign-off run's ir results |
 | `make views`, `make pinout` | hand-off views in `build/views`, each read back; `doc/pinout.rst` from the final layout |
