@@ -167,6 +167,15 @@ driver's too, as a protection diode and then allows a ratio of 20,000
 pads, which the router leaves out, and finds none of those nets over its
 limit either.
 
+Release 1.2 candidate
+---------------------
+
+``make own-antenna THREADS=8`` on the chip GDS of the release 1.2
+candidate (flow of 350f725, with this fill) passed with no marker in any
+of the deck's 31 rules, in 2,349 s. The router's check left one net over
+its ratio after the global route's repair (``_000571_``), and none after
+detailed routing and after the ECO, as on release 1.1.
+
 Not checked
 -----------
 
