@@ -167,6 +167,36 @@ driver's too, as a protection diode and then allows a ratio of 20,000
 pads, which the router leaves out, and finds none of those nets over its
 limit either.
 
+The whole chip with the extra rules
+-----------------------------------
+
+``signoff run signoff/huacho_ccf.toml --only drc`` with the extra rules
+then ran to its end on the chip GDS of commit 3add77a (the scan order, the
+ECO margin, the repair work and this fill), in 6,167 s at a patience of 4.
+The six parts of the extra rules, the main deck's front and back end, the
+wells and the density deck ran side by side, each part at up to 6 GB.
+Every part of the extra rules found no marker, so the fill change holds
+on the whole chip. Sign-off reads the kit's pads, corner cells, fillers
+and SRAMs as black boxes and does not count the 869 Pad.fR markers where a
+bond pad meets its I/O cell, so the markers that the clips showed inside
+the kit's own cells do not appear.
+
+::
+
+  FAIL  drc          3 of 4 items passed, 6167 s
+          fail rule/TM1.b: 2 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.'
+          at (674.88, 2008.86) in huacho_ccf
+          note: not counted: 869 markers inside black boxes, where a bond pad meets
+          its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The two TM1.b markers are one TopMetal1 spacing fault of the net
+``planned_net_3655``, which the detailed route after the routed recovery
+left and reported (``5_recover_drc.rpt``, two violations), and which the
+ECO's route left once more (``5_eco_drc.rpt``). The flow went on without
+reading those reports. The ECO and the recovery now stop when their
+routing pass leaves a violation. The candidate layout's routing reports
+hold none, but no whole drc run has read its GDS.
+
 Release 1.2 candidate
 ---------------------
 
@@ -179,5 +209,6 @@ detailed routing and after the ECO, as on release 1.1.
 Not checked
 -----------
 
-- The extra rules on the whole chip, before and after the fill change,
-  apart from the clips.
+- The extra rules on the release 1.1 GDS with the old fill, apart from the
+  clips.
+- A whole drc run on the release 1.2 candidate's GDS.

@@ -10,12 +10,10 @@ odb = "build/flow/results/ihp-sg13g2/huacho_ccf/base/6_final_signoff.odb"
 gds = "build/flow/results/ihp-sg13g2/huacho_ccf/base/huacho_ccf.gds"
 
 # The kit's extra DRC rules run in every sign-off run, and so in make
-# signoff, although a release run above 10,000 cells leaves them out. A
-# drc run with them on the release 1.1 layout (2ff5647), at a patience of
-# 4, was killed unfinished after 89 minutes when the machine ran out of
-# memory. Three of the six parts of the extra rules had finished, in 9, 23
-# and 55 minutes beside other jobs, and two had been killed the same way.
-# Each part holds up to 5 GB, so the run needs about 30 GB free.
+# signoff, although a release run above 10,000 cells leaves them out. With
+# them, drc took 6,167 s on the chip GDS of commit 3add77a at a patience
+# of 4, with up to six deck parts of up to 6 GB each side by side (run
+# record "Extra DRC rules and the antenna deck on the chip GDS").
 [decks]
 extra_rules = true
 
