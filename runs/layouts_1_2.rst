@@ -265,9 +265,19 @@ same paths as shift, and bist the same hold paths as func):
 The own checks on the candidate: the scan shift check (eight chains,
 2,296 edges), the reset check, the BIST pad check, the clock skew check
 (0.465 ns slow, 0.293 ns typical and 0.201 ns fast in bist, every mode
-and corner under 0.6 ns) and the utilization check (51.4%) passed. The power check fails on the listed virus ratio,
-1.18. The current density check needs sign-off's drop analysis, which was
-not run on this layout.
+and corner under 0.6 ns), the utilization check (51.4%), the kit's
+antenna deck on the chip GDS (no marker, 2,349 s) and the current density
+check on sign-off's drop analysis passed. The power check fails on the
+listed virus ratio, 1.18.
+
+Sign-off's checks were run on the candidate in three partial runs
+(``--only``), each in a folder of its own. Every check that ran passed:
+slack, electrical, structure, crossings, equiv, clocks, routing,
+placement, rtl, size, grid, antenna, macros, parasitics, corners,
+exceptions, sdc, constrained, gatesim, power, ir (0.60% of drop at
+137.87 mW) and lvs (27 of 27 items, 2,585 s). The goals check of the last
+partial run reported an error only because the figures it compares come
+from checks outside that run (bench and placement).
 
 .. figure:: routed_1_2.png
 
@@ -297,6 +307,9 @@ and repair buffers"), and the longer scan hops, which load the flops'
 outputs, may add to it. A trial with a power recovery at the tree stage
 gave 28.60 mW and missed setup, so the split was not measured further.
 
-Not run on the candidate: a whole sign-off run, its drc, lvs, IR and
-current density, the equivalence and gate-level checks, the hand-off
-views and the pinout.
+Not run on the candidate: a whole sign-off run, its drc (the whole-chip
+drc with the extra rules ran once, on the layout of 3add77a, run record
+"Extra DRC rules and the antenna deck on the chip GDS"), the bench,
+coverage and mutant checks, and the hand-off views. The pinout was
+written from this layout and equals the committed one but for its
+header.
