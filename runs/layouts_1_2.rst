@@ -310,6 +310,6 @@ gave 28.60 mW and missed setup, so the split was not measured further.
 Not run on the candidate: a whole sign-off run, its drc (the whole-chip
 drc with the extra rules ran once, on the layout of 3add77a, run record
 "Extra DRC rules and the antenna deck on the chip GDS"), the bench,
-coverage and mutant checks, and the hand-off views. The pinout was
-written from this layout and equals the committed one but for its
-header.
+coverage and mutant checks, and the hand-off views. The committed
+pinout was written from this layout by ``make pinout``, and only its
+header line changed.
