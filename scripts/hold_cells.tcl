@@ -1,6 +1,7 @@
 # Hold cells of a layout by chain, with the driver before and the pins after
 
 source [file join [file dirname [info script]] csv_line.tcl]
+source [file join [file dirname [info script]] layout_nets.tcl]
 
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
@@ -29,24 +30,6 @@ proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
     }
   }
   return "NULL"

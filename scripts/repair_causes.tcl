@@ -1,6 +1,7 @@
 # Repair buffers of a layout by estimated cause, with the slack through each
 
 source [file join [file dirname [info script]] csv_line.tcl]
+source [file join [file dirname [info script]] layout_nets.tcl]
 
 foreach lib $::env(REPAIR_LIBS) {
   read_liberty $lib
@@ -27,24 +28,6 @@ proc is_repair {inst} {
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
       return $iterm
     }
   }
