@@ -79,3 +79,20 @@ layout-report:
 	  --test-names $(call quoted,$(REPORT_TEST_NAMES)) --gate-cells $(call quoted,$(REPORT_GATE_CELLS)) \
 	  --reset-names $(call quoted,$(REPORT_RESET_NAMES))
 	@rm $(REPORT_RAW)/layout.odb
+
+# The kit's bond pad exit markers (Pad.fR) of sign-off's drc run, which
+# sign-off notes and does not count, listed by rule and by bond pad
+#
+#   make pad-markers [PAD_MARKERS_DRC=DIR] [PAD_MARKERS_SOURCE=text]
+
+PAD_MARKERS_DRC ?= $(SIGNOFF_DIR)/drc
+PAD_MARKERS_DEF ?= $(RESULTS)/6_final.def
+PAD_MARKERS_SOURCE ?= $(PAD_MARKERS_DEF)
+PAD_MARKERS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+.PHONY: pad-markers
+pad-markers:
+	python3 scripts/pad_markers.py --drc $(PAD_MARKERS_DRC) --def $(PAD_MARKERS_DEF) --lef $(PAD_MARKERS_LEFS) \
+	  --source '$(PAD_MARKERS_SOURCE)' --output doc/pad_markers.rst.new \
+	  || { rm -f doc/pad_markers.rst.new; exit 1; }
+	mv doc/pad_markers.rst.new doc/pad_markers.rst
