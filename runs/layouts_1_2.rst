@@ -284,6 +284,92 @@ from checks outside that run (bench and placement).
    The candidate layout after routing (``make picture
    PICTURE_STAGE=6_final``).
 
+Trials after the candidate
+--------------------------
+
+Three more trials ran on the candidate's flow to reach the repair buffer
+target, each a ``make final THREADS=4`` from the first stage that it
+changed. With the trials' settings off, the flow at 4 threads gave the
+candidate's final layout again (equal sha256), so the candidate is the
+base of each. Cells are counted by name with ``make layout-report
+REPORT_SIGNOFF=none``, setup is the flow's own view after the routed ECO,
+and power is ``make own-power``. Sign-off's slack and electrical checks
+(``--only slack,electrical``, in a folder of its own) ran on the two
+recovery trials. None of the three is in the release, and their flow
+changes were not kept.
+
+.. list-table:: Trials on the candidate's placement
+   :header-rows: 1
+
+   * - trial
+     - hold cells
+     - repair buffers
+     - flow setup after the ECO (ns)
+     - sustained standard cells (mW)
+     - verdict
+   * - candidate
+     - 1,467
+     - 11,064
+     - 0.395
+     - 28.70
+     - released
+   * - planned trees in full groups of 8
+     - 1,803
+     - 10,762
+     - 0.016
+     - not run
+     - dropped, routed hold -1.75 ns before the ECO
+   * - recovery sizes the driver up
+     - 1,462
+     - 10,904
+     - 0.401
+     - 28.71
+     - dropped, electrical check failed
+   * - and buffers ahead of SRAM pins judged
+     - 1,525
+     - 10,694
+     - 0.405
+     - 28.73
+     - dropped, electrical check failed
+
+Planned trees in full groups. The planner splits a net's leaves into
+groups of balanced size, so a net of 20 leaves gets three buffers where
+the fanout limit asks for two. The trial made every group full but one
+and let the last level buffer only its largest groups, passing the other
+pins up to the root. The switching nets' trees took 2,917 cells in place
+of 3,244, but the pins passed up reach their flops up to a buffer
+earlier, so the hold repair bought back nearly as many cells (336 more),
+the routed design read -1.75 ns of hold before the ECO, and the flow's
+setup after the ECO fell to +0.016 ns. The static trees already lie
+within a few cells of the limit's count (scan_en: 2,333 buffers for
+16,326 leaves).
+
+Recovery with driver sizing. The recovery leaves a buffer in place where
+the merged net would take its driver past half its load table (513 on
+the candidate, section "Open" below). With the driver sized up within
+its family where a size holds the merged load, the recovery took out
+1,270 buffers in place of 1,110 and sized 163 drivers up. Sign-off's
+slack check passed on that layout (setup +0.386 ns, hold +0.065 ns), but
+its electrical check failed on four pins over the 2.507 ns slew limit (up
+to 3.13 ns, one of them the select pin of the link B clock mux). The
+recovery judges a driver by its load table with the pin and wire
+capacitance of the merged net and leaves out the wire's resistance,
+which on the longest merged nets is what the slew follows.
+
+Buffers ahead of SRAM pins. The recovery keeps the buffers ahead of an
+SRAM's address and data pins. Judged like the rest, 142 more went and
+the hold repair added 63 hold cells, but the electrical check then failed
+on 21 SRAM pins over their Liberty slew limit of 0.595 ns
+(``A_BIST_DIN[7]`` at 1.021 ns). That limit is why the recovery leaves
+the macros' nets alone.
+
+Neither recovery trial lowered the sustained power: most repair buffers
+sit on static or rarely switching nets, and the drivers sized up draw
+what the buffers saved. None of the three brings the count near 10,000:
+the fanout limit of 8 alone asks for 8,455 buffers, and most of the
+buffers left after the recovery sit in trees at that limit or in the
+static trees, which the recovery leaves to the planner.
+
 Open
 ----
 
@@ -312,4 +398,5 @@ drc with the extra rules ran once, on the layout of 3add77a, run record
 "Extra DRC rules and the antenna deck on the chip GDS"), the bench,
 coverage and mutant checks, and the hand-off views. The committed
 pinout was written from this layout by ``make pinout``, and only its
-header line changed.
+header line changed. The release run rebuilt this layout exactly and ran all of
+them on it (run record "Release run 1.2").
