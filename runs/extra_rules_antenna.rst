@@ -206,9 +206,21 @@ of the deck's 31 rules, in 2,349 s. The router's check left one net over
 its ratio after the global route's repair (``_000571_``), and none after
 detailed routing and after the ECO, as on release 1.1.
 
+Release run 1.2
+---------------
+
+The release run rebuilt the candidate's layout exactly and ran the whole
+drc check with the extra rules on its chip GDS: no marker in the main,
+extra or density rules, in 7,476 s (run record "Release run 1.2"). The
+869 Pad.fR markers that the check notes inside the kit's pads are listed
+by rule, by I/O cell and by pad in ``doc/pad_markers.rst`` (``make
+pad-markers``), each inside the outline of its own pad's bond pad or I/O
+cell. The own check ``make own-antenna`` ran the kit's antenna
+deck on the same GDS in that run and found no marker in any of its 31
+rules, in 3,398 s.
+
 Not checked
 -----------
 
 - The extra rules on the release 1.1 GDS with the old fill, apart from the
   clips.
-- A whole drc run on the release 1.2 candidate's GDS.
