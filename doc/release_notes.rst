@@ -1,6 +1,316 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the same chip with physical verification finished and
+fewer hold and repair cells: the same ports, pads, outline, SRAMs, window
+depth, RTL and function, with the scan chains stitched again after the
+clock tree, a routed hold ECO with a measured margin, planned buffer trees
+for the static nets and a recovery stage after routing. Its figures come
+from one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit c6c0dcd into an empty build folder, with the kit's extra DRC rules in
+the sign-off command's drc check and the kit's antenna deck among the own
+checks, then the release bars, ``make views`` and ``make pinout`` on the
+same build (run record "Release run 1.2"). Commits after c6c0dcd change
+only documents, run records and the report script of ``make
+pad-markers``, which reads the sign-off run and builds nothing.
+
+The chip is not signed off. In the release run the sign-off command gave
+SIGNOFF PASS on huacho_ccf, with all 29 checks passed in the four modes
+func, shift, capture and bist, the extra DRC rules included. The
+project's own power check missed the virus ratio, and two items stay
+listed in ``signoff/pending``. The sign-off command's release bars
+(``signoff run --release``) then ran on the same build against the
+committed ``runs/signoff.csv``, which the run had written byte for byte
+as committed, and gave SIGNOFF PASS on all 30 checks, the record check
+included. The kit's antenna deck found no marker on the release GDS.
+``make views`` wrote and read back every view in 47 s, and ``make
+pinout`` reproduced the committed pinout exactly. Two targets of this
+release are missed: repair buffers and sustained power (section "Missed
+targets of release 1.2").
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Scan order: the clock tree stage stitches the eight chains again in
+  clock leaf order before any of its repairs, with the chains kept
+  balanced and their head and tail pads unchanged (run record "Scan
+  chains in clock leaf order"). Hold cells on shift hops fell from 2,512
+  to 8.
+- Routed hold ECO: its margin is 0.115 ns, the measured worst difference
+  between the flow's and sign-off's hold slack at the fast corner
+  (0.093 ns) plus 0.02 ns, and it repairs only the ends under it, in
+  place of padding every end to 0.1 ns (run record "Routed ECO hold
+  margin"). The ECO's hold cells fell from 2,136 to 121.
+- Repair buffers: the fanout, slew and capacitance limits come from the
+  cell tables, reset, scan_en and the other static nets get planned
+  buffer trees, the setup repair behind placement only sizes, swaps and
+  removes buffers, the tree stage's setup repair changes only the cells
+  of failing paths, and a recovery stage after routing removes buffers
+  on paths with setup margin (run records "Repair buffers by cause" and
+  "Layouts of release 1.2").
+- Physical verification: the sign-off configuration runs the kit's extra
+  DRC rules in every run, the fill no longer leaves GFil.j, M2Fil and
+  neck markers, the routed ECO and the recovery stop when their routing
+  pass leaves a violation, and ``make own-checks`` runs the kit's antenna
+  deck on the chip GDS (run record "Extra DRC rules and the antenna deck
+  on the chip GDS").
+- Reports: ``make layout-report``, ``make hold-cells`` and ``make
+  hold-difference`` rebuild the cells by group, tree level and gate
+  group, hold cells by stage and class, repair buffers by cause and the
+  flow-to-sign-off hold difference from a named layout.
+- Pinout: the BIST done and fail pads are traced from their flops through
+  the result multiplexer, and ``make own-bist-pads`` reads both pads in
+  bist mode on the final netlist, once with a stuck SRAM bit so that fail
+  must rise. The chip bench's bist run reads done on ``result_data[0]``
+  and holds fail low on ``result_data[1]``, but never sees fail high;
+  the own check does, and the pinout names it for both pads.
+- The scan stitch and the tree stage share one walk of the clock sources.
+- Design review of the scan order and the ECO margin: findings 23 to 28
+  in the huacho-ccf design review, each with its fix.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Cells by group on the final layout (``make layout-report``)
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - release 1.2
+   * - clock tree buffers and inverters
+     - 6,639
+     - 6,826
+   * - clock gates
+     - 2,057
+     - 2,057
+   * - hold buffers and delay gates, by name
+     - 4,102
+     - 1,467
+   * - hold cells, every delay gate counted
+     - 4,135
+     - 1,509
+   * - repair buffers by name, planned trees included
+     - 13,995
+     - 11,064
+   * - registers
+     - 16,325
+     - 16,325
+   * - logic and tie cells
+     - 45,689
+     - 45,796
+   * - logic cells (sign-off size)
+     - 61,994
+     - 61,994
+   * - placed cells (sign-off placement)
+     - 88,837
+     - 83,566
+   * - utilization after placement, final layout
+     - 51.2%, 53.8%
+     - 51.4%, 52.8%
+
+.. list-table:: Hold cells by class and repair buffers by estimated cause
+   :header-rows: 1
+
+   * - class or cause
+     - release 1.1
+     - release 1.2
+   * - hold cells on shift hops between chain flops
+     - 2,512
+     - 8
+   * - hold cells on SRAM functional inputs
+     - 553
+     - 464
+   * - hold cells on SRAM BIST inputs
+     - 386
+     - 376
+   * - hold cells behind the link data pads
+     - 233
+     - 244
+   * - hold cells on scan enables
+     - 0
+     - 52
+   * - hold cells on reset
+     - 5
+     - 27
+   * - hold cells on other data paths
+     - 441
+     - 336
+   * - hold cells in the scan enable delay chain
+     - 5
+     - 2
+   * - hold cells of the routed ECO
+     - 2,136
+     - 121
+   * - repair buffers for the fanout limit
+     - 12,177
+     - 9,420
+   * - repair buffers for slew and capacitance
+     - 81
+     - 76
+   * - repair buffers for timing
+     - 1,737
+     - 1,568
+
+.. list-table:: Standard-cell power at the typical corner (mW), ``make own-power``
+   :header-rows: 1
+
+   * - run
+     - release 1.1
+     - release 1.2
+   * - sustained
+     - 28.42
+     - 28.70
+   * - virus
+     - 33.61
+     - 33.87
+   * - idle
+     - 2.55
+     - 2.65
+   * - virus ratio, idle ratio
+     - 1.18, 9.0%
+     - 1.18, 9.2%
+
+.. list-table:: Sign-off worst slack by mode, slow corner setup and fast corner hold (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup, release 1.1
+     - setup, release 1.2
+     - hold, release 1.1
+     - hold, release 1.2
+   * - func
+     - +0.321
+     - +0.382
+     - +0.086
+     - +0.064
+   * - shift
+     - +24.395
+     - +24.292
+     - +0.093
+     - +0.064
+   * - capture
+     - +24.395
+     - +24.292
+     - +0.093
+     - +0.064
+   * - bist
+     - +0.459
+     - +0.404
+     - +0.086
+     - +0.064
+
+.. list-table:: Other sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - static drop at the virus load with the SRAM charge
+     - 0.60% VDD, 0.52% VSS (137.61 mW)
+     - 0.60% VDD (7.21 mV), 0.52% VSS (6.21 mV) (137.87 mW)
+   * - core clock skew (own check, slow), sign-off clock skew
+     - 0.554 ns, 0.417 ns
+     - 0.465 ns, 0.445 ns
+   * - DRC markers
+     - 0, without the extra rules
+     - 0 with the extra rules (869 Pad.fR markers inside the kit's pads noted by sign-off, listed below)
+   * - antenna markers, kit's deck on the chip GDS
+     - 0 (run after the release)
+     - 0 in all 31 rules (3,398 s)
+   * - LVS
+     - clean
+     - clean
+   * - coverage, mutants
+     - 98.2% and 97.3%, 26 of 30 and 17 of 20
+     - 98.2% and 97.3%, 26 of 30 and 17 of 20
+
+The release 1.1 slack per mode is from a sign-off slack run on its
+layout (run record "Routed ECO hold margin"), and its hold cells and
+repair buffers by class from ``make layout-report`` on the same layout
+rebuilt at commit 2ff5647.
+
+Missed targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither has a check of its own, so neither is a row of
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - best figure
+     - cause
+   * - at most 10,000 repair buffers
+     - 11,064 on the release layout; 10,694 and 10,762 on trials that
+       failed the electrical check or hold
+     - The fanout limit of 8 alone asks for 8,455 buffers under the roots
+       with more than 8 loads. The recovery after routing cannot take out
+       most of the rest: 2,173 repair cells are inverters, 1,393 buffers
+       sit in trees at the fanout limit, and 513 would leave their driver
+       over half its load table. Sizing the driver up in their place broke
+       the slew limit on four pins, since the recovery's load estimate
+       leaves out wire resistance (run record "Layouts of release 1.2").
+   * - sustained standard-cell power not above 28.42 mW
+     - 28.70 mW
+     - About 0.17 mW follows from the tree stage's setup repair held to
+       the failing paths, which no longer sizes the whole design down
+       behind the tree; the rest lies within the spread of two layouts of
+       one flow. A power recovery at the tree stage gave 28.60 mW and
+       missed setup.
+
+Listed open
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - best figure
+     - cause
+   * - virus power ratio (at least 1.3)
+     - 1.18 (33.87 against 28.70 mW)
+     - Both runs clock the same registers, and the labelers are at their
+       link-rate ceiling in both. Most of what is left in both runs is
+       the clock tree above the gates by load condition.
+   * - window density
+     - 8 entries
+     - The window holds every partner only up to two B closures a row at
+       D = 2 (specification, section Window depth).
+   * - link unit bench, test enable run
+     - fails, a listed miss
+     - The FIFO entries have no data enable below their gates (design
+       review, finding 20). The chip raises the test enable only in shift.
+
+The kit's own pads break the recommended bond pad exit rule Pad.fR
+("6.9. Pad.fR_Mn : Min. recommended Mn exit length is 7.0 um" in the
+kit's deck) where each bond pad meets its I/O cell. The sign-off command
+notes these 869 markers and does not count them; they lie inside the
+kit's pad cells. ``make pad-markers`` lists them from the release run's
+drc results in ``doc/pad_markers.rst``, by rule with the kit's text, by
+I/O cell and by pad: all 70 pads carry them (8 to 32 a pad, 489 of them
+on Metal2), and each lies inside its own pad's bond pad or I/O cell. They
+follow from the kit's bond pad drawn against the kit's I/O cell, and
+are not fixed.
+
+Not checked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's RTL check still rests 171 of 50,946 compare points on
+  random cycles rather than a proof: the 25-bit products of the
+  classifier and the window entries, and some labeler points that change
+  from run to run. The project's equivalence step proves the two product
+  units alone and the whole placed chip at its outputs and macro pins.
+- Peak and RMS current in the grid, and the pads' own supplies.
+- Parasitic corners other than the nominal one for the hand-off views,
+  and the views beyond their read-back.
+- The flow's hold slack at the typical corner, which is not among the
+  flow's corners; sign-off's typical hold passed.
+- No silicon exists.
+
 Release 1.1
 -----------
 
