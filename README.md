@@ -8,49 +8,57 @@ and sends one record per A cluster (particle, pattern or unmatched) to the
 host. It is a flat IHP SG13G2 chip at 115 MHz with nine SRAMs and a ring of
 70 pads.
 
-![Routed chip: pad ring, nine SRAMs and the core cells](runs/routed.png)
+![Routed chip: pad ring, nine SRAMs and the core cells](runs/routed_1_2.png)
 
-Release 1.1 (`doc/release_notes.rst`) describes this design, with its
-figures from the release run at commit 2ff5647 (`runs/release_run_1_1.rst`).
-It is release 1.0 with clock gates by load condition and a new clock tree
-stage for the scan enable, and it draws 28.42 mW of standard-cell power in
-the sustained run, against 40.87 mW in release 1.0. The design is not
-signed off. In the release run, one `make signoff` from a clean checkout
-into an empty build folder, the sign-off command gave SIGNOFF PASS on
-`huacho_ccf`, with every check passed in all four modes and static IR drop
-judged at the stated virus power. The release bars (`signoff run
+Release 1.2 (`doc/release_notes.rst`) describes this design, with its
+figures from the release run at commit c6c0dcd (`runs/release_run_1_2.rst`).
+It is release 1.1 with the scan chains stitched again after the clock
+tree, a routed hold ECO with a measured margin, planned buffer trees for
+the static nets and a recovery stage after routing, and its chip GDS has
+been through the kit's extra DRC rules and its antenna deck. The design
+is not signed off. In the release run, one `make signoff` from a clean
+checkout into an empty build folder, the sign-off command gave SIGNOFF
+PASS on `huacho_ccf`, with every check passed in all four modes, the
+kit's extra DRC rules included, and static IR drop judged at the stated
+virus power. The release bars (`signoff run
 --release`) then ran on the same build against the committed figure file
-and gave SIGNOFF PASS on all 30 checks, the record check included. Two of the project's own
-items stay open in `signoff/pending`. The virus power ratio misses (1.18
-against 1.3), and the 8-entry window evicts partners above two B closures
-a row. Both are listed with their cause.
+and gave SIGNOFF PASS on all 30 checks, the record check included, and
+`make pinout` reproduced the committed pinout. Two of the project's own items stay open in
+`signoff/pending`. The virus power ratio misses (1.18 against 1.3), and
+the 8-entry window evicts partners above two B closures a row. Both are
+listed with their cause. Two targets of release 1.2 are missed and stand
+in the release notes: 11,064 repair buffers against at most 10,000, and
+28.70 mW of sustained standard-cell power against release 1.1's 28.42 mW.
 
 ## Targets and results
 
-Figures come from the release 1.1 run at commit 2ff5647
-(`runs/release_run_1_1.rst`) unless the last column says otherwise.
+Figures come from the release 1.2 run at commit c6c0dcd
+(`runs/release_run_1_2.rst`) unless the last column says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.321 ns (func, slow) (worst over modes and corners) | sign-off slack |
-| hold in every mode | not negative | +0.086 ns (func and bist, fast); shift and capture +0.093 ns | sign-off slack |
+| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.382 ns (func, slow) (worst over modes and corners); bist +0.404 ns | sign-off slack |
+| hold in every mode | not negative | +0.064 ns (every mode, fast) | sign-off slack |
 | size | about 31,000 cells estimated; about 70,000 logic cells planned since the first synthesis | 61,994 logic cells at WINDOW_DEPTH 8 | sign-off size; specification, section Cell count |
 | SRAMs and pads | 9 SRAMs, 70 pads | 9 SRAMs, 70 pads | `doc/pinout.rst` |
-| core utilization | 52% at RTL freeze | 51.2% after placement, 53.8% on the final layout | `make own-checks`, sign-off placement |
+| core utilization | 52% at RTL freeze | 51.4% after placement, 52.8% on the final layout | `make own-checks`, sign-off placement |
 | die | square, at most 8,604,200 um2, outline fixed at RTL freeze | 2,933.28 um a side (8,604,131.6 um2), core 2,147.04 um | sign-off `die_area_um2` |
 | link throughput | one run every two core cycles (57.0 runs/us or more) | 57.27 runs/us | bench `+test=capacity` |
 | sustained workload | 50 M runs/s a channel | 49.5 runs/us delivered and processed | bench `+test=sustained` |
-| sustained power, release 1.1 | at most 31 mW of standard cells | 28.42 mW (release 1.0: 40.87 mW) | `make own-power` |
-| virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.61 against 28.42 mW), missed | `make own-power` |
-| idle power | at most 15% of sustained standard-cell power | 9.0% (2.55 against 28.42 mW) | `make own-power` |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.20 mV), 0.52% on VSS, with every SRAM port accessed each cycle (137.61 mW) | sign-off ir, `doc/power_integrity.rst` |
-| grid current density | the technology LEF's DC limits at 1.25 times virus power | nothing over its limit, least margin 54.1% (Metal1 rail) | `make own-checks` |
-| core clock skew | 0.6 ns | 0.554 ns slow, 0.222 ns fast, every mode | `make own-checks` |
+| sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.70 mW, the release 1.2 target missed (release 1.1: 28.42 mW, release 1.0: 40.87 mW) | `make own-power` |
+| hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 1,467 by name, 1,509 with every delay gate (release 1.1: 4,102) | `make layout-report` |
+| repair buffers (release 1.2) | at most 10,000 | 11,064 by name, missed (release 1.1: 13,995) | `make layout-report` |
+| virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.87 against 28.70 mW), missed | `make own-power` |
+| idle power | at most 15% of sustained standard-cell power | 9.2% (2.65 against 28.70 mW) | `make own-power` |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.21 mV), 0.52% on VSS, with every SRAM port accessed each cycle (137.87 mW) | sign-off ir, `doc/power_integrity.rst` |
+| grid current density | the technology LEF's DC limits at 1.25 times virus power | nothing over its limit, least margin 58.2% (Metal1 rail) | `make own-checks` |
+| core clock skew | 0.6 ns | 0.465 ns slow, 0.201 ns fast, every mode | `make own-checks` |
 | scan chains | 8, shifting through | 8 chains shift through at 25 MHz | `make own-checks` |
 | memory BIST | passes in simulation on the final netlist | March C- on all nine SRAMs passes from four start states | sign-off gatesim, bench `+test=bist` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 98.2% lines, 97.3% branches | sign-off coverage |
-| DRC, LVS | clean, with fill and seal ring | 0 DRC markers (the kit's extra rules left out above 10,000 cells), LVS clean | sign-off drc and lvs |
+| DRC, LVS | clean, with fill and seal ring | 0 DRC markers with the kit's extra rules and density rules (869 Pad.fR markers inside the kit's pads noted and listed in `doc/pad_markers.rst`), LVS clean | sign-off drc and lvs |
+| antennas | the kit's antenna deck on the chip GDS, no marker | 0 markers in all 31 rules; the router's own check left none after routing | `make own-checks` |
 
 Open items and misses stand in `signoff/pending`. The run table is
 `runs/README.rst`.
@@ -117,7 +125,7 @@ these views, and parasitics at any corner but the nominal.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes, pinout, power integrity, release notes |
+| `doc/` | specification, interface, design review, integration notes, pinout, bond pad exit markers, power integrity, release notes |
 | `rtl/` | SystemVerilog, one module per file; `huacho_ccf` is the chip top with its pads |
 | `model/` | reference model and the generator of the test cases |
 | `tests/` | chip testbench, test cases, unit benches |
@@ -144,6 +152,7 @@ each runs), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make own-checks` | the project's own checks: scan shift, unknown outputs after reset, BIST status pads, core clock skew, utilization, power ratios, grid current density, the kit's antenna deck on the chip GDS |
 | `make layout-report` | cells by group, clock tree by level, hold cells and repair buffers by cause, sign-off slack and worst paths, from a named layout |
 | `make hold-difference`, `make hold-cells` | the flow's hold slack against sign-off's, end by end; hold cells by stage |
+| `make pad-markers` | `doc/pad_markers.rst`: the bond pad exit markers that sign-off's drc run notes inside the kit's pads, by rule and by pad |
 | `make power-workloads` | activity of the sustained, virus and idle runs on the final netlist, under `build/figures/power` |
 | `make ir-maps` | drop maps of both rails from the sign-off run's ir results |
 | `make views`, `make pinout` | hand-off views in `build/views`, each read back; `doc/pinout.rst` from the final layout |
