@@ -61,7 +61,7 @@ layout-report:
 	@LAYOUT_DB=$(REPORT_RAW)/layout.odb TREE_CELLS=$(REPORT_RAW)/tree_cells.csv TREE_SINKS=$(REPORT_RAW)/tree_sinks.csv \
 	  TREE_CLOCK_PORTS='$(REPORT_CLOCK_PORTS)' TREE_GATE_CELLS='$(REPORT_GATE_CELLS)' \
 	  $(call report_step,scripts/tree_levels.tcl,tree_levels)
-	@LAYOUT_DB=$(REPORT_RAW)/layout.odb HOLD_CHAINS=$(REPORT_RAW)/hold_chains.csv HOLD_NAMES='$(REPORT_HOLD_NAMES)' \
+	@LAYOUT_DB=$(REPORT_RAW)/layout.odb HOLD_CHAINS=$(REPORT_RAW)/hold_chains.csv HOLD_NAMES='$(REPORT_HOLD_NAMES) $(REPORT_SCAN_DELAY_NAMES)' \
 	  HOLD_CELLS='$(REPORT_DELAY_CELLS)' TREE_GATE_CELLS='$(REPORT_GATE_CELLS)' \
 	  $(call report_step,scripts/hold_cells.tcl,hold_cells)
 	@LAYOUT_DB=$(REPORT_RAW)/layout.odb REPAIR_BUFFERS=$(REPORT_RAW)/repair_buffers.csv \
