@@ -96,3 +96,27 @@ pad-markers:
 	  --source '$(PAD_MARKERS_SOURCE)' --output doc/pad_markers.rst.new \
 	  || { rm -f doc/pad_markers.rst.new; exit 1; }
 	mv doc/pad_markers.rst.new doc/pad_markers.rst
+
+# Wire resistance and capacitance a micron of the routed signal nets: the
+# routed length of each net against its extracted totals, beside the
+# estimates that the stages before routing use
+#
+#   make wire-rc [WIRE_RC_RESULTS=DIR] [WIRE_RC_MIN_LENGTH=um]
+
+WIRE_RC_RESULTS ?= $(RESULTS)
+WIRE_RC_MIN_LENGTH ?= 300
+WIRE_RC_DIR := $(FIGURES_DIR)/wire_rc
+
+.PHONY: wire-rc
+wire-rc:
+	@mkdir -p $(WIRE_RC_DIR)
+	@for file in $(WIRE_RC_RESULTS)/6_final.odb $(WIRE_RC_RESULTS)/6_final.spef; do \
+	  test -r $$file || { echo "wire rc: FAIL, no $$file"; exit 1; }; \
+	done
+	@WIRE_DB=$(WIRE_RC_RESULTS)/6_final.odb WIRE_LENGTHS=$(WIRE_RC_DIR)/lengths.txt \
+	  timeout 600 $(PNR_EXE) -exit scripts/wire_lengths.tcl > $(WIRE_RC_DIR)/lengths.log 2>&1 \
+	  || { tail -3 $(WIRE_RC_DIR)/lengths.log; echo "wire rc: FAIL, lengths"; exit 1; }
+	@python3 scripts/wire_rc.py --lengths $(WIRE_RC_DIR)/lengths.txt --spef $(WIRE_RC_RESULTS)/6_final.spef \
+	  --min-length $(WIRE_RC_MIN_LENGTH) --estimates $(PLATFORM_DIR)/setRC.tcl > $(WIRE_RC_DIR)/wire_rc.txt \
+	  || { cat $(WIRE_RC_DIR)/wire_rc.txt; exit 1; }
+	@cat $(WIRE_RC_DIR)/wire_rc.txt

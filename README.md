@@ -152,6 +152,7 @@ each runs), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make own-checks` | the project's own checks: scan shift, unknown outputs after reset, BIST status pads, core clock skew, utilization, power ratios, grid current density, the kit's antenna deck on the chip GDS |
 | `make layout-report` | cells by group, clock tree by level, hold cells and repair buffers by cause, sign-off slack and worst paths, from a named layout |
 | `make hold-difference`, `make hold-cells` | the flow's hold slack against sign-off's, end by end; hold cells by stage |
+| `make wire-rc` | wire resistance and capacitance a micron of the routed signal nets, from the routed length and the flow's extraction, beside the platform's estimates |
 | `make pad-markers` | `doc/pad_markers.rst`: the bond pad exit markers that sign-off's drc run notes inside the kit's pads, by rule and by pad |
 | `make power-workloads` | activity of the sustained, virus and idle runs on the final netlist, under `build/figures/power` |
 | `make ir-maps` | drop maps of both rails from the sign-off run's ir results |
