@@ -198,6 +198,14 @@ blank where that check did not run to the end.
      - 
      - 0
      - 2,433,357
+   * - kit wire estimates, no placement buffers, trees planned after repair (trial, not kept)
+     - final layout
+     - +0.185
+     - 0.0
+     - +0.115
+     - 
+     - 
+     - 2,448,754
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
@@ -206,19 +214,20 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``virus_gating.rst``, ``release_run.rst``, ``views_extraction.rst``,
 ``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``,
 ``release_run_1_1.rst``, ``hold_margin.rst``, ``extra_rules_antenna.rst``,
-``scan_order.rst``, ``repair_buffers.rst``, ``layouts_1_2.rst`` and
-``release_run_1_2.rst``.
+``scan_order.rst``, ``repair_buffers.rst``, ``layouts_1_2.rst``,
+``release_run_1_2.rst`` and ``wire_estimates.rst``.
 ``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
 by ``make picture`` from the depth-8 placement with the scan output muxes,
 ``routed.png`` from the layout of the release 1.1 run, and
 ``routed_1_2.png`` from the candidate layout of release 1.2, which the
-release 1.2 run rebuilt exactly. The
+release 1.2 run rebuilt exactly, and ``routed_wire_estimates.png`` from
+the trial in the last row, whose layout was not kept. The
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow
-and DRC were not read, nor the overflow of the release 1.2 rows. ``signoff.csv`` holds the main figures of
+and DRC were not read, nor the overflow of the release 1.2 rows, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own. ``signoff.csv`` holds the main figures of
 the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 
