@@ -5,7 +5,7 @@ Release 1.2 missed two targets: 11,064 repair buffers against at most
 10,000, and 28.70 mW of sustained standard-cell power against release
 1.1's 28.42 mW (run record "Layouts of release 1.2"). This record follows
 one cause of the repair buffers, the wire estimates that the stages
-before routing use, through nine layout trials. None of the trials is
+before routing use, through ten layout trials. None of the trials is
 kept, since each one that reached the buffer count raised the clock
 tree's power by 0.7 to 2.0 mW. The flow and the release layout are
 unchanged.
@@ -154,7 +154,8 @@ The settings tried:
 
 The two stopped trials ended at the flow's own check after routing: the
 recovery's route (nominal resistance) and the routed ECO's route (slew
-aim) left two and one routing violations, on which the stage stops.
+aim) left two and one routing violations, on which the stage stops. The
+sizing margin trial below stopped the same way.
 
 What the trials show
 --------------------
@@ -186,6 +187,15 @@ mW more, 5.39 mW of it in eight-unit buffers against 2.97 mW, and hold
 cells rose to 2,314. The clock tree's power follows the tree builder's
 choice of cells on the trunk and upper levels, which each change of
 placement draws again, and no setting tried lowered it.
+
+One more trial sized cells in the routed recovery against 0.2 ns of
+setup slack in place of the buffer removal's 0.5 ns, on the release flow
+(clock tree unchanged). The release recovery, whose design starts at
+0.354 ns, first repairs toward the 0.5 ns and so sizes 800 cells up and
+puts 71 buffers in beside 3,799 sized down. With 0.2 ns it sized 589 up
+and 3,905 down and put 64 buffers in, the same 0.8% of area, and its
+route then left one violation, on which the stage stops. Its power was
+not read, and the margin was left as it was.
 
 So the trade found here is about 750 to 970 fewer repair buffers for 0.9
 to 1.6 mW more sustained power. It would not meet the repair target, and

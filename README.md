@@ -47,7 +47,7 @@ Figures come from the release 1.2 run at commit c6c0dcd
 | sustained workload | 50 M runs/s a channel | 49.5 runs/us delivered and processed | bench `+test=sustained` |
 | sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.70 mW, the release 1.2 target missed (release 1.1: 28.42 mW, release 1.0: 40.87 mW) | `make own-power` |
 | hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 1,467 by name, 1,509 with every delay gate (release 1.1: 4,102) | `make layout-report` |
-| repair buffers (release 1.2) | at most 10,000 | 11,064 by name, missed (release 1.1: 13,995) | `make layout-report` |
+| repair buffers (release 1.2) | at most 10,000 | 11,064 by name, missed (release 1.1: 13,995); later trials in `runs/wire_estimates.rst` reached 10,092 at more clock tree power and were not kept | `make layout-report` |
 | virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.87 against 28.70 mW), missed | `make own-power` |
 | idle power | at most 15% of sustained standard-cell power | 9.2% (2.65 against 28.70 mW) | `make own-power` |
 | static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.21 mV), 0.52% on VSS, with every SRAM port accessed each cycle (137.87 mW) | sign-off ir, `doc/power_integrity.rst` |
