@@ -186,7 +186,11 @@ did not shorten the tree (7,816 cells). The slew aim of 0.18 ns took
 mW more, 5.39 mW of it in eight-unit buffers against 2.97 mW, and hold
 cells rose to 2,314. The clock tree's power follows the tree builder's
 choice of cells on the trunk and upper levels, which each change of
-placement draws again, and no setting tried lowered it.
+placement draws again, and no setting tried lowered it. On the release
+layout the 482 core clock cells of levels 22 to 24, which reach the
+2,057 clock gates over 81 mm of wire, draw 4.15 mW of the tree's 10.78,
+and the 4,412 cells of the four levels below the gates 3.60 mW (per
+instance from ``make own-power``, levels from ``make layout-report``).
 
 One more trial sized cells in the routed recovery against 0.2 ns of
 setup slack in place of the buffer removal's 0.5 ns, on the release flow
