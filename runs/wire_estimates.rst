@@ -5,10 +5,11 @@ Release 1.2 missed two targets: 11,064 repair buffers against at most
 10,000, and 28.70 mW of sustained standard-cell power against release
 1.1's 28.42 mW (run record "Layouts of release 1.2"). This record follows
 one cause of the repair buffers, the wire estimates that the stages
-before routing use, through ten layout trials. None of the trials is
-kept, since each one that reached the buffer count raised the clock
-tree's power by 0.7 to 2.0 mW. The flow and the release layout are
-unchanged.
+before routing use, and then the clock tree's cell sizes, through sixteen
+layout trials. None of the trials is kept: each one that brought the
+repair buffers down raised the clock tree's power by 0.7 to 2.0 mW, and
+the one that met the power target missed the clock skew limit by 11 ps.
+The flow and the release layout are unchanged.
 
 Wire estimates against the extraction
 -------------------------------------
@@ -208,6 +209,113 @@ released. Open from this record: a way to build the clock tree with less
 power on a given placement, which would have to come before the buffer
 work can land; and the flow's wire estimates, which stay four times the
 extraction's resistance in every stage before routing.
+
+Clock tree cell sizes
+---------------------
+
+The tree's power on the release layout sits on its upper levels, and the
+tree builder takes cells of every size. Its 121 cells of 16 units drive
+67 fF at the median and 143 fF at most (extracted wire plus about 4 fF
+a pin), under 6% of even the 8-unit cells' load tables (2.4 pF), and
+draw 1.02 of the tree's 10.78 mW; the 8-unit cells drive 51 fF at the
+median. Five more trials changed only the tree builder's settings, on
+the release flow unless named. Own skew is ``make own-clock-skew`` at
+the slow corner, whose limit of 0.6 ns the requirements set for the core
+domain.
+
+.. list-table:: Clock tree settings
+   :header-rows: 1
+
+   * - layout
+     - clock tree cells
+     - hold cells
+     - repair buffers
+     - flow setup (ns)
+     - own skew, slow (ns)
+     - sustained standard cells (mW)
+     - clock tree buffers (mW)
+   * - release 1.2
+     - 6,826
+     - 1,509
+     - 11,064
+     - +0.395
+     - 0.465
+     - 28.70
+     - 10.78
+   * - new cells may load 30% of their capacitance limit
+     - 6,826
+     - 1,518
+     - 11,064
+     - +0.393
+     - not run
+     - 28.94
+     - 11.03
+   * - tree of sizes 1 to 4 only
+     - 9,756
+     - 2,150
+     - 11,106
+     - +0.452
+     - 0.707 (shift, capture)
+     - 28.17
+     - 10.20
+   * - tree of sizes 1 to 8 only
+     - 6,920
+     - 1,404
+     - 11,054
+     - +0.157
+     - 0.611
+     - 28.12
+     - 10.22
+   * - tree of sizes 1 to 8, skew bound 0.30 ns
+     - 6,937
+     - 2,081
+     - 11,049
+     - +0.293
+     - 0.573
+     - 28.46
+     - 10.49
+   * - kit estimates, no placement buffers, planned after repair, sizes 1 to 4
+     - 9,775
+     - 3,250
+     - 10,222
+     - +0.008
+     - not run
+     - 28.45
+     - 10.18
+   * - the same with sizes 1 to 8
+     - 8,410
+     - 2,117
+     - 10,106
+     - +0.043
+     - not run
+     - 29.32
+     - 11.20
+
+Leaving out the 16-unit cells took the release flow's tree under the
+release 1.1 power: 28.12 mW, with 1,404 hold cells. Its internal power
+fell from 3.90 to 3.64 mW and its switching power from 6.90 to 6.59 mW.
+Sign-off's slack, electrical and clocks checks passed on that layout
+(``signoff run signoff/huacho_ccf.toml --only slack,electrical,clocks``
+in a folder of its own, after ``make`` wrote the sign-off database from
+its final DEF): setup +0.137 ns, hold +0.082 ns. But its own skew at the
+slow corner is 0.611 ns in every mode, 11 ps over the limit: the flops
+alone span 0.453 ns, and the clock pin of one SRAM (the box memory of
+link A's labeler) arrives 158 ps before the earliest flop. With the skew
+bound at 0.30 ns the skew passed (0.573 ns, flops alone) but the tree
+took 0.27 mW more and the layout drew 28.46 mW, 0.04 over. The tree of
+sizes 1 to 4 drew least in the tree but stretched the insertion delay by
+about 1.1 ns at the slow corner and broke the skew limit by 107 ps in
+the scan modes. On the wire-estimate flow the smaller cells brought the
+power to 28.45 and 29.32 mW, with the hold target missed in the first.
+A first partial sign-off run on the sizes 1 to 4 layout read the
+release's sign-off database, which its copied build folder still held,
+so its figures are the release's and are not counted here.
+
+So a tree of cells up to 8 units meets the power target on the release
+flow, short only of 11 ps of skew at one SRAM clock pin; a step that
+holds the SRAM clock pins within the flops' spread, or a routed ECO on
+the tree, would be the next trial. The repair buffer target stays apart
+from it: the best layout with the smaller tree keeps 10,106.
 
 .. figure:: routed_wire_estimates.png
 
