@@ -43,15 +43,52 @@ proc cell_places {block} {
 # A routing pass on the routed design must leave no violation: the router
 # gives up on some after its last iteration and says so only in its
 # report, which sign-off's deck then finds hours later.
-proc route_clean {report stage} {
+# Routing violations left in a detailed route's report; the nets named in
+# them lose their wires and are routed again from new guides, up to
+# route_retries rounds, before the stage stops on what is left. The
+# recovery's route of some trial layouts left one or two spacing
+# violations on TopMetal1, on which the stage stopped (run record "Wire
+# estimates, the placement's buffers and the clock tree's power").
+set ::route_retries 2
+
+proc route_violations {report stage} {
   if {![file readable $report]} {
     error "$stage: no routing violation report $report"
   }
   set input [open $report]
-  set violations [regexp -all -line {^violation type:} [read $input]]
+  set text [read $input]
   close $input
-  if {$violations > 0} {
-    error "$stage: $violations routing violations left, see $report"
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[string match *srcs:* $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    }
+  }
+  return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets]]
+}
+
+proc route_clean {report stage} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    lassign [route_violations $report $stage] violations nets
+    if {$violations == 0} {
+      return
+    }
+    if {$round > $::route_retries || [llength $nets] == 0} {
+      error "$stage: $violations routing violations left, see $report"
+    }
+    puts "$stage: $violations routing violations, round $round routes [llength $nets] nets again: [join $nets { }]"
+    global_route -start_incremental
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
   }
 }
 
