@@ -91,8 +91,19 @@ export SETUP_MOVE_SEQUENCE = unbuffer,size,swap
 export PRE_CTS_TCL = $(FLOW_INPUTS)cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
+# The tree's cells are the kit's buffers and inverters of 1 to 8 units.
+# On the release 1.2 layout the 121 tree cells of 16 units drove 67 fF at
+# the median and 143 fF at most, under 6% of an 8-unit cell's load table
+# (2.4 pF), and drew 1.02 of the tree's 10.78 mW in the sustained run.
+# Without them the tree draws less inside its cells and in its nets; with
+# cells of 1 to 4 units alone its insertion delay grew by 1.1 ns and the
+# core skew broke its limit (run record "Wire estimates, the placement's
+# buffers and the clock tree's power").
+export CTS_BUF_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS) \
+  -buf_list "$(CTS_BUF_CELLS)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_INPUTS)post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)

@@ -11,6 +11,15 @@ source [file join [file dirname [info script]] func_reset.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clock pins no earlier than the registers (sram_clock.tcl); the
+# constraints are read again after it for their derates
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_balance
+source $::env(CONSTRAINTS_SDC)
+source [file join [file dirname [info script]] func_reset.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Scan enable: a branch of its own for the link domains, delay for the core
 # scan_en has a minimum input delay of 0 ns against the core clock's pin,
 # while the core's scan enables are clocked some 3 ns later, so every leaf

@@ -11,7 +11,7 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_INPUTS)config.mk $(FLOW_INPUTS)init_flo
 $(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_INPUTS)scan_stitch.tcl $(FLOW_INPUTS)clock_source.tcl
 $(RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_INPUTS)place_trees.tcl $(FLOW_INPUTS)static_trees.tcl \
   $(FLOW_INPUTS)clock_source.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_INPUTS)cts.tcl $(FLOW_INPUTS)post_cts.tcl $(FLOW_INPUTS)clock_source.tcl $(FLOW_INPUTS)tool_options.txt \
+$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_INPUTS)cts.tcl $(FLOW_INPUTS)post_cts.tcl $(FLOW_INPUTS)sram_clock.tcl $(FLOW_INPUTS)clock_source.tcl $(FLOW_INPUTS)tool_options.txt \
   $(FLOW_INPUTS)scan_order.tcl \
   $(FLOW_INPUTS)static_trees.tcl \
   $(FLOW_INPUTS)scan_hold.tcl $(FLOW_INPUTS)func_reset.sdc $(FLOW_INPUTS)shift.sdc $(FLOW_INPUTS)capture.sdc $(FLOW_INPUTS)bist.sdc
