@@ -162,7 +162,95 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
     routed_figures $rules
   }
 }
+
+# Slew into the macros after routing
+# The SRAMs' inputs have the tightest slew limit in the design (0.595 ns
+# at the slow corner). The repairs before routing keep SLEW_MARGIN of each
+# limit on estimated wires, but the router can take a net well past its
+# estimate: on one layout an SRAM BIST address net ran 903 um where the
+# release layout's ran 400, and sign-off read 0.614 ns at the pin (run
+# record "Wire estimates, the placement's buffers and the clock tree's
+# power"). The driver of each net into a macro's data, address or control
+# input whose slew on the extraction is over the limit less SLEW_MARGIN
+# is sized up one step in its family (buffer or inverter), or where it has
+# no larger size gets a buffer before the pin; the changed nets are routed
+# again and extracted, up to two rounds. A net that still misses stops the
+# stage, and so does a report line that does not parse.
+proc macro_slew_misses {block keep} {
+  set report [file join $::env(REPORTS_DIR) 5_eco_macro_slew.rpt]
+  set seen [dict create]
+  set misses {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"
+          || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      report_check_types -max_slew -net [$net getName] -digits 4 > $report
+      set input [open $report]
+      set text [read $input]
+      close $input
+      if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> pin limit slew]} {
+        error "eco: no slew line for net [$net getName] in $report"
+      }
+      if {$slew > $limit * (1.0 - $keep / 100.0)} {
+        lappend misses [list $net $pin $slew $limit]
+      }
+    }
+  }
+  puts "eco: [dict size $seen] nets into macro inputs read, [llength $misses] over the limit less $keep%"
+  return $misses
+}
+
+proc macro_slew_fix {block misses} {
+  set pins {}
+  foreach miss $misses {
+    lassign $miss net pin slew limit
+    set driver [$net getFirstOutput]
+    set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    set larger ""
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 16} {
+      set larger [[ord::get_db] findMaster sg13g2_${kind}_[expr {$size * 2}]]
+    }
+    if {$larger ne "" && $larger ne "NULL"} {
+      puts [format "eco: %s at %.3f ns of %.3f, driver %s sized to %s" $pin $slew $limit \
+        [[$driver getInst] getName] [$larger getName]]
+      [$driver getInst] swapMaster $larger
+    } else {
+      puts [format "eco: %s at %.3f ns of %.3f, buffer before the pin (driver %s)" $pin $slew $limit $master]
+      insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name macro_slew -net_name macro_slew_net
+    }
+  }
+}
+
 set_mode func
 set_scene slow
+for {set round 1} {1} {incr round} {
+  set misses [macro_slew_misses $block $::env(SLEW_MARGIN)]
+  if {[llength $misses] == 0} {
+    break
+  }
+  if {$round > 2} {
+    error "eco: [llength $misses] nets into macro inputs still over their slew limit less $::env(SLEW_MARGIN)%"
+  }
+  set before [cell_places $block]
+  global_route -start_incremental
+  macro_slew_fix $block $misses
+  detailed_placement
+  set touched [release_changed_nets $block $before {}]
+  global_route -end_incremental
+  puts "eco: macro slew round $round, [dict size $touched] nets rerouted"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  route_clean $::env(REPORTS_DIR)/5_eco_drc.rpt eco
+  routed_figures $rules
+  read_spef -name routed $::env(RESULTS_DIR)/5_2_eco.spef
+  set_mode func
+  set_scene slow
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
