@@ -206,6 +206,14 @@ blank where that check did not run to the end.
      - 
      - 
      - 2,448,754
+   * - candidate after release 1.2 (15c6fc6): tree of 1 to 8 units, SRAM clock pins, macro slew step
+     - final layout, sign-off slack, electrical and clocks
+     - +0.128 (sign-off, all modes)
+     - 0.0
+     - +0.091 (sign-off, all modes)
+     - 
+     - 
+     - 2,430,792
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
@@ -215,7 +223,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``,
 ``release_run_1_1.rst``, ``hold_margin.rst``, ``extra_rules_antenna.rst``,
 ``scan_order.rst``, ``repair_buffers.rst``, ``layouts_1_2.rst``,
-``release_run_1_2.rst`` and ``wire_estimates.rst``.
+``release_run_1_2.rst``, ``wire_estimates.rst`` and
+``clock_tree_cells.rst``.
 ``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
@@ -227,7 +236,7 @@ the trial in the last row, whose layout was not kept. The
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow
-and DRC were not read, nor the overflow of the release 1.2 rows, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own. ``signoff.csv`` holds the main figures of
+and DRC were not read, nor the overflow of the release 1.2 rows, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2. ``signoff.csv`` holds the main figures of
 the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 

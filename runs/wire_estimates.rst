@@ -9,7 +9,10 @@ before routing use, and then the clock tree's cell sizes, through sixteen
 layout trials. None of the trials is kept: each one that brought the
 repair buffers down raised the clock tree's power by 0.7 to 2.0 mW, and
 the one that met the power target missed the clock skew limit by 11 ps.
-The flow and the release layout are unchanged.
+The flow and the release layout were left as they were by these trials;
+the tree of cells up to 8 units was taken up afterwards, with a step for
+the SRAM clock pins (run record "Clock tree cells, SRAM clock pins and
+slew into the macros").
 
 Wire estimates against the extraction
 -------------------------------------

@@ -34,6 +34,15 @@ in the release notes: 11,064 repair buffers against at most 10,000, and
 
 Figures come from the release 1.2 run at commit c6c0dcd
 (`runs/release_run_1_2.rst`) unless the last column says otherwise.
+The flow on main has changed since that run: the clock tree is built
+from cells of 1 to 8 units, SRAM clock pins are held within the
+registers' spread, and the routed ECO repairs slew into the macros and
+routes again the nets of a violation that a route leaves. `make` now
+builds a candidate layout for the next release record, not the release
+1.2 layout. Its figures so far are in `runs/clock_tree_cells.rst`
+(sustained 28.17 mW, 1,439 hold cells, 10,924 repair buffers, sign-off
+slack +0.128 / +0.091 ns, own skew 0.479 ns); no whole sign-off run or
+release run has been recorded on it.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -45,7 +54,7 @@ Figures come from the release 1.2 run at commit c6c0dcd
 | die | square, at most 8,604,200 um2, outline fixed at RTL freeze | 2,933.28 um a side (8,604,131.6 um2), core 2,147.04 um | sign-off `die_area_um2` |
 | link throughput | one run every two core cycles (57.0 runs/us or more) | 57.27 runs/us | bench `+test=capacity` |
 | sustained workload | 50 M runs/s a channel | 49.5 runs/us delivered and processed | bench `+test=sustained` |
-| sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.70 mW, the release 1.2 target missed (release 1.1: 28.42 mW, release 1.0: 40.87 mW) | `make own-power` |
+| sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.70 mW, the release 1.2 target missed (release 1.1: 28.42 mW, release 1.0: 40.87 mW); the candidate flow on main reads 28.17 mW, not yet released | `make own-power` |
 | hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 1,467 by name, 1,509 with every delay gate (release 1.1: 4,102) | `make layout-report` |
 | repair buffers (release 1.2) | at most 10,000 | 11,064 by name, missed (release 1.1: 13,995); later trials in `runs/wire_estimates.rst` reached 10,092 at more clock tree power and were not kept | `make layout-report` |
 | virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.87 against 28.70 mW), missed | `make own-power` |
