@@ -158,7 +158,6 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   if {[dict size $touched] > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
     route_clean $::env(REPORTS_DIR)/5_eco_drc.rpt eco
-    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
     routed_figures $rules
   }
 }
@@ -249,6 +248,38 @@ for {set round 1} {1} {incr round} {
   route_clean $::env(REPORTS_DIR)/5_eco_drc.rpt eco
   routed_figures $rules
   read_spef -name routed $::env(RESULTS_DIR)/5_2_eco.spef
+  set_mode func
+  set_scene slow
+}
+
+# Antennas after the routes of the recovery and the ECO
+# A route that takes nets again can break antenna rules that the global
+# route's repair had met: on the candidate layout after release 1.2 the
+# ECO's routes left eight planned tree nets over their ratios (up to 330
+# against 200, on Metal3 and Metal4), which the flow only reported and
+# sign-off's antenna check failed on (run record "Clock tree cells, SRAM
+# clock pins and slew into the macros"). The router's antenna repair and
+# a route follow, up to three rounds, and the stage stops on what is left.
+proc antenna_clean {stage report} {
+  for {set round 1} {1} {incr round} {
+    set violations [check_antennas -report_file $report]
+    if {![string is integer -strict $violations]} {
+      error "$stage: the antenna check returned '$violations'"
+    }
+    if {$violations == 0} {
+      return [expr {$round > 1}]
+    }
+    if {$round > 3} {
+      error "$stage: $violations nets over their antenna ratios after three repairs, see $report"
+    }
+    puts "$stage: $violations nets over their antenna ratios, repair round $round"
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    route_clean $::env(REPORTS_DIR)/5_eco_drc.rpt $stage
+  }
+}
+if {[antenna_clean eco $::env(REPORTS_DIR)/eco_antennas.log]} {
+  routed_figures $rules
   set_mode func
   set_scene slow
 }
