@@ -206,8 +206,8 @@ blank where that check did not run to the end.
      - 
      - 
      - 2,448,754
-   * - candidate after release 1.2 (15c6fc6): tree of 1 to 8 units, SRAM clock pins, macro slew step
-     - final layout, sign-off slack, electrical and clocks
+   * - candidate after release 1.2 (db360cf): tree of 1 to 8 units, SRAM clock pins, macro slew and antenna steps
+     - final layout, sign-off slack, electrical, clocks, antenna, routing
      - +0.128 (sign-off, all modes)
      - 0.0
      - +0.091 (sign-off, all modes)
@@ -232,7 +232,8 @@ by ``make picture`` from the depth-8 placement with the scan output muxes,
 ``routed.png`` from the layout of the release 1.1 run, and
 ``routed_1_2.png`` from the candidate layout of release 1.2, which the
 release 1.2 run rebuilt exactly, and ``routed_wire_estimates.png`` from
-the trial in the last row, whose layout was not kept. The
+the wire estimates trial, whose layout was not kept, and
+``routed_candidate.png`` from the candidate after release 1.2. The
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow

@@ -5,9 +5,9 @@ The trials of the run record "Wire estimates, the placement's buffers
 and the clock tree's power" found that a clock tree of cells up to 8
 units brings the release 1.2 flow under release 1.1's sustained power,
 and that one SRAM clock pin then took the core skew 11 ps over its limit.
-This record follows the three flow changes that came of it, each taken
-on the same placement as the release layout (the stages before the clock
-tree are unchanged), up to the candidate layout of commit 15c6fc6.
+This record follows the flow changes that came of it, each taken on the
+same placement as the release layout (the stages before the clock tree
+are unchanged), up to the candidate layout of commit db360cf.
 
 Changes
 -------
@@ -29,6 +29,9 @@ Changes
   and nets into macro inputs whose extracted slew is over the limit less
   ``SLEW_MARGIN`` get their driver sized up one step, or a buffer before
   the pin, up to two rounds (``flow/eco.tcl``).
+- The antenna check after the recovery's and the ECO's routes is
+  followed by the router's antenna repair and a route, up to three
+  rounds, and the stage stops on violations left (``flow/eco.tcl``).
 
 Runs
 ----
@@ -80,13 +83,20 @@ layout's final DEF.
      - 0.479
      - 28.17
      - slack and clocks pass (setup +0.128, hold +0.091); electrical fails
-   * - and the macro slew step (candidate, 15c6fc6)
+   * - and the macro slew step (15c6fc6)
      - 6,932
      - 1,439
      - 10,924
      - 0.479
      - 28.17
-     - pass (setup +0.128, hold +0.091)
+     - pass (setup +0.128, hold +0.091); antenna fails on 8 nets
+   * - and the antenna step (candidate, db360cf)
+     - 6,932
+     - 1,439
+     - 10,924
+     - 0.478
+     - 28.17
+     - pass (setup +0.128, hold +0.091), antenna, routing and placement pass too
 
 The first version of the SRAM clock step read each pin's early arrival
 with both corners loaded, which is the fast corner's, so it judged the
@@ -110,13 +120,33 @@ nets into macro inputs and changed only that one. The candidate layout
 same flow from the floorplan gave that layout again; with it, the
 layout report reads sha256 ae1be45a...
 
+A whole sign-off run on the layout of 15c6fc6 (``signoff run
+signoff/huacho_ccf.toml`` in a folder of its own, with the chip GDS from
+``make chip-gds``) passed every check that had ended when this was
+written but one: lock, design, size, bench, placement, structure, grid,
+coverage, equiv, crossings, parasitics, electrical, corners, slack,
+macros, exceptions, clocks, sdc, constrained, gatesim, routing, mutants,
+power, ir and rtl passed, and antenna failed on eight planned tree nets
+over their ratios (up to 329.7 against 200 on Metal3), which the flow's
+own check after the ECO had reported too (its report named the same
+eight nets). Those nets had been routed again by the ECO's hold repair.
+The antenna step then ran the router's repair once (359 jumpers on 319
+nets by the global route's count), the route left no violation, and the
+flow's check and sign-off's antenna check found none.
+
 On the candidate the clock tree draws 10.22 mW and the clock gates 3.46
 mW in the sustained run, against 10.78 and 3.46 on the release layout;
 the virus run reads 33.23 mW and the idle run 2.26 mW (virus ratio
 1.18, idle ratio 0.080). The own skew is 0.479 ns at the slow corner in
 every mode (flops and SRAM pins, insertion delay 3.458 to 3.938 ns). The
 own scan shift (8 chains), reset, BIST pad and utilization (51.4%)
-checks passed on it.
+checks passed on the layout of 15c6fc6; the antenna step changed only
+wires (both layouts hold 10 antenna diodes), so they were not run again.
+
+.. figure:: routed_candidate.png
+
+   The candidate layout of db360cf after routing (``make picture
+   PICTURE_STAGE=6_final``).
 
 What this leaves
 ----------------

@@ -37,12 +37,13 @@ Figures come from the release 1.2 run at commit c6c0dcd
 The flow on main has changed since that run: the clock tree is built
 from cells of 1 to 8 units, SRAM clock pins are held within the
 registers' spread, and the routed ECO repairs slew into the macros and
-routes again the nets of a violation that a route leaves. `make` now
+routes again the nets of a violation that a route leaves, and repairs
+antennas that its routes break. `make` now
 builds a candidate layout for the next release record, not the release
 1.2 layout. Its figures so far are in `runs/clock_tree_cells.rst`
 (sustained 28.17 mW, 1,439 hold cells, 10,924 repair buffers, sign-off
 slack +0.128 / +0.091 ns, own skew 0.479 ns); no whole sign-off run or
-release run has been recorded on it.
+release run has been recorded on it (commit db360cf).
 
 | target | required | measured | run |
 |---|---|---|---|
