@@ -207,12 +207,12 @@ blank where that check did not run to the end.
      - 
      - 2,448,754
    * - candidate after release 1.2 (db360cf): tree of 1 to 8 units, SRAM clock pins, macro slew and antenna steps
-     - final layout, sign-off slack, electrical, clocks, antenna, routing
+     - chip GDS, sign-off slack, electrical, clocks, antenna, routing, drc without the extra rules, lvs
      - +0.128 (sign-off, all modes)
      - 0.0
      - +0.091 (sign-off, all modes)
      - 
-     - 
+     - 0
      - 2,430,792
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,

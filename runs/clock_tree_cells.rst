@@ -96,7 +96,7 @@ layout's final DEF.
      - 10,924
      - 0.478
      - 28.17
-     - pass (setup +0.128, hold +0.091), antenna, routing and placement pass too
+     - pass (setup +0.128, hold +0.091); antenna, routing, placement, drc without the extra rules and lvs pass too
 
 The first version of the SRAM clock step read each pin's early arrival
 with both corners loaded, which is the fast corner's, so it judged the
@@ -122,8 +122,10 @@ layout report reads sha256 ae1be45a...
 
 A whole sign-off run on the layout of 15c6fc6 (``signoff run
 signoff/huacho_ccf.toml`` in a folder of its own, with the chip GDS from
-``make chip-gds``) passed every check that had ended when this was
-written but one: lock, design, size, bench, placement, structure, grid,
+``make chip-gds``) passed every check that ended but one, and was then
+killed by the machine's out-of-memory guard while its drc with the extra
+rules ran beside the candidate's lvs and the antenna deck, so its drc
+and lvs gave no verdict. Lock, design, size, bench, placement, structure, grid,
 coverage, equiv, crossings, parasitics, electrical, corners, slack,
 macros, exceptions, clocks, sdc, constrained, gatesim, routing, mutants,
 power, ir and rtl passed, and antenna failed on eight planned tree nets
@@ -134,11 +136,18 @@ The antenna step then ran the router's repair once (359 jumpers on 319
 nets by the global route's count), the route left no violation, and the
 flow's check and sign-off's antenna check found none.
 
+On the candidate's own chip GDS, sign-off's drc (without the extra
+rules, from a copy of the configuration with ``extra_rules = false`` in
+the build folder; 1,537 s) and lvs (27 of 27 items, 2,871 s) passed, and
+the kit's antenna deck (``make own-antenna``) found no marker in its 31
+rules (2,640 s). The drc with the extra rules was not run on the
+candidate.
+
 On the candidate the clock tree draws 10.22 mW and the clock gates 3.46
 mW in the sustained run, against 10.78 and 3.46 on the release layout;
 the virus run reads 33.23 mW and the idle run 2.26 mW (virus ratio
-1.18, idle ratio 0.080). The own skew is 0.479 ns at the slow corner in
-every mode (flops and SRAM pins, insertion delay 3.458 to 3.938 ns). The
+1.18, idle ratio 0.080). The own skew is 0.478 ns at the slow corner in
+every mode (flops and SRAM pins, insertion delay 3.460 to 3.938 ns). The
 own scan shift (8 chains), reset, BIST pad and utilization (51.4%)
 checks passed on the layout of 15c6fc6; the antenna step changed only
 wires (both layouts hold 10 antenna diodes), so they were not run again.

@@ -42,8 +42,9 @@ antennas that its routes break. `make` now
 builds a candidate layout for the next release record, not the release
 1.2 layout. Its figures so far are in `runs/clock_tree_cells.rst`
 (sustained 28.17 mW, 1,439 hold cells, 10,924 repair buffers, sign-off
-slack +0.128 / +0.091 ns, own skew 0.479 ns); no whole sign-off run or
-release run has been recorded on it (commit db360cf).
+slack +0.128 / +0.091 ns, own skew 0.478 ns, drc without the extra
+rules and lvs clean, no antenna marker); no whole sign-off run or release
+run has been recorded on it (commit db360cf).
 
 | target | required | measured | run |
 |---|---|---|---|
