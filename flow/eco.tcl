@@ -45,11 +45,17 @@ proc cell_places {block} {
 # report, which sign-off's deck then finds hours later.
 # Routing violations left in a detailed route's report; the nets named in
 # them lose their wires and are routed again from new guides, up to
-# route_retries rounds, before the stage stops on what is left. The
-# recovery's route of some trial layouts left one or two spacing
-# violations on TopMetal1, on which the stage stopped (run record "Wire
-# estimates, the placement's buffers and the clock tree's power").
-set ::route_retries 2
+# route_retries rounds, before the stage stops on what is left. From the
+# second round on, the nets whose pins span the place of a violation lose
+# theirs too, since a net routed again alone among the same neighbours can
+# take the same path into the same fault. The recovery's route of some
+# trial layouts left one or two spacing violations on TopMetal1, on which
+# the stage stopped (run record "Wire estimates, the placement's buffers
+# and the clock tree's power"); on one, a same-net spacing violation of a
+# long net over an SRAM came back in two rounds of that net alone, and
+# went in the second round with its 60 neighbours, clock nets among them
+# (run record "Repair trees after routing").
+set ::route_retries 3
 
 proc route_violations {report stage} {
   if {![file readable $report]} {
@@ -59,27 +65,73 @@ proc route_violations {report stage} {
   set text [read $input]
   close $input
   set nets {}
+  set places {}
+  set number {(-?[0-9]+(?:\.[0-9]+)?)}
   foreach line [split $text "\n"] {
     if {[string match *srcs:* $line]} {
       foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         lappend nets $name
       }
+    } elseif {[string match *bbox* $line]} {
+      if {![regexp "bbox = \\($number, $number\\) - \\($number, $number\\)" $line -> x1 y1 x2 y2]} {
+        error "$stage: unparsed violation place in $report: $line"
+      }
+      lappend places [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
     }
   }
-  return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets]]
+  return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets] $places]
+}
+
+# Nets whose pins' bounding box, widened by 5 um, holds one of the places
+# (um), the clock tree's among them
+proc route_nets_spanning {block places} {
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x_min [expr {[tcl::mathfunc::min {*}$xs] / double($dbu) - 5}]
+    set x_max [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 5}]
+    set y_min [expr {[tcl::mathfunc::min {*}$ys] / double($dbu) - 5}]
+    set y_max [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + 5}]
+    foreach place $places {
+      lassign $place x y
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
 }
 
 proc route_clean {report stage} {
   set block [ord::get_db_block]
   for {set round 1} {1} {incr round} {
-    lassign [route_violations $report $stage] violations nets
+    lassign [route_violations $report $stage] violations nets places
     if {$violations == 0} {
       return
     }
     if {$round > $::route_retries || [llength $nets] == 0} {
       error "$stage: $violations routing violations left, see $report"
     }
-    puts "$stage: $violations routing violations, round $round routes [llength $nets] nets again: [join $nets { }]"
+    if {$round > 1} {
+      set nets [lsort -unique [concat $nets [route_nets_spanning $block $places]]]
+    }
+    puts "$stage: $violations routing violations, round $round routes [llength $nets] nets again: [join [lrange $nets 0 19] { }][expr {[llength $nets] > 20 ? { ...} : {}}]"
     global_route -start_incremental
     foreach name $nets {
       set net [$block findNet $name]
