@@ -214,6 +214,22 @@ blank where that check did not run to the end.
      - 
      - 0
      - 2,430,792
+   * - repair trees planned again after the routed removal (trial 5, not kept)
+     - final layout
+     - +0.165
+     - 0.0
+     - +0.074
+     - 
+     - 
+     - 2,430,561
+   * - placement's trees taken out, kit wire resistance from the placement repair on (trial 6, not kept)
+     - final layout
+     - +0.118
+     - 0.0
+     - +0.049
+     - 
+     - 
+     - 2,463,502
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
@@ -223,8 +239,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``equivalence_points.rst``, ``load_gating.rst``, ``clock_tree_hold.rst``,
 ``release_run_1_1.rst``, ``hold_margin.rst``, ``extra_rules_antenna.rst``,
 ``scan_order.rst``, ``repair_buffers.rst``, ``layouts_1_2.rst``,
-``release_run_1_2.rst``, ``wire_estimates.rst`` and
-``clock_tree_cells.rst``.
+``release_run_1_2.rst``, ``wire_estimates.rst``,
+``clock_tree_cells.rst`` and ``repair_trees_routed.rst``.
 ``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
@@ -237,7 +253,7 @@ the wire estimates trial, whose layout was not kept, and
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow
-and DRC were not read, nor the overflow of the release 1.2 rows, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2. ``signoff.csv`` holds the main figures of
+and DRC were not read, nor the overflow of the release 1.2 rows, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2, nor the overflow and DRC of the two repair tree trials, whose figures are the flow's own. ``signoff.csv`` holds the main figures of
 the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 
