@@ -8,14 +8,22 @@ Release 1.2 is the same chip with physical verification finished and
 fewer hold and repair cells: the same ports, pads, outline, SRAMs, window
 depth, RTL and function, with the scan chains stitched again after the
 clock tree, a routed hold ECO with a measured margin, planned buffer trees
-for the static nets and a recovery stage after routing. Its figures come
-from one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-commit c6c0dcd into an empty build folder, with the kit's extra DRC rules in
-the sign-off command's drc check and the kit's antenna deck among the own
-checks, then the release bars, ``make views`` and ``make pinout`` on the
-same build (run record "Release run 1.2"). Commits after c6c0dcd change
-only documents, run records and the report script of ``make
-pad-markers``, which reads the sign-off run and builds nothing.
+for the static nets, a recovery stage after routing and a clock tree of
+smaller cells. Its figures come from the second release run of this
+release: one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of commit 43b1a30 into an empty build folder, with the kit's extra DRC
+rules in the sign-off command's drc check and the kit's antenna deck
+among the own checks, its ``runs/signoff.csv`` committed as commit
+31f28d4, then the release bars, ``make views`` and ``make pinout`` on the
+same build (run record "Release run 1.2, second record"). The first
+release run, from commit c6c0dcd, recorded an earlier layout of this
+release that missed two targets (run record "Release run 1.2"); its
+figures stand in the tables below as "1.2, first record". Commits after
+31f28d4 change documents, run records and the routed ECO's route retry,
+which a route that clears in its first retry, as this layout's does,
+never reaches: the flow of the later commit, run again from the global
+route on the candidate build's earlier stages, wrote a routed and a
+final database byte for byte the release layout's.
 
 The chip is not signed off. In the release run the sign-off command gave
 SIGNOFF PASS on huacho_ccf, with all 29 checks passed in the four modes
@@ -23,12 +31,11 @@ func, shift, capture and bist, the extra DRC rules included. The
 project's own power check missed the virus ratio, and two items stay
 listed in ``signoff/pending``. The sign-off command's release bars
 (``signoff run --release``) then ran on the same build against the
-committed ``runs/signoff.csv``, which the run had written byte for byte
-as committed, and gave SIGNOFF PASS on all 30 checks, the record check
-included. The kit's antenna deck found no marker on the release GDS.
-``make views`` wrote and read back every view in 47 s, and ``make
-pinout`` reproduced the committed pinout exactly. Two targets of this
-release are missed: repair buffers and sustained power (section "Missed
+committed ``runs/signoff.csv`` and gave SIGNOFF PASS on all 30 checks,
+the record check included. The kit's
+antenna deck found no marker in any of its 31 rules on the release GDS. ``make views`` wrote and read back every view in 37 s, and ``make
+pinout`` reproduced the committed pinout exactly. One
+target of this release is missed: repair buffers (section "Missed
 targets of release 1.2").
 
 What changed from 1.1
@@ -70,6 +77,23 @@ What changed from 1.1
 - The scan stitch and the tree stage share one walk of the clock sources.
 - Design review of the scan order and the ECO margin: findings 23 to 28
   in the huacho-ccf design review, each with its fix.
+- Clock tree (after the first record): the tree is built from the kit's
+  buffers and inverters of 1 to 8 units, since the 16-unit cells drove at
+  most 143 fF and drew a tenth of the tree's power, and SRAM clock pins
+  that the tree reaches more than 20 ps before every register of
+  core_clk get a buffer ahead, so that the core skew keeps its limit
+  (run record "Clock tree cells, SRAM clock pins and slew into the
+  macros"). The tree draws 10.26 mW in the sustained run, against 10.78.
+- Routed ECO (after the first record): nets into macro inputs over the
+  slew limit less ``SLEW_MARGIN`` on the extraction get their driver
+  sized up or a buffer, a route that leaves violations routes the nets
+  that they name again, and the router's antenna repair runs after the
+  ECO's routes until the antenna check is clean; each stops the stage on
+  what is left.
+- Reports (after the first record): ``make wire-rc`` compares the routed
+  wires' resistance and capacitance with the platform's estimates, and
+  the layout report counts the scan enable delay chain's cells as hold
+  cells also where a repair has sized them into buffers.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -79,151 +103,197 @@ Before and after
 
    * - group
      - release 1.1
+     - 1.2, first record
      - release 1.2
    * - clock tree buffers and inverters
      - 6,639
      - 6,826
+     - 6,932
    * - clock gates
+     - 2,057
      - 2,057
      - 2,057
    * - hold buffers and delay gates, by name
      - 4,102
      - 1,467
+     - 1,417
    * - hold cells, every delay gate counted
      - 4,135
      - 1,509
+     - 1,439
    * - repair buffers by name, planned trees included
      - 13,995
      - 11,064
+     - 10,943
    * - registers
+     - 16,325
      - 16,325
      - 16,325
    * - logic and tie cells
      - 45,689
      - 45,796
+     - 45,797
    * - logic cells (sign-off size)
+     - 61,994
      - 61,994
      - 61,994
    * - placed cells (sign-off placement)
      - 88,837
      - 83,566
+     - 83,507
    * - utilization after placement, final layout
      - 51.2%, 53.8%
      - 51.4%, 52.8%
+     - 51.4%, 52.7%
 
 .. list-table:: Hold cells by class and repair buffers by estimated cause
    :header-rows: 1
 
    * - class or cause
      - release 1.1
+     - 1.2, first record
      - release 1.2
    * - hold cells on shift hops between chain flops
      - 2,512
      - 8
+     - 12
    * - hold cells on SRAM functional inputs
      - 553
      - 464
+     - 539
    * - hold cells on SRAM BIST inputs
      - 386
      - 376
+     - 326
    * - hold cells behind the link data pads
      - 233
      - 244
+     - 295
    * - hold cells on scan enables
      - 0
      - 52
+     - 15
    * - hold cells on reset
      - 5
      - 27
+     - 30
    * - hold cells on other data paths
      - 441
      - 336
+     - 219
    * - hold cells in the scan enable delay chain
      - 5
      - 2
+     - 3
    * - hold cells of the routed ECO
      - 2,136
      - 121
+     - 125
    * - repair buffers for the fanout limit
      - 12,177
      - 9,420
+     - 9,388
    * - repair buffers for slew and capacitance
      - 81
      - 76
+     - 71
    * - repair buffers for timing
      - 1,737
      - 1,568
+     - 1,484
 
 .. list-table:: Standard-cell power at the typical corner (mW), ``make own-power``
    :header-rows: 1
 
    * - run
      - release 1.1
+     - 1.2, first record
      - release 1.2
    * - sustained
      - 28.42
      - 28.70
+     - 28.17
    * - virus
      - 33.61
      - 33.87
+     - 33.23
    * - idle
      - 2.55
      - 2.65
+     - 2.26
    * - virus ratio, idle ratio
      - 1.18, 9.0%
      - 1.18, 9.2%
+     - 1.18, 8.0%
 
 .. list-table:: Sign-off worst slack by mode, slow corner setup and fast corner hold (ns)
    :header-rows: 1
 
    * - mode
      - setup, release 1.1
+     - setup, 1.2 first record
      - setup, release 1.2
      - hold, release 1.1
+     - hold, 1.2 first record
      - hold, release 1.2
    * - func
      - +0.321
      - +0.382
+     - +0.128
      - +0.086
      - +0.064
+     - +0.091
    * - shift
      - +24.395
      - +24.292
+     - +23.987
      - +0.093
      - +0.064
+     - +0.091
    * - capture
      - +24.395
      - +24.292
+     - +23.987
      - +0.093
      - +0.064
+     - +0.091
    * - bist
      - +0.459
      - +0.404
+     - +0.214
      - +0.086
      - +0.064
+     - +0.091
 
 .. list-table:: Other sign-off figures
    :header-rows: 1
 
    * - figure
      - release 1.1
+     - 1.2, first record
      - release 1.2
    * - static drop at the virus load with the SRAM charge
      - 0.60% VDD, 0.52% VSS (137.61 mW)
      - 0.60% VDD (7.21 mV), 0.52% VSS (6.21 mV) (137.87 mW)
+     - 0.60% VDD (7.18 mV), 0.52% VSS (6.18 mV) (137.23 mW)
    * - core clock skew (own check, slow), sign-off clock skew
      - 0.554 ns, 0.417 ns
      - 0.465 ns, 0.445 ns
+     - 0.478 ns, 0.400 ns
    * - DRC markers
      - 0, without the extra rules
+     - 0 with the extra rules (869 Pad.fR markers inside the kit's pads noted by sign-off, listed below)
      - 0 with the extra rules (869 Pad.fR markers inside the kit's pads noted by sign-off, listed below)
    * - antenna markers, kit's deck on the chip GDS
      - 0 (run after the release)
      - 0 in all 31 rules (3,398 s)
+     - 0 in all 31 rules (2,454 s)
    * - LVS
      - clean
      - clean
+     - clean
    * - coverage, mutants
+     - 98.2% and 97.3%, 26 of 30 and 17 of 20
      - 98.2% and 97.3%, 26 of 30 and 17 of 20
      - 98.2% and 97.3%, 26 of 30 and 17 of 20
 
@@ -235,8 +305,10 @@ rebuilt at commit 2ff5647.
 Missed targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Neither has a check of its own, so neither is a row of
-``signoff/pending``.
+It has no check of its own, so it is not a row of ``signoff/pending``.
+Sustained standard-cell power, missed in the first record (28.70 mW), is
+met on this layout (28.17 mW against at most 28.42 mW), and so are the
+hold cells (1,439 with every delay gate against at most 2,500).
 
 .. list-table::
    :header-rows: 1
@@ -245,22 +317,19 @@ Neither has a check of its own, so neither is a row of
      - best figure
      - cause
    * - at most 10,000 repair buffers
-     - 11,064 on the release layout; 10,694 and 10,762 on trials that
-       failed the electrical check or hold
-     - The fanout limit of 8 alone asks for 8,455 buffers under the roots
-       with more than 8 loads. The recovery after routing cannot take out
-       most of the rest: 2,173 repair cells are inverters, 1,393 buffers
-       sit in trees at the fanout limit, and 513 would leave their driver
-       over half its load table. Sizing the driver up in their place broke
-       the slew limit on four pins, since the recovery's load estimate
-       leaves out wire resistance (run record "Layouts of release 1.2").
-   * - sustained standard-cell power not above 28.42 mW
-     - 28.70 mW
-     - About 0.17 mW follows from the tree stage's setup repair held to
-       the failing paths, which no longer sizes the whole design down
-       behind the tree; the rest lies within the spread of two layouts of
-       one flow. A power recovery at the tree stage gave 28.60 mW and
-       missed setup.
+     - 10,924 on the release layout (10,943 by name with 19 delay gates);
+       10,878 on a trial that moved nothing else, and 10,564 on one that
+       took 147 more tree cells and 449 more hold cells; none kept
+     - Under the fanout limit of 8 the release layout's trees need at
+       least 7,870 buffers. Of the 3,073 cells above that floor, 995 sit
+       on SRAM input nets, mostly the BIST unit's address, data and
+       control bits that reach all nine SRAMs over up to 6 mm of wire,
+       where the SRAMs' 0.595 ns slew limit asks for repeaters that the
+       floor does not count; 163 are inverters that their leaves need for
+       their logic. Trees planned again on the routed slack mostly fell
+       short of hold or took no fewer cells, and the placement's trees
+       rebuilt on the kit's wire resistance came out no closer to the
+       floor (run record "Repair trees after routing").
 
 Listed open
 ~~~~~~~~~~~
@@ -272,7 +341,7 @@ Listed open
      - best figure
      - cause
    * - virus power ratio (at least 1.3)
-     - 1.18 (33.87 against 28.70 mW)
+     - 1.18 (33.23 against 28.17 mW)
      - Both runs clock the same registers, and the labelers are at their
        link-rate ceiling in both. Most of what is left in both runs is
        the clock tree above the gates by load condition.

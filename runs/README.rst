@@ -230,6 +230,14 @@ blank where that check did not run to the end.
      - 
      - 
      - 2,463,502
+   * - release 1.2 second run (43b1a30), the candidate after release 1.2 rebuilt exactly
+     - chip GDS, whole sign-off run with the extra rules
+     - +0.128 (sign-off, all modes)
+     - 0.0
+     - +0.091 (sign-off, all modes)
+     - 
+     - 0
+     - 2,430,792
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
@@ -240,7 +248,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``release_run_1_1.rst``, ``hold_margin.rst``, ``extra_rules_antenna.rst``,
 ``scan_order.rst``, ``repair_buffers.rst``, ``layouts_1_2.rst``,
 ``release_run_1_2.rst``, ``wire_estimates.rst``,
-``clock_tree_cells.rst`` and ``repair_trees_routed.rst``.
+``clock_tree_cells.rst``, ``repair_trees_routed.rst`` and
+``release_run_1_2_second.rst``.
 ``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
@@ -249,11 +258,12 @@ by ``make picture`` from the depth-8 placement with the scan output muxes,
 ``routed_1_2.png`` from the candidate layout of release 1.2, which the
 release 1.2 run rebuilt exactly, and ``routed_wire_estimates.png`` from
 the wire estimates trial, whose layout was not kept, and
-``routed_candidate.png`` from the candidate after release 1.2. The
+``routed_candidate.png`` from the candidate after release 1.2, which
+the second release 1.2 run rebuilt exactly. The
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow
-and DRC were not read, nor the overflow of the release 1.2 rows, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2, nor the overflow and DRC of the two repair tree trials, whose figures are the flow's own. ``signoff.csv`` holds the main figures of
+and DRC were not read, nor the overflow of the release 1.2 rows and of the second release 1.2 run, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2, nor the overflow and DRC of the two repair tree trials, whose figures are the flow's own. ``signoff.csv`` holds the main figures of
 the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 

@@ -8,62 +8,54 @@ and sends one record per A cluster (particle, pattern or unmatched) to the
 host. It is a flat IHP SG13G2 chip at 115 MHz with nine SRAMs and a ring of
 70 pads.
 
-![Routed chip: pad ring, nine SRAMs and the core cells](runs/routed_1_2.png)
+![Routed chip: pad ring, nine SRAMs and the core cells](runs/routed_candidate.png)
 
 Release 1.2 (`doc/release_notes.rst`) describes this design, with its
-figures from the release run at commit c6c0dcd (`runs/release_run_1_2.rst`).
+figures from the release run of commit 43b1a30 (`runs/release_run_1_2_second.rst`),
+whose figure file is commit 31f28d4.
 It is release 1.1 with the scan chains stitched again after the clock
 tree, a routed hold ECO with a measured margin, planned buffer trees for
-the static nets and a recovery stage after routing, and its chip GDS has
-been through the kit's extra DRC rules and its antenna deck. The design
-is not signed off. In the release run, one `make signoff` from a clean
-checkout into an empty build folder, the sign-off command gave SIGNOFF
-PASS on `huacho_ccf`, with every check passed in all four modes, the
-kit's extra DRC rules included, and static IR drop judged at the stated
-virus power. The release bars (`signoff run
+the static nets, a recovery stage after routing and a clock tree of
+smaller cells, and its chip GDS has been through the kit's extra DRC
+rules and its antenna deck. The design is not signed off. In the release
+run, one `make signoff` from a clean checkout into an empty build folder,
+the sign-off command gave SIGNOFF PASS on `huacho_ccf`, with every check
+passed in all four modes, the kit's extra DRC rules included, and static
+IR drop judged at the stated virus power. The release bars (`signoff run
 --release`) then ran on the same build against the committed figure file
 and gave SIGNOFF PASS on all 30 checks, the record check included, and
 `make pinout` reproduced the committed pinout. Two of the project's own items stay open in
 `signoff/pending`. The virus power ratio misses (1.18 against 1.3), and
 the 8-entry window evicts partners above two B closures a row. Both are
-listed with their cause. Two targets of release 1.2 are missed and stand
-in the release notes: 11,064 repair buffers against at most 10,000, and
-28.70 mW of sustained standard-cell power against release 1.1's 28.42 mW.
+listed with their cause. One target of release 1.2 is missed and stands
+in the release notes: 10,924 repair buffers against at most 10,000. An
+earlier release run of release 1.2, at commit c6c0dcd, recorded a layout
+that also missed sustained power (`runs/release_run_1_2.rst`).
 
 ## Targets and results
 
-Figures come from the release 1.2 run at commit c6c0dcd
-(`runs/release_run_1_2.rst`) unless the last column says otherwise.
-The flow on main has changed since that run: the clock tree is built
-from cells of 1 to 8 units, SRAM clock pins are held within the
-registers' spread, and the routed ECO repairs slew into the macros and
-routes again the nets of a violation that a route leaves, and repairs
-antennas that its routes break. `make` now
-builds a candidate layout for the next release record, not the release
-1.2 layout. Its figures so far are in `runs/clock_tree_cells.rst`
-(sustained 28.17 mW, 1,439 hold cells, 10,924 repair buffers, sign-off
-slack +0.128 / +0.091 ns, own skew 0.478 ns, drc without the extra
-rules and lvs clean, no antenna marker); no whole sign-off run or release
-run has been recorded on it (commit db360cf).
+Figures come from the release 1.2 run of commit 43b1a30
+(`runs/release_run_1_2_second.rst`) unless the last column says
+otherwise. `make` builds this layout from main.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.382 ns (func, slow) (worst over modes and corners); bist +0.404 ns | sign-off slack |
-| hold in every mode | not negative | +0.064 ns (every mode, fast) | sign-off slack |
+| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.128 ns (func, slow, at the result port `result_data[4]`) (worst over modes and corners); bist +0.214 ns | sign-off slack |
+| hold in every mode | not negative | +0.091 ns (every mode, fast) | sign-off slack |
 | size | about 31,000 cells estimated; about 70,000 logic cells planned since the first synthesis | 61,994 logic cells at WINDOW_DEPTH 8 | sign-off size; specification, section Cell count |
 | SRAMs and pads | 9 SRAMs, 70 pads | 9 SRAMs, 70 pads | `doc/pinout.rst` |
-| core utilization | 52% at RTL freeze | 51.4% after placement, 52.8% on the final layout | `make own-checks`, sign-off placement |
+| core utilization | 52% at RTL freeze | 51.4% after placement, 52.7% on the final layout | `make own-checks`, sign-off placement |
 | die | square, at most 8,604,200 um2, outline fixed at RTL freeze | 2,933.28 um a side (8,604,131.6 um2), core 2,147.04 um | sign-off `die_area_um2` |
 | link throughput | one run every two core cycles (57.0 runs/us or more) | 57.27 runs/us | bench `+test=capacity` |
 | sustained workload | 50 M runs/s a channel | 49.5 runs/us delivered and processed | bench `+test=sustained` |
-| sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.70 mW, the release 1.2 target missed (release 1.1: 28.42 mW, release 1.0: 40.87 mW); the candidate flow on main reads 28.17 mW, not yet released | `make own-power` |
-| hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 1,467 by name, 1,509 with every delay gate (release 1.1: 4,102) | `make layout-report` |
-| repair buffers (release 1.2) | at most 10,000 | 11,064 by name, missed (release 1.1: 13,995); later trials in `runs/wire_estimates.rst` reached 10,092 at more clock tree power and were not kept | `make layout-report` |
-| virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.87 against 28.70 mW), missed | `make own-power` |
-| idle power | at most 15% of sustained standard-cell power | 9.2% (2.65 against 28.70 mW) | `make own-power` |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.21 mV), 0.52% on VSS, with every SRAM port accessed each cycle (137.87 mW) | sign-off ir, `doc/power_integrity.rst` |
-| grid current density | the technology LEF's DC limits at 1.25 times virus power | nothing over its limit, least margin 58.2% (Metal1 rail) | `make own-checks` |
-| core clock skew | 0.6 ns | 0.465 ns slow, 0.201 ns fast, every mode | `make own-checks` |
+| sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.17 mW (release 1.1: 28.42 mW, release 1.0: 40.87 mW) | `make own-power` |
+| hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 1,417 by name, 1,439 with every delay gate (release 1.1: 4,102) | `make layout-report` |
+| repair buffers (release 1.2) | at most 10,000 | 10,924 by name outside the delay gates, missed (release 1.1: 13,995); trials in `runs/repair_trees_routed.rst` and `runs/wire_estimates.rst` reached 10,878 without other change and 10,092 to 10,564 with more tree or hold cells, and were not kept | `make layout-report` |
+| virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.23 against 28.17 mW), missed | `make own-power` |
+| idle power | at most 15% of sustained standard-cell power | 8.0% (2.26 against 28.17 mW) | `make own-power` |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.18 mV), 0.52% on VSS, with every SRAM port accessed each cycle (137.23 mW) | sign-off ir, `doc/power_integrity.rst` |
+| grid current density | the technology LEF's DC limits at 1.25 times virus power | nothing over its limit, least margin 58.4% (Metal1 rail) | `make own-checks` |
+| core clock skew | 0.6 ns | 0.478 ns slow, 0.192 ns fast, every mode | `make own-checks` |
 | scan chains | 8, shifting through | 8 chains shift through at 25 MHz | `make own-checks` |
 | memory BIST | passes in simulation on the final netlist | March C- on all nine SRAMs passes from four start states | sign-off gatesim, bench `+test=bist` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
