@@ -200,7 +200,8 @@ counts in the status record that follows each frame marker of link A.
      -
    * - labeler
      - one run every two core cycles, 57.5 M runs a second (57.27 runs/us
-       measured by the capacity run)
+       measured by the capacity run, which clocks the links at the core
+       rate, above their rated 100 MHz, in simulation only)
      - the 64-entry link FIFO fills, runs and configuration writes are
        dropped, row ends are kept
      - link FIFO overflow (1 for A, 2 for B)

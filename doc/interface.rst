@@ -87,8 +87,8 @@ Both links are sampled on the rising edge of their forwarded clock. A word
 is taken on each edge at which ``link_x_valid`` is 1; ``link_x_data`` is
 ignored on other edges. Inputs arrive between 1.0 ns and 4.5 ns after the
 clock edge at the pin. The two links and ``core_clk`` are asynchronous to
-each other. A link may run at any rate up to one word per core cycle; the
-rated traffic is 100 M words a second.
+each other. A link clock runs at 100 MHz at most, so a link carries at
+most 100 M words a second.
 
 Link words
 ----------

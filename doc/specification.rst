@@ -668,7 +668,7 @@ In 135 cycles the link delivers 117 words.
      - 117
      - 117 row ends
      - yes, merged
-   * - any runs at one word per core cycle
+   * - any runs at one word per core cycle, above the rated link rate
      - 135
      - 68
      - four runs lost
@@ -682,8 +682,8 @@ The 64 entries therefore hold the worst stall followed by any traffic that
 the labeler can sustain. After the stall the backlog drains at the 7.5 M
 runs a second between the two rates, so 58 runs take about 7.7 us (three
 rows of 128 runs), and a second worst stall within that time loses runs.
-At one word per core cycle, the most that the interface allows, the
-labeler has no spare rate at all and every stall loses runs.
+At one word per core cycle, which lies above the rated link rate, the
+labeler would have no spare rate at all and every stall would lose runs.
 
 Row ends are never lost. While the FIFO is full, the receiver counts them
 and writes them as one entry with the count once there is room, so a long

@@ -46,7 +46,7 @@ otherwise. `make` builds this layout from main.
 | SRAMs and pads | 9 SRAMs, 70 pads | 9 SRAMs, 70 pads | `doc/pinout.rst` |
 | core utilization | 52% at RTL freeze | 51.4% after placement, 52.7% on the final layout | `make own-checks`, sign-off placement |
 | die | square, at most 8,604,200 um2, outline fixed at RTL freeze | 2,933.28 um a side (8,604,131.6 um2), core 2,147.04 um | sign-off `die_area_um2` |
-| link throughput | one run every two core cycles (57.0 runs/us or more) | 57.27 runs/us | bench `+test=capacity` |
+| link throughput | one run every two core cycles (57.0 runs/us or more) | 57.27 runs/us, with the links clocked at the core rate, above their rated 100 MHz, in simulation only | bench `+test=capacity` |
 | sustained workload | 50 M runs/s a channel | 49.5 runs/us delivered and processed | bench `+test=sustained` |
 | sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.17 mW (release 1.1: 28.42 mW, release 1.0: 40.87 mW) | `make own-power` |
 | hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 1,417 by name, 1,439 with every delay gate (release 1.1: 4,102) | `make layout-report` |
