@@ -265,7 +265,8 @@ Configuration registers
 
 A configuration write is the head ``16'hFEaa`` on link A followed by the
 data word. It travels in stream order and reaches its register at the next
-row end or frame marker of link A. Addresses that are not listed are
+row end or frame marker of link A. A write applies before the clusters that
+its row end or frame marker closes. Addresses that are not listed are
 ignored, and data bits above a register's width are ignored.
 
 .. list-table::
