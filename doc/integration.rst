@@ -211,6 +211,11 @@ counts in the status record that follows each frame marker of link A.
      - cluster records that find the 4-record result FIFO full are
        dropped, status records wait
      - result dropped (9)
+   * - matcher
+     - one A cluster every 15 core cycles, 7.7 M a second
+     - a row end or frame marker that closes k A clusters keeps about
+       32 + k / 15 of them, even with channel B ahead, and drops the rest
+     - A pending full (8)
    * - A pending queue, 32 entries
      - channel B may lag A by 32 / c - D rows at c A closures a row
      - closing A clusters are dropped

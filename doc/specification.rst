@@ -795,6 +795,12 @@ normally once B has caught up. Note that A's clusters need B's progress,
 so with link B silent, 32 A clusters wait and every later one is dropped
 and counted.
 
+The lag bound assumes that the matcher keeps up. It compares one A cluster
+every 15 core cycles at most (7.7 M a second at a window depth of 8),
+while the labeler closes one a cycle. A row end or frame marker that
+closes k A clusters therefore keeps only about 32 + k / 15 of them, even
+with channel B ahead, and drops the rest as A pending full.
+
 Channel B may also lead. Without pending A clusters, the queue holds B's
 clusters whose max row is at least A's ended row count plus D, so a lead of
 L rows at c B closures a row fills c (L - D) of the 256 entries. Channel B
