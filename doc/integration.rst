@@ -157,7 +157,9 @@ each, and ``rst_n`` must be low for at least the time in the last row.
      - 200 ns
 
 The core leaves reset two core_clk cycles after ``rst_n`` rises, and each
-link two of its own cycles after that. Until then a link takes no word.
+link two of its own cycles after that. A link takes its first word on the
+third rising edge of its clock after the core leaves reset, or on the
+fourth where that release falls close to a link edge.
 After reset each link receiver discards every word until it sees a row end
 (``16'hFF00``) directly followed by a frame marker, so each detector must
 send that pair to start. The first frame marker after reset sends no

@@ -404,9 +404,12 @@ Resets
 domain; its release is synchronized in each domain by two flops. It must be
 held low for at least 100 ns in func and bist mode and for at least 200 ns
 in shift and capture mode, long enough for four cycles of every clock. The
-core domain leaves reset first; each link domain leaves reset two of its own
-clock cycles after it sees the core domain out of reset, so that no link
-word is written towards a core that is still in reset.
+core domain leaves reset first. Each link domain leaves reset two of its
+own clock cycles after it sees the core domain out of reset, so that no
+link word is written towards a core that is still in reset. A link takes
+its first word on the third rising edge of its clock after the core domain
+leaves reset, or on the fourth where that release falls close to a link
+edge.
 
 While a link domain is in reset its receiver takes no word. After reset it
 discards every word until it has seen the pair ``16'hFF00`` followed
