@@ -299,10 +299,11 @@ the huacho-ccf pinout.
 
 BIST. With ``rst_n`` low, set ``scan_mode`` low and ``bist_mode`` high,
 then release ``rst_n`` after at least 100 ns with core_clk at 115 MHz. The
-March C- test then runs on all nine SRAMs. ``result_data[0]`` (done) rises
-10,253 core cycles after reset ends (89 us), and ``result_data[1]`` (fail)
-is 1 if any read differed. Both hold until the next reset. ``result_valid``
-and ``result_data[7:2]`` stay 0, and ``result_clk`` runs as in func. To
+March C- test then runs on all nine SRAMs. ``result_data[0]`` (done) is 1
+from the 10,252nd rising edge of core_clk after ``rst_n`` rises (89 us),
+and ``result_data[1]`` (fail) is 1 if any read differed. Both hold until
+the next reset. ``result_valid`` and ``result_data[7:2]`` stay 0, and
+``result_clk`` runs as in func. To
 leave BIST, assert ``rst_n``, set ``bist_mode`` low and release ``rst_n``
 again. ``bist_mode`` changes only while ``rst_n`` is low, and so does
 ``scan_mode`` while ``bist_mode`` is high.

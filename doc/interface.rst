@@ -496,6 +496,7 @@ every word of all nine SRAMs in the March C- order (up w0; up r0 w1; up r1
 w0; down r0 w1; down r1 w0; up r0). ``result_data[0]`` rises when it has
 finished and ``result_data[1]`` is 1 if any read differed; both then hold
 until reset. The single-port memories and port A of the two-port memories
-are tested in a first pass and port B in a second, so done rises 10,253
-core cycles after reset ends (89 us at 115 MHz). The links are held in
-reset and no record is sent; ``result_clk`` runs as in normal operation.
+are tested in a first pass and port B in a second, so done is 1 from the
+10,252nd rising edge of core_clk after ``rst_n`` rises (89 us at 115 MHz).
+The links are held in reset and no record is sent; ``result_clk`` runs as
+in normal operation.
