@@ -345,10 +345,13 @@ Cluster record, one for each compared A cluster:
 
 Status record, one at each frame marker of link A except the first after
 reset, after the cluster records of the frame that the marker ends. Each
-count is the number of events since reset, saturated at 255. Counts of
-events on channel B, and the window evicted count, depend on when the
-record is formed relative to channel B's traffic, so they are exact only
-when channel B is idle at the frame marker.
+count is the number of events since reset, saturated at 255, and covers
+every event before the record is formed. The record is formed after the
+frame's last cluster record has entered the result FIFO or been dropped,
+so a count may include events of the next frame. Counts of events on
+channel B, and the window evicted count, depend on when the record is
+formed relative to channel B's traffic, so they are exact only when
+channel B is idle at the frame marker.
 
 .. list-table::
    :header-rows: 1
