@@ -157,7 +157,9 @@ each, and ``rst_n`` must be low for at least the time in the last row.
      - 200 ns
 
 The core leaves reset two core_clk cycles after ``rst_n`` rises, and each
-link two of its own cycles after that. Until then a link takes no word.
+link two of its own cycles after that. A link takes its first word on the
+third rising edge of its clock after the core leaves reset, or on the
+fourth where that release falls close to a link edge.
 After reset each link receiver discards every word until it sees a row end
 (``16'hFF00``) directly followed by a frame marker, so each detector must
 send that pair to start. The first frame marker after reset sends no
@@ -200,7 +202,8 @@ counts in the status record that follows each frame marker of link A.
      -
    * - labeler
      - one run every two core cycles, 57.5 M runs a second (57.27 runs/us
-       measured by the capacity run)
+       measured by the capacity run, which clocks the links at the core
+       rate, above their rated 100 MHz, in simulation only)
      - the 64-entry link FIFO fills, runs and configuration writes are
        dropped, row ends are kept
      - link FIFO overflow (1 for A, 2 for B)
@@ -210,6 +213,11 @@ counts in the status record that follows each frame marker of link A.
      - cluster records that find the 4-record result FIFO full are
        dropped, status records wait
      - result dropped (9)
+   * - matcher
+     - one A cluster every 15 core cycles, 7.7 M a second
+     - a row end or frame marker that closes k A clusters keeps about
+       32 + k / 15 of them, even with channel B ahead, and drops the rest
+     - A pending full (8)
    * - A pending queue, 32 entries
      - channel B may lag A by 32 / c - D rows at c A closures a row
      - closing A clusters are dropped
@@ -291,10 +299,11 @@ the huacho-ccf pinout.
 
 BIST. With ``rst_n`` low, set ``scan_mode`` low and ``bist_mode`` high,
 then release ``rst_n`` after at least 100 ns with core_clk at 115 MHz. The
-March C- test then runs on all nine SRAMs. ``result_data[0]`` (done) rises
-10,253 core cycles after reset ends (89 us), and ``result_data[1]`` (fail)
-is 1 if any read differed. Both hold until the next reset. ``result_valid``
-and ``result_data[7:2]`` stay 0, and ``result_clk`` runs as in func. To
+March C- test then runs on all nine SRAMs. ``result_data[0]`` (done) is 1
+from the 10,252nd rising edge of core_clk after ``rst_n`` rises (89 us),
+and ``result_data[1]`` (fail) is 1 if any read differed. Both hold until
+the next reset. ``result_valid`` and ``result_data[7:2]`` stay 0, and
+``result_clk`` runs as in func. To
 leave BIST, assert ``rst_n``, set ``bist_mode`` low and release ``rst_n``
 again. ``bist_mode`` changes only while ``rst_n`` is low, and so does
 ``scan_mode`` while ``bist_mode`` is high.

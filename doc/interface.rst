@@ -87,8 +87,8 @@ Both links are sampled on the rising edge of their forwarded clock. A word
 is taken on each edge at which ``link_x_valid`` is 1; ``link_x_data`` is
 ignored on other edges. Inputs arrive between 1.0 ns and 4.5 ns after the
 clock edge at the pin. The two links and ``core_clk`` are asynchronous to
-each other. A link may run at any rate up to one word per core cycle; the
-rated traffic is 100 M words a second.
+each other. A link clock runs at 100 MHz at most, so a link carries at
+most 100 M words a second.
 
 Link words
 ----------
@@ -265,7 +265,8 @@ Configuration registers
 
 A configuration write is the head ``16'hFEaa`` on link A followed by the
 data word. It travels in stream order and reaches its register at the next
-row end or frame marker of link A. Addresses that are not listed are
+row end or frame marker of link A. A write applies before the clusters that
+its row end or frame marker closes. Addresses that are not listed are
 ignored, and data bits above a register's width are ignored.
 
 .. list-table::
@@ -344,10 +345,13 @@ Cluster record, one for each compared A cluster:
 
 Status record, one at each frame marker of link A except the first after
 reset, after the cluster records of the frame that the marker ends. Each
-count is the number of events since reset, saturated at 255. Counts of
-events on channel B, and the window evicted count, depend on when the
-record is formed relative to channel B's traffic, so they are exact only
-when channel B is idle at the frame marker.
+count is the number of events since reset, saturated at 255, and covers
+every event before the record is formed. The record is formed after the
+frame's last cluster record has entered the result FIFO or been dropped,
+so a count may include events of the next frame. Counts of events on
+channel B, and the window evicted count, depend on when the record is
+formed relative to channel B's traffic, so they are exact only when
+channel B is idle at the frame marker.
 
 .. list-table::
    :header-rows: 1
@@ -403,9 +407,12 @@ Resets
 domain; its release is synchronized in each domain by two flops. It must be
 held low for at least 100 ns in func and bist mode and for at least 200 ns
 in shift and capture mode, long enough for four cycles of every clock. The
-core domain leaves reset first; each link domain leaves reset two of its own
-clock cycles after it sees the core domain out of reset, so that no link
-word is written towards a core that is still in reset.
+core domain leaves reset first. Each link domain leaves reset two of its
+own clock cycles after it sees the core domain out of reset, so that no
+link word is written towards a core that is still in reset. A link takes
+its first word on the third rising edge of its clock after the core domain
+leaves reset, or on the fourth where that release falls close to a link
+edge.
 
 While a link domain is in reset its receiver takes no word. After reset it
 discards every word until it has seen the pair ``16'hFF00`` followed
@@ -492,6 +499,7 @@ every word of all nine SRAMs in the March C- order (up w0; up r0 w1; up r1
 w0; down r0 w1; down r1 w0; up r0). ``result_data[0]`` rises when it has
 finished and ``result_data[1]`` is 1 if any read differed; both then hold
 until reset. The single-port memories and port A of the two-port memories
-are tested in a first pass and port B in a second, so done rises 10,253
-core cycles after reset ends (89 us at 115 MHz). The links are held in
-reset and no record is sent; ``result_clk`` runs as in normal operation.
+are tested in a first pass and port B in a second, so done is 1 from the
+10,252nd rising edge of core_clk after ``rst_n`` rises (89 us at 115 MHz).
+The links are held in reset and no record is sent; ``result_clk`` runs as
+in normal operation.

@@ -668,7 +668,7 @@ In 135 cycles the link delivers 117 words.
      - 117
      - 117 row ends
      - yes, merged
-   * - any runs at one word per core cycle
+   * - any runs at one word per core cycle, above the rated link rate
      - 135
      - 68
      - four runs lost
@@ -682,8 +682,8 @@ The 64 entries therefore hold the worst stall followed by any traffic that
 the labeler can sustain. After the stall the backlog drains at the 7.5 M
 runs a second between the two rates, so 58 runs take about 7.7 us (three
 rows of 128 runs), and a second worst stall within that time loses runs.
-At one word per core cycle, the most that the interface allows, the
-labeler has no spare rate at all and every stall loses runs.
+At one word per core cycle, which lies above the rated link rate, the
+labeler would have no spare rate at all and every stall would lose runs.
 
 Row ends are never lost. While the FIFO is full, the receiver counts them
 and writes them as one entry with the count once there is room, so a long
@@ -794,6 +794,12 @@ full. Channel B is not affected, and A's later clusters are compared
 normally once B has caught up. Note that A's clusters need B's progress,
 so with link B silent, 32 A clusters wait and every later one is dropped
 and counted.
+
+The lag bound assumes that the matcher keeps up. It compares one A cluster
+every 15 core cycles at most (7.7 M a second at a window depth of 8),
+while the labeler closes one a cycle. A row end or frame marker that
+closes k A clusters therefore keeps only about 32 + k / 15 of them, even
+with channel B ahead, and drops the rest as A pending full.
 
 Channel B may also lead. Without pending A clusters, the queue holds B's
 clusters whose max row is at least A's ended row count plus D, so a lead of
