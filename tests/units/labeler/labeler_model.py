@@ -267,6 +267,37 @@ def case_config():
     return entries
 
 
+def case_closure():
+    """A frame marker right behind the last run of the cluster that it closes first."""
+    entries = [frame_entry(0)]
+    entries += [run_entry(104, 126, 1, 493), row_end_entry()]
+    entries += [run_entry(104, 108, 9, 993), run_entry(122, 126, 15, 789), row_end_entry()]
+    entries += [run_entry(104, 108, 12, 282), run_entry(110, 111, 1, 1), run_entry(122, 126, 63, 633)]
+    entries += [frame_entry(1)]
+    return entries
+
+
+def case_discard():
+    """Runs that find no free label, each between two runs of other clusters (unit stimulus only).
+
+    Row 0 takes 240 labels with adjacent runs, and the first 16 runs of row 2
+    that touch nothing take the other 16. The later ones are discarded.
+    """
+    entries = [frame_entry(0)]
+    entries += row_of([column for column in range(256) if column % 16 != 15])
+    entries += [row_end_entry()]
+    entries += [run_entry(column + 12, column + 14, 2, 20) for column in range(0, 256, 16)]
+    entries += [row_end_entry()]
+    for column in range(0, 256, 16):
+        if column < 48:
+            entries += row_of(range(column, column + 10, 2))
+        else:
+            entries += [run_entry(column + 5, column + 5, 1, 1)]
+        entries += [run_entry(column + 13, column + 13, column // 16, 30 + column)]
+    entries += [row_end_entry(), row_end_entry(), frame_entry(1)]
+    return entries
+
+
 def random_row(rng, density, limit=256):
     runs = []
     column = rng.randrange(3)
@@ -302,6 +333,25 @@ def case_random(seed):
             for start, end in random_row(rng, density):
                 entries.append(run_entry(start, end, rng.randrange(64), rng.randrange(1024)))
         frame = (frame + rng.choice([1, 1, 2])) & 3
+        entries.append(frame_entry(frame))
+    return entries
+
+
+def case_frames(seed):
+    """Short frames in a narrow window, each marker right behind a run."""
+    rng = random.Random(1000 + seed)
+    frame = rng.randrange(4)
+    entries = [frame_entry(frame)]
+    for _ in range(24):
+        limit = rng.choice([8, 16, 24, 40])
+        density = rng.choice([0.3, 0.6, 0.9])
+        rows = rng.randrange(1, 5)
+        for row in range(rows):
+            for start, end in random_row(rng, density, limit):
+                entries.append(run_entry(start, end, rng.randrange(64), rng.randrange(1024)))
+            if row < rows - 1:
+                entries.append(row_end_entry())
+        frame = (frame + 1) & 3
         entries.append(frame_entry(frame))
     return entries
 
@@ -350,6 +400,8 @@ CASES = {
     "pool": case_pool,
     "exhaust": case_exhaust,
     "config": case_config,
+    "closure": case_closure,
+    "discard": case_discard,
 }
 
 
@@ -357,6 +409,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("outdir")
     parser.add_argument("--random", type=int, default=20, help="number of random cases")
+    parser.add_argument("--frames", type=int, default=20, help="number of short-frame cases")
     parser.add_argument("--channel-b", action="store_true", help="model channel B")
     args = parser.parse_args()
     names = []
@@ -366,6 +419,10 @@ def main():
     for seed in range(args.random):
         name = f"random{seed}"
         write_case(os.path.join(args.outdir, name), case_random(seed), not args.channel_b)
+        names.append(name)
+    for seed in range(args.frames):
+        name = f"frames{seed}"
+        write_case(os.path.join(args.outdir, name), case_frames(seed), not args.channel_b)
         names.append(name)
     with open(os.path.join(args.outdir, "cases.txt"), "w") as out:
         out.write("\n".join(names) + "\n")
