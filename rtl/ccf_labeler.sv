@@ -454,7 +454,6 @@ module ccf_labeler #(
   logic         parent_issue1;
   logic         parent_issue2;
   logic         parent_ready;
-  logic         run_tag;
   logic         free_found;
   logic [7:0]   free_label;
   logic         free_blocked;
@@ -555,7 +554,6 @@ module ccf_labeler #(
       winner <= '0;
       held_label <= '0;
       held <= 1'b0;
-      run_tag <= 1'b0;
       loser_valid <= 1'b0;
       loser_label <= '0;
       loser_parent <= '0;
@@ -600,7 +598,6 @@ module ccf_labeler #(
       if (merge_fire) begin
         find_state <= FIND_RUN;
         root_count <= 2'd0;
-        run_tag <= ~run_tag;
         commit_keep <= 1'b1;
         commit_label <= winner;
         commit_new <= 1'b0;
@@ -611,7 +608,6 @@ module ccf_labeler #(
         if (touch_last && !is_merge) begin
           find_state <= FIND_RUN;
           root_count <= 2'd0;
-          run_tag <= ~run_tag;
           commit_keep <= !discard;
           commit_label <= is_single ? (new_root ? candidate : winner) : free_label;
           commit_new <= is_alloc;
@@ -1066,7 +1062,6 @@ module ccf_labeler #(
     .op_ready         (op_ready),
     .op_kind          (op_kind),
     .op_label         (op_label),
-    .op_tag           (run_tag),
     .op_flag          (op_flag),
     .op_start         (head_start),
     .op_end           (head_end),

@@ -16,7 +16,6 @@ module ccf_labeler_record #(
   output logic        op_ready,
   input  logic [2:0]  op_kind,
   input  logic [7:0]  op_label,
-  input  logic        op_tag,
   input  logic        op_flag,
   input  logic [7:0]  op_start,
   input  logic [7:0]  op_end,
@@ -76,7 +75,6 @@ module ccf_labeler_record #(
   typedef struct packed {
     logic [2:0]  kind;
     logic [7:0]  label;
-    logic        tag;
     logic        flag;
     logic [7:0]  start;
     logic [7:0]  stop;
@@ -143,7 +141,7 @@ module ccf_labeler_record #(
   logic                 head_valid;
   logic                 pop;
 
-  assign incoming = '{kind: op_kind, label: op_label, tag: op_tag, flag: op_flag,
+  assign incoming = '{kind: op_kind, label: op_label, flag: op_flag,
                       start: op_start, stop: op_end, sum: op_sum, peak: op_peak,
                       row: op_row, frame: op_frame};
   assign op_ready = count != (PTR_BITS+1)'(DEPTH);
@@ -177,6 +175,7 @@ module ccf_labeler_record #(
   logic [7:0]  write_label;
   logic        write_tag;
   logic        write_alone;
+  logic        run_parity;
   logic        read1_valid;
   slot_t       read1;
   logic        read2_valid;
@@ -195,7 +194,7 @@ module ccf_labeler_record #(
   logic        write_blocked;
   logic        write_fire;
   logic        write_free;
-  logic        run_read_ok;
+  logic        read_ok;
   logic        issue_read;
   logic        issue_token;
   logic        issue_first;
@@ -205,16 +204,19 @@ module ccf_labeler_record #(
   assign read1_run = read1_valid && (read1.kind == OP_READ || read1.kind == OP_RMW);
   assign read2_run = read2_valid && (read2.kind == OP_READ || read2.kind == OP_RMW);
 
-  // A write waits until every read of its own run has merged.
+  // A write waits until every read of its own run has merged. Every run
+  // ends with the operation that loads its write, so the parity of loaded
+  // writes tells a run's reads from the next run's, also where the labeler
+  // discarded runs between them.
   assign write_blocked = (read1_run && read1.tag == write_tag) ||
                          (read2_run && read2.tag == write_tag);
   assign write_fire = write_valid && !write_blocked;
   assign write_free = !write_valid || write_fire;
 
-  // A read of the next run may start only when the pending write goes out
-  // next cycle at the latest, so it merges after that write.
-  assign run_read_ok = !write_fire &&
-                       (!write_valid || !(read1_run && read1.tag == write_tag));
+  // Every record read, closures included, starts only when the pending
+  // write goes out next cycle at the latest, so the bypass below covers it.
+  assign read_ok = !write_fire &&
+                   (!write_valid || !(read1_run && read1.tag == write_tag));
 
   always_comb begin
     issue_read = 1'b0;
@@ -224,7 +226,7 @@ module ccf_labeler_record #(
     if (head_valid) begin
       case (head.kind)
         OP_READ: begin
-          issue_read = run_read_ok;
+          issue_read = read_ok;
           pop = issue_read;
         end
         OP_RMW: begin
@@ -232,7 +234,7 @@ module ccf_labeler_record #(
             load_write = write_free;
             pop = load_write;
           end else begin
-            issue_read = run_read_ok;
+            issue_read = read_ok;
             load_write = issue_read && !write_valid;
             pop = load_write;
           end
@@ -242,7 +244,7 @@ module ccf_labeler_record #(
           pop = load_write;
         end
         OP_CLOSE: begin
-          issue_read = !write_fire && config_gap == 2'd0;
+          issue_read = read_ok && config_gap == 2'd0;
           pop = issue_read;
         end
         default: begin
@@ -269,6 +271,7 @@ module ccf_labeler_record #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      run_parity <= 1'b0;
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
       last_held <= 1'b0;
@@ -277,6 +280,7 @@ module ccf_labeler_record #(
     end else begin
       if (load_write) begin
         write_valid <= 1'b1;
+        run_parity <= ~run_parity;
       end else if (write_fire) begin
         write_valid <= 1'b0;
       end
@@ -301,13 +305,13 @@ module ccf_labeler_record #(
   always_ff @(posedge clk) begin
     if (load_write) begin
       write_label <= head.label;
-      write_tag <= head.tag;
+      write_tag <= run_parity;
       write_alone <= head.kind == OP_WRITE && head.flag;
     end
     if (issue_first || (load_write && head.kind == OP_WRITE && head.flag)) begin
       run_fields <= '{start: head.start, stop: head.stop, sum: head.sum, peak: head.peak, row: head.row};
     end
-    read1 <= '{kind: head.kind, label: head.label, tag: head.tag, first: issue_first,
+    read1 <= '{kind: head.kind, label: head.label, tag: run_parity, first: issue_first,
                flag: head.flag, row: head.row, frame: head.frame};
     read2 <= read1;
     last_label <= last_label_next;
@@ -315,8 +319,8 @@ module ccf_labeler_record #(
 
   // Merge stage. From a write until the next run read merges, the
   // accumulator holds the record just written, so a first read or closure
-  // read of that label takes it from there: its memory read may have gone
-  // out before the write.
+  // read of that label takes it from there, because its memory read may
+  // have gone out in the cycle before the write.
   logic [95:0] read_record;
   logic        bypass;
   logic [95:0] merge_base;
