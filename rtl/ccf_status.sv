@@ -61,21 +61,26 @@ module ccf_status (
   end
 
   // Core domain counts
+  // The snapshot adds this cycle's events to the counts. Every event arrives from a flop one
+  // cycle late, and the classifier can form a status record in the cycle after a drop.
   logic [5:0] events;
   logic [7:0] count [6];
+  logic [7:0] count_next [6];
 
   assign events = {pool_empty_a_event, pool_empty_b_event, queue_full_event, a_pending_full_event, result_dropped_event, window_evicted_event};
 
   for (genvar index = 0; index < 6; index++) begin : g_count
+    assign count_next[index] = (events[5 - index] && (count[index] != 8'hff)) ? count[index] + 1'b1 : count[index];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count[index] <= '0;
-      end else if (events[5 - index] && (count[index] != 8'hff)) begin
-        count[index] <= count[index] + 1'b1;
+      end else if (events[5 - index]) begin
+        count[index] <= count_next[index];
       end
     end
   end
 
-  assign snapshot = {link_a_overflow, link_b_overflow, link_a_error, link_b_error, count[0], count[1], count[2], count[3], count[4], count[5]};
+  assign snapshot = {link_a_overflow, link_b_overflow, link_a_error, link_b_error, count_next[0], count_next[1], count_next[2], count_next[3], count_next[4], count_next[5]};
 
 endmodule
