@@ -223,7 +223,10 @@ Every count runs from reset and saturates at 255. Counts of channel B
 events and the window evicted count are exact only when link B is idle at
 A's frame marker. A's clusters need B's progress, so with link B silent 32
 A clusters wait and every later one is dropped. Both detectors must
-therefore keep sending rows and frame markers together.
+therefore keep sending rows and frame markers together, with the two links
+within one frame of each other: a link sends its marker of frame g only
+after the other link has sent its marker of frame g - 1. A detector's frame
+numbers count up by one from marker to marker.
 
 Window envelope
 ---------------

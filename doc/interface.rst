@@ -130,8 +130,21 @@ kept in the same row plus one is dropped as a pair and counted as a protocol
 error. Rows are numbered from 0 after each frame marker, in 16 bits. A frame
 marker also ends the row in progress. A frame holds at most 65,535 rows.
 
-Frame numbers run from 0 to 3 and wrap. Of two frame numbers f and g, g is
-*newer* than f when (g - f) mod 4 is 1 or 2, and *older* when it is 3.
+Frame numbers run from 0 to 3 and wrap. A detector's frame numbers count
+up by one from marker to marker, and the two links stay within one frame of
+each other: a link sends its marker of frame g only after the other link has
+sent its marker of frame g - 1.
+
+Each channel also keeps a *frame count*, which orders its frames. The count
+starts at the number of the first frame marker after reset, and every later
+marker advances it by (n - f) mod 4, where n is the marker's number and f
+the number of the frame that the marker ends. The frame number is thus the
+count modulo 4. A marker that the link receiver drops (section Link FIFOs
+and overflow) leaves a skip in the numbers, which the count follows, and a
+marker that repeats the number of the frame in progress leaves the count
+unchanged. A frame is *newer* than another of its own or the other channel
+when its count is higher, and *older* when it is lower. Section Matching
+gives the distance over which the chip tells them apart.
 
 Clusters
 --------
@@ -197,37 +210,57 @@ Matching
 ~~~~~~~~
 
 Closed B clusters enter the *B queue* (256 entries) in closing order. The
-B queue keeps the box, the frame and the sum saturated to 14 bits. A B
-cluster that finds the queue full is dropped and counted as *queue full*.
-Closed A clusters wait in the *A pending queue* (32 entries) in closing
-order; one that finds it full is dropped and counted as *A pending full*.
+B queue keeps the box, the frame number and the sum saturated to 14 bits.
+A B cluster that finds the queue full is dropped and counted as *queue
+full*. Closed A clusters wait in the *A pending queue* (32 entries) in
+closing order, each with its frame count; one that finds it full is
+dropped and counted as *A pending full*.
 
 The *window* holds the last WINDOW_DEPTH B clusters moved out of the B
-queue, newest first. The B queue's head moves into the window when
+queue, newest first. Loading follows a *reference* on channel A:
 
-- the oldest pending A cluster has frame f and max row m, and the head is
-  of an older frame than f, or of frame f with max row at most m + D; or
-- no A cluster is pending, channel A is in frame f and has ended its rows
-  0 to r - 1 of that frame, and the head is of an older frame than f, or
-  of frame f with max row + 1 at most r + D.
+- the oldest pending A cluster, of frame count f and max row m; or
+- with no A cluster pending, channel A's progress: the count f of the
+  frame that it is in, and the number r of rows that it has ended in that
+  frame (0 before its first row end).
 
-D is the row tolerance register. With no row ended yet in its frame,
-channel A's r is 0. Status tokens in the A pending queue are not clusters,
-and the loader looks past them.
+While the oldest entry of the A pending queue is a status token there is
+no reference, and nothing loads. The B queue's head moves into the window
+when it is of a frame older than f, or of frame f with max row at most
+m + D (with an A cluster as reference) or with max row + 1 at most r + D
+(with channel A's progress). D is the row tolerance register.
 
-The oldest pending A cluster, of frame f and max row m, is compared once
-channel B is in a newer frame than f, or is in frame f and has ended its
-row m + 1 + D, and once the B queue's head can no longer move into the
-window. Loading stops at the first B cluster that may not move, so the
-window then holds the last WINDOW_DEPTH B clusters of the loaded prefix of
-B's closing order. B clusters close in max-row order within a frame, except
-that a frame marker which directly follows runs closes clusters of the last
-two rows in label order. Outside that case the window holds exactly the last
+The B queue keeps only the frame number, so a head of number n is taken to
+be of the latest frame of channel B with that number: with channel B in
+frame count b, its count is b - ((b - n) mod 4).
+
+The oldest pending A cluster, of frame count f and max row m, is compared
+once channel B is in a newer frame than f, or is in frame f and has ended
+its row m + 1 + D, and once the B queue's head can no longer move into the
+window.
+
+A window entry takes part in compares only while it is of the reference's
+frame. An entry that moves in with an older frame than the reference never
+takes part. Every entry stops taking part for good when the reference
+moves to a frame of another count, or when a status token leaves the A
+pending queue. So an A cluster is compared only with B clusters of its own
+frame, however long they have stayed in the window.
+
+Loading stops at the first B cluster that may not move, so the window then
+holds the last WINDOW_DEPTH B clusters of the loaded prefix of B's closing
+order. Clusters close in max-row order within a frame, except that a frame
+marker which directly follows runs closes the clusters of the last two rows
+in label order. Outside that case the window holds exactly the last
 WINDOW_DEPTH B clusters (not dropped) whose frame is older than f, or equal
-to f with max row at most m + D.
+to f with max row at most m + D. There are two exceptions. When B's frame
+marker closes B clusters in label order, a cluster of the last row that may
+not move holds back clusters of the row before. When A's frame marker closes
+A clusters in label order, an earlier pending A cluster of max row m + 1 has
+already loaded B clusters of max row up to m + 1 + D, and they stay in the
+window for the A cluster of max row m.
 
-The compare looks at the newest *window size* entries. For each entry of
-frame f it takes the overlap of the two boxes,
+The compare looks at the newest *window size* entries. For each of them
+that takes part, it takes the overlap of the two boxes,
 
     overlap = max(0, min(maxc) - max(minc) + 1) * max(0, min(maxr) - max(minr) + 1)
 
@@ -254,11 +287,28 @@ cluster:
 
 The record's ratio is min(255, floor(overlap * 256 / area)).
 
-An entry that leaves the window while it is of the frame of the oldest
-pending A cluster (or, with none pending, of channel A's frame) and has a
-max row not below that cluster's max row (or channel A's last ended row) is
+An entry that leaves the window while it takes part in compares and has a
+max row not below the reference's (m, or r - 1 for channel A's progress) is
 counted as *window evicted*. Such an entry may still have been needed, so
 the count tells the host that the window was too shallow for the traffic.
+
+The chip holds frame counts modulo 16 and compares two counts g and f by
+(g - f) mod 16, which makes g newer for 1 to 7 and older for 8 to 15. The
+rules above are therefore exact while the counts compared lie within 7 of
+each other and no B cluster is still in the B queue when channel B is four
+frames past it. A queued B cluster waits only while it is not older than
+the reference. Under the integration rule of section Link words, channel B
+starts a frame at most one frame ahead of channel A, apart from frame
+markers that still wait for channel A's labeler in its link FIFO or
+receiver. An A cluster waits after channel B has passed its frame only
+while the matcher works through the entries ahead of it, at most 34 or
+about 1,000 core cycles. So both conditions hold unless channel B's frame
+count advances by three within those 1,000 core cycles, counting each frame
+marker that waits for channel A's labeler as one. Past that distance the
+chip follows the same rules with the counts as it reads them. A B cluster
+four frames behind channel B is taken for one of the latest frame with its
+number, so it waits at the head of the B queue, and two counts 8 or more
+apart are ordered by (g - f) mod 16.
 
 Configuration registers
 -----------------------

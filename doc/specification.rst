@@ -839,11 +839,12 @@ compare. The A cluster is then compared with the entries that are left
 and may come out unmatched, and its record carries no mark of the loss.
 
 An entry is counted as window evicted when it leaves the window while it
-is of the oldest pending A cluster's frame and its max row is at or above
-that cluster's max row. With no A cluster pending, channel A's frame and
-its last ended row take their place. Such an entry could still have been
-the partner. An entry that ended before the A cluster's last row is not
-counted, although a taller A cluster could have matched it.
+still takes part in compares, being of the oldest pending A cluster's
+frame, and its max row is at or above that cluster's max row. With no A
+cluster pending, channel A's frame and its last ended row take their place.
+Such an entry could still have been the partner. An entry that ended
+before the A cluster's last row is not counted, although a taller A cluster
+could have matched it.
 
 The host reads the count in byte 10 of the status record that follows
 each frame marker of link A. It runs from reset, saturates at 255, and is
@@ -1347,12 +1348,16 @@ review, section Review of the clock gates by load condition.
      - reason
    * - Frames are numbered 0 to 3 in the frame marker (``16'hFF10`` to
        ``16'hFF13``), and after reset a receiver starts at a row end
-       directly followed by a frame marker.
+       directly followed by a frame marker. The matcher orders frames by
+       each channel's frame count, four bits wide, and a window entry takes
+       part in compares only while it is of the loader's reference frame.
      - One frame bit cannot tell an older frame from a newer one, and a
        reset near a frame boundary could leave the two channels' bits
        opposite for good. A run's second word can equal ``16'hFF00``, but
        no run data forms the row end and frame marker pair. The B queue's
-       sum is cut to 14 bits to make room for the frame number.
+       sum is cut to 14 bits to make room for the frame number. Two bits
+       order only frames within two of each other, and on a clean wafer a
+       window entry can stay for four frames and meet its own number again.
    * - The labeler never stalls for a label. A run that finds none is
        discarded and counted.
      - A stalled labeler sits in front of the row ends that would free the
