@@ -58,8 +58,9 @@ Inside the chip the data moves in these formats.
      - 32
      - ``{sum[25:0], peak[5:0]}`` of one label
    * - A pending entry
-     - 99
-     - status flag, frame, box, pixels, sum and peak of a closed A cluster
+     - 101
+     - status flag, frame count, box, pixels, sum and peak of a closed A
+       cluster
    * - B queue entry
      - 64
      - box, frame and the sum saturated to 14 bits of a closed B cluster
@@ -374,9 +375,9 @@ cycle, and the entries then take the scan data instead of the link word.
      - ``cur_used``, 256
    * - ``u_matcher.u_window_gate``
      - the matcher's unit gate
-     - a load from the B queue, an issue, or any valid stage of the
-       compare pipeline
-     - the 8 window entries with their overlap stages (928) and the
+     - a load from the B queue, an issue, a retirement of the entries, or
+       any valid stage of the compare pipeline
+     - the 8 window entries with their overlap stages (920) and the
        registered levels of the maximum tree (84)
 
 The marker terms are wider than the exact closure and swap conditions,

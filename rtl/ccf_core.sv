@@ -419,19 +419,20 @@ module ccf_core #(
   // A pending queue, status tokens in order with the clusters
   // Two entries beyond the 32 are kept for status tokens, so that a frame's status record
   // is not lost while its clusters wait for channel B.
-  logic        a_push_valid;
-  logic [98:0] a_push_data;
-  logic        a_head_valid;
-  logic [98:0] a_head;
-  logic        a_pop;
-  logic        a_pending_full_event;
-  logic        unused_a_pending_full;
+  logic         a_push_valid;
+  logic [100:0] a_push_data;
+  logic [3:0]   a_close_count;
+  logic         a_head_valid;
+  logic [100:0] a_head;
+  logic         a_pop;
+  logic         a_pending_full_event;
+  logic         unused_a_pending_full;
 
   assign a_push_valid = a_close_valid || a_close_status;
-  assign a_push_data = {a_close_status, a_close_frame, a_close_box, a_close_pixels, a_close_sum, a_close_peak};
+  assign a_push_data = {a_close_status, a_close_count, a_close_box, a_close_pixels, a_close_sum, a_close_peak};
 
   ccf_fifo #(
-    .WIDTH    (99),
+    .WIDTH    (101),
     .DEPTH    (34),
     .RESERVED (2)
   ) u_a_pending (
@@ -466,8 +467,11 @@ module ccf_core #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_matcher (
     .clk                  (match_clk),
+    .free_clk             (core_clk),
     .rst_n                (core_rst_n),
     .test_enable          (clock_gate_test_enable),
+    .a_close_frame        (a_close_frame),
+    .a_close_count        (a_close_count),
     .a_head_valid         (a_head_valid),
     .a_head               (a_head),
     .a_pop                (a_pop),

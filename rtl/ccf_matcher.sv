@@ -3,41 +3,46 @@
 // belong to the oldest pending A cluster, or with none pending to what channel A has finished.
 // Once channel B has passed that cluster and nothing more can load, the window is frozen, every
 // entry computes its overlap with the A box, and a pipelined maximum tree picks the largest
-// overlap, ties to the oldest entry, while status tokens pass straight through.
+// overlap, ties to the oldest entry, while status tokens pass straight through. Frames are
+// ordered by four-bit frame counts that the matcher keeps for both channels from their progress.
 module ccf_matcher #(
   parameter int WINDOW_DEPTH = 8
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_enable,
+  input  logic         clk,
+  input  logic         free_clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
 
-  input  logic        a_head_valid,
-  input  logic [98:0] a_head,
-  output logic        a_pop,
+  input  logic [1:0]   a_close_frame,
+  output logic [3:0]   a_close_count,
 
-  input  logic        b_head_valid,
-  input  logic [63:0] b_head,
-  input  logic        b_empty,
-  output logic        b_pop,
+  input  logic         a_head_valid,
+  input  logic [100:0] a_head,
+  output logic         a_pop,
 
-  input  logic [1:0]  a_progress_frame,
-  input  logic [15:0] a_progress_rows,
-  input  logic        a_progress_started,
-  input  logic [1:0]  b_progress_frame,
-  input  logic [15:0] b_progress_rows,
-  input  logic        b_progress_started,
+  input  logic         b_head_valid,
+  input  logic [63:0]  b_head,
+  input  logic         b_empty,
+  output logic         b_pop,
 
-  input  logic [2:0]  row_tolerance,
-  input  logic [5:0]  window_size,
+  input  logic [1:0]   a_progress_frame,
+  input  logic [15:0]  a_progress_rows,
+  input  logic         a_progress_started,
+  input  logic [1:0]   b_progress_frame,
+  input  logic [15:0]  b_progress_rows,
+  input  logic         b_progress_started,
 
-  output logic        match_valid,
-  input  logic        match_ready,
-  output logic [98:0] match_a,
-  output logic [24:0] match_overlap,
-  output logic [13:0] match_b_sum,
+  input  logic [2:0]   row_tolerance,
+  input  logic [5:0]   window_size,
 
-  output logic        window_evicted_event,
-  output logic        busy
+  output logic         match_valid,
+  input  logic         match_ready,
+  output logic [98:0]  match_a,
+  output logic [24:0]  match_overlap,
+  output logic [13:0]  match_b_sum,
+
+  output logic         window_evicted_event,
+  output logic         busy
 );
 
   localparam int LEVELS = (WINDOW_DEPTH > 1) ? $clog2(WINDOW_DEPTH) : 1;
@@ -62,29 +67,22 @@ module ccf_matcher #(
 
   localparam int COMPARE_STAGES = stages_before(LEVELS + 1);
 
-  // Frame numbers wrap modulo 4
-  function automatic logic frame_older(logic [1:0] frame, logic [1:0] reference);
-    return (2'(frame - reference) == 2'd3);
+  // A count advances by the step from its frame number to the new one
+  function automatic logic [3:0] count_of(logic [3:0] count, logic [1:0] frame);
+    return 4'(count + {2'b00, 2'(frame - count[1:0])});
   endfunction
 
-  function automatic logic frame_newer(logic [1:0] frame, logic [1:0] reference);
-    logic [1:0] difference;
-    difference = 2'(frame - reference);
-    return (difference == 2'd1) || (difference == 2'd2);
-  endfunction
+  logic         current_valid;
+  logic [100:0] current;
+  logic         current_is_status;
+  logic [3:0]   current_count;
+  logic [15:0]  current_max_row;
+  logic [47:0]  compare_box;
 
-  logic        current_valid;
-  logic [98:0] current;
-  logic        current_is_status;
-  logic [1:0]  current_frame;
-  logic [15:0] current_max_row;
-  logic [47:0] compare_box;
-  logic [1:0]  compare_frame;
-
-  logic [1:0]  a_frame_q;
+  logic [3:0]  a_count;
   logic [15:0] a_rows_q;
   logic        a_started_q;
-  logic [1:0]  b_frame_q;
+  logic [3:0]  b_count;
   logic [15:0] b_rows_q;
   logic        b_started_q;
 
@@ -94,12 +92,19 @@ module ccf_matcher #(
 
   logic        cluster_reference;
   logic        progress_reference;
-  logic [1:0]  reference_frame;
+  logic        reference_valid;
+  logic [3:0]  reference_count;
   logic [16:0] evict_limit;
   logic [17:0] load_limit;
-  logic [1:0]  b_head_frame;
+  logic [3:0]  b_head_count;
+  logic [3:0]  head_difference;
+  logic        head_same;
+  logic [3:0]  b_lead;
   logic [15:0] b_head_max_row;
   logic        head_qualifies;
+  logic [3:0]  window_count;
+  logic        frame_moved;
+  logic        retire;
   logic        load;
   logic        queue_settled;
   logic        b_passed;
@@ -108,37 +113,43 @@ module ccf_matcher #(
   logic        take_current;
 
   logic        entry_valid [WINDOW_DEPTH];
-  logic [63:0] entry_data [WINDOW_DEPTH];
+  logic        entry_live [WINDOW_DEPTH];
+  logic [61:0] entry_data [WINDOW_DEPTH];
   logic [24:0] entry_overlap [WINDOW_DEPTH];
 
   logic [24:0] best_overlap;
   logic [INDEX_WIDTH-1:0] best_index;
   logic [13:0] best_b_sum;
 
-  // Progress inputs, registered near the matcher
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Progress inputs and frame counts
+  // These run on the ungated clock, because a count must see every step of the progress frame,
+  // also while the matcher's gate is closed.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_frame_q <= '0;
+      a_count <= '0;
       a_rows_q <= '0;
       a_started_q <= 1'b0;
-      b_frame_q <= '0;
+      b_count <= '0;
       b_rows_q <= '0;
       b_started_q <= 1'b0;
     end else begin
-      a_frame_q <= a_progress_frame;
+      a_count <= count_of(a_count, a_progress_frame);
       a_rows_q <= a_progress_rows;
       a_started_q <= a_progress_started;
-      b_frame_q <= b_progress_frame;
+      b_count <= count_of(b_count, b_progress_frame);
       b_rows_q <= b_progress_rows;
       b_started_q <= b_progress_started;
     end
   end
 
+  // A closure is of the progress frame, which the count may not have followed yet.
+  assign a_close_count = count_of(a_count, a_close_frame);
+
   // Oldest pending A entry
   // The entry stays in the A pending queue until its result is out, so the queue's 32
   // entries are the whole pending capacity.
-  assign current_is_status = current[98];
-  assign current_frame = current[97:96];
+  assign current_is_status = current[100];
+  assign current_count = current[99:96];
   assign current_max_row = current[63:48];
   assign take_current = !current_valid && a_head_valid;
 
@@ -157,27 +168,47 @@ module ccf_matcher #(
     if (take_current) begin
       current <= a_head;
       compare_box <= a_head[95:48];
-      compare_frame <= a_head[97:96];
     end
   end
 
   // Loader reference
   assign cluster_reference = current_valid && !current_is_status;
   assign progress_reference = !current_valid && !a_head_valid && a_started_q;
-  assign reference_frame = cluster_reference ? current_frame : a_frame_q;
+  assign reference_valid = cluster_reference || progress_reference;
+  assign reference_count = cluster_reference ? current_count : a_count;
   assign evict_limit = cluster_reference ? ({1'b0, current_max_row} + 17'd1) : {1'b0, a_rows_q};
   assign load_limit = {1'b0, evict_limit} + {15'd0, row_tolerance};
 
-  assign b_head_frame = b_head[15:14];
+  // The queue keeps two bits of the frame, so the head is taken for the latest frame of channel
+  // B with that number.
+  assign b_head_count = 4'(b_count - {2'b00, 2'(b_count[1:0] - b_head[15:14])});
   assign b_head_max_row = b_head[31:16];
-  assign head_qualifies = frame_older(b_head_frame, reference_frame) || ((b_head_frame == reference_frame) && ({2'b00, b_head_max_row} < load_limit));
-  assign load = b_head_valid && head_qualifies && (cluster_reference || progress_reference) && !compare_busy;
+  // Counts wrap modulo 16, and a difference of 8 to 15 is older.
+  assign head_difference = 4'(b_head_count - reference_count);
+  assign head_same = (head_difference == 4'd0);
+  assign head_qualifies = head_difference[3] || (head_same && ({2'b00, b_head_max_row} < load_limit));
+  assign load = b_head_valid && head_qualifies && reference_valid && !compare_busy;
   assign b_pop = load;
+
+  // Window ageing
+  // Entries stay live only while the reference keeps their frame. A status token leaving also
+  // retires them, since a marker that repeats its frame number leaves the count unchanged.
+  assign frame_moved = reference_valid && (reference_count != window_count);
+  assign retire = frame_moved || pass_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+    end else if (reference_valid) begin
+      window_count <= reference_count;
+    end
+  end
 
   // Compare decision
   assign queue_settled = b_empty || (b_head_valid && !head_qualifies);
-  assign b_passed = b_started_q && (frame_newer(b_frame_q, current_frame) || ((b_frame_q == current_frame) && ({2'b00, b_rows_q} > load_limit)));
-  assign issue = cluster_reference && !compare_busy && !match_valid && queue_settled && b_passed;
+  assign b_lead = 4'(b_count - current_count);
+  assign b_passed = b_started_q && ((!b_lead[3] && (b_lead != 4'd0)) || ((b_lead == 4'd0) && ({2'b00, b_rows_q} > load_limit)));
+  assign issue = cluster_reference && !compare_busy && !match_valid && queue_settled && b_passed && !frame_moved;
   assign pass_status = current_valid && current_is_status && !match_valid;
 
   // Window gate
@@ -186,7 +217,7 @@ module ccf_matcher #(
   logic window_load;
   logic window_clk;
 
-  assign window_load = load || issue || (stage_valid != '0);
+  assign window_load = load || issue || retire || (stage_valid != '0);
 
   ccf_clock_gate u_window_gate (
     .clk         (clk),
@@ -198,14 +229,17 @@ module ccf_matcher #(
   // Window
   for (genvar index = 0; index < WINDOW_DEPTH; index++) begin : g_window
     logic        previous_valid;
-    logic [63:0] previous_data;
+    logic        previous_live;
+    logic [61:0] previous_data;
     logic        in_window;
 
     if (index == 0) begin : g_first
       assign previous_valid = 1'b1;
-      assign previous_data = b_head;
+      assign previous_live = head_same;
+      assign previous_data = {b_head[63:16], b_head[13:0]};
     end else begin : g_next
       assign previous_valid = entry_valid[index - 1];
+      assign previous_live = entry_live[index - 1] && !retire;
       assign previous_data = entry_data[index - 1];
     end
 
@@ -216,14 +250,16 @@ module ccf_matcher #(
       .rst_n       (rst_n),
       .load        (load),
       .load_valid  (previous_valid),
+      .load_live   (previous_live),
       .load_data   (previous_data),
+      .retire      (retire),
       .entry_valid (entry_valid[index]),
+      .entry_live  (entry_live[index]),
       .entry_data  (entry_data[index]),
       .capture     (issue),
       .multiply    (stage_valid[0]),
       .in_window   (in_window),
       .a_box       (compare_box),
-      .a_frame     (compare_frame),
       .overlap     (entry_overlap[index])
     );
   end
@@ -233,7 +269,7 @@ module ccf_matcher #(
     if (!rst_n) begin
       window_evicted_event <= 1'b0;
     end else begin
-      window_evicted_event <= load && entry_valid[WINDOW_DEPTH - 1] && (entry_data[WINDOW_DEPTH - 1][15:14] == reference_frame) && (({1'b0, entry_data[WINDOW_DEPTH - 1][31:16]} + 17'd1) >= evict_limit);
+      window_evicted_event <= load && entry_valid[WINDOW_DEPTH - 1] && entry_live[WINDOW_DEPTH - 1] && !retire && (({1'b0, entry_data[WINDOW_DEPTH - 1][29:14]} + 17'd1) >= evict_limit);
     end
   end
 
@@ -319,11 +355,11 @@ module ccf_matcher #(
 
   always_ff @(posedge clk) begin
     if (compare_done) begin
-      match_a <= current;
+      match_a <= {current[100], current[97:0]};
       match_overlap <= best_overlap;
       match_b_sum <= (best_overlap != '0) ? best_b_sum : 14'd0;
     end else if (pass_status) begin
-      match_a <= current;
+      match_a <= {current[100], current[97:0]};
       match_overlap <= '0;
       match_b_sum <= '0;
     end

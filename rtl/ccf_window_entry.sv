@@ -5,15 +5,17 @@ module ccf_window_entry (
 
   input  logic        load,
   input  logic        load_valid,
-  input  logic [63:0] load_data,
+  input  logic        load_live,
+  input  logic [61:0] load_data,
+  input  logic        retire,
   output logic        entry_valid,
-  output logic [63:0] entry_data,
+  output logic        entry_live,
+  output logic [61:0] entry_data,
 
   input  logic        capture,
   input  logic        multiply,
   input  logic        in_window,
   input  logic [47:0] a_box,
-  input  logic [1:0]  a_frame,
   output logic [24:0] overlap
 );
 
@@ -21,7 +23,6 @@ module ccf_window_entry (
   logic [7:0]  b_max_column;
   logic [15:0] b_min_row;
   logic [15:0] b_max_row;
-  logic [1:0]  b_frame;
 
   logic [7:0]  a_min_column;
   logic [7:0]  a_max_column;
@@ -47,17 +48,29 @@ module ccf_window_entry (
     end
   end
 
+  // An entry takes part in compares only while live. The matcher loads it live only in the
+  // loader's reference frame and retires every entry when that frame moves on, so an entry
+  // never meets a later frame of the same number.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_live <= 1'b0;
+    end else if (load) begin
+      entry_live <= load_live;
+    end else if (retire) begin
+      entry_live <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       entry_data <= load_data;
     end
   end
 
-  assign b_min_column = entry_data[63:56];
-  assign b_max_column = entry_data[55:48];
-  assign b_min_row = entry_data[47:32];
-  assign b_max_row = entry_data[31:16];
-  assign b_frame = entry_data[15:14];
+  assign b_min_column = entry_data[61:54];
+  assign b_max_column = entry_data[53:46];
+  assign b_min_row = entry_data[45:30];
+  assign b_max_row = entry_data[29:14];
 
   assign a_min_column = a_box[47:40];
   assign a_max_column = a_box[39:32];
@@ -69,7 +82,7 @@ module ccf_window_entry (
   assign column_high = (a_max_column < b_max_column) ? a_max_column : b_max_column;
   assign row_low = (a_min_row > b_min_row) ? a_min_row : b_min_row;
   assign row_high = (a_max_row < b_max_row) ? a_max_row : b_max_row;
-  assign eligible = entry_valid && in_window && (b_frame == a_frame);
+  assign eligible = entry_valid && entry_live && in_window;
   assign column_span = {1'b0, column_high} - {1'b0, column_low} + 9'd1;
   assign row_span = {1'b0, row_high} - {1'b0, row_low} + 17'd1;
 

@@ -12,17 +12,19 @@ module tb_matcher #(
   always #4.348 clk = ~clk;
 
   // Queue models
-  logic [98:0] a_queue [$];
-  logic [63:0] b_queue [$];
+  logic [100:0] a_queue [$];
+  logic [63:0]  b_queue [$];
 
-  logic        a_head_valid = 1'b0;
-  logic [98:0] a_head = '0;
-  logic        a_pop;
+  logic         a_head_valid = 1'b0;
+  logic [100:0] a_head = '0;
+  logic         a_pop;
   logic        b_head_valid = 1'b0;
   logic [63:0] b_head = '0;
   logic        b_empty = 1'b1;
   logic        b_pop;
 
+  logic [1:0]  a_close_frame = '0;
+  logic [3:0]  a_close_count;
   logic [1:0]  a_frame = '0;
   logic [15:0] a_rows = '0;
   logic        a_started = 1'b0;
@@ -43,12 +45,18 @@ module tb_matcher #(
   int          errors = 0;
   int          evictions = 0;
 
+  // Entries popped from the A queue, for the check of each result's A word
+  logic [100:0] popped [$];
+
   ccf_matcher #(
     .WINDOW_DEPTH (DEPTH)
   ) u_dut (
     .clk                  (clk),
+    .free_clk             (clk),
     .rst_n                (rst_n),
     .test_enable          (1'b0),
+    .a_close_frame        (a_close_frame),
+    .a_close_count        (a_close_count),
     .a_head_valid         (a_head_valid),
     .a_head               (a_head),
     .a_pop                (a_pop),
@@ -76,7 +84,7 @@ module tb_matcher #(
   // Pops on the edge, visible heads from the falling edge
   always @(posedge clk) begin
     if (a_pop) begin
-      void'(a_queue.pop_front());
+      popped.push_back(a_queue.pop_front());
     end
     if (b_pop) begin
       void'(b_queue.pop_front());
@@ -95,16 +103,19 @@ module tb_matcher #(
   end
 
   // Stimulus helpers
+  // In the chip a B cluster reaches the queue's head some cycles after channel B's progress
+  // has moved to its frame, so the cases move b_frame first.
   task automatic push_b(input int min_column, input int max_column, input int min_row, input int max_row, input int frame, input int sum);
     b_queue.push_back({8'(min_column), 8'(max_column), 16'(min_row), 16'(max_row), 2'(frame), 14'(sum)});
   endtask
 
-  task automatic push_a(input int min_column, input int max_column, input int min_row, input int max_row, input int frame);
-    a_queue.push_back({1'b0, 2'(frame), 8'(min_column), 8'(max_column), 16'(min_row), 16'(max_row), 16'd7, 26'd1000, 6'd3});
+  // A entries carry the frame count, whose low bits are the frame number
+  task automatic push_a(input int min_column, input int max_column, input int min_row, input int max_row, input int count);
+    a_queue.push_back({1'b0, 4'(count), 8'(min_column), 8'(max_column), 16'(min_row), 16'(max_row), 16'd7, 26'd1000, 6'd3});
   endtask
 
-  task automatic push_status(input int frame);
-    a_queue.push_back({1'b1, 2'(frame), 96'd0});
+  task automatic push_status(input int count);
+    a_queue.push_back({1'b1, 4'(count), 96'd0});
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -115,6 +126,7 @@ module tb_matcher #(
     rst_n = 1'b0;
     a_queue.delete();
     b_queue.delete();
+    a_close_frame = '0;
     a_frame = '0;
     a_rows = '0;
     a_started = started;
@@ -124,9 +136,25 @@ module tb_matcher #(
     row_tolerance = 3'd2;
     window_size = 6'(DEPTH);
     evictions = 0;
+    popped.delete();
     wait_cycles(3);
     rst_n = 1'b1;
     wait_cycles(2);
+  endtask
+
+  // The result carries the A entry with the frame number in place of the count
+  task automatic check_a_word(input string name);
+    logic [100:0] entry;
+    if (popped.size() == 0) begin
+      $display("FAIL %s: result without a popped A entry", name);
+      errors++;
+      return;
+    end
+    entry = popped.pop_front();
+    if (match_a != {entry[100], entry[97:0]}) begin
+      $display("FAIL %s: A word %h, expected %h", name, match_a, {entry[100], entry[97:0]});
+      errors++;
+    end
   endtask
 
   task automatic expect_nothing(input string name, input int cycles);
@@ -158,6 +186,7 @@ module tb_matcher #(
     end else begin
       $display("pass %s: overlap %0d B sum %0d", name, overlap, b_sum);
     end
+    check_a_word(name);
     match_ready = 1'b1;
     @(negedge clk);
     match_ready = 1'b0;
@@ -176,9 +205,23 @@ module tb_matcher #(
     end else begin
       $display("pass %s: status token of frame %0d", name, frame);
     end
+    check_a_word(name);
     match_ready = 1'b1;
     @(negedge clk);
     match_ready = 1'b0;
+  endtask
+
+  task automatic wait_result(input string name);
+    int cycles;
+    cycles = 0;
+    while (!match_valid && cycles < 200) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!match_valid) begin
+      $display("FAIL %s: no result", name);
+      errors++;
+    end
   endtask
 
   task automatic expect_count(input string name, input int actual, input int expected);
@@ -214,7 +257,7 @@ module tb_matcher #(
     push_a(40, 49, 0, 1, 0);
     expect_match("no overlap is unmatched", 0, 0);
 
-    // Frames
+    // Frames ordered by count, here within one wrap of the frame numbers
     restart();
     push_b(0, 9, 0, 3, 0, 1);
     push_b(0, 9, 0, 3, 1, 2);
@@ -234,8 +277,9 @@ module tb_matcher #(
     expect_match("frame 2 without B clusters", 0, 0);
     b_frame = 2'd1;
     b_rows = 16'd0;
+    wait_cycles(2);
     push_b(0, 19, 0, 3, 0, 5);
-    push_a(0, 19, 0, 3, 0);
+    push_a(0, 19, 0, 3, 4);
     expect_match("frame 0 again after the wrap", 80, 5);
 
     // Window size
@@ -316,6 +360,8 @@ module tb_matcher #(
     expect_count("row 5 loads after A row 3", b_queue.size(), 0);
     a_frame = 2'd1;
     a_rows = 16'd0;
+    b_frame = 2'd1;
+    wait_cycles(2);
     push_b(0, 9, 0, 40, 0, 84);
     push_b(0, 9, 0, 2, 1, 85);
     wait_cycles(10);
@@ -355,6 +401,8 @@ module tb_matcher #(
     expect_count("eviction at A's last row counted", evictions, 2);
     a_frame = 2'd1;
     a_rows = 16'd0;
+    b_frame = 2'd1;
+    wait_cycles(2);
     push_b(0, 0, 0, 0, 1, 400);
     wait_cycles(10);
     expect_count("eviction of an older frame not counted", evictions, 2);
@@ -370,6 +418,200 @@ module tb_matcher #(
     expect_status("status after the cluster", 0);
     push_status(1);
     expect_status("lone status token", 1);
+
+    // Frame counts of A closures, read ahead of the count where the progress has not followed
+    restart();
+    a_frame = 2'd2;
+    wait_cycles(2);
+    a_close_frame = 2'd2;
+    wait_cycles(1);
+    expect_count("closure count in A's frame", 32'(a_close_count), 2);
+    a_close_frame = 2'd3;
+    wait_cycles(1);
+    expect_count("closure count one frame ahead of the progress", 32'(a_close_count), 3);
+    a_frame = 2'd3;
+    wait_cycles(2);
+    a_frame = 2'd0;
+    wait_cycles(2);
+    a_close_frame = 2'd0;
+    wait_cycles(1);
+    expect_count("closure count after the wrap", 32'(a_close_count), 4);
+    a_frame = 2'd2;
+    wait_cycles(2);
+    a_close_frame = 2'd2;
+    wait_cycles(1);
+    expect_count("closure count after a skipped number", 32'(a_close_count), 6);
+
+    // A window entry four frames old is not matched (status tokens and frame moves retire it)
+    restart();
+    b_frame = 2'd1;
+    push_b(10, 20, 1, 2, 0, 642);
+    push_a(200, 210, 1, 1, 0);
+    expect_match("four frames: frame 0 cluster apart from B", 0, 0);
+    push_status(0);
+    expect_status("four frames: status of frame 0", 0);
+    for (int frame = 1; frame <= 3; frame++) begin
+      a_frame = 2'(frame);
+      b_frame = 2'(frame + 1);
+      push_a(100, 100, 5, 5, frame);
+      expect_match($sformatf("four frames: one-pixel cluster of frame %0d", frame), 0, 0);
+      push_status(frame);
+      expect_status($sformatf("four frames: status of frame %0d", frame), frame);
+    end
+    a_frame = 2'd0;
+    b_frame = 2'd1;
+    push_a(10, 20, 1, 2, 4);
+    expect_match("entry four frames old not matched", 0, 0);
+
+    // The same with channel A's progress as the only reference between the clusters
+    restart();
+    b_frame = 2'd1;
+    push_b(10, 20, 1, 2, 0, 642);
+    push_a(200, 210, 1, 1, 0);
+    expect_match("progress only: frame 0 cluster", 0, 0);
+    for (int frame = 1; frame <= 4; frame++) begin
+      a_frame = 2'(frame);
+      b_frame = 2'(frame + 1);
+      wait_cycles(3);
+    end
+    push_a(10, 20, 1, 2, 4);
+    expect_match("progress only: entry four frames old not matched", 0, 0);
+
+    // An entry sixteen frames old, whose count has wrapped, is retired by the status tokens
+    restart();
+    b_frame = 2'd1;
+    push_b(10, 20, 1, 2, 0, 642);
+    push_a(200, 210, 1, 1, 0);
+    for (int frame = 0; frame < 16; frame++) begin
+      push_status(frame);
+    end
+    push_a(10, 20, 1, 2, 16);
+    expect_match("wrapped: frame 0 cluster", 0, 0);
+    for (int frame = 0; frame < 16; frame++) begin
+      b_frame = 2'(frame + 2);
+      expect_status($sformatf("wrapped: status of frame %0d", frame), frame);
+    end
+    expect_match("entry sixteen frames old not matched", 0, 0);
+
+    // A cluster of the next frame right behind one of the last, as when the status token
+    // between them was dropped: the entries retire before its compare
+    restart();
+    a_frame = 2'd1;
+    b_frame = 2'd2;
+    wait_cycles(2);
+    push_b(0, 9, 0, 0, 0, 61);
+    push_a(50, 59, 0, 0, 0);
+    push_a(0, 9, 0, 0, 1);
+    expect_match("no token: frame 0 cluster apart from B", 0, 0);
+    expect_match("no token: frame 1 cluster ignores frame 0 entry", 0, 0);
+
+    // A pending A cluster three frames behind channel B is compared
+    restart();
+    a_frame = 2'd1;
+    b_frame = 2'd2;
+    push_b(0, 0, 0, 0, 1, 11);
+    push_b(4, 4, 0, 0, 1, 12);
+    push_a(0, 0, 0, 0, 1);
+    push_a(4, 4, 0, 0, 1);
+    push_status(1);
+    wait_result("three behind: first cluster compared with B in frame 2");
+    b_frame = 2'd3;
+    wait_cycles(5);
+    a_frame = 2'd2;
+    b_frame = 2'd0;
+    wait_cycles(5);
+    expect_match("three behind: first cluster", 1, 11);
+    expect_match("cluster three frames behind B compared", 1, 12);
+    expect_status("three behind: status of frame 1", 1);
+
+    // A B cluster two frames behind channel A after a skipped number loads at once
+    restart();
+    a_frame = 2'd1;
+    b_frame = 2'd1;
+    wait_cycles(3);
+    a_frame = 2'd2;
+    wait_cycles(3);
+    a_frame = 2'd3;
+    wait_cycles(3);
+    push_b(0, 0, 40, 40, 1, 21);
+    b_frame = 2'd2;
+    wait_cycles(10);
+    expect_count("B cluster two frames behind A loads", b_queue.size(), 0);
+    b_frame = 2'd0;
+    a_frame = 2'd0;
+    wait_cycles(2);
+    push_b(130, 135, 0, 0, 0, 22);
+    push_a(130, 135, 0, 0, 4);
+    b_rows = 16'd10;
+    expect_match("cluster after the skip matched", 6, 22);
+
+    // An A cluster two frames ahead of channel B waits for B's own frame
+    restart();
+    b_frame = 2'd1;
+    b_rows = 16'd100;
+    a_frame = 2'd3;
+    push_a(50, 59, 0, 0, 3);
+    expect_nothing("A cluster two frames ahead of B waits", 30);
+    b_frame = 2'd2;
+    b_rows = 16'd0;
+    wait_cycles(2);
+    push_b(50, 59, 0, 0, 2, 31);
+    wait_cycles(5);
+    b_frame = 2'd3;
+    wait_cycles(2);
+    push_b(50, 59, 0, 0, 3, 32);
+    expect_nothing("A cluster waits for B to pass its frame", 30);
+    b_frame = 2'd0;
+    expect_match("two ahead: matched in its own frame", 10, 32);
+
+    // A B head three frames behind channel B, the largest distance read exactly, loads as
+    // older once the reference is an A cluster two frames past it
+    restart();
+    a_frame = 2'd1;
+    b_frame = 2'd1;
+    wait_cycles(2);
+    push_b(0, 9, 20, 20, 1, 41);
+    push_a(0, 9, 5, 5, 1);
+    push_status(1);
+    push_status(2);
+    push_a(0, 9, 0, 0, 3);
+    wait_cycles(3);
+    a_frame = 2'd2;
+    b_frame = 2'd2;
+    wait_cycles(3);
+    a_frame = 2'd3;
+    b_frame = 2'd3;
+    wait_cycles(2);
+    push_b(0, 9, 0, 0, 3, 42);
+    wait_cycles(3);
+    expect_count("head three behind: max row 20 held", b_queue.size(), 2);
+    b_frame = 2'd0;
+    expect_match("head three behind: cluster of max row 5 unmatched", 0, 0);
+    expect_status("head three behind: status of frame 1", 1);
+    expect_status("head three behind: status of frame 2", 2);
+    expect_match("head three frames behind B loads, frame 3 matched", 10, 42);
+
+    // Past the bound a head four frames behind channel B is read as B's latest frame with its number
+    restart();
+    a_frame = 2'd1;
+    b_frame = 2'd1;
+    push_b(0, 9, 20, 20, 1, 51);
+    push_a(0, 9, 5, 5, 1);
+    b_frame = 2'd2;
+    wait_cycles(3);
+    b_frame = 2'd3;
+    wait_cycles(3);
+    b_frame = 2'd0;
+    wait_cycles(3);
+    b_frame = 2'd1;
+    expect_match("four behind: cluster of max row 5 unmatched", 0, 0);
+    a_frame = 2'd2;
+    wait_cycles(1);
+    a_frame = 2'd3;
+    wait_cycles(1);
+    a_frame = 2'd0;
+    wait_cycles(10);
+    expect_count("head four frames behind B taken as newer and held", b_queue.size(), 1);
 
     if (errors == 0) begin
       $display("PASS tb_matcher");
