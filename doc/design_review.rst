@@ -267,8 +267,12 @@ clock gates by load condition, the ninth (below).
      - covered by
    * - Frames are numbered 0 to 3 in the frame marker, and a receiver
        starts after reset at a row end directly followed by a frame marker.
-     - 1, 15, 16
-     - ``+test=reset``, ``+test=directed``, model case ``frames``
+       The matcher orders frames by each channel's frame count, four bits
+       wide, and a window entry takes part only while it is of the loader's
+       reference frame.
+     - 1, 15, 16, 29 to 32
+     - ``+test=reset``, ``+test=directed``, model case ``frames``, matcher
+       unit bench
    * - The labeler never stalls for a label. A run that finds none is
        discarded and counted.
      - 10, 14
@@ -663,3 +667,78 @@ This review did not run a whole sign-off, the gate-level bench, the
 equivalence check, DRC, LVS, power or IR, and it did not compare the
 typical corner end by end. The trace of the chains and the reading of the
 clock arrivals used scripts kept in the build folder, not committed.
+
+Frame counts in the matcher
+---------------------------
+
+The cases below failed on the release 1.2 RTL, with the two links at most
+one frame apart. Each ordered two-bit frame numbers modulo 4 with nothing
+keeping the compared items within two frames of each other. The fix for
+all of them is the frame count of the interface, sections Link words and
+Matching, kept in four bits in the matcher and the A pending queue, with
+a live bit in each window entry. The unit bench cases named below fail on
+the release 1.2 matcher and pass on this one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - B runs one frame ahead of A. In frame 0, B has one cluster at
+       columns 10 to 20, rows 1 and 2, and A one at columns 200 to 210.
+       Frames 1 to 3 hold a one-pixel A cluster each and no B cluster. In
+       frame 4 (number 0 again) A has a cluster at columns 10 to 20, rows
+       1 and 2, and B none. The chip sends it as a particle with B sum
+       642, matched with B's cluster of frame 0, because entries left the
+       window only when newer ones loaded.
+     - serious
+     - A window entry is live only when it loads in the reference's frame,
+       and every entry is retired when the reference moves to another
+       count or a status token leaves. A compare waits one cycle after
+       such a move.
+     - matcher unit bench (entries four and sixteen frames old, with and
+       without status tokens), ``+test=directed`` with model case
+       ``frames`` (the same place four frames later)
+   * - 30
+     - A is in frame 1 and B in frame 2. A's marker 2 closes 46 one-pixel
+       clusters, of which 32 wait in the A pending queue. While the
+       matcher works through them, B sends its marker 0 and A its marker
+       3. The pending frame-1 cluster is then three numbers behind B's
+       progress, which read as older, so it waited for good. 10 cluster
+       records came out and no status record, and a third status token
+       would have found the reserved entries taken.
+     - serious
+     - The compare reads channel B's progress and the A cluster as frame
+       counts, so B four counts on is newer. The interface states the
+       distance over which counts are exact and what the chip does past
+       it.
+     - matcher unit bench (an A cluster three frames behind channel B)
+   * - 31
+     - B's FIFO is full after a row under 128 teeth and 35 rows at the
+       link rate, so its marker 2 is held and marker 3 dropped, while A
+       sends both. B's frame-1 cluster closes after A's labeler has
+       reached frame 3, two numbers behind, which neither loaded nor read
+       as older, and it held back every later B cluster. All six A
+       clusters of frames 0 and 1 came out unmatched, against six
+       particles with the markers sent apart.
+     - serious
+     - The B queue's head is read as the latest frame of channel B with
+       its number, which is exact up to three frames behind B, so the
+       cluster loads as older at once. At its next marker B's count
+       takes the skip and meets A's again.
+     - matcher unit bench (a B cluster two frames behind A after a
+       skipped number, a B head three frames behind B)
+   * - 32
+     - B's labeler still holds its marker 2 in the link FIFO while A's
+       has passed marker 3, so a pending A cluster of frame 3 is two
+       numbers ahead of B's progress, which read as newer. The cluster was
+       compared before B's clusters of frame 3 had loaded and came out
+       unmatched.
+     - moderate
+     - As for 30. The cluster waits until B's count passes its own.
+     - matcher unit bench (an A cluster two frames ahead of channel B)
