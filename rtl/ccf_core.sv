@@ -467,7 +467,6 @@ module ccf_core #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_matcher (
     .clk                  (match_clk),
-    .free_clk             (core_clk),
     .rst_n                (core_rst_n),
     .test_enable          (clock_gate_test_enable),
     .a_close_frame        (a_close_frame),

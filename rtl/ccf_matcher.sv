@@ -9,7 +9,6 @@ module ccf_matcher #(
   parameter int WINDOW_DEPTH = 8
 ) (
   input  logic         clk,
-  input  logic         free_clk,
   input  logic         rst_n,
   input  logic         test_enable,
 
@@ -85,6 +84,7 @@ module ccf_matcher #(
   logic [3:0]  b_count;
   logic [15:0] b_rows_q;
   logic        b_started_q;
+  logic        frame_step;
 
   logic        compare_busy;
   logic [COMPARE_STAGES-1:0] stage_valid;
@@ -122,9 +122,11 @@ module ccf_matcher #(
   logic [13:0] best_b_sum;
 
   // Progress inputs and frame counts
-  // These run on the ungated clock, because a count must see every step of the progress frame,
-  // also while the matcher's gate is closed.
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  // A count must see every step of its progress frame, so a step keeps the matcher busy, and
+  // with it the matcher's clock gate open, until the count has followed.
+  assign frame_step = (a_progress_frame != a_count[1:0]) || (b_progress_frame != b_count[1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_count <= '0;
       a_rows_q <= '0;
@@ -365,6 +367,6 @@ module ccf_matcher #(
     end
   end
 
-  assign busy = current_valid || a_head_valid || compare_busy || match_valid || !b_empty || window_evicted_event;
+  assign busy = current_valid || a_head_valid || compare_busy || match_valid || !b_empty || window_evicted_event || frame_step;
 
 endmodule

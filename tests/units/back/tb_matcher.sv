@@ -52,7 +52,6 @@ module tb_matcher #(
     .WINDOW_DEPTH (DEPTH)
   ) u_dut (
     .clk                  (clk),
-    .free_clk             (clk),
     .rst_n                (rst_n),
     .test_enable          (1'b0),
     .a_close_frame        (a_close_frame),
@@ -442,6 +441,21 @@ module tb_matcher #(
     wait_cycles(1);
     expect_count("closure count after a skipped number", 32'(a_close_count), 6);
 
+    // A step of either progress frame keeps the matcher busy until its count has followed, so
+    // that the matcher's gate cannot miss it
+    wait_cycles(2);
+    expect_count("idle matcher not busy", 32'(busy), 0);
+    b_frame = 2'd1;
+    #1;
+    expect_count("B frame step makes the matcher busy", 32'(busy), 1);
+    wait_cycles(1);
+    expect_count("busy ends once B's count has followed", 32'(busy), 0);
+    a_frame = 2'd3;
+    #1;
+    expect_count("A frame step makes the matcher busy", 32'(busy), 1);
+    wait_cycles(1);
+    expect_count("busy ends once A's count has followed", 32'(busy), 0);
+
     // A window entry four frames old is not matched (status tokens and frame moves retire it)
     restart();
     b_frame = 2'd1;
@@ -489,7 +503,7 @@ module tb_matcher #(
     expect_match("wrapped: frame 0 cluster", 0, 0);
     for (int frame = 0; frame < 16; frame++) begin
       b_frame = 2'(frame + 2);
-      expect_status($sformatf("wrapped: status of frame %0d", frame), frame);
+      expect_status($sformatf("wrapped: status of frame count %0d", frame), frame);
     end
     expect_match("entry sixteen frames old not matched", 0, 0);
 
