@@ -207,6 +207,7 @@ module ccf_matcher #(
   end
 
   // Compare decision
+  // An issue waits one cycle after the reference's frame moves, until the entries have retired.
   assign queue_settled = b_empty || (b_head_valid && !head_qualifies);
   assign b_lead = 4'(b_count - current_count);
   assign b_passed = b_started_q && ((!b_lead[3] && (b_lead != 4'd0)) || ((b_lead == 4'd0) && ({2'b00, b_rows_q} > load_limit)));
@@ -214,8 +215,8 @@ module ccf_matcher #(
   assign pass_status = current_valid && current_is_status && !match_valid;
 
   // Window gate
-  // The window and the maximum tree change only on a load, an issue or a
-  // valid tree stage, which is a few percent of cycles.
+  // The window and the maximum tree change only on a load, an issue, a
+  // retirement or a valid tree stage, which is a few percent of cycles.
   logic window_load;
   logic window_clk;
 
