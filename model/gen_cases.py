@@ -49,6 +49,13 @@ class Streams:
         self.both([0xFF10 | number])
         self.idle(gap)
 
+    def data_words(self, runs):
+        """Runs given as (start, end, peak, sum)."""
+        words = []
+        for start, end, peak, total in runs:
+            words += [start << 8 | end, peak << 10 | total]
+        return words
+
     def run_words(self, runs):
         words = []
         for start, end in runs:
@@ -454,6 +461,40 @@ def case_frames(streams):
     streams.marker(number, gap=250)
 
 
+# A marker right after a run that updates label 0 closes label 0 first
+CLOSURE_ROWS = [
+    [(104, 126, 1, 493)],
+    [(104, 108, 9, 993), (122, 126, 15, 789)],
+    [(104, 108, 12, 282), (110, 111, 1, 1), (122, 126, 63, 633)],
+]
+
+
+def closure_words(streams, marker):
+    words = []
+    for row in CLOSURE_ROWS[:-1]:
+        words += streams.data_words(row) + [ROW_END]
+    return words + streams.data_words(CLOSURE_ROWS[-1]) + [0xFF10 | marker]
+
+
+def case_closure(streams):
+    # on link A, with B a frame ahead, so the A clusters come unmatched
+    streams.sync(0)
+    streams.idle(20)
+    streams.words(streams.b, [0xFF11])
+    streams.idle(40)
+    streams.words(streams.a, closure_words(streams, 1))
+    streams.idle(300)
+
+    # on link B, seen in the B sum of an A box over the same rows
+    streams.words(streams.b, closure_words(streams, 2))
+    box = [(104, 126, 40, 500)]
+    streams.words(streams.a, sum((streams.data_words(box) + [ROW_END]
+                                  for _ in CLOSURE_ROWS), []) + [ROW_END])
+    streams.idle(300)
+    streams.align()
+    streams.words(streams.a, [0xFF12])
+
+
 def case_sustained(streams):
     generator = random.Random(50)
     streams.sync(0)
@@ -527,6 +568,7 @@ CASES = {
     'random2': case_random(202, b_lead=2000),
     'random3': case_random(303),
     'frames': case_frames,
+    'closure': case_closure,
     'sustained': case_sustained,
 }
 

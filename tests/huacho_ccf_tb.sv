@@ -1783,6 +1783,7 @@ module huacho_ccf_tb;
         plan_case("comb", 10.0, 10.0, 0.7, 2.9);
         plan_case("pool", 10.0, 10.0, 4.4, 8.2);
         plan_case("frames", 10.0, 10.0, 6.0, 1.9);
+        plan_case("closure", 10.0, 10.0, 2.0, 7.5);
         run_window();
         run_merge();
         run_hazard();
