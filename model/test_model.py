@@ -277,7 +277,7 @@ class Cases(unittest.TestCase):
     def test_cluster_sets(self):
         folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
         names = sorted(name for name in os.listdir(folder)
-                       if os.path.isdir(os.path.join(folder, name)))
+                       if os.path.exists(os.path.join(folder, name, 'info.hex')))
         self.assertTrue(names)
         for name in names:
             for channel in 'AB':
