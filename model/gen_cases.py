@@ -461,6 +461,9 @@ def case_frames(streams):
     streams.marker(number, gap=250)
 
 
+# 1,500 core cycles
+BURST_IDLE_CYCLES = 1305
+
 # A marker right after a run that updates label 0 closes label 0 first
 CLOSURE_ROWS = [
     [(104, 126, 1, 493)],
@@ -493,6 +496,21 @@ def case_closure(streams):
     streams.idle(300)
     streams.align()
     streams.words(streams.a, [0xFF12])
+
+
+def case_burst(streams):
+    # B a frame ahead, so every closure is compared at once
+    streams.sync(0)
+    streams.idle(20)
+    streams.words(streams.b, [0xFF11])
+    streams.idle(40)
+    for frame, count in enumerate(range(5, 25)):
+        streams.words(streams.a, streams.run_words([(10 * k, 10 * k + 1)
+                                                     for k in range(count)]))
+        streams.words(streams.a, [0xFF10 | (frame + 1) % 4])
+        streams.idle(100)
+        streams.words(streams.b, [0xFF10 | (frame + 2) % 4])
+        streams.idle(BURST_IDLE_CYCLES - 100)
 
 
 def case_sustained(streams):
@@ -569,7 +587,13 @@ CASES = {
     'random3': case_random(303),
     'frames': case_frames,
     'closure': case_closure,
+    'burst': case_burst,
     'sustained': case_sustained,
+}
+
+# Cases that drop records on purpose, with the model's findings that they may give
+DROPS = {
+    'burst': ('result FIFO full',),
 }
 
 
@@ -614,9 +638,15 @@ def main():
                 span_us = (runs[-1] - runs[0]) * model.LINK_PERIOD_NS / 1000
                 print(f'{"":10} link {channel}: {len(runs) / span_us:.1f} M runs/s over '
                       f'{span_us:.1f} us')
+        allowed = [text for text in result.errors
+                   if any(kind in text for kind in DROPS.get(name, ()))]
+        if allowed:
+            print(f'{"":10} not exact at {len(allowed)} points where the case drops records '
+                  f'on purpose ({", ".join(DROPS[name])}), the bench checks it by rule')
         for text in result.errors:
-            print(f'  error: {text}')
-            failed = True
+            if text not in allowed:
+                print(f'  error: {text}')
+                failed = True
         model.write_case(os.path.join(arguments.out, name), streams.a, streams.b,
                          result.records)
     return 1 if failed else 0

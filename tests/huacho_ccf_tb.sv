@@ -529,6 +529,57 @@ module huacho_ccf_tb;
     end
   endfunction
 
+  // Drop counts: each status record's result dropped count, plus its A pending full count unless
+  // the model places no such drop, must equal the cluster records missing before it. Every other
+  // count must equal the model's. Run after check_ordered, which has placed every record.
+  function automatic void check_drop_counts(input string name, input logic pending_known);
+    int next;
+    int missing;
+    int dropped;
+    logic [127:0] record;
+    logic [127:0] model;
+    next = 0;
+    missing = 0;
+    for (int index = 0; index < received; index++) begin
+      record = received_records[index];
+      while (next < expected_count && kind_of(expected[next]) == CLUSTER && expected[next] !== record) begin
+        missing = missing + 1;
+        next = next + 1;
+      end
+      if (next >= expected_count) begin
+        fail($sformatf("%s: record %0d not found in the expected list: %032h", name, index, record));
+      end
+      model = expected[next];
+      next = next + 1;
+      if (kind_of(record) == STATUS) begin
+        print_status(record);
+        if (missing >= 255) begin
+          fail($sformatf("%s: %0d cluster records missing before status record %0d, beyond what a count holds", name, missing, index));
+        end
+        dropped = byte_of(record, RESULT_DROPPED);
+        if (pending_known) begin
+          if (byte_of(record, PENDING_FULL) != byte_of(model, PENDING_FULL)) begin
+            fail($sformatf("%s: status record %0d counts %0d pending full, expected %0d", name, index, byte_of(record, PENDING_FULL),
+                           byte_of(model, PENDING_FULL)));
+          end
+        end else begin
+          dropped = dropped + byte_of(record, PENDING_FULL);
+        end
+        if (dropped != missing) begin
+          fail($sformatf("%s: status record %0d of frame %0d counts %0d dropped, but %0d cluster records are missing before it",
+                         name, index, record[121:120], dropped, missing));
+        end
+        for (int position = OVERFLOW_A; position <= WINDOW_EVICTED; position++) begin
+          if (position != RESULT_DROPPED && position != PENDING_FULL && byte_of(record, position) != byte_of(model, position)) begin
+            fail($sformatf("%s: status record %0d, byte %0d is %0d, expected %0d", name, index, position, byte_of(record, position),
+                           byte_of(model, position)));
+          end
+        end
+      end
+    end
+    $display("%s: %0d status records, each counting the %0d cluster records missing before it", name, status_count(), missing);
+  endfunction
+
   // link drivers
   function automatic logic is_single(input logic [15:0] word);
     return word == 16'hFF00 || word[15:2] == 14'b1111_1111_0001_00;
@@ -1087,6 +1138,34 @@ module huacho_ccf_tb;
 
     overflow_session();
     progress_session();
+    burst_session();
+  endtask
+
+  // Result drops: frames of 5 to 24 closures compared at once, with B a frame ahead, overrun the
+  // 4-record result FIFO, and each frame's status token follows its last compare.
+  task automatic burst_session();
+    int statuses;
+    statuses = 0;
+    load_case("burst");
+    for (int index = 0; index < expected_count; index++) begin
+      if (kind_of(expected[index]) == STATUS) begin
+        statuses = statuses + 1;
+      end
+    end
+    set_link_clocks(10.0, 10.0, 2.7, 6.4);
+    reset_chip(2.0 * RESET_NS);
+    #(LEAD_NS);
+    start_receiver(FORMED);
+    play_both();
+    while (status_count() < statuses) begin
+      #100.0;
+      if ($realtime - last_record_ns > RECORD_WAIT_NS) begin
+        fail($sformatf("burst: %0d of %0d status records", status_count(), statuses));
+      end
+    end
+    #(QUIET_NS);
+    check_ordered(1'b0);
+    check_drop_counts("burst", 1'b1);
   endtask
 
   // Loads on A's progress: A has taken its frame marker and ended no row, so B's row 0 clusters
