@@ -139,6 +139,7 @@ class Cluster:
     peak: int
     frame: int = 0
     epoch: int = 0         # frames since sync, never wraps
+    count: int = 0         # frame count of the interface
     label: int = 0
     row_end: int = 0       # row ended by the closing event (frame marker: row in progress)
     time: float = 0.0      # estimated closing time, ns
@@ -170,6 +171,7 @@ class Event:
     cluster: Cluster = None
     frame: int = 0
     epoch: int = 0
+    count: int = 0
     rows: int = 0
     address: int = 0
     data: int = 0
@@ -205,6 +207,7 @@ class Labeler:
         self.started = False
         self.frame = 0
         self.epoch = -1
+        self.count = 0
         self.rows = 0
 
         self.registers = reset_registers(depth)
@@ -273,7 +276,7 @@ class Labeler:
             self.parent[label] = label
             self.records[label] = Cluster(item.start, item.end, row, row, 0, 0, 0,
                                           frame=self.frame, epoch=self.epoch,
-                                          label=label)
+                                          count=self.count, label=label)
         else:
             roots = sorted({self.find(entry.label) for entry in touched})
             label = roots[0]
@@ -294,10 +297,12 @@ class Labeler:
             self.started = True
             self.frame = item.number
             self.epoch = 0
+            self.count = item.number
             self.rows = 0
             self.apply_config(item, time)
             self.events.append(Event('progress', time + 4 * cycle_time,
-                                     frame=self.frame, epoch=self.epoch, rows=0))
+                                     frame=self.frame, epoch=self.epoch,
+                                     count=self.count, rows=0))
             return 0
         if not self.started:
             return 0
@@ -334,9 +339,10 @@ class Labeler:
         else:
             if self.channel == 'A':
                 self.events.append(Event('status', done, frame=self.frame,
-                                         epoch=self.epoch))
+                                         epoch=self.epoch, count=self.count))
             self.in_use = set(closing)
             self.previous_row = []
+            self.count += (item.number - self.frame) % 4
             self.frame = item.number
             self.epoch += 1
             self.rows = 0
@@ -353,7 +359,7 @@ class Labeler:
                              f'at the event that closes labels {closing}')
         self.apply_config(item, done)
         self.events.append(Event('progress', done, frame=self.frame,
-                                 epoch=self.epoch, rows=self.rows))
+                                 epoch=self.epoch, count=self.count, rows=self.rows))
         return len(closing)
 
     def pending_min_pixels(self, current):
@@ -389,12 +395,15 @@ class Labeler:
         return peak
 
 
-def frame_newer(g, f):
-    return (g - f) % 4 in (1, 2)
+@dataclass
+class WindowEntry:
+    cluster: Cluster
+    part: bool             # takes part in compares
 
 
-def frame_older(g, f):
-    return (g - f) % 4 == 3
+def head_count(cluster, b_count):
+    """Frame count of a queued B cluster, taken as B's latest frame of its number."""
+    return b_count - (b_count - cluster.frame) % 4
 
 
 def overlap_area(a, b):
@@ -409,12 +418,12 @@ def compare(cluster, window, window_size, depth):
     best_overlap = 0
     best_sum = 0
     for entry in reversed(window[:count]):
-        if entry.frame != cluster.frame:
+        if not entry.part:
             continue
-        overlap = overlap_area(cluster, entry)
+        overlap = overlap_area(cluster, entry.cluster)
         if overlap > best_overlap:
             best_overlap = overlap
-            best_sum = min(B_SUM_MAX, entry.sum)
+            best_sum = min(B_SUM_MAX, entry.cluster.sum)
     return best_overlap, best_sum
 
 
@@ -523,20 +532,21 @@ def records_from_streams(channel_a, channel_b, writes, depth):
     evicted = 0
     window_differs = 0
     records = []
-    a_frame = None
-    a_epoch = None
-    a_rows = 0
+    reference_count = None
 
-    def load_while(loadable, reference):
-        nonlocal loaded, evicted
+    def load_while(loadable, count, row):
+        nonlocal loaded, evicted, reference_count
+        if count != reference_count:
+            for entry in window:
+                entry.part = False
+            reference_count = count
         while loaded < len(b_clusters) and loadable(b_clusters[loaded]):
-            entry = b_clusters[loaded]
-            window.insert(0, entry)
+            cluster = b_clusters[loaded]
+            window.insert(0, WindowEntry(cluster, cluster.count == count))
             loaded += 1
             if len(window) > depth:
                 gone = window.pop()
-                frame, row = reference
-                if gone.frame == frame and gone.maxr >= row:
+                if gone.part and gone.cluster.maxr >= row:
                     evicted += 1
 
     b_errors = [epoch_of(channel_b.link, cycle) for cycle in channel_b.link.errors]
@@ -544,33 +554,33 @@ def records_from_streams(channel_a, channel_b, writes, depth):
 
     for event in channel_a.labeler.events:
         if event.kind == 'progress':
-            a_frame = event.frame
-            a_epoch = event.epoch
-            a_rows = event.rows
             tolerance = registers[ROW_TOLERANCE]
-            load_while(lambda b: b.epoch < a_epoch
-                       or (b.epoch == a_epoch and b.maxr + 1 <= a_rows + tolerance),
-                       (a_frame, a_rows - 1))
+            load_while(lambda b: b.count < event.count
+                       or (b.count == event.count and b.maxr + 1 <= event.rows + tolerance),
+                       event.count, event.rows - 1)
         elif event.kind == 'config':
             if event.address in REGISTER_MASKS:
                 registers[event.address] = event.data & REGISTER_MASKS[event.address]
         elif event.kind == 'close':
             cluster = event.cluster
             tolerance = registers[ROW_TOLERANCE]
-            load_while(lambda b: b.epoch < cluster.epoch
-                       or (b.epoch == cluster.epoch
+            load_while(lambda b: b.count < cluster.count
+                       or (b.count == cluster.count
                            and b.maxr <= cluster.maxr + tolerance),
-                       (cluster.frame, cluster.maxr))
+                       cluster.count, cluster.maxr)
             overlap, b_sum = compare(cluster, window, registers[WINDOW_SIZE], depth)
             records.append(cluster_record(cluster, overlap, b_sum,
                                           registers[THRESHOLD]))
 
             # the window as the matching section states it, for the count
-            stated = [b for b in b_clusters if b.epoch < cluster.epoch
-                      or (b.epoch == cluster.epoch and b.maxr <= cluster.maxr + tolerance)]
-            if [id(b) for b in reversed(stated[-depth:])] != [id(b) for b in window]:
+            stated = [b for b in b_clusters if b.count < cluster.count
+                      or (b.count == cluster.count and b.maxr <= cluster.maxr + tolerance)]
+            if [id(b) for b in reversed(stated[-depth:])] != [id(e.cluster) for e in window]:
                 window_differs += 1
         elif event.kind == 'status':
+            # the token leaves the A pending queue
+            for entry in window:
+                entry.part = False
             ended = event.epoch
             counts = status_counts(
                 (0, 0),
@@ -626,6 +636,7 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
     b_queue = []
     pending = []
     window = []
+    reference_count = None
     result_fifo = []
     records = []
     evicted = 0
@@ -678,36 +689,37 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
             if len(pending) > A_PENDING_DEPTH:
                 errors.append(f'A pending queue overflows at {now:.0f} ns')
 
-        # reference of the loader
-        oldest = next((e for k, e in pending if k == 'cluster'), None)
-        if oldest is not None:
+        # reference of the loader, none while a status token is oldest
+        reference = None
+        if pending and pending[0][0] == 'cluster':
+            oldest = pending[0][1]
             cluster = oldest.cluster
             tolerance = (oldest.registers if a_first else registers)[ROW_TOLERANCE]
-
-            def loadable(b):
-                return frame_older(b.frame, cluster.frame) or (
-                    b.frame == cluster.frame and b.maxr <= cluster.maxr + tolerance)
-            reference = (cluster.frame, cluster.maxr)
-        elif a_progress is not None:
+            reference = (cluster.count, cluster.maxr, cluster.maxr + tolerance)
+        elif not pending and a_progress is not None:
             tolerance = registers[ROW_TOLERANCE]
+            reference = (a_progress.count, a_progress.rows - 1,
+                         a_progress.rows + tolerance - 1)
+        if reference is not None and reference[0] != reference_count:
+            for entry in window:
+                entry.part = False
+            reference_count = reference[0]
 
-            def loadable(b):
-                return frame_older(b.frame, a_progress.frame) or (
-                    b.frame == a_progress.frame
-                    and b.maxr + 1 <= a_progress.rows + tolerance)
-            reference = (a_progress.frame, a_progress.rows - 1)
-        else:
-            def loadable(b):
+        def loadable(b):
+            if reference is None or b_progress is None:
                 return False
-            reference = None
+            count = head_count(b, b_progress.count)
+            return count < reference[0] or (count == reference[0] and b.maxr <= reference[2])
 
         # one load a cycle
         head_moves = bool(b_queue) and loadable(b_queue[0])
         if head_moves:
-            window.insert(0, b_queue.pop(0))
+            cluster = b_queue.pop(0)
+            window.insert(0, WindowEntry(cluster, head_count(cluster, b_progress.count)
+                                         == reference[0]))
             if len(window) > depth:
                 gone = window.pop()
-                if gone.frame == reference[0] and gone.maxr >= reference[1]:
+                if gone.part and gone.cluster.maxr >= reference[1]:
                     evicted += 1
             head_moves = bool(b_queue) and loadable(b_queue[0])
 
@@ -719,6 +731,8 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
             if kind == 'status':
                 if a_first or occupancy() < RESULT_FIFO_DEPTH:
                     pending.pop(0)
+                    for entry in window:
+                        entry.part = False
                     counts = status_counts(
                         (0, 0),
                         (sum(1 for t in a_error_times if t <= now),
@@ -731,8 +745,8 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
             elif b_progress is not None and not head_moves:
                 cluster = payload.cluster
                 settings = payload.registers if a_first else registers
-                ready = frame_newer(b_progress.frame, cluster.frame) or (
-                    b_progress.frame == cluster.frame
+                ready = b_progress.count > cluster.count or (
+                    b_progress.count == cluster.count
                     and b_progress.rows >= cluster.maxr + 2 + settings[ROW_TOLERANCE])
                 if ready:
                     pending.pop(0)

@@ -162,25 +162,42 @@ def box(minc, maxc, minr, maxr, total=0, frame=0):
     return model.Cluster(minc, maxc, minr, maxr, 0, total, 0, frame=frame)
 
 
+def entry(minc, maxc, minr, maxr, total=0, part=True):
+    return model.WindowEntry(box(minc, maxc, minr, maxr, total), part)
+
+
 class Compare(unittest.TestCase):
 
     def test_largest_overlap(self):
         cluster = box(10, 19, 0, 3)
-        window = [box(5, 14, 0, 3, total=2), box(12, 21, 0, 3, total=1)]
+        window = [entry(5, 14, 0, 3, total=2), entry(12, 21, 0, 3, total=1)]
         self.assertEqual(model.compare(cluster, window, 16, 16), (32, 1))
 
     def test_tie_goes_to_oldest(self):
         cluster = box(50, 59, 1, 2)
-        newest_first = [box(57, 65, 2, 2, total=7), box(44, 52, 1, 1, total=9)]
+        newest_first = [entry(57, 65, 2, 2, total=7), entry(44, 52, 1, 1, total=9)]
         self.assertEqual(model.compare(cluster, newest_first, 16, 16), (3, 9))
 
-    def test_window_size_and_frame(self):
+    def test_window_size_and_part(self):
         cluster = box(0, 9, 0, 0)
-        window = [box(0, 1, 0, 0, total=1), box(0, 9, 0, 0, total=2),
-                  box(0, 9, 0, 0, total=3, frame=1)]
+        window = [entry(0, 1, 0, 0, total=1), entry(0, 9, 0, 0, total=2),
+                  entry(0, 9, 0, 0, total=3, part=False)]
         self.assertEqual(model.compare(cluster, window, 1, 16), (2, 1))
         self.assertEqual(model.compare(cluster, window, 0, 16), (0, 0))
         self.assertEqual(model.compare(cluster, window, 63, 2), (10, 2))
+
+    def test_frame_count_follows_skips(self):
+        # markers 1, 2, then 0 after a dropped 3, a repeated 0, and 1
+        link = model.decode_link(lines(0xFF00, 0xFF11, 0xFF12, 0xFF10, 0xFF10, 0xFF11), 'B')
+        labeler = model.Labeler('B')
+        labeler.process(link.items, lambda labeler, time: 1)
+        self.assertEqual([e.count for e in labeler.events if e.kind == 'progress'],
+                         [1, 2, 4, 4, 5])
+
+    def test_queued_cluster_is_of_latest_frame_of_its_number(self):
+        self.assertEqual(model.head_count(box(0, 0, 0, 0, frame=1), 5), 5)
+        self.assertEqual(model.head_count(box(0, 0, 0, 0, frame=1), 4), 1)
+        self.assertEqual(model.head_count(box(0, 0, 0, 0, frame=3), 4), 3)
 
     def test_cluster_record_bytes(self):
         cluster = model.Cluster(10, 19, 0x0102, 0x0105, 40, 0x123456, 5, frame=3)
