@@ -22,6 +22,7 @@ class Streams:
         self.b = []
         self.random = random.Random(seed)
         self.depth = depth
+        self.dropped_b = []    # B link cycles whose word the link FIFO drops
 
     def align(self):
         length = max(len(self.a), len(self.b))
@@ -124,11 +125,9 @@ def shifted(image, rows, columns):
 
 # cases
 def flush_window(streams):
-    # With few B clusters a frame, the window keeps entries of four frames
-    # back, which carry the same frame number, and whether their eviction
-    # counts would depend on the timing. One row of WINDOW_DEPTH B-only
-    # clusters away from the A clusters pushes out every older entry. More
-    # than that would evict entries of the same row.
+    # One row of WINDOW_DEPTH B-only clusters away from the A clusters
+    # pushes every older entry out of the window. More than that would evict
+    # entries of the same row, and whether those count depends on the timing.
     for _ in range(9):
         streams.row([], [], gap=4)
     streams.row([], [(16 * k, 16 * k) for k in range(streams.depth)], gap=20)
@@ -138,10 +137,6 @@ def flush_window(streams):
 def case_directed(streams):
     streams.sync(0)
     streams.idle(20)
-
-    # The dense B frames come first, while the window holds no entry with a
-    # reused frame number. Evicting such an entry counts or not depending on
-    # the timing, so later frames would make the eviction count inexact.
 
     # long B-only stretch, WINDOW_DEPTH clusters every third row, then a
     # particle. A row of more clusters would evict entries of its own row,
@@ -209,9 +204,7 @@ def case_directed(streams):
     streams.row([], [], gap=60)
     streams.marker(1, gap=300)
 
-    # The window still holds entries of the first frames 2 and 3, which
-    # would count as evicted in the last frames depending on the timing.
-    # B-only clusters above the next A box push them out first.
+    # B-only clusters above the next A box push the older entries out
     flush_window(streams)
     streams.row([(140, 150)], [], gap=6)
     streams.row([(140, 150)], [], gap=6)
@@ -461,6 +454,81 @@ def case_frames(streams):
     streams.marker(number, gap=250)
 
 
+def case_aged(streams):
+    # B a frame ahead, and its only cluster is of frame 0
+    streams.sync(0)
+    streams.idle(20)
+    b_run = streams.data_words([(10, 20, 30, 321)])
+    streams.words(streams.b, [ROW_END] + b_run + [ROW_END] + b_run + [ROW_END, ROW_END, 0xFF11])
+    streams.words(streams.a, [ROW_END] + streams.data_words([(200, 210, 12, 400)])
+                  + [ROW_END, ROW_END])
+    streams.idle(100)
+
+    # one-pixel A clusters in frames 1 to 3, then the B box's place four frames on
+    for frame in range(1, 5):
+        streams.words(streams.a, [0xFF10 | frame % 4])
+        streams.idle(50)
+        streams.words(streams.b, [0xFF10 | (frame + 1) % 4])
+        streams.idle(100)
+        if frame < 4:
+            streams.words(streams.a, streams.data_words([(100 + frame, 100 + frame, 5, 50)])
+                          + [ROW_END, ROW_END])
+        else:
+            a_run = streams.data_words([(10, 20, 20, 300)])
+            streams.words(streams.a, [ROW_END] + a_run + [ROW_END] + a_run + [ROW_END, ROW_END])
+        streams.idle(200)
+    streams.words(streams.a, [0xFF11])
+
+
+def case_behind(streams):
+    # A in frame 1 and B in frame 2
+    streams.sync(0)
+    streams.idle(20)
+    streams.words(streams.a, [0xFF11])
+    streams.words(streams.b, [0xFF11, 0xFF12])
+    streams.idle(100)
+
+    # 46 closures at A's marker 2, with B's marker 3 one cycle before it
+    streams.words(streams.a, streams.run_words([(4 * k, 4 * k) for k in range(46)]))
+    streams.b += [0] * (len(streams.a) - 1 - len(streams.b))
+    streams.words(streams.b, [0xFF13])
+    streams.words(streams.a, [0xFF12])
+    streams.idle(174)
+
+    # B's marker 0 comes while A's frame 1 clusters still wait
+    streams.words(streams.a, streams.run_words([(10, 12)]) + [ROW_END]
+                  + streams.run_words([(10, 12), (50, 51)]) + [ROW_END, ROW_END])
+    streams.words(streams.b, [0xFF10])
+    streams.idle(10)
+    streams.words(streams.a, [0xFF13])
+
+
+def case_skip(streams):
+    streams.sync(1)
+    streams.idle(20)
+
+    # B's longest stall fills its link FIFO, which holds marker 2 and drops marker 3
+    streams.words(streams.b, streams.run_words([(2 * k, 2 * k) for k in range(128)]) + [ROW_END]
+                  + streams.run_words([(0, 255)]) + [ROW_END])
+    for _ in range(35):
+        streams.words(streams.b, streams.run_words([(100, 100)]) + [ROW_END])
+    streams.a += [0] * (len(streams.b) - len(streams.a))
+    streams.both([0xFF12, 0xFF13])
+    streams.dropped_b.append(len(streams.b) - 1)
+    streams.idle(400)
+
+    # frames 3, 0 and 1 alike, B 174 link cycles (200 core cycles) ahead
+    content = []
+    for markers in ([0xFF10], [0xFF11], [0xFF12, 0xFF13]):
+        content += streams.run_words([(130, 130), (132, 135), (143, 143)]) + [ROW_END]
+        content += streams.run_words([(125, 135), (151, 154)]) + [ROW_END, ROW_END]
+        content += [0] * 300 + markers
+    streams.b += [VALID | word if word else 0 for word in content]
+    streams.a += [0] * 174
+    streams.a += [VALID | word if word else 0 for word in
+                  [word & 0xFFFF for word in streams.b[-len(content):]]]
+
+
 # 1,500 core cycles
 BURST_IDLE_CYCLES = 1305
 
@@ -588,12 +656,17 @@ CASES = {
     'frames': case_frames,
     'closure': case_closure,
     'burst': case_burst,
+    'aged': case_aged,
+    'behind': case_behind,
+    'skip': case_skip,
     'sustained': case_sustained,
 }
 
 # Cases that drop records on purpose, with the model's findings that they may give
 DROPS = {
     'burst': ('result FIFO full',),
+    'behind': ('result FIFO full', 'A pending queue overflows'),
+    'skip': ('link FIFO B reaches',),
 }
 
 
@@ -614,7 +687,9 @@ def main():
             else:
                 CASES[name](streams)
             streams.idle(400)
-            result = model.run_case(streams.a, streams.b, arguments.depth)
+            kept_b = [0 if cycle in streams.dropped_b else value
+                      for cycle, value in enumerate(streams.b)]
+            result = model.run_case(streams.a, kept_b, arguments.depth)
             if not result.errors or not name.startswith('random'):
                 break
         stats = result.stats

@@ -59,6 +59,7 @@ module huacho_ccf_tb;
   localparam int WINDOW_MIN = 8;
   localparam int WINDOW_MAX = 32;
   localparam real LONE_RECORD_NS = 1000.0;
+  localparam real BEHIND_WAIT_NS = 40000.0;
 
   // BIST: done rises 10,253 core cycles after reset ends, as the interface states
   localparam int BIST_CYCLES = 10253;
@@ -531,8 +532,9 @@ module huacho_ccf_tb;
 
   // Drop counts: each status record's result dropped count, plus its A pending full count unless
   // the model places no such drop, must equal the cluster records missing before it. Every other
-  // count must equal the model's. Run after check_ordered, which has placed every record.
-  function automatic void check_drop_counts(input string name, input logic pending_known);
+  // count must equal the model's, but for those that free_counts marks as timing-dependent.
+  // Run after check_ordered, which has placed every record.
+  function automatic void check_drop_counts(input string name, input logic pending_known, input logic [15:0] free_counts);
     int next;
     int missing;
     int dropped;
@@ -570,7 +572,8 @@ module huacho_ccf_tb;
                          name, index, record[121:120], dropped, missing));
         end
         for (int position = OVERFLOW_A; position <= WINDOW_EVICTED; position++) begin
-          if (position != RESULT_DROPPED && position != PENDING_FULL && byte_of(record, position) != byte_of(model, position)) begin
+          if (position != RESULT_DROPPED && position != PENDING_FULL && !free_counts[position] &&
+              byte_of(record, position) != byte_of(model, position)) begin
             fail($sformatf("%s: status record %0d, byte %0d is %0d, expected %0d", name, index, position, byte_of(record, position),
                            byte_of(model, position)));
           end
@@ -1139,33 +1142,74 @@ module huacho_ccf_tb;
     overflow_session();
     progress_session();
     burst_session();
+    behind_session();
+    skip_session();
   endtask
 
-  // Result drops: frames of 5 to 24 closures compared at once, with B a frame ahead, overrun the
-  // 4-record result FIFO, and each frame's status token follows its last compare.
-  task automatic burst_session();
+  // Case played from reset with the receiver checking form only, until every expected status record
+  // has come, each within limit_ns of the last word or record before it.
+  task automatic play_statuses(input string name, input real limit_ns, input real phase_a, input real phase_b);
     int statuses;
+    realtime from_ns;
     statuses = 0;
-    load_case("burst");
     for (int index = 0; index < expected_count; index++) begin
       if (kind_of(expected[index]) == STATUS) begin
         statuses = statuses + 1;
       end
     end
-    set_link_clocks(10.0, 10.0, 2.7, 6.4);
+    set_link_clocks(10.0, 10.0, phase_a, phase_b);
     reset_chip(2.0 * RESET_NS);
     #(LEAD_NS);
     start_receiver(FORMED);
     play_both();
     while (status_count() < statuses) begin
       #100.0;
-      if ($realtime - last_record_ns > RECORD_WAIT_NS) begin
-        fail($sformatf("burst: %0d of %0d status records", status_count(), statuses));
+      from_ns = last_record_ns > last_word_ns[0] ? last_record_ns : last_word_ns[0];
+      from_ns = from_ns > last_word_ns[1] ? from_ns : last_word_ns[1];
+      if ($realtime - from_ns > limit_ns) begin
+        fail($sformatf("%s: %0d of %0d status records, then nothing for %0.0f ns", name, status_count(), statuses, limit_ns));
       end
     end
     #(QUIET_NS);
+  endtask
+
+  // A waiting cluster three numbers behind B's frame: A's frame 1 closes 46 clusters with B in
+  // frame 3, and B's marker 0 comes while they wait. With no further input, every kept record and
+  // the status records must come out, and the counts must account for the rest. The queue drains
+  // at a record each 32 core cycles, about 9 us, so 40 us leaves room.
+  task automatic behind_session();
+    load_case("behind");
+    play_statuses("behind", BEHIND_WAIT_NS, 1.4, 8.1);
     check_ordered(1'b0);
-    check_drop_counts("burst", 1'b1);
+    check_drop_counts("behind", 1'b0, 16'h0);
+  endtask
+
+  // Skipped frame number: B's link FIFO is full when its markers 2 and 3 arrive back to back, so
+  // marker 3 is dropped and B's number goes from 2 to 0. The case's records take that marker as
+  // dropped. Every record must come in order, the cluster records exactly, and the status counts
+  // but B's overflow and window evicted, which depend on when B's FIFO fills, must equal the model's.
+  task automatic skip_session();
+    load_case("skip");
+    play_statuses("skip", RECORD_WAIT_NS, 4.9, 0.6);
+    if (received != expected_count) begin
+      fail($sformatf("skip: %0d records received, %0d expected", received, expected_count));
+    end
+    for (int index = 0; index < received; index++) begin
+      if (kind_of(expected[index]) == CLUSTER ? received_records[index] !== expected[index] :
+          byte_of(received_records[index], 0) != byte_of(expected[index], 0)) begin
+        fail($sformatf("skip: record %0d is %032h, expected %032h", index, received_records[index], expected[index]));
+      end
+    end
+    check_drop_counts("skip", 1'b1, 16'h1 << OVERFLOW_B | 16'h1 << WINDOW_EVICTED);
+  endtask
+
+  // Result drops: frames of 5 to 24 closures compared at once, with B a frame ahead, overrun the
+  // 4-record result FIFO, and each frame's status token follows its last compare.
+  task automatic burst_session();
+    load_case("burst");
+    play_statuses("burst", RECORD_WAIT_NS, 2.7, 6.4);
+    check_ordered(1'b0);
+    check_drop_counts("burst", 1'b1, 16'h0);
   endtask
 
   // Loads on A's progress: A has taken its frame marker and ended no row, so B's row 0 clusters
@@ -1863,6 +1907,7 @@ module huacho_ccf_tb;
         plan_case("pool", 10.0, 10.0, 4.4, 8.2);
         plan_case("frames", 10.0, 10.0, 6.0, 1.9);
         plan_case("closure", 10.0, 10.0, 2.0, 7.5);
+        plan_case("aged", 10.0, 10.0, 5.2, 3.3);
         run_window();
         run_merge();
         run_hazard();
