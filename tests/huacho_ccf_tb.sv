@@ -533,7 +533,7 @@ module huacho_ccf_tb;
   // Drop counts: each status record's result dropped count, plus its A pending full count unless
   // the model places no such drop, must equal the cluster records missing before it. Every other
   // count must equal the model's, but for those that free_counts marks as timing-dependent.
-  // Run after check_ordered, which has placed every record.
+  // Run once the records have been checked for order.
   function automatic void check_drop_counts(input string name, input logic pending_known, input logic [15:0] free_counts);
     int next;
     int missing;
