@@ -16,7 +16,9 @@ set_timing_derate -late 1.05 -net_delay
 # Mode pins
 # Scan mode selects core_clk for every domain and the raw reset
 set_case_analysis 1 [get_ports scan_mode]
-# Capture: scan flops take their functional input and clock gates follow their enables
+# Capture: scan flops take their functional input and clock gates follow
+# their enables. scan_en's changes at either end of capture are timed in
+# shift.
 set_case_analysis 0 [get_ports scan_en]
 
 # Link clocks and valid pins

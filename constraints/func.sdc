@@ -115,3 +115,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_b_clk]
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports {link_a_data[*]}] -to [get_clocks core_clk]
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports {link_b_data[*]}] -to [get_clocks core_clk]
 
+
+# scan_en into the link domains
+# In functional mode scan_en is 0, and its changes are timed in shift, where
+# every domain runs on core_clk. There the link domains' scan enables need
+# some 2.5 ns of delay behind the pad at the slow corner to hold, which the
+# 8 ns crossing bound cannot carry behind a 4 ns input delay and the enable
+# tree. The path keeps the 16 ns bound of the scan inputs above.
+set_max_delay 16.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {link_a_clk link_b_clk}]

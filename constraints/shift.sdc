@@ -16,8 +16,12 @@ set_timing_derate -late 1.05 -net_delay
 # Mode pins
 # Scan mode selects core_clk for every domain and the raw reset
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: scan flops take their scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as data. It changes 0 to 4 ns after the
+# last shift edge and after the capture edge, so its paths into every scan
+# enable and clock-gate test enable must hold against the same edge at the
+# leaves, which the link domains see some 3.5 ns after the pin through
+# their clock muxes. With scan_en free the functional paths are timed at
+# the shift period too, as in capture.
 
 # Link clocks and valid pins
 # The tester holds the link clocks and valid pins low in scan modes. The

@@ -955,6 +955,13 @@ The other ports leave these budgets.
        capture)
      - 4.4 ns for the pad and the first flop in func and bist, 34.8 ns in
        shift and capture
+   * - scan_en into every scan enable and clock-gate test enable
+     - 0.0 ns to 4.0 ns after core_clk, timed as data in shift at the slow
+       and fast corners
+     - 34.8 ns, and hold against the same core_clk edge at the leaves.
+       The link domains see that edge about 3.5 ns after its pad, so their
+       scan enables and the gate of the clock gates' test enable take
+       scan_en through a delay chain of their own
    * - scan inputs on the link data pads
      - 0.0 ns to 4.0 ns after core_clk, shift and capture
      - 34.8 ns, and hold against a core clock that reaches the link

@@ -109,11 +109,13 @@ export POST_CTS_TCL = $(FLOW_INPUTS)post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 # hold into the SRAM data inputs
 export HOLD_SLACK_MARGIN = 0.1
-# Hold in the scan and BIST modes is repaired once, on placement
-# estimates behind the tree, and no later stage reads those modes. The
-# functional margin is used: with 0.2 ns the repair added 13,000 buffers,
-# 4.6% of the cell area.
+# Hold in the scan and BIST modes is repaired on placement estimates
+# behind the tree, and again by the routed ECO. The functional margin is
+# used: with 0.2 ns the repair added 13,000 buffers, 4.6% of the cell area.
 export TEST_MODE_HOLD_MARGIN = 0.1
+# scan_en's delay chain for the link branches: the margin above plus the
+# 0.3 ns by which routed link trees came later than their estimates
+export SCAN_EN_LINK_HOLD_MARGIN = 0.4
 
 # global route
 # Antennas are repaired in the hook, with a 30% margin on the ratios.

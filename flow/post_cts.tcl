@@ -25,13 +25,15 @@ estimate_parasitics -placement
 # while the core's scan enables are clocked some 3 ns later, so every leaf
 # of its buffer tree missed hold in the functional mode and the repair put
 # two to four delay cells before each one (1,061 cells on the RTL with the
-# load-condition gates). The link domains' scan enables keep only the 8 ns
-# crossing bound from core_clk and have no hold check, and placement had
-# mixed them into the same tree, so no delay could stand at its root. They
-# move to branches of their own straight from the pad, one for each
-# polarity that the tree's inverters left them, and a chain of delay cells
-# at the root then serves the core, one cell at a time while hold from
-# scan_en is short and setup keeps 1 ns.
+# load-condition gates). The link domains' scan enables and the gate of the
+# clock gates' test enable are timed in shift alone, where the link domains
+# take core_clk some 3.5 ns after its pin. Placement had mixed them into the
+# same tree, so no one delay could stand at its root. They move to branches
+# of their own from the pad, one for each polarity that the tree's
+# inverters left them, and each root then gets its own chain of delay
+# cells, one cell at a time while hold from scan_en is short and setup
+# keeps 1 ns: the core's in the functional mode here, the branches' in
+# shift below.
 set block [ord::get_db_block]
 
 proc output_net {inst} {
@@ -175,7 +177,42 @@ detailed_placement
 # Hold in the scan and BIST modes, whose constraints stand beside this
 # file in the stage input folder (scan_hold.tcl)
 source [file join [file dirname [info script]] scan_hold.tcl]
-all_mode_hold_repair [file dirname [info script]] $::env(TEST_MODE_HOLD_MARGIN)
+all_mode_scenes [file dirname [info script]]
+estimate_parasitics -placement
+
+# delay chain for the link branches
+# Timed over every mode and corner at once, which for these pins is shift.
+# The chain stops at SCAN_EN_LINK_HOLD_MARGIN, above the test modes' hold
+# margin by what the routed link trees add to their latency.
+set branch_pins {}
+foreach inverted {0 1} {
+  set driver [$block findInst scan_en_branch_$inverted]
+  if {$driver ne "NULL"} {
+    lappend branch_pins scan_en_branch_$inverted/A
+  }
+}
+set head [insert_buffer -load_pins $branch_pins -buffer_cell sg13g2_dlygate4sd3_1 \
+  -buffer_name scan_en_link_delay -net_name scan_en_link_delayed]
+set chain_end [get_pins [get_full_name $head]/X]
+set link_delays 1
+while {1} {
+  estimate_parasitics -placement
+  set hold [lindex [find_timing_paths -from [get_ports scan_en] -through $chain_end -path_delay min -sort_by_slack] 0]
+  set setup [lindex [find_timing_paths -from [get_ports scan_en] -through $chain_end -path_delay max -sort_by_slack] 0]
+  if {[$hold slack] * 1e9 >= $::env(SCAN_EN_LINK_HOLD_MARGIN) || [$setup slack] * 1e9 < 1.0 || $link_delays >= 12} {
+    break
+  }
+  set head [insert_buffer -load_pins [list [get_full_name $head]/A] -buffer_cell sg13g2_dlygate4sd3_1 \
+    -buffer_name scan_en_link_delay -net_name scan_en_link_delayed]
+  incr link_delays
+}
+puts [format "post_cts: %d delay cells behind scan_en for the link branches, hold from it %.3f ns, setup %.3f ns" \
+  $link_delays [expr {[$hold slack] * 1e9}] [expr {[$setup slack] * 1e9}]]
+if {[$hold slack] < 0} {
+  error "post_cts: scan_en into the link branches still misses hold by [format %.3f [expr {[$hold slack] * 1e9}]] ns"
+}
+
+all_mode_hold_repair $::env(TEST_MODE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -43,8 +43,7 @@ proc all_mode_scenes {sdc_dir {parasitics {}}} {
   set_mode func
 }
 
-proc all_mode_hold_repair {sdc_dir margin} {
-  all_mode_scenes $sdc_dir
+proc all_mode_hold_repair {margin} {
   estimate_parasitics -placement
   all_mode_report "before the repair in every mode"
   repair_timing -hold -hold_margin $margin -verbose

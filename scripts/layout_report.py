@@ -244,7 +244,7 @@ def main():
     parser.add_argument('--repair-timing', default='', help='how the slack through repair buffers was timed')
     parser.add_argument('--fanout-limit', type=int, default=8)
     parser.add_argument('--hold-names', nargs='+', default=['hold*'])
-    parser.add_argument('--scan-delay-names', nargs='+', default=['scan_en_delay*'])
+    parser.add_argument('--scan-delay-names', nargs='+', default=['scan_en_delay*', 'scan_en_link_delay*'])
     parser.add_argument('--repair-names', nargs='+', required=True)
     parser.add_argument('--test-names', nargs='+', default=[])
     parser.add_argument('--gate-cells', nargs='+', default=['*lgcp*'])
