@@ -73,7 +73,8 @@ proc route_violations {report stage} {
         lappend nets $name
       }
     } elseif {[string match *bbox* $line]} {
-      if {![regexp "bbox = \\($number, $number\\) - \\($number, $number\\)" $line -> x1 y1 x2 y2]} {
+      # the router pads the numbers of some violation types with spaces
+      if {![regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $line -> x1 y1 x2 y2]} {
         error "$stage: unparsed violation place in $report: $line"
       }
       lappend places [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
