@@ -711,7 +711,12 @@ the release 1.2 matcher and pass on this one.
        3. The pending frame-1 cluster is then three numbers behind B's
        progress, which read as older, so it waited for good. 10 cluster
        records came out and no status record, and a third status token
-       would have found the reserved entries taken.
+       would have found the reserved entries taken. The input lies outside
+       the links' rule as it now stands, because B's markers 3 and 0 come
+       before A's markers 2 and 3, and the markers come less than 12 us
+       apart. The chip case ``behind`` keeps it, with both channels
+       synchronizing on number 0, and requires every kept record and
+       every status record with no further input.
      - serious
      - The compare reads channel B's progress and the A cluster as frame
        counts, so B four counts on is newer. The interface states the

@@ -218,23 +218,32 @@ counts in the status record that follows each frame marker of link A.
      - a row end or frame marker that closes k A clusters keeps about
        32 + k / 15 of them, even with channel B ahead, and drops the rest
      - A pending full (8)
-   * - A pending queue, 32 entries
+   * - A pending queue, 34 entries, 32 of them for clusters
      - channel B may lag A by 32 / c - D rows at c A closures a row
-     - closing A clusters are dropped
+     - closing A clusters are dropped, and status tokens once all 34 are
+       held
      - A pending full (8)
    * - B queue, 256 entries
      - channel B may lead A by 256 / c + D rows at c B closures a row
      - closing B clusters are dropped
      - queue full (7)
 
-Every count runs from reset and saturates at 255. Counts of channel B
-events and the window evicted count are exact only when link B is idle at
-A's frame marker. A's clusters need B's progress, so with link B silent 32
-A clusters wait and every later one is dropped. Both detectors must
-therefore keep sending rows and frame markers together, with the two links
-within one frame of each other: a link sends its marker of frame g only
-after the other link has sent its marker of frame g - 1. A detector's frame
-numbers count up by one from marker to marker.
+Every count runs from reset and saturates at 255. Counts of channel B events
+and the window evicted count are exact only when link B is idle at A's frame
+marker. A's clusters need B's progress, so with link B silent 32 A clusters
+wait and every later one is dropped. Both detectors must therefore keep
+sending rows and frame markers together, with the two links within one frame
+of each other: a link sends its marker of frame g only after the other link
+has sent its marker of frame g - 1. A detector's frame numbers count up by
+one from marker to marker, and each link sends its frame markers at least 12
+us apart, from the last word of one marker to that of the next. Frames may
+be empty, but not shorter than that. The specification derives the time in
+its section Lag of channel B. Under this rule no frame marker is dropped in
+a link receiver, at most two status tokens wait in the A pending queue, and
+the frame counts that order the two channels' frames are exact. With markers
+closer together, the chip may drop markers and status records and pair the
+channels' frames four apart, as the interface describes in its sections
+Matching and Link FIFOs and overflow.
 
 Window envelope
 ---------------

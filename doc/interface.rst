@@ -130,21 +130,37 @@ kept in the same row plus one is dropped as a pair and counted as a protocol
 error. Rows are numbered from 0 after each frame marker, in 16 bits. A frame
 marker also ends the row in progress. A frame holds at most 65,535 rows.
 
-Frame numbers run from 0 to 3 and wrap. A detector's frame numbers count
-up by one from marker to marker, and the two links stay within one frame of
+Frame numbers run from 0 to 3 and wrap. A detector's frame numbers count up
+by one from marker to marker, and the two links stay within one frame of
 each other: a link sends its marker of frame g only after the other link has
-sent its marker of frame g - 1.
+sent its marker of frame g - 1. A link also sends its frame markers at least
+12 us apart, from the last word of one marker to that of the next. The
+specification derives this time in its section Lag of channel B. With it the
+frame counts below are exact, the link receivers drop no frame marker, and
+every status record is sent.
 
-Each channel also keeps a *frame count*, which orders its frames. The count
-starts at the number of the first frame marker after reset, and every later
-marker advances it by (n - f) mod 4, where n is the marker's number and f
-the number of the frame that the marker ends. The frame number is thus the
-count modulo 4. A marker that the link receiver drops (section Link FIFOs
-and overflow) leaves a skip in the numbers, which the count follows, and a
-marker that repeats the number of the frame in progress leaves the count
-unchanged. A frame is *newer* than another of its own or the other channel
-when its count is higher, and *older* when it is lower. Section Matching
-gives the distance over which the chip tells them apart.
+Each channel also keeps a *frame count*, which orders its frames. A channel
+synchronizes at its first frame marker after reset (section Resets), when
+its labeler takes that marker. The channel that synchronizes first starts
+its count at the marker's number. The channel that synchronizes second
+starts at c + d. Here c is the other channel's count after the markers that
+its labeler has taken by then, n is the second channel's marker number, and
+d is (n - c) mod 4 read as 0, 1, 2 or, for a remainder of 3, as -1. Both
+counts thus share one origin. When both channels synchronize in the same
+core cycle, channel A counts as the first. Under the integration rule above,
+c lies between two frames behind and one ahead of the frame that the second
+channel begins, so d is the distance between them, and the counts do not
+depend on the clock phases. Every later marker advances the count by (n - f)
+mod 4, where n is the marker's number and f the number of the frame that the
+marker ends. The frame number is thus the count modulo 4. A marker that the
+link receiver drops (section Link FIFOs and overflow) leaves a skip in the
+numbers, which the count follows up to a step of 3, and a marker that
+repeats the number of the frame in progress leaves the count unchanged. A
+frame is *newer* than another of its own or the other channel when its count
+is higher, and *older* when it is lower. Section Matching gives the distance
+over which the chip tells them apart. ``rst_n`` is the only reset and
+restarts both channels together, so both synchronize again and their counts
+start anew as above.
 
 Clusters
 --------
@@ -209,26 +225,40 @@ is dropped without a record or a queue entry.
 Matching
 ~~~~~~~~
 
-Closed B clusters enter the *B queue* (256 entries) in closing order. The
-B queue keeps the box, the frame number and the sum saturated to 14 bits.
-A B cluster that finds the queue full is dropped and counted as *queue
-full*. Closed A clusters wait in the *A pending queue* (32 entries) in
-closing order, each with its frame count; one that finds it full is
-dropped and counted as *A pending full*.
+Closed B clusters enter the *B queue* (256 entries) in closing order. The B
+queue keeps the box, the frame number and the sum saturated to 14 bits. A B
+cluster that finds the queue full is dropped and counted as *queue full*.
+Closed A clusters wait in the *A pending queue* in closing order, each with
+its frame count, and the status token of a frame marker of link A (section
+Result port) takes its place among them. The queue holds 34 entries. A
+closed A cluster that finds 32 or more of them held is dropped and counted
+as *A pending full*, so the last two are kept for status tokens. A status
+token that finds all 34 held is dropped as well, counted as A pending full,
+and its status record is not sent. The labeler never waits for room. Under
+the integration rule of section Link words at most two status tokens wait at
+once, so none is lost.
+
+Each channel's *progress* is the count f of the frame that its labeler is
+in and the number r of rows that it has ended in that frame (0 before its
+first row end). A row end or frame marker moves the progress only after
+every cluster that it closes is in its queue or dropped, and at a frame
+marker of link A after its status token as well. So on either channel a
+row or a frame counts as ended only together with its closures.
 
 The *window* holds the last WINDOW_DEPTH B clusters moved out of the B
 queue, newest first. Loading follows a *reference* on channel A:
 
 - the oldest pending A cluster, of frame count f and max row m; or
-- with no A cluster pending, channel A's progress: the count f of the
-  frame that it is in, and the number r of rows that it has ended in that
-  frame (0 before its first row end).
+- with no A cluster pending, channel A's progress, of count f and r rows
+  ended.
 
-While the oldest entry of the A pending queue is a status token there is
-no reference, and nothing loads. The B queue's head moves into the window
-when it is of a frame older than f, or of frame f with max row at most
-m + D (with an A cluster as reference) or with max row + 1 at most r + D
-(with channel A's progress). D is the row tolerance register.
+Until both channels have synchronized there is no reference, and nothing
+loads or is compared. While the oldest entry of the A pending queue is a
+status token there is no reference either, and nothing loads. The B queue's
+head moves into the window when it is of a frame older than f, or of frame f
+with max row at most m + D (with an A cluster as reference) or with max row
++ 1 at most r + D (with channel A's progress). D is the row tolerance
+register.
 
 The B queue keeps only the frame number, so a head of number n is taken to
 be of the latest frame of channel B with that number: with channel B in
@@ -292,23 +322,25 @@ max row not below the reference's (m, or r - 1 for channel A's progress) is
 counted as *window evicted*. Such an entry may still have been needed, so
 the count tells the host that the window was too shallow for the traffic.
 
-The chip holds frame counts modulo 16 and compares two counts g and f by
-(g - f) mod 16, which makes g newer for 1 to 7 and older for 8 to 15. The
-rules above are therefore exact while the counts compared lie within 7 of
-each other and no B cluster is still in the B queue when channel B is four
-frames past it. A queued B cluster waits only while it is not older than
-the reference. Under the integration rule of section Link words, channel B
-starts a frame at most one frame ahead of channel A, apart from frame
-markers that still wait for channel A's labeler in its link FIFO or
-receiver. An A cluster waits after channel B has passed its frame only
-while the matcher works through the entries ahead of it, at most 34 or
-about 1,000 core cycles. So both conditions hold unless channel B's frame
-count advances by three within those 1,000 core cycles, counting each frame
-marker that waits for channel A's labeler as one. Past that distance the
-chip follows the same rules with the counts as it reads them. A B cluster
-four frames behind channel B is taken for one of the latest frame with its
-number, so it waits at the head of the B queue, and two counts 8 or more
-apart are ordered by (g - f) mod 16.
+The chip holds frame counts modulo 16 and compares two counts g and f by (g
+- f) mod 16, which makes g newer for 1 to 7 and older for 8 to 15. The rules
+above are therefore exact while the counts compared lie within 7 of each
+other and no B cluster is still in the B queue when channel B is four frames
+past it. The B queue's head waits only while there is no reference (a
+channel not yet synchronized, or a status token oldest in the A pending
+queue), while a compare runs, or while it is not older than the reference.
+Once link A has sent the marker that ends a B cluster's frame, channel A's
+progress passes that frame and the A entries of that frame or older leave
+within about 1,250 core cycles (10.9 us), and the cluster then loads once it
+reaches the head. Channel B sends its marker four frames on at least two
+marker times, 24 us, after that marker of link A. So under the integration
+rule of section Link words both conditions hold, and the counts compared
+stay well within 7 of each other. The specification, section Lag of channel
+B, gives these figures. Past the rule the chip follows the same rules with
+the counts as it reads them. A B cluster four frames behind channel B is
+taken for one of the latest frame with its number, so it waits at the head
+of the B queue, and two counts 8 or more apart are ordered by (g - f) mod
+16.
 
 Configuration registers
 -----------------------
@@ -393,15 +425,16 @@ Cluster record, one for each compared A cluster:
    * - 14 to 15
      - ``{2'b00, matched B sum[13:0]}``, 0 when unmatched
 
-Status record, one at each frame marker of link A except the first after
-reset, after the cluster records of the frame that the marker ends. Each
-count is the number of events since reset, saturated at 255, and covers
-every event before the record is formed. The record is formed after the
-frame's last cluster record has entered the result FIFO or been dropped,
-so a count may include events of the next frame. Counts of events on
-channel B, and the window evicted count, depend on when the record is
-formed relative to channel B's traffic, so they are exact only when
-channel B is idle at the frame marker.
+Status record, one at each frame marker of link A that the link receiver
+keeps, except the first after reset and one whose status token finds the A
+pending queue full (section Matching), after the cluster records of the
+frame that the marker ends. Each count is the number of events since reset,
+saturated at 255, and covers every event before the record is formed. The
+record is formed after the frame's last cluster record has entered the
+result FIFO or been dropped, so a count may include events of the next
+frame. Counts of events on channel B, and the window evicted count, depend
+on when the record is formed relative to channel B's traffic, so they are
+exact only when channel B is idle at the frame marker.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +476,24 @@ overflow*. Row ends are never dropped: while the FIFO is full they are
 counted in the receiver and written as one entry with a count once there is
 room. A frame marker that arrives while the FIFO is full is held too, and
 row ends after it are counted apart. A second frame marker that arrives
-while the first is still held is dropped and counted as an overflow; the
-frame numbers in later markers put the channel right again.
+while the first is still held is dropped and counted as an overflow, and so
+is every further one until the held marker is written. A marker is held for
+at most about 1.2 us, so under the integration rule of section Link words,
+with markers at least 12 us apart, none is dropped.
+
+Past that rule, the next marker that is kept advances the channel's frame
+count by (n - f) mod 4. That is the true step when at most two markers in a
+row are dropped, so that the numbers jump by up to three. With three to six
+markers dropped in a row the count falls four frames behind, with seven to
+ten eight frames, and it stays behind until reset. The two channels' frames
+are then paired four apart. If channel B is behind, its clusters load as
+older and take no part, and each A cluster waits until channel B's count
+passes it. A clusters are then compared with B clusters of the frame four
+later, or dropped as A pending full, and status tokens that find the queue
+full are lost. If channel A is behind, its clusters are compared at once and
+come out unmatched, and the B queue's head reads as newer than channel A's
+frames for good, so the B queue fills and later B clusters are dropped as
+queue full.
 
 A run that overlaps many previous runs keeps the labeler busy for about one
 cycle per overlapped run, and the FIFO absorbs what the link delivers in

@@ -117,8 +117,8 @@ synchronizers are instantiated only through their wrappers.
        closing, label pool, and its four SRAMs
    * - ``ccf_fifo``
      - core_clk
-     - flop FIFO, used as the 32-entry A pending queue and as the
-       4-record result FIFO
+     - flop FIFO, used as the A pending queue (34 entries, 32 of them
+       for clusters) and as the 4-record result FIFO
    * - ``ccf_cluster_queue``
      - core_clk
      - the 256-entry B queue in a 256x64 SRAM
@@ -690,10 +690,14 @@ Row ends are never lost. While the FIFO is full, the receiver counts them
 and writes them as one entry with the count once there is room, so a long
 stall over empty rows leaves the row count right. A frame marker that meets
 a full FIFO is held as well, and a second one that arrives while the first
-is held is dropped and counted as an overflow. The frame number in the next
-marker puts the channel right again. Runs and configuration writes that
-arrive while the FIFO is full or while held entries wait are dropped and
-counted as link FIFO overflow.
+is held is dropped and counted as an overflow. The hold ends when the
+labeler next takes an entry, at most one 135-cycle stall (about 1.2 us)
+later, so markers sent 12 us apart, as the interface requires, are never
+dropped. Past that rule the frame count follows a jump of up to three
+numbers, two markers dropped in a row, as the interface's section Link FIFOs
+and overflow states together with what happens beyond. Runs and
+configuration writes that arrive while the FIFO is full or while held
+entries wait are dropped and counted as link FIFO overflow.
 
 Live labels
 ~~~~~~~~~~~
@@ -752,13 +756,14 @@ label, and a count above 0 points to a design fault.
 Lag of channel B
 ~~~~~~~~~~~~~~~~
 
-Closed A clusters wait in the 32-entry A pending queue until channel B has
-caught up. An A cluster with max row m closes at A's row end m + 1 and is
-compared once B has ended its row m + 1 + D (or has moved to a newer
-frame). Suppose A has ended rows up to a and B up to b, and call the lag
-L = a - b. The pending clusters then have max rows from b - D to a - 1,
-which is L + D rows of closures. With c A clusters closing per row, the
-queue holds c (L + D) entries, so channel A tolerates a lag of
+Closed A clusters wait in the A pending queue until channel B has caught up.
+They may take 32 of its 34 entries, and the other two are kept for status
+tokens. An A cluster with max row m closes at A's row end m + 1 and is
+compared once B has ended its row m + 1 + D (or has moved to a newer frame).
+Suppose A has ended rows up to a and B up to b, and call the lag L = a - b.
+The pending clusters then have max rows from b - D to a - 1, which is
+L + D rows of closures. With c A clusters closing per row, the queue holds
+c (L + D) entries, so channel A tolerates a lag of
 
     L <= 32 / c - D rows.
 
@@ -787,26 +792,101 @@ queue holds c (L + D) entries, so channel A tolerates a lag of
      - 2
      - 0
 
-A row of 128 runs takes 2.57 us at the rated link rate, so at nine
-closures a row, B may run about 2.6 us behind A. The status token of a
-frame takes one entry of its own. Past the limit, a closing A cluster that
-finds the queue full is dropped without a record and counted as A pending
-full. Channel B is not affected, and A's later clusters are compared
-normally once B has caught up. Note that A's clusters need B's progress,
-so with link B silent, 32 A clusters wait and every later one is dropped
-and counted.
+A row of 128 runs takes 2.57 us at the rated link rate, so at nine closures
+a row, B may run about 2.6 us behind A. The status token of a frame takes an
+entry of its own, and below we show that at most two wait. Past the limit, a
+closing A cluster that finds the queue full is dropped without a record and
+counted as A pending full. Channel B is not affected, and A's later clusters
+are compared normally once B has caught up. Note that A's clusters need B's
+progress, so with link B silent, 32 A clusters wait and every later one is
+dropped and counted.
 
 The lag bound assumes that the matcher keeps up. It compares one A cluster
-every 15 core cycles at most (7.7 M a second at a window depth of 8),
-while the labeler closes one a cycle. A row end or frame marker that
-closes k A clusters therefore keeps only about 32 + k / 15 of them, even
-with channel B ahead, and drops the rest as A pending full.
+every 15 core cycles at most (7.7 M a second at a window depth of 8): one
+cycle to issue, four in the matcher's compare pipeline and ten in the
+classifier. A run of the matcher and classifier alone took 480 cycles from
+the first to the 33rd compare. The labeler closes one a cycle. A row end or
+frame marker that closes k A clusters therefore keeps only about 32 + k / 15
+of them, even with channel B ahead, and drops the rest as A pending full.
 
 Channel B may also lead. Without pending A clusters, the queue holds B's
 clusters whose max row is at least A's ended row count plus D, so a lead of
 L rows at c B closures a row fills c (L - D) of the 256 entries. Channel B
 may lead by 256 / c + D rows (30 rows at nine closures a row) before a B
 cluster is dropped and counted as queue full.
+
+The frame counts need a bound in time as well. The interface's section
+Matching is exact while no B cluster is still in the B queue when channel B
+is four frames past it, and the section Result port sends every status
+record while no more than two status tokens wait. The integration rule
+gives both with a minimum time T between two frame markers of a link, and
+we size T from three times of the design.
+
+.. list-table:: Times behind the minimum marker spacing
+   :header-rows: 1
+
+   * - time
+     - what it covers
+     - core cycles
+   * - labeler lag
+     - a marker's last word at the pins until its progress reaches the
+       matcher. Ahead of it wait at most 63 FIFO entries, with at most one
+       135-cycle stall among them (the bar and the row end after 128
+       isolated runs both need 128 runs before them) and about two cycles
+       for each of the others, and the marker closes at most 128 clusters
+     - about 450 (3.9 us)
+   * - drain
+     - channel B's progress passing a frame until every A entry of that
+       frame or older has left the A pending queue: at most 32 compares of
+       15 cycles, two status records that wait up to one record time (32
+       cycles) for room in the result FIFO, and up to 256 B clusters
+       loading at one a cycle
+     - 800 (7.0 us)
+   * - marker hold
+     - a marker held in a full link receiver, until the labeler takes its
+       next entry
+     - about 135 (1.2 us)
+
+Status tokens. Channel A's marker of frame f + 1 queues the token of frame
+f, and its marker of frame f + 3 the third token after it. By the order of
+the links, B sent its marker of frame f + 1 before A's marker of frame
+f + 2, so at least T before A's marker of frame f + 3. One labeler lag after
+B's marker, channel B has passed frame f, and one drain later the token of
+frame f has left. With T above 450 + 800 = 1,250 core cycles (10.9 us) it
+has left before the third token comes, so at most two tokens wait, and
+with at most 32 clusters they fit in the 34 entries.
+
+Queued B clusters. A B cluster of count k is queued before B's marker of
+frame k + 1. Channel B reaches count k + 4 at its marker of frame k + 4,
+which it sends after A's marker of frame k + 3 and so at least 2T after
+A's marker of frame k + 1. One labeler lag after that marker of link A,
+channel A's progress is past frame k, and one drain later every A entry of
+count k or older has left. The reference is then newer than k, and the
+cluster loads once it reaches the head. So 2T above 1,250 core cycles keeps
+every queued B cluster within three frames of channel B. In the same way a
+pending A cluster is compared before channel B is four frames past it, and
+it is at most two frames ahead of channel B.
+
+Dropped markers. A marker is held for at most 1.2 us, far less than T, so
+no second marker arrives while one is held.
+
+Synchronization. The labeler lag is below T, so each labeler has at most
+one marker that it has not yet taken. When the second channel takes its
+first marker, of frame g, the other link has sent its markers up to frame
+g - 1 at least and g + 1 at most, so the other channel's count lies between
+g - 2 and g + 1. Reading (n - c) mod 4 from -1 to 2 therefore gives the true
+distance. Two channels that synchronize in the same core cycle are at most
+one frame apart by the same argument taken from both sides, and there the
+order in which they start does not change the counts.
+
+The interface sets T at 12 us (1,380 core cycles), about 10% over the 1,250
+core cycles above. The bound is sufficient, not necessary. Shorter frames
+keep the same records while the labeler lag and the drain for the load that
+they actually carry stay below the spacing, as in the chip testbench's
+cases, which the reference model checks at several clock phases. Past that,
+the records follow the counts as the chip reads them, as the interface
+describes.
+
 
 Window depth
 ~~~~~~~~~~~~
@@ -912,8 +992,10 @@ column adds up to 99,498.
      - 1,951,512
 
 Most of the difference is storage in flops. The two 64-entry link FIFOs
-hold 2,176 flops each (64 x 34 bits) and the 32-entry A pending queue
-3,168 (32 x 99 bits), together 40% of all flops. The plan had a FIFO of
+hold 2,176 flops each (64 x 34 bits) and the A pending queue, then 32
+entries of 99 bits, 3,168, together 40% of all flops. The queue now holds
+34 entries of 101 bits (3,434 flops), two of them for status tokens and
+four bits of each for the frame count. The plan had a FIFO of
 at least 32 runs a link and no A pending queue. Each labeler keeps five 256-bit maps in flops (1,280
 flops) with the 256-wide searches over them (first previous run, lowest
 free label, closing roots). A window entry takes about 1,370 logic cells
@@ -1011,8 +1093,10 @@ whose bytes are in the huacho-ccf interface, section Result port.
      - a closed B cluster meets a full B queue
      - that B cluster
    * - A pending full
-     - a closed A cluster meets a full A pending queue
-     - that A cluster and its record
+     - a closed A cluster meets 32 or more entries held in the A pending
+       queue, or a status token meets all 34 held, which the integration
+       rule excludes
+     - that A cluster and its record, or that token's status record
    * - result dropped
      - a cluster record meets a full result FIFO
      - that record
