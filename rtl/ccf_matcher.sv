@@ -4,7 +4,8 @@
 // Once channel B has passed that cluster and nothing more can load, the window is frozen, every
 // entry computes its overlap with the A box, and a pipelined maximum tree picks the largest
 // overlap, ties to the oldest entry, while status tokens pass straight through. Frames are
-// ordered by four-bit frame counts that the matcher keeps for both channels from their progress.
+// ordered by four-bit frame counts that the matcher keeps for both channels from their progress,
+// from one origin.
 module ccf_matcher #(
   parameter int WINDOW_DEPTH = 8
 ) (
@@ -71,6 +72,13 @@ module ccf_matcher #(
     return 4'(count + {2'b00, 2'(frame - count[1:0])});
   endfunction
 
+  // A channel that synchronizes second starts within -1 to 2 of the other's count
+  function automatic logic [3:0] start_of(logic [3:0] other, logic [1:0] frame);
+    logic [1:0] step;
+    step = 2'(frame - other[1:0]);
+    return 4'(other + {{2{step == 2'd3}}, step});
+  endfunction
+
   logic         current_valid;
   logic [100:0] current;
   logic         current_is_status;
@@ -84,6 +92,9 @@ module ccf_matcher #(
   logic [3:0]  b_count;
   logic [15:0] b_rows_q;
   logic        b_started_q;
+  logic [3:0]  a_count_next;
+  logic [3:0]  b_count_next;
+  logic        synchronized;
   logic        frame_step;
 
   logic        compare_busy;
@@ -122,9 +133,36 @@ module ccf_matcher #(
   logic [13:0] best_b_sum;
 
   // Progress inputs and frame counts
-  // A count must see every step of its progress frame, so a step keeps the matcher busy, and
-  // with it the matcher's clock gate open, until the count has followed.
-  assign frame_step = (a_progress_frame != a_count[1:0]) || (b_progress_frame != b_count[1:0]);
+  // The channel that synchronizes second takes its origin from the other's count, channel A
+  // being first when both start in one cycle, so that both counts share an origin.
+  always_comb begin
+    if (a_started_q) begin
+      a_count_next = count_of(a_count, a_progress_frame);
+    end else if (!a_progress_started) begin
+      a_count_next = a_count;
+    end else if (b_started_q) begin
+      a_count_next = start_of(count_of(b_count, b_progress_frame), a_progress_frame);
+    end else begin
+      a_count_next = {2'b00, a_progress_frame};
+    end
+
+    if (b_started_q) begin
+      b_count_next = count_of(b_count, b_progress_frame);
+    end else if (!b_progress_started) begin
+      b_count_next = b_count;
+    end else if (a_started_q || a_progress_started) begin
+      b_count_next = start_of(a_count_next, b_progress_frame);
+    end else begin
+      b_count_next = {2'b00, b_progress_frame};
+    end
+  end
+
+  assign synchronized = a_started_q && b_started_q;
+
+  // A count must see every step of its progress frame and its start, so either keeps the
+  // matcher busy, and with it the matcher's clock gate open, until the count has followed.
+  assign frame_step = (a_progress_frame != a_count[1:0]) || (b_progress_frame != b_count[1:0]) ||
+                      (a_progress_started != a_started_q) || (b_progress_started != b_started_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,10 +173,10 @@ module ccf_matcher #(
       b_rows_q <= '0;
       b_started_q <= 1'b0;
     end else begin
-      a_count <= count_of(a_count, a_progress_frame);
+      a_count <= a_count_next;
       a_rows_q <= a_progress_rows;
       a_started_q <= a_progress_started;
-      b_count <= count_of(b_count, b_progress_frame);
+      b_count <= b_count_next;
       b_rows_q <= b_progress_rows;
       b_started_q <= b_progress_started;
     end
@@ -173,9 +211,9 @@ module ccf_matcher #(
     end
   end
 
-  // Loader reference
-  assign cluster_reference = current_valid && !current_is_status;
-  assign progress_reference = !current_valid && !a_head_valid && a_started_q;
+  // Loader reference, none before both channels have synchronized
+  assign cluster_reference = synchronized && current_valid && !current_is_status;
+  assign progress_reference = synchronized && !current_valid && !a_head_valid;
   assign reference_valid = cluster_reference || progress_reference;
   assign reference_count = cluster_reference ? current_count : a_count;
   assign evict_limit = cluster_reference ? ({1'b0, current_max_row} + 17'd1) : {1'b0, a_rows_q};
@@ -210,7 +248,7 @@ module ccf_matcher #(
   // An issue waits one cycle after the reference's frame moves, until the entries have retired.
   assign queue_settled = b_empty || (b_head_valid && !head_qualifies);
   assign b_lead = 4'(b_count - current_count);
-  assign b_passed = b_started_q && ((!b_lead[3] && (b_lead != 4'd0)) || ((b_lead == 4'd0) && ({2'b00, b_rows_q} > load_limit)));
+  assign b_passed = (!b_lead[3] && (b_lead != 4'd0)) || ((b_lead == 4'd0) && ({2'b00, b_rows_q} > load_limit));
   assign issue = cluster_reference && !compare_busy && !match_valid && queue_settled && b_passed && !frame_moved;
   assign pass_status = current_valid && current_is_status && !match_valid;
 

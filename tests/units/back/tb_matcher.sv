@@ -121,17 +121,47 @@ module tb_matcher #(
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic restart(input bit started = 1'b1);
+  // An A closure of the given frame number, with the count that the matcher gives it
+  task automatic close_a(input int min_column, input int max_column, input int min_row, input int max_row, input int frame);
+    a_close_frame = 2'(frame);
+    #1;
+    push_a(min_column, max_column, min_row, max_row, 32'(a_close_count));
+  endtask
+
+  // First frame markers after reset, one channel after the other or both in one cycle
+  task automatic synchronize(input int a_first_frame, input int b_first_frame, input int order);
+    if (order == 0) begin
+      a_frame = 2'(a_first_frame);
+      b_frame = 2'(b_first_frame);
+      a_started = 1'b1;
+      b_started = 1'b1;
+    end else if (order == 1) begin
+      a_frame = 2'(a_first_frame);
+      a_started = 1'b1;
+      wait_cycles(3);
+      b_frame = 2'(b_first_frame);
+      b_started = 1'b1;
+    end else begin
+      b_frame = 2'(b_first_frame);
+      b_started = 1'b1;
+      wait_cycles(3);
+      a_frame = 2'(a_first_frame);
+      a_started = 1'b1;
+    end
+    wait_cycles(3);
+  endtask
+
+  task automatic restart(input bit a_start = 1'b1, input bit b_start = 1'b1);
     rst_n = 1'b0;
     a_queue.delete();
     b_queue.delete();
     a_close_frame = '0;
     a_frame = '0;
     a_rows = '0;
-    a_started = started;
+    a_started = a_start;
     b_frame = '0;
     b_rows = '0;
-    b_started = 1'b1;
+    b_started = b_start;
     row_tolerance = 3'd2;
     window_size = 6'(DEPTH);
     evictions = 0;
@@ -371,6 +401,16 @@ module tb_matcher #(
     wait_cycles(10);
     expect_count("nothing loads before A starts", b_queue.size(), 1);
 
+    // Nor before B has synchronized, with an A cluster pending
+    restart(1'b1, 1'b0);
+    push_b(0, 9, 0, 0, 0, 2);
+    push_a(0, 9, 0, 0, 0);
+    expect_nothing("no compare before B synchronizes", 20);
+    expect_count("nothing loads before B synchronizes", b_queue.size(), 1);
+    b_started = 1'b1;
+    b_rows = 16'd10;
+    expect_match("compare once B has synchronized", 10, 2);
+
     // Eviction count
     restart();
     b_rows = 16'd20;
@@ -455,6 +495,70 @@ module tb_matcher #(
     expect_count("A frame step makes the matcher busy", 32'(busy), 1);
     wait_cycles(1);
     expect_count("busy ends once A's count has followed", 32'(busy), 0);
+
+    // Frame counts share one origin when the first markers straddle the wrap, A on 3 and B on
+    // 0 or A on 0 and B on 3, either channel first. A cluster in the frame numbered 0 on both
+    // channels then matches.
+    for (int order = 1; order <= 2; order++) begin
+      restart(1'b0, 1'b0);
+      synchronize(3, 0, order);
+      a_frame = 2'd0;
+      wait_cycles(2);
+      push_b(10, 20, 0, 1, 0, 77);
+      close_a(10, 20, 0, 1, 0);
+      b_rows = 16'd10;
+      expect_match((order == 1) ? "A syncs first on 3, B on 0" : "B syncs first on 0, A on 3", 22, 77);
+    end
+
+    for (int order = 1; order <= 2; order++) begin
+      restart(1'b0, 1'b0);
+      synchronize(0, 3, order);
+      b_frame = 2'd0;
+      wait_cycles(2);
+      push_b(10, 20, 0, 1, 0, 78);
+      close_a(10, 20, 0, 1, 0);
+      b_rows = 16'd10;
+      expect_match((order == 1) ? "A syncs first on 0, B on 3" : "B syncs first on 3, A on 0", 22, 78);
+    end
+
+    // Both in one cycle, A on 3 and B on 0
+    restart(1'b0, 1'b0);
+    synchronize(3, 0, 0);
+    a_frame = 2'd0;
+    wait_cycles(2);
+    push_b(10, 20, 0, 1, 0, 80);
+    close_a(10, 20, 0, 1, 0);
+    b_rows = 16'd10;
+    expect_match("both sync in one cycle on 3 and 0: one origin", 22, 80);
+
+    // Both in one cycle two numbers apart, where A counts as the first, so B is two frames
+    // ahead: A's cluster of frame 3 is compared at once, and frame 1 matches B's
+    restart(1'b0, 1'b0);
+    synchronize(3, 1, 0);
+    close_a(50, 59, 0, 0, 3);
+    expect_match("both sync in one cycle on 3 and 1: B two frames ahead", 0, 0);
+    a_frame = 2'd0;
+    wait_cycles(2);
+    a_frame = 2'd1;
+    wait_cycles(2);
+    b_frame = 2'd2;
+    wait_cycles(2);
+    push_b(10, 20, 0, 1, 1, 81);
+    close_a(10, 20, 0, 1, 1);
+    expect_match("both sync in one cycle on 3 and 1: frame 1 matched", 22, 81);
+
+    // A start keeps the matcher busy until the count has taken it, also on frame 0
+    restart(1'b0, 1'b0);
+    wait_cycles(2);
+    expect_count("matcher idle before synchronization", 32'(busy), 0);
+    a_started = 1'b1;
+    #1;
+    expect_count("A's start on frame 0 makes the matcher busy", 32'(busy), 1);
+    wait_cycles(1);
+    expect_count("busy ends once A has started", 32'(busy), 0);
+    b_started = 1'b1;
+    #1;
+    expect_count("B's start on frame 0 makes the matcher busy", 32'(busy), 1);
 
     // A window entry four frames old is not matched (status tokens and frame moves retire it)
     restart();
