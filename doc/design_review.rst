@@ -747,3 +747,184 @@ the release 1.2 matcher and pass on this one.
      - moderate
      - As for 30. The cluster waits until B's count passes its own.
      - matcher unit bench (an A cluster two frames ahead of channel B)
+
+Review of the frame count rule
+------------------------------
+
+The frame count rule of the interface, sections Link words and Matching,
+was reviewed against every rule that the interface and the integration
+notes then set for legal input. None of them set a shortest frame, so
+frames of markers alone were legal. The cases were worked on the
+documents. The fixes of findings 33 and 37 were checked on the RTL, and
+the unit bench cases named below fail on the matcher of findings 29 to 32
+and pass on this one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - A's detector is in frame 2 and B's in frame 3 when ``rst_n`` is
+       pulsed. A synchronizes on its marker 3 and B on its marker 0, sent
+       after it. Each count started at its own marker's number, so B read
+       four frames behind A until the next reset. Both then send a cluster
+       at columns 10 to 20, rows 0 and 1, in the frame numbered 0. B's
+       cluster moved in as older and never took part, and A's waited until
+       B's count reached 4, four frames later, to meet B's clusters of
+       that frame. Meanwhile 32 A clusters waited and later ones were
+       dropped as A pending full. With A on 0 and B on 3, B read three
+       frames ahead, every A cluster came out unmatched and the B queue
+       filled. The chip testbench's cases all start both links on the
+       same number, which this does not affect.
+     - serious
+     - The channel that synchronizes second starts its count at the
+       other's count plus (n - c) mod 4 read from -1 to 2, with channel A
+       first when both start in one cycle. Nothing loads and nothing is
+       compared until both have synchronized, and a start keeps the
+       matcher busy so that its gate is open. The links' rule (finding 35)
+       keeps the other channel's count within that range.
+     - matcher unit bench (first markers on 3 and 0 and on 0 and 3 with
+       either channel first, both in one cycle on 3 and 0 and on 3 and 1,
+       no load or compare before B starts, busy on a start)
+   * - 34
+     - Both links are in frame 1 and B's link FIFO is full. B sends its
+       markers 2, 3, 0 and 1 on consecutive link cycles, and A its markers
+       2, 3 and 0, each after B's of the frame before. B's receiver holds
+       marker 2 and drops 3, 0 and 1, so at B's next marker 2, of the
+       sixth frame, B's count stays four behind A's. A's cluster of that
+       frame waits, B's partner loads as older, and with the links idle
+       the remaining records never come out. The statement that later
+       markers put the channel right again was false for four dropped
+       markers.
+     - serious
+     - No receiver change. Under the marker spacing of finding 35 a marker
+       is held for at most about 1.2 us, so legal streams drop none. The
+       interface, section Link FIFOs and overflow, now states that the
+       count follows a jump of up to three numbers, and that with three to
+       six markers dropped in a row it falls four frames behind until
+       reset, with what the records then show.
+     - the derivation in the specification, section Lag of channel B; no
+       test, since the input is outside the links' rule
+   * - 35
+     - Short legal frames. B's cluster K (columns 10 to 20, rows 0 to 3)
+       waits in the B queue in frame 0, while A's frame 0 ends with a row
+       of 128 one-pixel runs, a run over columns 0 to 255 and directly
+       A's marker 1. The markers B2, A2, B3, A3 and B0 then follow on
+       consecutive link cycles. Once B's count is 4, K reads as count 4,
+       so A's bar cluster is compared unmatched instead of as pattern with
+       ratio 11, and A's cluster at K's place in its frame 4 matches K with
+       ratio 255 instead of coming out unmatched. In a second case 32
+       pending A clusters of frame 0 wait while the links exchange empty
+       frames up to B's count 8 within about 20 core cycles, which reads
+       as older, and the remaining records never come out.
+     - serious
+     - The links' rule in the interface, section Link words, and in the
+       integration notes now asks for frame markers at least 12 us apart
+       on each link. The specification, section Lag of channel B, derives
+       it from a labeler lag of about 450 core cycles and a drain of 800
+       (32 compares of 15 cycles, two status records that wait for the
+       result FIFO and 256 loads), 1,250 core cycles in all. Twice the
+       spacing keeps every queued B cluster within three frames of
+       channel B and every pending A cluster compared before channel B is
+       four frames past it. The compare rate was measured with the
+       matcher and classifier alone, 480 cycles for 33 compares.
+     - the derivation in the specification, section Lag of channel B. The
+       chip testbench's cases put markers closer than 12 us but carry
+       little load, and the reference model checks that their records are
+       the same at several clock phases and link periods
+   * - 36
+     - A's frame 0 holds 40 isolated one-pixel runs in row 0, so 32
+       clusters wait and 8 are dropped as A pending full. A's marker 1
+       queues a token. B's frame 0 ends with a row under 128 teeth and a
+       bar, which keeps B's labeler busy for about 130 cycles, while
+       markers A2, B2, A3, B3 and A0 follow on consecutive link cycles.
+       The third and fourth tokens find the 34 entries held. The documents
+       did not say whether they are lost, counted or waited for, and gave
+       the queue as 32 entries in one place and 34 in another.
+     - serious
+     - No change to the queue. The interface, section Matching, now states
+       that a token which finds all 34 entries held is dropped, counted
+       as A pending full and sends no status record, and that the labeler
+       never waits. Clusters may take 32 of the 34 entries. The marker
+       spacing of finding 35 keeps at most two tokens waiting.
+     - ``tb_fifo`` (two entries kept for tokens, a third token and a
+       cluster dropped and counted)
+   * - 37
+     - The documents did not say when a channel's progress moves against
+       the closures of the same row end or marker. A's cluster X at
+       columns 10 to 20, rows 0 and 1, ends its frame directly before the
+       marker, and B's cluster Y at the same place takes part. If A's
+       count moved on before X was queued, Y would stop taking part for
+       good and X would come out unmatched. On channel B, a row end or
+       marker seen before its closures reach the B queue would let a
+       compare run without its partner.
+     - moderate
+     - No RTL change. Closures, the status token and the progress leave
+       the labeler's record unit in stream order, one per cycle. The A
+       pending queue shows a push in the next cycle and the B queue counts
+       it as not empty in the next cycle, while the matcher registers the
+       progress a cycle after it leaves the labeler. The interface, section
+       Matching, now states that a row end or marker moves the progress
+       only after its closures and token are queued or dropped.
+     - read in ``ccf_labeler_record``, ``ccf_fifo``,
+       ``ccf_cluster_queue`` and ``ccf_matcher``; no test of its own
+   * - 38
+     - The interface said that a queued B cluster waits only while it is
+       not older than the reference. It also waits while a status token
+       is the oldest pending entry.
+     - minor
+     - The section Matching now lists every wait of the B queue's head:
+       no reference (a channel not yet synchronized, or a status token
+       oldest), a compare running, or a head not older than the
+       reference.
+     - documents only
+   * - 39
+     - The row of finding 30 gave case 2b as failing under the links'
+       rule, but B's markers 3 and 0 come before A's markers 2 and 3.
+     - minor
+     - The row now says that the input lies outside the links' rule and
+       what the chip does with it.
+     - ``+test=overload`` with model case ``behind``
+   * - 40
+     - The section Result port promised a status record at each frame
+       marker of link A, including markers that the receiver drops.
+     - minor
+     - The status record is now sent at each marker that the receiver
+       keeps, except the first after reset and one whose token is lost.
+     - documents only
+   * - 41
+     - The figure of 34 entries or about 1,000 core cycles for an A
+       cluster's wait was not derived.
+     - minor
+     - Replaced by the derivation of finding 35.
+     - the specification, section Lag of channel B
+
+The review found no fault in these parts of the rule:
+
+- The participation bit of a window entry, set only when it loads in the
+  reference's frame and cleared for good when the reference moves or a
+  status token leaves.
+- The reference never returns to an older count, given the order of
+  finding 37.
+- The exception for A's frame marker closing in label order.
+- No reference while a status token is oldest, which lasts at most about
+  32 core cycles and stalls nothing.
+- The head's count from B's count, exact for distances up to 3.
+- A single dropped marker, a skip of two or three numbers.
+- The window evicted definition, also with r = 0.
+- Markers that repeat the frame number.
+
+The review did not check the RTL, the reference model, the loader's
+overlap with a running compare, the loader's rate, configuration changes
+in the middle of a stream, or channel B's labeler lagging channel A by
+nine or more counts through markers queued in B's link FIFO. The labeler
+lag of 450 core cycles in the derivation is an estimate from the
+specification's stall figures and was not measured. For this change the
+unit benches of the matching side ran in the simulator and in Verilator,
+and sign-off's design and bench checks passed. Mutants, coverage, the
+gate-level bench and the layout were not run.
