@@ -253,12 +253,12 @@ queue, newest first. Loading follows a *reference* on channel A:
   ended.
 
 Until both channels have synchronized there is no reference, and nothing
-loads or is compared. While the oldest entry of the A pending queue is a
-status token there is no reference either, and nothing loads. The B queue's
-head moves into the window when it is of a frame older than f, or of frame f
-with max row at most m + D (with an A cluster as reference) or with max row
-+ 1 at most r + D (with channel A's progress). D is the row tolerance
-register.
+loads or is compared, although status tokens leave the A pending queue in
+their turn. While the oldest entry of the A pending queue is a status token
+there is no reference either, and nothing loads. The B queue's head moves
+into the window when it is of a frame older than f, or of frame f with max
+row at most m + D (with an A cluster as reference) or with max row + 1 at
+most r + D (with channel A's progress). D is the row tolerance register.
 
 The B queue keeps only the frame number, so a head of number n is taken to
 be of the latest frame of channel B with that number: with channel B in
