@@ -9,9 +9,11 @@ from dataclasses import dataclass, field
 WINDOW_DEPTH = 8
 LABELS = 256
 B_QUEUE_DEPTH = 256
-A_PENDING_DEPTH = 32
+A_PENDING_DEPTH = 32       # entries for clusters
+STATUS_ENTRIES = 2         # further entries for status tokens
 RESULT_FIFO_DEPTH = 4
 LINK_FIFO_DEPTH = 64
+MARKER_SPACING_NS = 12000.0
 
 PIXELS_MAX = 0xFFFF
 SUM_MAX = (1 << 26) - 1
@@ -37,6 +39,11 @@ CORE_PERIOD_NS = 8.696
 RX_LATENCY_NS = 6 * CORE_PERIOD_NS
 RECORD_CYCLES = 32
 COMPARE_CYCLES = 4
+
+
+def cycle_of(time):
+    """Core cycle of an estimated time."""
+    return int(time // CORE_PERIOD_NS) + 1
 
 
 def reset_registers(depth):
@@ -205,6 +212,7 @@ class Labeler:
         self.current_row = []
 
         self.started = False
+        self.taken = []        # (core cycle, count, frame) after each frame marker taken
         self.frame = 0
         self.epoch = -1
         self.count = 0
@@ -299,6 +307,7 @@ class Labeler:
             self.epoch = 0
             self.count = item.number
             self.rows = 0
+            self.taken.append((cycle_of(time), self.count, self.frame))
             self.apply_config(item, time)
             self.events.append(Event('progress', time + 4 * cycle_time,
                                      frame=self.frame, epoch=self.epoch,
@@ -344,6 +353,7 @@ class Labeler:
             self.previous_row = []
             self.count += (item.number - self.frame) % 4
             self.frame = item.number
+            self.taken.append((cycle_of(time), self.count, self.frame))
             self.epoch += 1
             self.rows = 0
         self.in_use_peak = max(self.in_use_peak, len(self.in_use))
@@ -361,6 +371,14 @@ class Labeler:
         self.events.append(Event('progress', done, frame=self.frame,
                                  epoch=self.epoch, count=self.count, rows=self.rows))
         return len(closing)
+
+    def shift_counts(self, offset):
+        self.count += offset
+        self.taken = [(cycle, count + offset, frame) for cycle, count, frame in self.taken]
+        for cluster in self.closed:
+            cluster.count += offset
+        for event in self.events:
+            event.count += offset
 
     def pending_min_pixels(self, current):
         for write in self.config_writes:
@@ -496,8 +514,29 @@ def run_channels(a_lines, b_lines, labels, depth, time_offset_b=0.0,
 
     # B clusters are filtered later by each formulation
     labeler_b.process(link_b.items, lambda labeler, time: 0)
+    shared_origin(labeler_a, labeler_b)
     return (Channel(link_a, labeler_a, 0.0),
             Channel(link_b, labeler_b, time_offset_b), writes)
+
+
+def shared_origin(labeler_a, labeler_b):
+    """The channel that synchronizes second starts from the other's count.
+
+    A channel synchronizes when its labeler takes its first frame marker, and
+    channel A counts as the first when both do so in one core cycle. The other
+    channel's count is the one after the markers that its labeler has taken by
+    then, and the step to the second channel's number is read from -1 to 2.
+    """
+    if not labeler_a.taken or not labeler_b.taken:
+        return
+    first, second = ((labeler_a, labeler_b) if labeler_a.taken[0][0] <= labeler_b.taken[0][0]
+                     else (labeler_b, labeler_a))
+    sync_cycle, start, number = second.taken[0]
+    count = [taken for taken in first.taken if taken[0] <= sync_cycle][-1][1]
+    step = (number - count) % 4
+    if step == 3:
+        step = -1
+    second.shift_counts(count + step - start)
 
 
 def epoch_of(link, cycle):
@@ -611,9 +650,6 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
     errors = []
     registers = reset_registers(depth)
 
-    def cycle_of(time):
-        return int(time // CORE_PERIOD_NS) + 1
-
     # inputs by cycle
     inbox = {}
 
@@ -635,6 +671,7 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
 
     b_queue = []
     pending = []
+    held = 0
     window = []
     reference_count = None
     result_fifo = []
@@ -656,10 +693,20 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
     while cycle <= last_cycle or pending or result_fifo or serializer_busy:
         now = cycle * CORE_PERIOD_NS
         for kind, payload in inbox.get(cycle, []):
+            # An entry that the chip would drop stays in the list for its record, but
+            # takes no room.
             if kind == 'a_close':
-                pending.append(('cluster', payload))
+                kept = a_first or held < A_PENDING_DEPTH
+                if not kept:
+                    errors.append(f'A pending full at {now:.0f} ns')
+                pending.append(('cluster', payload, kept))
+                held += kept
             elif kind == 'a_status':
-                pending.append(('status', payload))
+                kept = a_first or held < A_PENDING_DEPTH + STATUS_ENTRIES
+                if not kept:
+                    errors.append(f'status token finds the A pending queue full at {now:.0f} ns')
+                pending.append(('status', payload, kept))
+                held += kept
             elif kind == 'a_progress':
                 a_progress = payload
             elif kind == 'a_config':
@@ -667,7 +714,7 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
                     value = payload.data & REGISTER_MASKS[payload.address]
                     if value != registers[payload.address] and not a_first:
                         landing_times.append(now)
-                        if any(k == 'cluster' for k, _ in pending):
+                        if any(entry[0] == 'cluster' for entry in pending):
                             errors.append(f'configuration reaches its register at '
                                           f'{now:.0f} ns with A clusters pending')
                     registers[payload.address] = value
@@ -683,20 +730,20 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
                     b_queue.append(payload)
         if not a_first:
             peaks['b_queue'] = max(peaks['b_queue'], len(b_queue))
-            peaks['a_pending'] = max(peaks['a_pending'], len(pending))
+            peaks['a_pending'] = max(peaks['a_pending'], held)
             if len(b_queue) > B_QUEUE_DEPTH:
                 errors.append(f'B queue overflows at {now:.0f} ns')
-            if len(pending) > A_PENDING_DEPTH:
-                errors.append(f'A pending queue overflows at {now:.0f} ns')
 
-        # reference of the loader, none while a status token is oldest
+        # reference of the loader, none before both channels have synchronized
+        # and none while a status token is oldest
         reference = None
-        if pending and pending[0][0] == 'cluster':
+        synchronized = a_progress is not None and b_progress is not None
+        if synchronized and pending and pending[0][0] == 'cluster':
             oldest = pending[0][1]
             cluster = oldest.cluster
             tolerance = (oldest.registers if a_first else registers)[ROW_TOLERANCE]
             reference = (cluster.count, cluster.maxr, cluster.maxr + tolerance)
-        elif not pending and a_progress is not None:
+        elif synchronized and not pending:
             tolerance = registers[ROW_TOLERANCE]
             reference = (a_progress.count, a_progress.rows - 1,
                          a_progress.rows + tolerance - 1)
@@ -706,7 +753,7 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
             reference_count = reference[0]
 
         def loadable(b):
-            if reference is None or b_progress is None:
+            if reference is None:
                 return False
             count = head_count(b, b_progress.count)
             return count < reference[0] or (count == reference[0] and b.maxr <= reference[2])
@@ -727,10 +774,11 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
         if compare_busy:
             compare_busy -= 1
         elif pending:
-            kind, payload = pending[0]
+            kind, payload, kept = pending[0]
             if kind == 'status':
                 if a_first or occupancy() < RESULT_FIFO_DEPTH:
                     pending.pop(0)
+                    held -= kept
                     for entry in window:
                         entry.part = False
                     counts = status_counts(
@@ -750,6 +798,7 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
                     and b_progress.rows >= cluster.maxr + 2 + settings[ROW_TOLERANCE])
                 if ready:
                     pending.pop(0)
+                    held -= kept
                     overlap, b_sum = compare(cluster, window,
                                              settings[WINDOW_SIZE], depth)
                     record = cluster_record(cluster, overlap, b_sum,
@@ -757,7 +806,7 @@ def simulate(channel_a, channel_b, writes, depth, a_first=False, guard_ns=400.0)
                     if not a_first and occupancy() >= RESULT_FIFO_DEPTH:
                         errors.append(f'result FIFO full at {now:.0f} ns')
                     result_fifo.append(record)
-                    compare_busy = 0 if a_first else COMPARE_CYCLES - 1
+                    compare_busy = COMPARE_CYCLES - 1 if kept and not a_first else 0
 
         # result port
         if a_first:

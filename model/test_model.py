@@ -194,6 +194,21 @@ class Compare(unittest.TestCase):
         self.assertEqual([e.count for e in labeler.events if e.kind == 'progress'],
                          [1, 2, 4, 4, 5])
 
+    def test_second_channel_counts_on_from_the_first(self):
+        def starts(a_words, b_words):
+            channel_a, channel_b, _ = model.run_channels(a_words, b_words, model.LABELS, 8)
+            return channel_a.labeler.taken[0][1], channel_b.labeler.taken[0][1]
+
+        # B on 0 after A on 3: one frame ahead
+        self.assertEqual(starts(lines(0xFF00, 0xFF13), [0] * 20 + lines(0xFF00, 0xFF10)), (3, 4))
+        # one core cycle, A first: B on 3 is one frame behind A on 0
+        self.assertEqual(starts(lines(0xFF00, 0xFF10), lines(0xFF00, 0xFF13)), (0, -1))
+        # A first on 0, B on 2 while A's labeler has not taken its marker 1
+        a_words = lines(0xFF00, 0xFF10) + [0] * 50 + lines(0xFF11)
+        self.assertEqual(starts(a_words, [0] * 51 + lines(0xFF00, 0xFF12)), (0, 2))
+        # B first on 1, A on 0 later: one frame behind
+        self.assertEqual(starts([0] * 20 + lines(0xFF00, 0xFF10), lines(0xFF00, 0xFF11)), (0, 1))
+
     def test_queued_cluster_is_of_latest_frame_of_its_number(self):
         self.assertEqual(model.head_count(box(0, 0, 0, 0, frame=1), 5), 5)
         self.assertEqual(model.head_count(box(0, 0, 0, 0, frame=1), 4), 1)
@@ -225,6 +240,23 @@ class Streams(unittest.TestCase):
         self.assertEqual([f'{r:032x}' for r in result.records],
                          ['60ff0a0c00000000000314000014001e',
                           '80000000000000000000000000000000'])
+
+    def test_status_token_finds_the_queue_full(self):
+        # 40 A clusters and three status tokens while B is silent: 32 clusters and two
+        # tokens are kept
+        a_words = [0xFF00, 0xFF10]
+        for k in range(40):
+            a_words += [run_word(4 * k, 4 * k), 0]
+        a = lines(*a_words, 0xFF00, 0xFF00) + [0] * 100
+        for number in (1, 2, 3):
+            a += lines(0xFF10 | number) + [0] * 100
+        b = lines(0xFF00, 0xFF10) + [0] * 1000 + lines(0xFF11) + [0] * 100
+        channel_a, channel_b, writes = model.run_channels(a, b, model.LABELS, 8)
+        result = model.simulate(channel_a, channel_b, writes, 8)
+        found = [text.split(' at ')[0] for text in result.errors
+                 if 'result FIFO' not in text]
+        self.assertEqual(found, ['A pending full'] * 8
+                         + ['status token finds the A pending queue full'])
 
     def test_b_one_row_taller_than_tolerance(self):
         # D = 2: B rows 0 to 3 still match an A cluster of rows 0 and 1,
