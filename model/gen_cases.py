@@ -643,6 +643,139 @@ def case_sustained(streams):
     streams.marker(1, gap=400)
 
 
+# Frame markers of one link at least 12.5 us apart, above the interface's 12 us
+MARKER_SPACING_CYCLES = 1250
+
+
+def spaced_marker(lines, number, last, earliest=0):
+    """A frame marker on one link, the spacing after its marker at cycle last."""
+    lines += [0] * (max(last + MARKER_SPACING_CYCLES, earliest) - len(lines))
+    lines.append(VALID | 0xFF10 | number)
+    return len(lines) - 1
+
+
+def sync_link(lines, number):
+    lines += [VALID | ROW_END, VALID | 0xFF10 | number]
+    return len(lines) - 1
+
+
+def box_rows(streams, lines, runs, rows, last_row=6):
+    """Rows 0 to last_row - 1 of one link, the runs in rows 0 to rows - 1."""
+    for row in range(last_row):
+        streams.words(lines, (streams.run_words(runs) if row < rows else []) + [ROW_END])
+
+
+def case_sync_b_ahead(streams):
+    # A's detector in frame 2 and B's in frame 3 at reset, so A synchronizes on marker 3
+    # and B on marker 0 after it, a frame ahead. B's count starts at A's 3 plus 1.
+    a_marker = sync_link(streams.a, 3)
+    streams.b += [0] * 30
+    b_marker = sync_link(streams.b, 0)
+    streams.idle(20)
+
+    # A's frame 3 box has no partner, and B's frame 0 box waits for A's frame 0
+    box_rows(streams, streams.a, [(100, 105)], 2)
+    box_rows(streams, streams.b, [(10, 20)], 2)
+    a_marker = spaced_marker(streams.a, 0, a_marker)
+    box_rows(streams, streams.a, [(10, 20)], 2)
+
+    # frame 1, B's marker first
+    b_marker = spaced_marker(streams.b, 1, b_marker)
+    box_rows(streams, streams.b, [(50, 60)], 3)
+    a_marker = spaced_marker(streams.a, 1, a_marker)
+    box_rows(streams, streams.a, [(50, 60)], 2)
+    spaced_marker(streams.b, 2, b_marker)
+    spaced_marker(streams.a, 2, a_marker)
+
+
+def case_sync_a_ahead(streams):
+    # The mirror, both sync markers in one link cycle: B synchronizes on marker 3, A on
+    # marker 0 a frame ahead. Whichever channel the chip takes first, A's count is one above B's.
+    a_marker = sync_link(streams.a, 0)
+    b_marker = sync_link(streams.b, 3)
+    streams.idle(20)
+
+    # A's frame 0 box waits for B's frame 0, and B's frame 3 box for nothing
+    box_rows(streams, streams.a, [(10, 20)], 2)
+    box_rows(streams, streams.b, [(100, 105)], 2)
+    b_marker = spaced_marker(streams.b, 0, b_marker)
+    box_rows(streams, streams.b, [(10, 20)], 3)
+
+    # frame 1, A's marker first
+    a_marker = spaced_marker(streams.a, 1, a_marker, b_marker + 30)
+    box_rows(streams, streams.a, [(50, 60)], 2)
+    b_marker = spaced_marker(streams.b, 1, b_marker)
+    box_rows(streams, streams.b, [(50, 60)], 3)
+    spaced_marker(streams.a, 2, a_marker)
+    spaced_marker(streams.b, 2, b_marker)
+
+
+def case_sync_lag(streams):
+    # A synchronizes on marker 3, and its frame 3 ends in a row of 128 dots under a bar,
+    # which keeps A's labeler busy for about 130 core cycles. B synchronizes on marker 1
+    # right after A's marker 0, before A's labeler takes it, so B starts at A's 3 plus 2.
+    a_marker = sync_link(streams.a, 3)
+    streams.idle(20)
+    box_rows(streams, streams.a, [(100, 105)], 2)
+    streams.a += [0] * (a_marker + MARKER_SPACING_CYCLES - 2 * 128 - 4 - len(streams.a))
+    streams.words(streams.a, streams.run_words([(2 * k, 2 * k) for k in range(128)]) + [ROW_END]
+                  + streams.run_words([(0, 255)]))
+    a_marker = spaced_marker(streams.a, 0, a_marker)
+    streams.b += [0] * (a_marker + 2 - len(streams.b))
+    b_marker = sync_link(streams.b, 1)
+
+    # A's frame 0 box has no partner, B's frame 1 box waits for A's frame 1
+    streams.idle(20)
+    box_rows(streams, streams.a, [(10, 20)], 2)
+    box_rows(streams, streams.b, [(50, 60)], 3)
+    a_marker = spaced_marker(streams.a, 1, a_marker)
+    box_rows(streams, streams.a, [(50, 60)], 2)
+    spaced_marker(streams.b, 2, b_marker)
+    spaced_marker(streams.a, 2, a_marker)
+
+
+def case_order(streams):
+    # A row end or frame marker counts as ended only with its closures queued, on either
+    # channel. Four frames of one box each, at D = 2.
+    a_marker = sync_link(streams.a, 0)
+    b_marker = sync_link(streams.b, 0)
+    streams.idle(20)
+
+    # B's box has moved in on A's progress when A's marker closes A's box of the same rows
+    box_rows(streams, streams.b, [(10, 20)], 2)
+    streams.a += [0] * (a_marker + MARKER_SPACING_CYCLES - 6 - len(streams.a))
+    streams.words(streams.a, streams.run_words([(10, 20)]) + [ROW_END]
+                  + streams.run_words([(10, 20)]))
+    a_marker = spaced_marker(streams.a, 1, a_marker)
+    b_marker = spaced_marker(streams.b, 1, b_marker, a_marker + 100)
+
+    # A's row 2 end lets B's box of rows 0 to 4 load on A's progress, but not for A's
+    # box that it closes
+    box_rows(streams, streams.b, [(30, 40)], 5, last_row=7)
+    streams.idle(60)
+    box_rows(streams, streams.a, [(30, 40)], 2, last_row=4)
+    a_marker = spaced_marker(streams.a, 2, a_marker)
+    b_marker = spaced_marker(streams.b, 2, b_marker)
+
+    # B's row 4 end closes B's box of rows 0 to 3 and is the row that A's box of rows 0
+    # and 1 waits for
+    box_rows(streams, streams.a, [(50, 60)], 2, last_row=3)
+    streams.idle(60)
+    box_rows(streams, streams.b, [(50, 60)], 4, last_row=5)
+    a_marker = spaced_marker(streams.a, 3, a_marker)
+    b_marker = spaced_marker(streams.b, 3, b_marker)
+
+    # B's marker closes B's box and puts B in a newer frame than A's waiting box
+    box_rows(streams, streams.a, [(70, 80)], 2, last_row=3)
+    streams.b += [0] * (b_marker + MARKER_SPACING_CYCLES - 6 - len(streams.b))
+    streams.words(streams.b, streams.run_words([(70, 80)]) + [ROW_END]
+                  + streams.run_words([(70, 80)]))
+    b_marker = spaced_marker(streams.b, 0, b_marker)
+    a_marker = spaced_marker(streams.a, 0, a_marker, b_marker + 100)
+    spaced_marker(streams.a, 1, a_marker)
+    spaced_marker(streams.b, 1, b_marker)
+
+
 CASES = {
     'directed': case_directed,
     'latency': case_latency,
@@ -660,12 +793,19 @@ CASES = {
     'behind': case_behind,
     'skip': case_skip,
     'sustained': case_sustained,
+    'sync_b_ahead': case_sync_b_ahead,
+    'sync_a_ahead': case_sync_a_ahead,
+    'sync_lag': case_sync_lag,
+    'order': case_order,
 }
+
+# Cases whose links keep the interface's 12 us between frame markers
+SPACED = ('sync_b_ahead', 'sync_a_ahead', 'sync_lag', 'order')
 
 # Cases that drop records on purpose, with the model's findings that they may give
 DROPS = {
     'burst': ('result FIFO full',),
-    'behind': ('result FIFO full', 'A pending queue overflows'),
+    'behind': ('result FIFO full', 'A pending full'),
     'skip': ('link FIFO B reaches',),
 }
 
@@ -713,6 +853,15 @@ def main():
                 span_us = (runs[-1] - runs[0]) * model.LINK_PERIOD_NS / 1000
                 print(f'{"":10} link {channel}: {len(runs) / span_us:.1f} M runs/s over '
                       f'{span_us:.1f} us')
+        if name in SPACED:
+            for channel, lines in (('A', streams.a), ('B', kept_b)):
+                markers = [item.cycle for item in model.decode_link(lines, channel).items
+                           if item.kind == 'frame']
+                gaps = [later - earlier for earlier, later in zip(markers, markers[1:])]
+                if min(gaps) * model.LINK_PERIOD_NS < model.MARKER_SPACING_NS:
+                    print(f'  error: link {channel} sends frame markers '
+                          f'{min(gaps) * model.LINK_PERIOD_NS:.0f} ns apart')
+                    failed = True
         allowed = [text for text in result.errors
                    if any(kind in text for kind in DROPS.get(name, ()))]
         if allowed:
