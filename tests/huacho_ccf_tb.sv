@@ -61,8 +61,8 @@ module huacho_ccf_tb;
   localparam real LONE_RECORD_NS = 1000.0;
   localparam real BEHIND_WAIT_NS = 40000.0;
 
-  // BIST: done rises 10,253 core cycles after reset ends, as the interface states
-  localparam int BIST_CYCLES = 10253;
+  // BIST done edge, counted from the rise of rst_n
+  localparam int BIST_DONE_EDGE = 10252;
   localparam int BIST_HOLD_CYCLES = 500;
 
   // pins
@@ -1834,22 +1834,28 @@ module huacho_ccf_tb;
   endtask
 
   // memory BIST, with every link pin low, then a reset into func mode
+  // Done must be 0 after each rising core_clk edge before BIST_DONE_EDGE and 1 after that edge,
+  // each edge counted from the rise of rst_n and judged half a cycle after it.
   task automatic run_bist();
-    int cycles;
+    int edges;
     logic clock_seen;
     deadline_ns = 1.0e6;
     stop_links();
     bist_mode = 1'b1;
     reset_chip(2.0 * RESET_NS);
-    cycles = 0;
+    if ($realtime - core_rise_ns < 1.0 || core_rise_ns + core_period - $realtime < 1.0) begin
+      fail("bist: rst_n rose within 1 ns of a rising core_clk edge, so the edge count is open");
+    end
+    edges = 0;
     clock_seen = 1'b0;
     while (1) begin
+      @(posedge core_clk);
+      edges = edges + 1;
       @(negedge core_clk);
-      cycles = cycles + 1;
       if (result_valid !== 1'b0 || result_data[7:1] !== 7'b0) begin
-        fail($sformatf("bist mode: result_valid %b, result_data %02h after %0d core cycles", result_valid, result_data, cycles));
+        fail($sformatf("bist mode: result_valid %b, result_data %02h after core_clk edge %0d", result_valid, result_data, edges));
       end
-      if (cycles > 8 && result_clk === clock_seen) begin
+      if (edges > 8 && result_clk === clock_seen) begin
         fail("bist mode: result_clk is not core_clk divided by 2");
       end
       clock_seen = result_clk;
@@ -1859,13 +1865,13 @@ module huacho_ccf_tb;
       if (result_data[0] !== 1'b0) begin
         fail("bist mode: done flag unknown");
       end
-      if (cycles > BIST_CYCLES) begin
-        fail($sformatf("BIST not done after %0d core cycles", cycles));
+      if (edges >= BIST_DONE_EDGE) begin
+        fail($sformatf("BIST done still 0 after core_clk edge %0d", edges));
       end
     end
-    $display("BIST done after %0d core cycles, fail flag %b", cycles, result_data[1]);
-    if (cycles != BIST_CYCLES) begin
-      fail($sformatf("BIST done after %0d core cycles, not %0d", cycles, BIST_CYCLES));
+    $display("BIST done from core_clk edge %0d after the rise of rst_n, fail flag %b", edges, result_data[1]);
+    if (edges != BIST_DONE_EDGE) begin
+      fail($sformatf("BIST done from core_clk edge %0d after the rise of rst_n, not %0d", edges, BIST_DONE_EDGE));
     end
     for (int hold = 0; hold < BIST_HOLD_CYCLES; hold++) begin
       @(negedge core_clk);
