@@ -825,14 +825,18 @@ module huacho_ccf_tb;
   endtask
 
   // case plan, run from one place to keep the compiled bench small
-  string plan_name [0:7];
-  real plan_period_a [0:7];
-  real plan_period_b [0:7];
-  real plan_phase_a [0:7];
-  real plan_phase_b [0:7];
+  localparam int PLAN_MAX = 12;
+  string plan_name [0:PLAN_MAX-1];
+  real plan_period_a [0:PLAN_MAX-1];
+  real plan_period_b [0:PLAN_MAX-1];
+  real plan_phase_a [0:PLAN_MAX-1];
+  real plan_phase_b [0:PLAN_MAX-1];
   int plan_count = 0;
 
   function automatic void plan_case(input string name, input real period_a, input real period_b, input real phase_a, input real phase_b);
+    if (plan_count >= PLAN_MAX) begin
+      fail($sformatf("more than %0d cases planned", PLAN_MAX));
+    end
     plan_name[plan_count] = name;
     plan_period_a[plan_count] = period_a;
     plan_period_b[plan_count] = period_b;
@@ -1914,6 +1918,11 @@ module huacho_ccf_tb;
         plan_case("frames", 10.0, 10.0, 6.0, 1.9);
         plan_case("closure", 10.0, 10.0, 2.0, 7.5);
         plan_case("aged", 10.0, 10.0, 5.2, 3.3);
+        plan_case("order", 10.0, 10.0, 8.4, 4.6);
+        plan_case("sync_b_ahead", 10.0, 10.0, 1.1, 3.9);
+        // B's sync marker 0.5 ns before A's, in the same link cycle
+        plan_case("sync_a_ahead", 10.0, 10.0, 3.0, 2.5);
+        plan_case("sync_lag", 10.0, 10.0, 7.2, 0.3);
         run_window();
         run_merge();
         run_hazard();
