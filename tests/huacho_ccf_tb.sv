@@ -61,8 +61,8 @@ module huacho_ccf_tb;
   localparam real LONE_RECORD_NS = 1000.0;
   localparam real BEHIND_WAIT_NS = 40000.0;
 
-  // BIST: done rises 10,253 core cycles after reset ends, as the interface states
-  localparam int BIST_CYCLES = 10253;
+  // BIST done edge, counted from the rise of rst_n
+  localparam int BIST_DONE_EDGE = 10252;
   localparam int BIST_HOLD_CYCLES = 500;
 
   // pins
@@ -825,14 +825,18 @@ module huacho_ccf_tb;
   endtask
 
   // case plan, run from one place to keep the compiled bench small
-  string plan_name [0:7];
-  real plan_period_a [0:7];
-  real plan_period_b [0:7];
-  real plan_phase_a [0:7];
-  real plan_phase_b [0:7];
+  localparam int PLAN_MAX = 12;
+  string plan_name [0:PLAN_MAX-1];
+  real plan_period_a [0:PLAN_MAX-1];
+  real plan_period_b [0:PLAN_MAX-1];
+  real plan_phase_a [0:PLAN_MAX-1];
+  real plan_phase_b [0:PLAN_MAX-1];
   int plan_count = 0;
 
   function automatic void plan_case(input string name, input real period_a, input real period_b, input real phase_a, input real phase_b);
+    if (plan_count >= PLAN_MAX) begin
+      fail($sformatf("more than %0d cases planned", PLAN_MAX));
+    end
     plan_name[plan_count] = name;
     plan_period_a[plan_count] = period_a;
     plan_period_b[plan_count] = period_b;
@@ -1834,22 +1838,28 @@ module huacho_ccf_tb;
   endtask
 
   // memory BIST, with every link pin low, then a reset into func mode
+  // Done must be 0 after each rising core_clk edge before BIST_DONE_EDGE and 1 after that edge,
+  // each edge counted from the rise of rst_n and judged half a cycle after it.
   task automatic run_bist();
-    int cycles;
+    int edges;
     logic clock_seen;
     deadline_ns = 1.0e6;
     stop_links();
     bist_mode = 1'b1;
     reset_chip(2.0 * RESET_NS);
-    cycles = 0;
+    if ($realtime - core_rise_ns < 1.0 || core_rise_ns + core_period - $realtime < 1.0) begin
+      fail("bist: rst_n rose within 1 ns of a rising core_clk edge, so the edge count is open");
+    end
+    edges = 0;
     clock_seen = 1'b0;
     while (1) begin
+      @(posedge core_clk);
+      edges = edges + 1;
       @(negedge core_clk);
-      cycles = cycles + 1;
       if (result_valid !== 1'b0 || result_data[7:1] !== 7'b0) begin
-        fail($sformatf("bist mode: result_valid %b, result_data %02h after %0d core cycles", result_valid, result_data, cycles));
+        fail($sformatf("bist mode: result_valid %b, result_data %02h after core_clk edge %0d", result_valid, result_data, edges));
       end
-      if (cycles > 8 && result_clk === clock_seen) begin
+      if (edges > 8 && result_clk === clock_seen) begin
         fail("bist mode: result_clk is not core_clk divided by 2");
       end
       clock_seen = result_clk;
@@ -1859,13 +1869,13 @@ module huacho_ccf_tb;
       if (result_data[0] !== 1'b0) begin
         fail("bist mode: done flag unknown");
       end
-      if (cycles > BIST_CYCLES) begin
-        fail($sformatf("BIST not done after %0d core cycles", cycles));
+      if (edges >= BIST_DONE_EDGE) begin
+        fail($sformatf("BIST done still 0 after core_clk edge %0d", edges));
       end
     end
-    $display("BIST done after %0d core cycles, fail flag %b", cycles, result_data[1]);
-    if (cycles != BIST_CYCLES) begin
-      fail($sformatf("BIST done after %0d core cycles, not %0d", cycles, BIST_CYCLES));
+    $display("BIST done from core_clk edge %0d after the rise of rst_n, fail flag %b", edges, result_data[1]);
+    if (edges != BIST_DONE_EDGE) begin
+      fail($sformatf("BIST done from core_clk edge %0d after the rise of rst_n, not %0d", edges, BIST_DONE_EDGE));
     end
     for (int hold = 0; hold < BIST_HOLD_CYCLES; hold++) begin
       @(negedge core_clk);
@@ -1908,6 +1918,11 @@ module huacho_ccf_tb;
         plan_case("frames", 10.0, 10.0, 6.0, 1.9);
         plan_case("closure", 10.0, 10.0, 2.0, 7.5);
         plan_case("aged", 10.0, 10.0, 5.2, 3.3);
+        plan_case("order", 10.0, 10.0, 8.4, 4.6);
+        plan_case("sync_b_ahead", 10.0, 10.0, 1.1, 3.9);
+        // B's sync marker 0.5 ns before A's, in the same link cycle
+        plan_case("sync_a_ahead", 10.0, 10.0, 3.0, 2.5);
+        plan_case("sync_lag", 10.0, 10.0, 7.2, 0.3);
         run_window();
         run_merge();
         run_hazard();
