@@ -903,6 +903,45 @@ and pass on this one.
      - minor
      - Replaced by the derivation of finding 35.
      - the specification, section Lag of channel B
+   * - 42
+     - Nothing bounded the time before the second channel synchronizes. A
+       link synchronizes only on a row end directly followed by a marker,
+       and a detector could end its first frames with runs. B synchronizes
+       at frame 0 with a cluster at columns 10 to 20, rows 0 and 1, while
+       A's markers 0 to 3 follow runs. A synchronizes at B's count 4, B's
+       queued cluster is read as count 4, loads and matches A's box of
+       frame 4 as a particle (ratio 255, B sum 642). With 32 A clusters
+       pending before B synchronizes, A's third token finds 34 entries
+       held and frame 2's status record is lost, and with B eight frames
+       late its count reads as older and the records stall.
+     - serious
+     - The links' rule now asks that each link's first frame marker after
+       reset directly follows a row end. By the order of the links the
+       second channel then synchronizes at most one marker after the
+       first, so at most one status token and one frame of clusters wait
+       for it (interface, section Link words; integration notes;
+       specification, section Lag of channel B).
+     - model cases ``sync_b_ahead``, ``sync_a_ahead`` and ``sync_lag`` in
+       ``+test=directed``
+   * - 43
+     - The derivation of the queued B clusters' bound counted from link
+       A's marker alone and asked for 2T, but B's progress must pass the
+       frame as well, and B's marker can come late in the window that
+       the links' order leaves.
+     - minor
+     - The derivation now starts one labeler lag after the later of the
+       two links' markers and shows that both come at least T before
+       channel B reaches four frames on. T above 1,250 core cycles still
+       holds.
+     - the specification, section Lag of channel B
+   * - 44
+     - Past the links' rule the interface said that a B cluster four
+       frames behind channel B waits at the head of the B queue, but it
+       also loads and can match once the reference is of the count that
+       it is taken for, as in finding 42.
+     - minor
+     - The interface, section Matching, now states both outcomes.
+     - documents only
 
 The review found no fault in these parts of the rule:
 
@@ -919,7 +958,20 @@ The review found no fault in these parts of the rule:
 - The window evicted definition, also with r = 0.
 - Markers that repeat the frame number.
 
-The review did not check the RTL, the reference model, the loader's
+A second review of the revised text closed findings 33 to 41 while both
+channels are synchronized and found findings 42 to 44. It checked both
+marker-spacing arguments, the counts compared staying within 3 of each
+other, records and status records coming out with the links idle after
+their markers, tokens flowing while only tokens are pending, window entries
+across token and progress references, ``rst_n`` in mid-traffic with each
+channel synchronizing at its first or second marker, and that no run or
+configuration word can form a false synchronization pair. It did not check
+the RTL beyond the matcher's count, head and issue lines, the model or the
+benches, the labeler lag by measurement, a merged row-end entry's timing,
+configuration changes in mid-stream, or the result FIFO when ``rst_n``
+arrives in the middle of a record.
+
+The first review did not check the RTL, the reference model, the loader's
 overlap with a running compare, the loader's rate, configuration changes
 in the middle of a stream, or channel B's labeler lagging channel A by
 nine or more counts through markers queued in B's link FIFO. The labeler

@@ -162,7 +162,10 @@ third rising edge of its clock after the core leaves reset, or on the
 fourth where that release falls close to a link edge.
 After reset each link receiver discards every word until it sees a row end
 (``16'hFF00``) directly followed by a frame marker, so each detector must
-send that pair to start. The first frame marker after reset sends no
+send a row end directly before its first frame marker after reset. The
+matcher compares nothing until both channels have started this way, and
+by the order of the links the second starts at most one frame after the
+first. The first frame marker after reset sends no
 status record. The configuration registers start at their reset values, and
 writes on link A take effect at the next row end or frame marker of link
 A. A host that needs a change to apply exactly writes between frames, with

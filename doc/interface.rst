@@ -135,16 +135,18 @@ by one from marker to marker, and the two links stay within one frame of
 each other: a link sends its marker of frame g only after the other link has
 sent its marker of frame g - 1. A link also sends its frame markers at least
 12 us apart, from the last word of one marker to that of the next. The
-specification derives this time in its section Lag of channel B. With it the
-frame counts below are exact, the link receivers drop no frame marker, and
-every status record is sent.
+specification derives this time in its section Lag of channel B. After
+reset, each link's first frame marker directly follows a row end, so that
+the channel synchronizes on it (section Resets). With these rules the frame
+counts below are exact, the link receivers drop no frame marker, and every
+status record is sent.
 
 Each channel also keeps a *frame count*, which orders its frames. A channel
-synchronizes at its first frame marker after reset (section Resets), when
-its labeler takes that marker. The channel that synchronizes first starts
+synchronizes at the first frame marker after reset that directly follows a
+row end (section Resets), when its labeler takes that marker. The channel that synchronizes first starts
 its count at the marker's number. The channel that synchronizes second
-starts at c + d. Here c is the other channel's count after the markers that
-its labeler has taken by then, n is the second channel's marker number, and
+starts at c + d. Here c is the other channel's count as its progress
+(section Matching) gives it by then, n is the second channel's marker number, and
 d is (n - c) mod 4 read as 0, 1, 2 or, for a remainder of 3, as -1. Both
 counts thus share one origin. When both channels synchronize in the same
 core cycle, channel A counts as the first. Under the integration rule above,
@@ -329,18 +331,19 @@ other and no B cluster is still in the B queue when channel B is four frames
 past it. The B queue's head waits only while there is no reference (a
 channel not yet synchronized, or a status token oldest in the A pending
 queue), while a compare runs, or while it is not older than the reference.
-Once link A has sent the marker that ends a B cluster's frame, channel A's
-progress passes that frame and the A entries of that frame or older leave
-within about 1,250 core cycles (10.9 us), and the cluster then loads once it
-reaches the head. Channel B sends its marker four frames on at least two
-marker times, 24 us, after that marker of link A. So under the integration
+Once both links have sent the markers that end a B cluster's frame, the A
+entries of that frame or older leave within about 1,250 core cycles (10.9
+us), and the cluster then loads once it reaches the head. Channel B sends
+its marker four frames on at least one marker time, 12 us, after both of
+those markers. So under the integration
 rule of section Link words both conditions hold, and the counts compared
 stay well within 7 of each other. The specification, section Lag of channel
 B, gives these figures. Past the rule the chip follows the same rules with
 the counts as it reads them. A B cluster four frames behind channel B is
-taken for one of the latest frame with its number, so it waits at the head
-of the B queue, and two counts 8 or more apart are ordered by (g - f) mod
-16.
+taken for one of the latest frame with its number. It waits at the head of
+the B queue while that count is newer than the reference, and loads and
+takes part in compares once the reference is of that count. Two counts 8 or
+more apart are ordered by (g - f) mod 16.
 
 Configuration registers
 -----------------------

@@ -857,21 +857,27 @@ has left before the third token comes, so at most two tokens wait, and
 with at most 32 clusters they fit in the 34 entries.
 
 Queued B clusters. A B cluster of count k is queued before B's marker of
-frame k + 1. Channel B reaches count k + 4 at its marker of frame k + 4,
-which it sends after A's marker of frame k + 3 and so at least 2T after
-A's marker of frame k + 1. One labeler lag after that marker of link A,
-channel A's progress is past frame k, and one drain later every A entry of
-count k or older has left. The reference is then newer than k, and the
-cluster loads once it reaches the head. So 2T above 1,250 core cycles keeps
-every queued B cluster within three frames of channel B. In the same way a
+frame k + 1. One labeler lag after the later of the two links' markers of
+frame k + 1, both channels have passed frame k, and one drain later every
+A entry of count k or older has left. The reference is then newer than k,
+and the cluster loads once it reaches the head. B sends its marker of frame
+k + 1 before A's marker of frame k + 2, and A sends that at least T before
+its marker of frame k + 3, which comes before B's marker of frame k + 4. So
+both markers of frame k + 1 come at least T before channel B reaches count
+k + 4, and T above 1,250 core cycles keeps every queued B cluster within
+three frames of channel B. In the same way a
 pending A cluster is compared before channel B is four frames past it, and
 it is at most two frames ahead of channel B.
 
 Dropped markers. A marker is held for at most 1.2 us, far less than T, so
 no second marker arrives while one is held.
 
-Synchronization. The labeler lag is below T, so each labeler has at most
-one marker that it has not yet taken. When the second channel takes its
+Synchronization. Each link's first marker after reset follows a row end,
+so each channel synchronizes at its first marker, and by the order of the
+links the second channel does so at most one marker after the first. Until
+then nothing is compared, so at most one status token and one frame of the
+first channel's clusters wait for it. The labeler lag is below T, so each
+labeler has at most one marker that it has not yet taken. When the second channel takes its
 first marker, of frame g, the other link has sent its markers up to frame
 g - 1 at least and g + 1 at most, so the other channel's count lies between
 g - 2 and g + 1. Reading (n - c) mod 4 from -1 to 2 therefore gives the true

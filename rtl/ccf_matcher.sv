@@ -186,8 +186,8 @@ module ccf_matcher #(
   assign a_close_count = count_of(a_count, a_close_frame);
 
   // Oldest pending A entry
-  // The entry stays in the A pending queue until its result is out, so the queue's 32
-  // entries are the whole pending capacity.
+  // The entry stays in the A pending queue until its result is out, so the queue's 34
+  // entries (32 for clusters) are the whole pending capacity.
   assign current_is_status = current[100];
   assign current_count = current[99:96];
   assign current_max_row = current[63:48];
