@@ -1376,9 +1376,10 @@ from the huacho-ccf interface. Each run is selected by ``+test=NAME``.
    * - run
      - what it does
    * - ``directed``
-     - plays the model cases ``directed``, ``latency``, ``comb``, ``pool``
-       and ``frames`` at fixed link clock phases and compares every record
-       in exact order, after three cases of its own: the window depth
+     - plays the model cases ``directed``, ``latency``, ``comb``, ``pool``,
+       ``frames``, ``closure``, ``aged``, ``order``, ``sync_b_ahead``,
+       ``sync_a_ahead`` and ``sync_lag`` at fixed link clock phases and
+       compares every record in exact order, after three cases of its own: the window depth
        (the partner behind 0 to 32 newer B clusters, matched up to a
        cutoff between 8 and 32), a merge whose loser is touched again, and
        the previous-row read hazard at one word per core cycle
@@ -1406,13 +1407,19 @@ from the huacho-ccf interface. Each run is selected by ``+test=NAME``.
        slower channel
    * - ``overload``
      - particle rows above the result port ceiling, checking the result
-       dropped count and the order of the records that arrive
+       dropped count and the order of the records that arrive, then the
+       model cases ``behind``, ``skip`` and ``burst``, which drop on
+       purpose: every status record must arrive, the records that arrive
+       must come in the model's order, and at each status record the
+       dropped counts must equal the cluster records missing before it
    * - ``reset``
      - a reset of the minimum length from a random start state, then
        resets in mid-traffic at steps across a link period and with a
        link clock stopped across the reset, each followed by an exact case
    * - ``bist``
-     - bist mode, checking done and fail on result_data and that they hold
+     - bist mode, checking that done is 0 up to the 10,251st rising edge of
+       core_clk after rst_n rises and 1 from the 10,252nd, fail on
+       result_data, and that they hold
    * - ``scan``
      - shift and capture on core_clk at 25 MHz, then back to func without
        a reset, checking that the record left pending in capture comes
