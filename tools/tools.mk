@@ -23,10 +23,15 @@ EQUIV_EXE := $(shell command -v eqcheck)
 include tools/eqcheck.mk
 
 # Clock tree options of laypnr's own, appended to the flow's CTS_ARGS. The
-# tree builder spends skew on timing unless -max_skew bounds it. At 0.35 ns
-# the core tree came out at 0.28 to 0.36 ns, which leaves room under the
-# 0.6 ns core limit for routing and derates.
-export CTS_TOOL_ARGS = -max_skew 0.35
+# tree builder spends skew on timing unless -max_skew bounds it, and the
+# limit also holds its reserve for legalizing and routing (CTS-0911). On
+# the netlist of the repaired matcher, labeler and status units, 0.35 ns
+# left no room beside a 346 ps reserve: the core tree came out at 425 ps
+# with branches up to 38 cells deep, the global route spread it to 501 ps,
+# and the own check read 0.605 ns against the 0.6 ns core limit. At 0.40 ns
+# the tree came out at 380 ps, the global route at 376 ps, and the own
+# check at 0.409 ns in func and 0.457 ns in shift.
+export CTS_TOOL_ARGS = -max_skew 0.40
 
 # The routed ECO's hold repair in laypnr keeps slack in hand at ends that
 # already meet its margin: on the release 1.1 route, 153 ends were under
