@@ -238,6 +238,30 @@ blank where that check did not run to the end.
      - 
      - 0
      - 2,430,792
+   * - scan_en timed in shift, release 1.2 RTL (trial)
+     - chip GDS, sign-off slack and electrical
+     - +0.324 (sign-off, all modes)
+     - 0.0
+     - +0.094 (sign-off, all modes)
+     - 
+     - 
+     - 2,440,557
+   * - mended RTL, tree limit 0.35 ns (d59d5ef)
+     - chip GDS, sign-off slack, electrical, routing, antenna, placement
+     - +0.184 (sign-off, all modes)
+     - 0.0
+     - +0.069 (sign-off, all modes)
+     - 
+     - 
+     - 2,453,824
+   * - mended RTL, tree limit 0.40 ns (1742fc7)
+     - chip GDS, sign-off slack and electrical
+     - +0.414 (sign-off, all modes)
+     - 0.0
+     - +0.081 (sign-off, all modes)
+     - 
+     - 
+     - 2,461,179
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
@@ -248,8 +272,9 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``release_run_1_1.rst``, ``hold_margin.rst``, ``extra_rules_antenna.rst``,
 ``scan_order.rst``, ``repair_buffers.rst``, ``layouts_1_2.rst``,
 ``release_run_1_2.rst``, ``wire_estimates.rst``,
-``clock_tree_cells.rst``, ``repair_trees_routed.rst`` and
-``release_run_1_2_second.rst``.
+``clock_tree_cells.rst``, ``repair_trees_routed.rst``,
+``release_run_1_2_second.rst``, ``scan_en_shift.rst`` and
+``repairs_layout.rst``.
 ``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
@@ -259,11 +284,12 @@ by ``make picture`` from the depth-8 placement with the scan output muxes,
 release 1.2 run rebuilt exactly, and ``routed_wire_estimates.png`` from
 the wire estimates trial, whose layout was not kept, and
 ``routed_candidate.png`` from the candidate after release 1.2, which
-the second release 1.2 run rebuilt exactly. The
+the second release 1.2 run rebuilt exactly, and ``routed_1_3.png`` from
+the layout of the mended RTL at the 0.40 ns tree limit. The
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow
-and DRC were not read, nor the overflow of the release 1.2 rows and of the second release 1.2 run, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2, nor the overflow and DRC of the two repair tree trials, whose figures are the flow's own. ``signoff.csv`` holds the main figures of
+and DRC were not read, nor the overflow of the release 1.2 rows and of the second release 1.2 run, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2, nor the overflow and DRC of the two repair tree trials, whose figures are the flow's own, nor the overflow and DRC of the scan_en trial and the two layouts of the mended RTL. ``signoff.csv`` holds the main figures of
 the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 
