@@ -324,26 +324,26 @@ max row not below the reference's (m, or r - 1 for channel A's progress) is
 counted as *window evicted*. Such an entry may still have been needed, so
 the count tells the host that the window was too shallow for the traffic.
 
-The chip holds frame counts modulo 16 and compares two counts g and f by (g
-- f) mod 16, which makes g newer for 1 to 7 and older for 8 to 15. The rules
-above are therefore exact while the counts compared lie within 7 of each
-other and no B cluster is still in the B queue when channel B is four frames
-past it. The B queue's head waits only while there is no reference (a
-channel not yet synchronized, or a status token oldest in the A pending
+The chip holds frame counts modulo 16 and compares two counts g and f by
+(g - f) mod 16, which makes g newer for 1 to 7 and older for 8 to 15. The
+rules above are therefore exact while the counts compared lie within 7 of
+each other and no B cluster is still in the B queue when channel B is four
+frames past it. The B queue's head waits only while there is no reference
+(a channel not yet synchronized, or a status token oldest in the A pending
 queue), while a compare runs, or while it is not older than the reference.
 Once both links have sent the markers that end a B cluster's frame, the A
 entries of that frame or older leave within about 1,250 core cycles (10.9
 us), and the cluster then loads once it reaches the head. Channel B sends
 its marker four frames on at least one marker time, 12 us, after both of
-those markers. So under the integration
-rule of section Link words both conditions hold, and the counts compared
-stay well within 7 of each other. The specification, section Lag of channel
-B, gives these figures. Past the rule the chip follows the same rules with
-the counts as it reads them. A B cluster four frames behind channel B is
-taken for one of the latest frame with its number. It waits at the head of
-the B queue while that count is newer than the reference, and loads and
-takes part in compares once the reference is of that count. Two counts 8 or
-more apart are ordered by (g - f) mod 16.
+those markers. So under the integration rule of section Link words both
+conditions hold, and the counts compared stay well within 7 of each other.
+The specification, section Lag of channel B, gives these figures. Past the
+rule the chip follows the same rules with the counts as it reads them. A B
+cluster four frames behind channel B is taken for one of the latest frame
+with its number. It waits at the head of the B queue while that count is
+newer than the reference, and loads and takes part in compares once the
+reference is of that count. Two counts 8 or more apart are ordered by (g - f)
+mod 16.
 
 Configuration registers
 -----------------------
