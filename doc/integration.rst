@@ -304,8 +304,8 @@ equal length, and chains 0 to 3 enter on link A, 4 to 7 on link B.
      - ``link_b_data[0]`` to ``link_b_data[3]``
      - ``result_data[4]`` to ``result_data[7]``
 
-Every chain holds 2,040 or 2,041 flops (16,325 in the layout of the last
-whole sign-off run) and ends on a core_clk flop. The order of the flops in
+Every chain holds 2,048 or 2,049 flops (16,385 in the layout of release
+1.3) and ends on a core_clk flop. The order of the flops in
 each chain follows the clock tree, so it is read from the scan stitching
 log of the tree stage of the build under test, and the test program is made from that log.
 In shift and capture ``result_valid`` is 0, and ``result_clk`` shows the
