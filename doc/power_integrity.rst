@@ -232,6 +232,34 @@ release 1.0). The grid and the pads are unchanged.
 The worst VSS pin moved from the south slot to the south-west SRAM, since
 the tree and the repair buffers in the slot draw less.
 
+Release 1.3
+~~~~~~~~~~~
+
+The mended RTL's virus run draws a little more in its deeper clock tree,
+so the ir case of release 1.3 draws 138.25 mW with the same SRAM charge.
+The grid and the pads are unchanged. The maps are drawn by ``make
+ir-maps`` from the ir results of the release 1.3 run.
+
+.. image:: ir/vdd_release_1_3.png
+   :width: 45%
+
+.. image:: ir/vss_release_1_3.png
+   :width: 45%
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - worst pin, VDD
+     - worst pin, VSS
+   * - release 1.3 (run record "Release run 1.3")
+     - 0.60% (7.22 mV)
+     - 0.53% (6.33 mV)
+     - (2,148, 2,443 um), as in release 1.1
+     - (672, 990 um)
+
 Current density
 ---------------
 
@@ -374,6 +402,11 @@ at its lower load. Its least margins were 56.6% on VDD and 54.1% on VSS,
 both on Metal1 cell rails, 91.0% on TopVia1 and 93.2% on TopMetal1, and
 its largest currents were 20.4 mA on VDD and 24.7 mA on VSS (25.5 mA and
 30.9 mA scaled), again from the west bond pads.
+
+The release 1.3 run passed it too. Its least margins were 42.6% on VDD
+and 56.8% on VSS, both on Metal1 cell rails, and its largest currents
+were 20.5 mA on VDD and 24.8 mA on VSS (25.7 mA and 31.1 mA scaled), from
+the west bond pads.
 
 The pads' own current is left out of sign-off's load, so IOVDD and
 IOVSS were not checked, and neither was the metal inside the pad cells

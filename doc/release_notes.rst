@@ -1,6 +1,195 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the same chip with four faults of release 1.2 mended: the
+same ports, pads, outline, SRAMs and window depth, with the labeler's
+closures, the matcher's frame ordering and the status counts changed in
+the RTL, scan_en timed in the scan modes, and the documents' rules that a
+reader had to guess written out. Its figures come from its release run:
+one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+1742fc7 into an empty build folder, its ``runs/signoff.csv`` committed as
+commit 3e8f332, then the release bars, ``make views`` and ``make pinout`` on
+the same build (run record "Release run 1.3"). Commits after 1742fc7
+change documents and run records only.
+
+The chip is not signed off. In the release run the sign-off command gave
+SIGNOFF PASS on huacho_ccf, with all 29 checks passed in the four modes
+func, shift, capture and bist, the extra DRC rules included. The project's
+own power check missed the virus ratio, and two items stay listed in
+``signoff/pending``. The sign-off command's release bars (``signoff run
+--release``) then ran on the same build against the committed
+``runs/signoff.csv`` and gave SIGNOFF PASS on all 30 checks, the record
+check included. The kit's antenna deck found no marker in any of its 31
+rules on the release GDS. ``make views`` wrote and read back every view in
+32 s, and ``make pinout`` reproduced the committed pinout exactly. Two
+targets of release 1.2 are missed on this layout: repair buffers, as in
+release 1.2, and sustained power (section "Targets of release 1.2 on this
+layout").
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- Closures (labeler record unit): a closure read no longer goes to the
+  memory while a read-modify-write of the same label still waits to be
+  written, and reads are told apart by the parity of the writes loaded,
+  so a run discarded for want of a label cannot make two runs share a
+  tag. A cluster closed directly by a frame marker after its last run had
+  lost that run (pixels 38, peak 15, sum 2557 for 43, 63 and 3190).
+- Frame ordering (matcher): each channel keeps a frame count, both from
+  one origin, in place of comparing two-bit numbers modulo 4; the B
+  queue's number is read against channel B's count; a window entry takes
+  part only while it is of the reference's frame. The links' rule now
+  keeps the two links within one frame, their markers at least 12 us
+  apart and each link's first marker after reset behind a row end
+  (interface, sections Link words and Matching). An entry four frames old
+  had been matched, an A cluster three numbers behind channel B had
+  waited for good, and a skipped number had blocked the B queue for two
+  frames. Two reviews of the rule are findings 29 to 44 of the design
+  review.
+- Status counts: a status record's counts include the events of the cycle
+  before it is formed, so the drop of the frame's last cluster record is
+  counted in that frame's own record (it had come one record late).
+- scan_en: the shift constraints time it as data into every scan enable
+  and clock-gate test enable at both corners, the functional mode bounds
+  it into the link clocks at 16 ns, and the post-tree stage gives the
+  link branches of scan_en a delay chain sized in shift (run record
+  "scan_en timed in shift"). On release 1.2, 4,720 such pins missed hold
+  by up to 2.25 ns when timed so.
+- Tests: the chip testbench plays model cases for each fault (``closure``,
+  ``aged``, ``frames``, ``order``, ``sync_b_ahead``, ``sync_a_ahead``,
+  ``sync_lag`` in the directed run, ``behind``, ``skip`` and ``burst`` in
+  the overload run), each failing on release 1.2's RTL; the reference
+  model orders frames by the counts; the labeler, matcher and status unit
+  benches have cases of their own; the bist run counts done from the rise
+  of rst_n.
+- Documents: a link clock runs at 100 MHz at most, and the figures that
+  assume one word per core cycle say that this lies above the rated link
+  rate; a configuration write applies before the clusters that its row end
+  or marker closes; the matcher compares one A cluster every 15 core
+  cycles, and what that drops; the link clock edge of the first word after
+  reset; BIST done from the 10,252nd rising edge of core_clk after rst_n
+  rises; what the status counts cover.
+- Flow: the clock tree limit is 0.40 ns, since at 0.35 ns the tree of the
+  mended RTL left the core skew at 0.605 ns; the routed stages read a
+  violation place written with spaces inside its brackets (run record
+  "Repairs in one layout").
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Cells, power and slack (``make layout-report``, ``make own-power``, sign-off)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - clock tree buffers and inverters
+     - 6,932
+     - 8,196
+   * - clock gates
+     - 2,057
+     - 2,092
+   * - hold cells, every delay gate counted
+     - 1,439
+     - 2,113
+   * - repair buffers outside the delay gates
+     - 10,924
+     - 11,319
+   * - registers
+     - 16,325
+     - 16,385
+   * - logic cells (sign-off size)
+     - 61,994
+     - 62,087
+   * - placed cells (sign-off placement)
+     - 83,507
+     - 85,797
+   * - utilization after placement, final layout
+     - 51.4%, 52.7%
+     - 51.6%, 53.4%
+   * - sustained, virus, idle standard-cell power (mW)
+     - 28.17, 33.23, 2.26
+     - 29.01, 34.27, 2.53
+   * - clock part of the sustained power (mW)
+     - 13.74
+     - 14.57
+   * - setup slack, func and bist (slow)
+     - +0.128, +0.214 ns
+     - +0.414, +0.470 ns
+   * - setup slack, shift and capture (slow)
+     - +23.987 ns
+     - +23.268 ns
+   * - hold slack, every mode (fast)
+     - +0.091 ns
+     - +0.081 ns
+   * - static drop at the virus load with the SRAM charge
+     - 0.60% VDD, 0.52% VSS (137.23 mW)
+     - 0.60% VDD (7.22 mV), 0.53% VSS (6.33 mV) (138.25 mW)
+   * - current density, least margin
+     - 58.4%
+     - 42.6% (Metal1 rail)
+   * - core clock skew (own check, slow), sign-off clock skew
+     - 0.478 ns, 0.400 ns
+     - 0.457 ns, 0.506 ns
+   * - DRC markers
+     - 0 with the extra rules (869 Pad.fR markers inside the kit's pads)
+     - 0 with the extra rules (the same 869 Pad.fR markers)
+   * - antenna markers, kit's deck on the chip GDS
+     - 0 in all 31 rules
+     - 0 in all 31 rules (2,326 s)
+   * - LVS
+     - clean
+     - clean
+   * - coverage, mutants
+     - 98.2% and 97.3%, 26 of 30 and 17 of 20
+     - 99.2% and 98.2%, 26 of 30 and 17 of 20
+
+Targets of release 1.2 on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mended RTL's clock tree is deeper: the tree builder put labeler A's
+map gates 29 to 31 cells below the pad, where release 1.2 had them at 20
+and 21, and its latency rose from 3.5 to 3.9 ns to 3.9 to 4.3 ns at the
+tree stage. That costs 0.83 mW of clock power and, through the longer
+paths that the derates apply to, 447 hold cells on other data paths at
+the global route, against 101. The cause of the larger latency was not
+found (run record "Repairs in one layout").
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.2
+     - release 1.3
+   * - sustained standard-cell power not above 28.42 mW
+     - 29.01 mW, missed (under the 31 mW of release 1.1)
+   * - at most 2,500 hold cells
+     - 2,113, met
+   * - at most 10,000 repair buffers
+     - 11,319, missed, as in release 1.2 (10,924)
+
+Listed open
+~~~~~~~~~~~
+
+The virus power ratio (1.18 against 1.3, 34.27 against 29.01 mW), the
+window density and the link unit bench's test enable run stay listed as
+in release 1.2, with the same causes.
+
+Not checked in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The links' rule on marker spacing (12 us) is a sufficient bound derived
+  from estimated rates. The labeler lag of 450 core cycles in it was not
+  measured, and most chip bench cases send markers closer than that, as
+  the specification allows for light traffic.
+- A receiver that drops three or more markers in a row, and a channel
+  whose count falls four frames behind, have no test; the interface
+  states the outcome.
+- Everything listed under "Not checked in release 1.2".
+- No silicon exists.
+
 Release 1.2
 -----------
 

@@ -262,6 +262,14 @@ blank where that check did not run to the end.
      - 
      - 
      - 2,461,179
+   * - release 1.3 run (1742fc7), the layout of the 0.40 ns tree limit rebuilt exactly
+     - chip GDS, whole sign-off run with the extra rules
+     - +0.414 (sign-off, all modes)
+     - 0.0
+     - +0.081 (sign-off, all modes)
+     - 
+     - 0
+     - 2,461,179
 
 The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``placement_scan_mux.rst``, ``clock_tree_and_route.rst``,
@@ -273,8 +281,8 @@ The records are ``first_synthesis.rst``, ``first_placement.rst``,
 ``scan_order.rst``, ``repair_buffers.rst``, ``layouts_1_2.rst``,
 ``release_run_1_2.rst``, ``wire_estimates.rst``,
 ``clock_tree_cells.rst``, ``repair_trees_routed.rst``,
-``release_run_1_2_second.rst``, ``scan_en_shift.rst`` and
-``repairs_layout.rst``.
+``release_run_1_2_second.rst``, ``scan_en_shift.rst``,
+``repairs_layout.rst`` and ``release_run_1_3.rst``.
 ``views_extraction.rst`` ran no flow, only the hand-off views of the release
 run's layout, so it has no row. The scan enable row's area was not read. The gating row's timing was
 not judged, since that change did not land. The layout pictures are ``placement.png``, made
@@ -289,7 +297,7 @@ the layout of the mended RTL at the 0.40 ns tree limit. The
 static drop maps are in the power integrity document. The rows marked
 sign-off give sign-off's slack over every mode and corner; the others are
 from the flow or our own timing sessions. The hold margin row's overflow
-and DRC were not read, nor the overflow of the release 1.2 rows and of the second release 1.2 run, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2, nor the overflow and DRC of the two repair tree trials, whose figures are the flow's own, nor the overflow and DRC of the scan_en trial and the two layouts of the mended RTL. ``signoff.csv`` holds the main figures of
+and DRC were not read, nor the overflow of the release 1.2 rows and of the second release 1.2 run, nor the overflow and DRC of the wire estimates trial, whose figures are the flow's own, nor the overflow of the candidate after release 1.2, nor the overflow and DRC of the two repair tree trials, whose figures are the flow's own, nor the overflow and DRC of the scan_en trial and the two layouts of the mended RTL, nor the overflow of the release 1.3 run. ``signoff.csv`` holds the main figures of
 the release run, written by ``make signoff
 SIGNOFF_ARGS=--record``.
 

@@ -8,58 +8,58 @@ and sends one record per A cluster (particle, pattern or unmatched) to the
 host. It is a flat IHP SG13G2 chip at 115 MHz with nine SRAMs and a ring of
 70 pads.
 
-![Routed chip: pad ring, nine SRAMs and the core cells](runs/routed_candidate.png)
+![Routed chip: pad ring, nine SRAMs and the core cells](runs/routed_1_3.png)
 
-Release 1.2 (`doc/release_notes.rst`) describes this design, with its
-figures from the release run of commit 43b1a30 (`runs/release_run_1_2_second.rst`),
-whose figure file is commit 31f28d4.
-It is release 1.1 with the scan chains stitched again after the clock
-tree, a routed hold ECO with a measured margin, planned buffer trees for
-the static nets, a recovery stage after routing and a clock tree of
-smaller cells, and its chip GDS has been through the kit's extra DRC
-rules and its antenna deck. The design is not signed off. In the release
-run, one `make signoff` from a clean checkout into an empty build folder,
-the sign-off command gave SIGNOFF PASS on `huacho_ccf`, with every check
-passed in all four modes, the kit's extra DRC rules included, and static
-IR drop judged at the stated virus power. The release bars (`signoff run
---release`) then ran on the same build against the committed figure file
-and gave SIGNOFF PASS on all 30 checks, the record check included, and
-`make pinout` reproduced the committed pinout. Two of the project's own items stay open in
-`signoff/pending`. The virus power ratio misses (1.18 against 1.3), and
-the 8-entry window evicts partners above two B closures a row. Both are
-listed with their cause. One target of release 1.2 is missed and stands
-in the release notes: 10,924 repair buffers against at most 10,000. An
-earlier release run of release 1.2, at commit c6c0dcd, recorded a layout
-that also missed sustained power (`runs/release_run_1_2.rst`).
+Release 1.3 (`doc/release_notes.rst`) describes this design, with its
+figures from the release run of commit 1742fc7 (`runs/release_run_1_3.rst`),
+whose figure file is commit 3e8f332. It is release 1.2 with four faults
+mended: a cluster closed by a frame marker no longer loses the last run
+merged into it, the matcher orders frames by a frame count of each
+channel instead of two-bit numbers, a status record counts the drop of
+the cluster record just before it, and scan_en is timed into every scan
+enable and clock-gate test enable in shift. The design is not signed off.
+In the release run, one `make signoff` from a clean checkout into an
+empty build folder, the sign-off command gave SIGNOFF PASS on
+`huacho_ccf`, with every check passed in all four modes, the kit's extra
+DRC rules included, and static IR drop judged at the stated virus power.
+The release bars (`signoff run --release`) then ran on the same build
+against the committed figure file and gave SIGNOFF PASS on all 30
+checks, the record check included, and `make pinout` reproduced the
+committed pinout. Two of the project's own items
+stay open in `signoff/pending`. The virus power ratio misses (1.18
+against 1.3), and the 8-entry window evicts partners above two B closures
+a row. Both are listed with their cause. Release 1.2's targets for repair
+buffers and sustained power are missed on this layout, and its target for
+hold cells is met (release notes, "Release 1.3").
 
 ## Targets and results
 
-Figures come from the release 1.2 run of commit 43b1a30
-(`runs/release_run_1_2_second.rst`) unless the last column says
-otherwise. `make` builds this layout from main.
+Figures come from the release 1.3 run of commit 1742fc7
+(`runs/release_run_1_3.rst`) unless the last column says otherwise.
+`make` builds this layout from main.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.128 ns (func, slow, at the result port `result_data[4]`) (worst over modes and corners); bist +0.214 ns | sign-off slack |
-| hold in every mode | not negative | +0.091 ns (every mode, fast) | sign-off slack |
-| size | about 31,000 cells estimated; about 70,000 logic cells planned since the first synthesis | 61,994 logic cells at WINDOW_DEPTH 8 | sign-off size; specification, section Cell count |
+| core clock, setup in every mode | 115 MHz (8.696 ns), slack not negative | +0.414 ns (func, slow, at the result port `result_data[6]` and at a scan input of link B's FIFO) (worst over modes and corners); bist +0.470 ns | sign-off slack |
+| hold in every mode | not negative | +0.081 ns (every mode, fast) | sign-off slack |
+| size | about 31,000 cells estimated; about 70,000 logic cells planned since the first synthesis | 62,087 logic cells at WINDOW_DEPTH 8 | sign-off size; specification, section Cell count |
 | SRAMs and pads | 9 SRAMs, 70 pads | 9 SRAMs, 70 pads | `doc/pinout.rst` |
-| core utilization | 52% at RTL freeze | 51.4% after placement, 52.7% on the final layout | `make own-checks`, sign-off placement |
+| core utilization | 52% at RTL freeze | 51.6% after placement, 53.4% on the final layout | `make own-checks`, sign-off placement |
 | die | square, at most 8,604,200 um2, outline fixed at RTL freeze | 2,933.28 um a side (8,604,131.6 um2), core 2,147.04 um | sign-off `die_area_um2` |
 | link throughput | one run every two core cycles (57.0 runs/us or more) | 57.27 runs/us, with the links clocked at the core rate, above their rated 100 MHz, in simulation only | bench `+test=capacity` |
 | sustained workload | 50 M runs/s a channel | 49.5 runs/us delivered and processed | bench `+test=sustained` |
-| sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 28.17 mW (release 1.1: 28.42 mW, release 1.0: 40.87 mW) | `make own-power` |
-| hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 1,417 by name, 1,439 with every delay gate (release 1.1: 4,102) | `make layout-report` |
-| repair buffers (release 1.2) | at most 10,000 | 10,924 by name outside the delay gates, missed (release 1.1: 13,995); trials in `runs/repair_trees_routed.rst` and `runs/wire_estimates.rst` reached 10,878 without other change and 10,092 to 10,564 with more tree or hold cells, and were not kept | `make layout-report` |
-| virus power | at least 1.3 times sustained standard-cell power | 1.18 (33.23 against 28.17 mW), missed | `make own-power` |
-| idle power | at most 15% of sustained standard-cell power | 8.0% (2.26 against 28.17 mW) | `make own-power` |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.18 mV), 0.52% on VSS, with every SRAM port accessed each cycle (137.23 mW) | sign-off ir, `doc/power_integrity.rst` |
-| grid current density | the technology LEF's DC limits at 1.25 times virus power | nothing over its limit, least margin 58.4% (Metal1 rail) | `make own-checks` |
-| core clock skew | 0.6 ns | 0.478 ns slow, 0.192 ns fast, every mode | `make own-checks` |
+| sustained power | at most 31 mW of standard cells (release 1.1); not above release 1.1's 28.42 mW (release 1.2) | 29.01 mW, above the release 1.2 target (release 1.2: 28.17 mW, release 1.1: 28.42 mW, release 1.0: 40.87 mW); the deeper clock tree of the mended RTL draws 0.83 mW more (`runs/repairs_layout.rst`) | `make own-power` |
+| hold cells (release 1.2) | at most 2,500 hold buffers and delay gates | 2,076 by name, 2,113 with every delay gate (release 1.2: 1,439, release 1.1: 4,102) | `make layout-report` |
+| repair buffers (release 1.2) | at most 10,000 | 11,319 by name outside the delay gates, missed (release 1.2: 10,924, release 1.1: 13,995); trials in `runs/repair_trees_routed.rst` and `runs/wire_estimates.rst` reached 10,092 to 10,878 on release 1.2's RTL and were not kept | `make layout-report` |
+| virus power | at least 1.3 times sustained standard-cell power | 1.18 (34.27 against 29.01 mW), missed | `make own-power` |
+| idle power | at most 15% of sustained standard-cell power | 8.7% (2.53 against 29.01 mW) | `make own-power` |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 0.60% on VDD (7.22 mV), 0.53% on VSS (6.33 mV), with every SRAM port accessed each cycle (138.25 mW) | sign-off ir, `doc/power_integrity.rst` |
+| grid current density | the technology LEF's DC limits at 1.25 times virus power | nothing over its limit, least margin 42.6% (Metal1 rail) | `make own-checks` |
+| core clock skew | 0.6 ns | 0.457 ns slow in shift and capture, 0.409 ns in func and bist, 0.197 ns fast | `make own-checks` |
 | scan chains | 8, shifting through | 8 chains shift through at 25 MHz | `make own-checks` |
 | memory BIST | passes in simulation on the final netlist | March C- on all nine SRAMs passes from four start states | sign-off gatesim, bench `+test=bist` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | 98.2% lines, 97.3% branches | sign-off coverage |
+| coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | sign-off coverage |
 | DRC, LVS | clean, with fill and seal ring | 0 DRC markers with the kit's extra rules and density rules (869 Pad.fR markers inside the kit's pads noted and listed in `doc/pad_markers.rst`), LVS clean | sign-off drc and lvs |
 | antennas | the kit's antenna deck on the chip GDS, no marker | 0 markers in all 31 rules; the router's own check left none after routing | `make own-checks` |
 
