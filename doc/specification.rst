@@ -1378,11 +1378,12 @@ from the huacho-ccf interface. Each run is selected by ``+test=NAME``.
    * - ``directed``
      - plays the model cases ``directed``, ``latency``, ``comb``, ``pool``,
        ``frames``, ``closure``, ``aged``, ``order``, ``sync_b_ahead``,
-       ``sync_a_ahead`` and ``sync_lag`` at fixed link clock phases and
-       compares every record in exact order, after three cases of its own: the window depth
-       (the partner behind 0 to 32 newer B clusters, matched up to a
-       cutoff between 8 and 32), a merge whose loser is touched again, and
-       the previous-row read hazard at one word per core cycle
+       ``sync_a_ahead``, ``sync_lag`` and ``pixels`` at fixed link clock
+       phases and compares every record in exact order, after three cases
+       of its own: the window depth (the partner behind 0 to 32 newer B
+       clusters, matched up to a cutoff between 8 and 32), a merge whose
+       loser is touched again, and the previous-row read hazard at one
+       word per core cycle
    * - ``random``
      - plays ``random1`` to ``random3`` with the link clocks at 10 ns and
        slightly off it, at different phases, in exact order

@@ -776,6 +776,44 @@ def case_order(streams):
     spaced_marker(streams.b, 1, b_marker)
 
 
+def case_pixels(streams):
+    # Pixel counts in the top bit of their 16 and at saturation, from rows of one run
+    # over all 256 columns, one row every six link cycles. Both links keep their frame
+    # markers 12.5 us apart.
+    full = [(0, 255)]
+    marker = sync_link(streams.a, 0)
+    sync_link(streams.b, 0)
+    streams.idle(20)
+
+    def next_marker(number):
+        streams.align()
+        streams.idle(max(0, marker + MARKER_SPACING_CYCLES - len(streams.a)))
+        streams.marker(number)
+        return len(streams.a) - 1
+
+    # frame 0: A and B boxes of rows 0 to 159, 40,960 pixels each (bit 15 set)
+    for _ in range(160):
+        streams.row(full, full, gap=3)
+    streams.row([], [], gap=100)
+    marker = next_marker(1)
+
+    # frame 1: an A box of rows 0 to 259, 66,560 pixels, sent as 65,535; B idle
+    for _ in range(260):
+        streams.row(full, [], gap=3)
+    streams.row([], [], gap=100)
+    marker = next_marker(2)
+    streams.idle(400)
+
+    # frame 2: minimum pixels 10,000, then an A box of rows 1 to 160 over columns 64 to
+    # 191 (20,480 pixels) inside a B box of rows 1 to 160 over all columns (40,960
+    # pixels), which stays above the minimum only with its bit 15
+    streams.config(model.MIN_PIXELS, 10000)
+    for _ in range(160):
+        streams.row([(64, 191)], full, gap=3)
+    streams.row([], [], gap=100)
+    next_marker(3)
+
+
 CASES = {
     'directed': case_directed,
     'latency': case_latency,
@@ -797,10 +835,11 @@ CASES = {
     'sync_a_ahead': case_sync_a_ahead,
     'sync_lag': case_sync_lag,
     'order': case_order,
+    'pixels': case_pixels,
 }
 
 # Cases whose links keep the interface's 12 us between frame markers
-SPACED = ('sync_b_ahead', 'sync_a_ahead', 'sync_lag', 'order')
+SPACED = ('sync_b_ahead', 'sync_a_ahead', 'sync_lag', 'order', 'pixels')
 
 # Cases that drop records on purpose, with the model's findings that they may give
 DROPS = {

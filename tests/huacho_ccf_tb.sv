@@ -1923,6 +1923,7 @@ module huacho_ccf_tb;
         // B's sync marker 0.5 ns before A's, in the same link cycle
         plan_case("sync_a_ahead", 10.0, 10.0, 3.0, 2.5);
         plan_case("sync_lag", 10.0, 10.0, 7.2, 0.3);
+        plan_case("pixels", 10.0, 10.0, 5.5, 1.6);
         run_window();
         run_merge();
         run_hazard();
